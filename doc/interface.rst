@@ -74,8 +74,8 @@ Top ports
      - resets, active low
    * - east
      - ``s_axi_*``
-     - 
-     - 
+     - in, out
+     - 1 to 32
      - ``axi_clk``
      - AXI4-Lite slave, 12-bit address, 32-bit data
    * - west
@@ -90,6 +90,9 @@ Top ports
      - 48
      - ``scan_clk``
      - scan chains
+
+``axi_clk`` rises with every other rising edge of ``core_clk``, and the two are timed together both ways. The chip
+must deliver them to the east pins with the same phase, within the core_clk skew limit.
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``,
 ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
@@ -211,7 +214,7 @@ accepted if the heartbeat before the opening one was seen without a lock loss in
 the frame was closed by a heartbeat that carries ``o + 1``. Otherwise the frame gets the orbit-error flag and the top
 discards it. One corrupted heartbeat orbit then costs the link exactly the frame that it opened. A closing orbit other
 than ``o + 1`` sets the gap flag, so a frame that spans a lost heartbeat, or that is closed by a repeated orbit, is
-marked.
+marked. A frame closed by lock loss or an rx reset has no closing orbit and gets no gap flag.
 
 Frame flags
 ~~~~~~~~~~~
@@ -373,7 +376,8 @@ zero-padded. ``out_last`` marks the final beat of the timeframe, which is the he
 Within a timeframe the beats follow each other on consecutive cycles while ``out_ready`` is high.
 
 A beat on the pins is taken at the edge where ``out_valid`` and ``out_ready`` are both high, and the next beat (or a
-low ``out_valid``) appears right after that edge. ``out_data``, ``out_valid`` and ``out_last`` never change otherwise.
+low ``out_valid``) appears right after that edge. While ``out_valid`` is high, ``out_data``, ``out_valid`` and
+``out_last`` change only after such an edge.
 
 Timeframe header
 ~~~~~~~~~~~~~~~~
@@ -394,7 +398,7 @@ Timeframe header
    * - 31:28
      - overflowed links (the frame lost words, none sent)
    * - 47:32
-     - timeframe sequence number, zero after a core reset
+     - timeframe sequence number, zero for the first timeframe after a core reset
    * - 55:48
      - zero
    * - 63:56
@@ -428,8 +432,10 @@ The merger works on the closed frames at the head of each link's descriptor queu
    returned after its last beat is read or, for an overflowed frame, at once.
 6. ``X`` becomes the last built orbit.
 
-Enables are sampled at step 2. A link that is disabled has every frame discarded as it closes, including the frame that
-closes after the disable; it takes part again from the first selection at which it is enabled.
+Enables are sampled at step 1. A link that is disabled there has its head frames discarded at that selection and at
+every later one while it stays disabled, including the frame that closes after the disable. It takes part again from
+the first selection at which it is enabled. A ``TIMEOUT`` of zero means the merger waits for no link whose frame has
+not closed.
 
 Overflow
 ~~~~~~~~
@@ -439,7 +445,8 @@ link's descriptor queue full (32 page entries). The top then returns the pages t
 takes and drops the frame's later beats, and queues its frame end with the overflow flag. Frame ends have 8 entries
 of their own in each link's queue, so a frame end is lost only when 8 closed frames wait already; it is then counted
 as an overflow and as a discarded frame, and the link will be late or missing for that orbit. With ``out_ready`` high,
-no frame overflows.
+a frame overflows only if it needs more than 32 pages (for example when two heartbeats in a row are lost), or if
+``TIMEOUT`` is set above one heartbeat interval (57 units at 4 us) while a link stays silent.
 
 Register map
 ------------
@@ -557,7 +564,8 @@ Resets of one domain
 --------------------
 
 Every reset input is asynchronous, active low, and enters its own domain through a two-flop synchronizer. Every
-synchronized reset is stretched to at least 4 cycles of the slowest clock it crosses into.
+synchronized reset that crosses into an asynchronous domain is stretched to at least 4 cycles of the slowest clock it
+crosses into. The core reset reaches axi_clk logic synchronously and needs no such stretch there.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The first plan was reviewed against the hand-off sheet before any design work, and a second review covered the plan
+after those fixes. Both worked concrete cases through the plan and report only faults shown by a failing case. R1 to
+R7 come from the first review and cases 1 to 6 from the second, which all hold for the first plan too. The
+specification and the `Interface <interface.rst>`__ note now carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Pages were bound to one group each. With four links at line rate and 4 us heartbeats a link's 13-page frame
+       could lie in one group, and the merger's reads, which win, then held that group for about 100 cycles. A link
+       writing its next frame there needed about 22 beats of buffer and had 8, so words were lost with ``out_ready``
+       high.
+     - high
+     - Beats interleaved over the three groups, slot s = 8p + b in group s mod 3, and the allocator takes the
+       lowest free page (Specification, Page buffer).
+     - ``+test=workload`` with the figure bench_words_lost, buffer pipeline model
+   * - R2
+     - Frames were paired by count. A link that loses lock and misses one heartbeat is timed out of one timeframe,
+       and each later frame is then discarded as the late one before it. With a long timeout its data are paired
+       with the wrong orbit instead. A lost heartbeat block, an rx reset, a late first lock or an enable applied at
+       the merger do the same.
+     - high
+     - Frame ends carry the low 16 bits of their orbit. The merger builds the oldest orbit, keeps newer frames for
+       later and discards older ones. Enables are applied in the partition at a heartbeat (Interface, Merger rules).
+     - ``+test=heartbeat``, ``+test=lock``, page protocol model
+   * - R3
+     - ``out_ready`` was registered. When the receiver drops it at edge k, the output logic still sees it high,
+       loads the next beat and loses the one on the pins. When ready returns, one beat is taken twice, and a
+       repeated ``out_last`` gives the receiver two timeframe ends.
+     - high
+     - ``out_ready`` goes from its pin to the flops that choose the next beat, and a registered copy drives the pop
+       and the credits (Specification, Output stage and out_ready).
+     - ``+test=stall_toggle``, ``+test=stall_long``, ``out_ready`` timing at the slow corner in the placed and
+       routed runs of the top
+   * - R4
+     - A closing descriptor with zero words named the link's current page, which was then never read nor freed.
+       With empty or page-aligned frames on four links all 192 pages were gone after 48 frames, and every link
+       overflowed with ``out_ready`` high.
+     - high
+     - A zero-word descriptor carries no page and writes nothing, and the link keeps its prefetched page
+       (Interface, Page write port).
+     - ``+test=frames`` with the free-page count checked at the end, ownership invariant of the page protocol model
+   * - R5
+     - ``core_rst_n`` low for 2 core cycles in mid-traffic, with both pointers at 16. The read side restarts at zero
+       while its synchronized write pointer still shows 16, and about 30 stale or repeated words reach the parser.
+       A one-cycle ``rx_rst_n`` pulse races the same way.
+     - medium
+     - The FIFO halves leave reset by handshake, and every synchronized reset is stretched to 4 cycles of the
+       slowest clock it crosses into (Specification, Resets).
+     - ``+test=reset_rx``, ``+test=reset_core``
+   * - R6
+     - Tie cells were left out of the counts. Each flop's reset pin is tied by its own cell, so the partition is
+       17,000 cells, 67% of the first 840 x 720 um outline. Choosing ``FIFO_DEPTH`` on the synthesized count picks
+       24 and an outline too tall for the die. The top is about 26,000 cells with ties against 15,000 planned.
+     - high
+     - Cells are counted as placed, ties included, and ``FIFO_DEPTH`` is chosen on that count. Partition 840 x
+       790 um, die 3,500 x 1,950 um (Specification, Budgets).
+     - cell counts after synthesis and after floorplan in runs/, placed utilization of each level
+   * - R7
+     - The input register was to get an early rx branch. With data held 1.0 ns after rx_clk at the pin and about
+       0.34 ns of input path, hold needs its insertion under 1.21 ns, while the 0.5 ns skew limit keeps it near the
+       FIFO entries at 1.6 ns or more. No insertion meets both once the tree passes 1.7 ns.
+     - medium
+     - The input register stays on the balanced tree, and hold is met with delay cells on ``rx_data`` and
+       ``rx_header`` (Specification, Budgets).
+     - routed hold of the partition at the fast and slow corners on the link inputs, own link-input check against
+       rx_clk at the pin
+   * - Case 1
+     - Two heartbeats in a row are lost at full rate. The open frame grows to about 1,200 words, 38 pages, and fills
+       the link's 32-entry descriptor queue. An open frame can be neither sent nor dropped, and its frame end finds
+       no entry, so the link hangs.
+     - high
+     - An overflow at any time rolls back the open frame's pages and drops its later words. Frame ends have 8
+       entries of their own (Interface, Overflow).
+     - ``+test=heartbeat`` (two lost heartbeats)
+   * - Case 2
+     - One bit error in a heartbeat's orbit, for example in bit 14, makes the frame it opens 16,384 orbits newer than
+       the others. The merger marks the link missing and keeps that frame, and the link stays silent for about
+       65 ms of 4 us heartbeats.
+     - high
+     - Orbit check at the frame's end. A frame whose opening orbit fails it gets the orbit flag and is discarded
+       (Interface, Orbit check).
+     - ``+test=heartbeat`` (orbit bit flip)
+   * - Case 3
+     - A frame that closes after the timeframe of its orbit was built becomes the oldest head frame, and the merger
+       sends it as a second timeframe of the same orbit.
+     - high
+     - Head frames whose orbit equals the last built orbit or lies up to 64 behind it are discarded with their
+       pages (Interface, Merger rules).
+     - ``+test=late``
+   * - Case 4
+     - A link is disabled while its queue holds closed frames, and one more frame closes after the disable. When
+       the link is enabled again more than 64 orbits later, these old orbits are the oldest, so the merger builds
+       timeframes for them and marks the other links missing.
+     - medium
+     - Every frame of a disabled link is discarded, including the one that closes after the disable (Interface,
+       Merger rules).
+     - ``+test=lock``
+   * - Case 5
+     - One link is silent. The timeout of an orbit started when the merger was free, so each timeframe took the
+       timeout plus its own sending time, longer than a heartbeat interval. The merger fell further behind with each
+       orbit, and the healthy links overflowed with ``out_ready`` high.
+     - high
+     - The timeout of an orbit runs from the close of its first frame, and frame ends carry a close time stamp
+       (Interface, Merger rules).
+     - ``+test=late`` (silent link)
+   * - Case 6
+     - Each FIFO half left reset only after it had seen the other's reset asserted and then released. A core reset
+       puts both halves in reset, and each then waits for the other's release.
+     - high
+     - Two signals each way, reset request and cleared. A half leaves reset when no request is active and it has
+       seen the other half cleared since the latest request began (Interface, Resets of one domain).
+     - ``+test=reset_rx``, ``+test=reset_core``
+
+The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
+`Test plan <test_plan.rst>`__).
