@@ -1,0 +1,178 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := tfb_link-place
+
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+TMPDIR ?= /tmp
+export THREADS PDK_ROOT FLOW_HOME TMPDIR
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+STAMP := flow/lib/stamp
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_CORNERS := slow typ fast
+OPENROAD := openroad -exit -no_init
+
+.PHONY: FORCE
+FORCE:
+
+# BLOCK FLOW
+# $(call block_flow,NAME) makes the stages of block NAME in build/NAME. Each stage has a stamp of the content of its
+# inputs, and runs again only when that stamp changes.
+define block_flow
+$(1)_RTL ?= $$(shell flow/lib/design_files.py designs/$(1).json)
+$(1)_PARAMS ?=
+$(1)_MACROS ?=
+$(1)_SDC ?= sdc/$(1).sdc
+$(1)_PERIOD_PS ?= 8680
+$(1)_MACRO_LEFS = $$(foreach macro,$$($(1)_MACROS),$(KIT)/sg13g2_sram/lef/$$(macro).lef)
+$(1)_MACRO_SLOW = $$(foreach macro,$$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$$(macro)_slow_1p08V_125C.lib)
+$(1)_MACRO_FAST = $$(foreach macro,$$($(1)_MACROS),$(KIT)/sg13g2_sram/lib/$$(macro)_fast_1p32V_m55C.lib)
+$(1)_MACRO_GDS = $$(foreach macro,$$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$$(macro).gds)
+$(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) FLOW_LIB=flow/lib SDC="$$($(1)_SDC)" \
+    MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(1)_MACRO_SLOW)" MACRO_LIBS_FAST="$$($(1)_MACRO_FAST)"
+$(1)_SCRIPTS = flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/6_final.gds
+$(1)-views: build/$(1)/$(1).lef
+$(1)-picture: doc/images/$(1).png
+
+# SYNTHESIS
+build/$(1)/1_synth.stamp: FORCE
+	@$(STAMP) $$@ flow/synth.tcl $$($(1)_RTL) $$($(1)_MACRO_SLOW) -- \
+	    "$$($(1)_PARAMS)" "$(DONT_USE)" "$$($(1)_PERIOD_PS)"
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	BLOCK=$(1) RTL="$$($(1)_RTL)" RTL_PARAMS="$$($(1)_PARAMS)" LIB_SLOW=$(CELL_LIB_SLOW) \
+	    MACRO_LIBS="$$($(1)_MACRO_SLOW)" DONT_USE="$(DONT_USE)" PERIOD_PS=$$($(1)_PERIOD_PS) \
+	    ABC_DRIVER=sg13g2_buf_4 ABC_LOAD=6.0 SYNTH_OUT=$$@ \
+	    yosys -c flow/synth.tcl > build/$(1)/1_synth.log 2>&1 || { tail -20 build/$(1)/1_synth.log; exit 1; }
+	grep -m1 ' cells' build/$(1)/1_synth_cells.txt
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v FORCE
+	@$(STAMP) $$@ build/$(1)/1_synth.v flow/lib/floorplan.tcl flow/scan/replace.tcl flow/$(1)/floorplan.tcl \
+	    flow/$(1)/power.tcl $$($(1)_SCRIPTS) $$($(1)_MACRO_LEFS)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	$$($(1)_ENV) STAGE_INPUT=build/$(1)/1_synth.v STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) flow/lib/floorplan.tcl > build/$(1)/2_floorplan.log 2>&1 || { tail -20 build/$(1)/2_floorplan.log; exit 1; }
+	flow/lib/check_log build/$(1)/2_floorplan.log
+	mv $$@.new $$@
+
+# PLACEMENT, SCAN CHAINS AND TIMING REPAIR
+build/$(1)/3_place.stamp: build/$(1)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl $$($(1)_SCRIPTS)
+
+build/$(1)/3_place.odb: build/$(1)/3_place.stamp
+	$$($(1)_ENV) STAGE_INPUT=build/$(1)/2_floorplan.odb STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) flow/lib/place.tcl > build/$(1)/3_place.log 2>&1 || { tail -20 build/$(1)/3_place.log; exit 1; }
+	flow/lib/check_log build/$(1)/3_place.log
+	mv $$@.new $$@
+	head -3 build/$(1)/3_place.timing.txt
+
+# CLOCK TREE AND TIMING REPAIR
+build/$(1)/4_cts.stamp: build/$(1)/3_place.odb FORCE
+	@$(STAMP) $$@ build/$(1)/3_place.odb flow/lib/clock.tcl flow/$(1)/clock.tcl $$($(1)_SCRIPTS)
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
+	$$($(1)_ENV) STAGE_INPUT=build/$(1)/3_place.odb STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) flow/lib/clock.tcl > build/$(1)/4_cts.log 2>&1 || { tail -20 build/$(1)/4_cts.log; exit 1; }
+	flow/lib/check_log build/$(1)/4_cts.log
+	mv $$@.new $$@
+	head -5 build/$(1)/4_cts.timing.txt
+
+# ROUTING, ANTENNAS AND FILL
+build/$(1)/5_route.stamp: build/$(1)/4_cts.odb FORCE
+	@$(STAMP) $$@ build/$(1)/4_cts.odb flow/lib/route.tcl $$($(1)_SCRIPTS)
+
+build/$(1)/5_route.odb: build/$(1)/5_route.stamp
+	$$($(1)_ENV) STAGE_INPUT=build/$(1)/4_cts.odb STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) flow/lib/route.tcl > build/$(1)/5_route.log 2>&1 || { tail -20 build/$(1)/5_route.log; exit 1; }
+	flow/lib/check_log build/$(1)/5_route.log
+	mv $$@.new $$@
+	head -5 build/$(1)/5_route.timing.txt
+
+# FINAL DATABASE, DEF, NETLIST AND PARASITICS
+build/$(1)/6_final.stamp: build/$(1)/5_route.odb FORCE
+	@$(STAMP) $$@ build/$(1)/5_route.odb flow/lib/final.tcl $$($(1)_SCRIPTS)
+
+build/$(1)/6_final.odb: build/$(1)/6_final.stamp
+	$$($(1)_ENV) STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) flow/lib/final.tcl > build/$(1)/6_final.log 2>&1 || { tail -20 build/$(1)/6_final.log; exit 1; }
+	flow/lib/check_log build/$(1)/6_final.log
+	mv $$@.new $$@
+	head -5 build/$(1)/6_final.timing.txt
+
+build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
+
+# GDS
+build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/lib/stream.py
+	klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd def_file=build/$(1)/6_final.def \
+	    -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	    -rd lef_files="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$($(1)_MACRO_LEFS)" \
+	    -rd gds_files="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS)" \
+	    -rd output=$$@.new > build/$(1)/6_final.gds.log 2>&1 || { tail -20 build/$(1)/6_final.gds.log; exit 1; }
+	mv $$@.new $$@
+
+# LAYOUT PICTURE
+doc/images/$(1).png: build/$(1)/6_final.gds scripts/layout_picture.py
+	mkdir -p doc/images
+	klayout -zz -r scripts/layout_picture.py -rd gds=build/$(1)/6_final.gds -rd layers=$(PLATFORM)/sg13g2.lyp \
+	    -rd output=$$@ -rd width=640 -rd height=600
+
+# VIEWS
+# One openroad session for each corner, because a second corner loaded would give every view its clock-to-output.
+build/$(1)/$(1).lef: build/$(1)/6_final.odb flow/lib/views.tcl $$($(1)_SDC)
+	for corner in $(VIEW_CORNERS); do \
+	    $$($(1)_ENV) CORNER=$$$$corner STAGE_INPUT=build/$(1)/6_final.odb VIEW_DIR=build/$(1) \
+	        $(OPENROAD) flow/lib/views.tcl > build/$(1)/views_$$$$corner.log 2>&1 || \
+	        { tail -20 build/$(1)/views_$$$$corner.log; rm -f $$@; exit 1; }; \
+	    flow/lib/check_log build/$(1)/views_$$$$corner.log || { rm -f $$@; exit 1; }; \
+	done
+
+endef
+
+# BLOCKS
+tfb_link_SDC := sdc/tfb_link.sdc
+$(eval $(call block_flow,tfb_link))
+
+-include flow/tfb_top/top.mk
+
+# CHECKS
+.PHONY: check-placed check-placed-fails
+check-placed:
+	CHECK_BLOCK=tfb_link CHECK_LAYOUT=build/tfb_link/3_place.odb $(OPENROAD) scripts/check_placed.tcl
+
+# A pin moved to the east edge must fail the check.
+check-placed-fails:
+	mkdir -p build/ci
+	! CHECK_BLOCK=tfb_link CHECK_LAYOUT=tests/cases/tfb_link_east_pin.def $(OPENROAD) scripts/check_placed.tcl > build/ci/check_placed_fails.log 2>&1
+	grep 'FAIL pins: .*on the east edge' build/ci/check_placed_fails.log
+
+# CI
+TOP_EARLY_NETLIST ?= build/tfb_top/1_synth.v
+CI_TOP_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci
+ci:
+	@test -f signoff/tfb_top.toml || { echo "ci: signoff/tfb_top.toml is missing"; exit 1; }
+	@test -f flow/tfb_top/top.mk || { echo "ci: flow/tfb_top/top.mk is missing"; exit 1; }
+	signoff run signoff/tfb_top.toml --only $(CI_TOP_CHECKS) --out build/ci/top_function
+	$(MAKE) tfb_link-place
+	signoff run signoff/tfb_link.toml --early build/tfb_link/3_place.odb --out build/ci/tfb_link_early
+	$(MAKE) $(TOP_EARLY_NETLIST)
+	signoff run signoff/tfb_top.toml --early $(TOP_EARLY_NETLIST) --out build/ci/tfb_top_early
+	python3 -m pytest tests/
+	$(MAKE) check-placed
+	$(MAKE) check-placed-fails

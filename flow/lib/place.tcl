@@ -1,0 +1,33 @@
+source $::env(FLOW_LIB)/common.tcl
+source flow/$block/setup.tcl
+
+load_stage $::env(STAGE_INPUT)
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+buffer_ports
+global_placement -density $place_density -timing_driven -routability_driven -skip_io
+estimate_parasitics -placement
+
+# SCAN CHAINS
+if {[info exists scan_chains]} {
+    source flow/scan/stitch.tcl
+    estimate_parasitics -placement
+}
+
+# REPAIR AND LEGALIZE
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+global_connect
+check_placement -verbose
+check_constraints
+check_supplies
+report_stage 3_place
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,48 @@
+# TOP LEVEL
+# The partitions are one hardened block, read from its views: synthesis takes tfb_link as a black box from its
+# Liberty, and the floorplan places its abstract.
+TOP_LINK_VIEWS ?= build/tfb_top/link
+TOP_LINK_ODB ?= build/tfb_link/3_place.odb
+TOP_LINK_CORNERS := slow typ fast
+
+tfb_top_RTL ?= $(filter-out rtl/tfb_link%,$(shell flow/lib/design_files.py designs/tfb_top.json))
+tfb_top_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+tfb_top_SDC := sdc/tfb_top_clocks.sdc sdc/tfb_top_func.sdc
+$(eval $(call block_flow,tfb_top))
+tfb_top_MACRO_LEFS += $(TOP_LINK_VIEWS)/tfb_link.lef
+tfb_top_MACRO_SLOW += $(TOP_LINK_VIEWS)/tfb_link_slow.lib
+tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
+
+.PHONY: top-link-views top-synth top-floorplan top-place top-early top-picture
+top-synth: tfb_top-synth
+top-floorplan: tfb_top-floorplan
+top-place: tfb_top-place
+
+# PARTITION VIEWS
+top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef
+
+$(TOP_LINK_VIEWS)/views.stamp: $(TOP_LINK_ODB) FORCE
+	@$(STAMP) $@ $(TOP_LINK_ODB) flow/tfb_top/link_views.tcl
+
+$(TOP_LINK_VIEWS)/tfb_link.lef: $(TOP_LINK_VIEWS)/views.stamp
+	for corner in $(TOP_LINK_CORNERS); do \
+	    CORNER=$$corner LINK_ODB=$(TOP_LINK_ODB) VIEW_DIR=$(TOP_LINK_VIEWS) \
+	        $(OPENROAD) flow/tfb_top/link_views.tcl > $(TOP_LINK_VIEWS)/$$corner.log 2>&1 || \
+	        { tail -20 $(TOP_LINK_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+$(foreach corner,$(TOP_LINK_CORNERS),$(TOP_LINK_VIEWS)/tfb_link_$(corner).lib): $(TOP_LINK_VIEWS)/tfb_link.lef
+
+build/tfb_top/1_synth.stamp: $(TOP_LINK_VIEWS)/tfb_link_slow.lib
+build/tfb_top/2_floorplan.stamp: $(TOP_LINK_VIEWS)/tfb_link.lef $(TOP_LINK_VIEWS)/tfb_link_fast.lib
+
+# EARLY SIGN-OFF
+top-early: build/tfb_top/1_synth.v
+	signoff run signoff/tfb_top.toml --early build/tfb_top/1_synth.v --out build/tfb_top/early
+
+# PICTURE
+top-picture: build/tfb_top/3_place.png
+
+build/tfb_top/3_place.png: build/tfb_top/3_place.odb flow/tfb_top/picture.tcl flow/tfb_top/picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=build/tfb_top/3_place.boxes $(OPENROAD) flow/tfb_top/picture.tcl > /dev/null
+	PICTURE_BOXES=build/tfb_top/3_place.boxes PICTURE_PNG=$@ klayout -zz -r flow/tfb_top/picture.py
