@@ -451,7 +451,7 @@ a frame overflows only if it needs more than 32 pages (for example when two hear
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses. Counters are 16 bits, wrap, read as zero in bits 31:16,
+Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0 are ignored. Counters are 16 bits, wrap, read as zero in bits 31:16,
 and are cleared by a core reset and by ``CONTROL.clear``.
 
 .. list-table::
@@ -471,7 +471,7 @@ and are cleared by a core reset and by ``CONTROL.clear``.
      - ``CONTROL``
      - RW
      - ``0x0``
-     - 3:0 link enable, 8 clear (write 1 to clear every counter, reads 0)
+     - 3:0 link enable, 8 clear (write 1 with ``wstrb[1]`` set to clear every counter, reads 0)
    * - ``0x008``
      - ``TIMEOUT``
      - RW
@@ -480,7 +480,7 @@ and are cleared by a core reset and by ``CONTROL.clear``.
    * - ``0x00C``
      - ``STATUS``
      - RO
-     - 
+     - live
      - 3:0 block lock, 7:4 links taken by the merger, 23:16 free pages
    * - ``0x010``
      - ``TIMEFRAMES``
@@ -591,5 +591,11 @@ of either domain alone therefore restarts the link with both pointers at zero.
 
 No port accepts a transfer while the logic behind it is in reset. ``wr_gnt`` is low while the top's core side is in
 reset. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the axi_clk or the core_clk logic
-is in reset. An access accepted before a core reset completes after the core side leaves reset. ``out_valid`` is low
+is in reset, from the first axi_clk edge after the register bank enters reset. An access accepted before a core
+reset completes after the core side leaves reset, and an access that the bank served before the reset is undone by
+the reset like any earlier write. An access in progress when ``axi_rst_n`` is asserted is lost, so the master must be
+reset with the slave.
+
+The synchronized resets act at the earliest 4 edges of their clock after the reset input falls (two synchronizer
+stages, a stretch register and the reset flop). ``out_valid`` is low
 during a core reset, and a timeframe cut by a core reset is not completed.
