@@ -1,16 +1,154 @@
 {
  "top": "tfb_top",
- "files": ["rtl/tfb_sync.sv", "rtl/tfb_reset_sync.sv", "rtl/tfb_clock_mux.sv", "rtl/tfb_clock_gate.sv", "rtl/tfb_sram.sv", "rtl/tfb_link_rx_input.sv", "rtl/tfb_link_block_lock.sv", "rtl/tfb_link_descrambler.sv", "rtl/tfb_link_gray_pointer.sv", "rtl/tfb_link_reset_half.sv", "rtl/tfb_link_fifo_store.sv", "rtl/tfb_link_fifo_write.sv", "rtl/tfb_link_fifo_read.sv", "rtl/tfb_link_crc.sv", "rtl/tfb_link_parser.sv", "rtl/tfb_link_packer.sv", "rtl/tfb_link_beat_buffer.sv", "rtl/tfb_link_page_writer.sv", "rtl/tfb_link.sv", "rtl/tfb_slot_base.sv", "rtl/tfb_free_list.sv", "rtl/tfb_allocator.sv", "rtl/tfb_arbiter.sv", "rtl/tfb_write_port.sv", "rtl/tfb_write_steer.sv", "rtl/tfb_page_group.sv", "rtl/tfb_descriptor_queue.sv", "rtl/tfb_merger.sv", "rtl/tfb_read_issue.sv", "rtl/tfb_read_path.sv", "rtl/tfb_output_stage.sv", "rtl/tfb_core.sv", "rtl/tfb_axi_slave.sv", "rtl/tfb_registers.sv", "rtl/tfb_top.sv"],
+ "files": [
+  "rtl/tfb_sync.sv",
+  "rtl/tfb_reset_sync.sv",
+  "rtl/tfb_clock_mux.sv",
+  "rtl/tfb_clock_gate.sv",
+  "rtl/tfb_sram.sv",
+  "rtl/tfb_link_rx_input.sv",
+  "rtl/tfb_link_block_lock.sv",
+  "rtl/tfb_link_descrambler.sv",
+  "rtl/tfb_link_gray_pointer.sv",
+  "rtl/tfb_link_reset_half.sv",
+  "rtl/tfb_link_fifo_store.sv",
+  "rtl/tfb_link_fifo_write.sv",
+  "rtl/tfb_link_fifo_read.sv",
+  "rtl/tfb_link_crc.sv",
+  "rtl/tfb_link_parser.sv",
+  "rtl/tfb_link_packer.sv",
+  "rtl/tfb_link_beat_buffer.sv",
+  "rtl/tfb_link_page_writer.sv",
+  "rtl/tfb_link.sv",
+  "rtl/tfb_slot_base.sv",
+  "rtl/tfb_free_list.sv",
+  "rtl/tfb_allocator.sv",
+  "rtl/tfb_arbiter.sv",
+  "rtl/tfb_write_port.sv",
+  "rtl/tfb_write_steer.sv",
+  "rtl/tfb_page_group.sv",
+  "rtl/tfb_descriptor_queue.sv",
+  "rtl/tfb_merger.sv",
+  "rtl/tfb_read_issue.sv",
+  "rtl/tfb_read_path.sv",
+  "rtl/tfb_output_stage.sv",
+  "rtl/tfb_core.sv",
+  "rtl/tfb_axi_slave.sv",
+  "rtl/tfb_registers.sv",
+  "rtl/tfb_top.sv"
+ ],
  "inc": [],
- "clocks": [{"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68}, {"port": "axi_clk", "period_ns": 17.36, "target_ns": 17.36}, {"port": "rx_clk0", "period_ns": 9.999, "target_ns": 9.999}, {"port": "rx_clk1", "period_ns": 9.999, "target_ns": 9.999}, {"port": "rx_clk2", "period_ns": 9.999, "target_ns": 9.999}, {"port": "rx_clk3", "period_ns": 9.999, "target_ns": 9.999}, {"port": "scan_clk", "period_ns": null, "target_ns": 40}],
- "reset": {"port": "core_rst_n", "active": "low", "sync": false},
- "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}, {"port": "rx_rst_n0", "active": "low", "sync": false}, {"port": "rx_rst_n1", "active": "low", "sync": false}, {"port": "rx_rst_n2", "active": "low", "sync": false}, {"port": "rx_rst_n3", "active": "low", "sync": false}],
- "bench": {"top": "tfb_tb", "files": ["tb/tfb_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload"]},
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 8.68,
+   "target_ns": 8.68
+  },
+  {
+   "port": "axi_clk",
+   "period_ns": 17.36,
+   "target_ns": 17.36
+  },
+  {
+   "port": "rx_clk0",
+   "period_ns": 9.999,
+   "target_ns": 9.999
+  },
+  {
+   "port": "rx_clk1",
+   "period_ns": 9.999,
+   "target_ns": 9.999
+  },
+  {
+   "port": "rx_clk2",
+   "period_ns": 9.999,
+   "target_ns": 9.999
+  },
+  {
+   "port": "rx_clk3",
+   "period_ns": 9.999,
+   "target_ns": 9.999
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 40
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx_rst_n0",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx_rst_n1",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx_rst_n2",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rx_rst_n3",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tfb_tb",
+  "files": [
+   "tb/tfb_tb_pkg.sv",
+   "tb/tfb_link_source.sv",
+   "tb/tfb_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=stall_long",
+   "+test=stall_toggle",
+   "+test=late",
+   "+test=heartbeat",
+   "+test=lock",
+   "+test=frames",
+   "+test=errors",
+   "+test=reset_rx",
+   "+test=reset_core",
+   "+test=reset_axi",
+   "+test=registers"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/tfb_model.py",
- "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "tfb_link"],
+ "macros": [
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "tfb_link"
+ ],
  "platform": "ihp-sg13g2",
- "flow": {"config": null, "sdc": []},
+ "flow": {
+  "config": "flow/tfb_top/top.mk",
+  "sdc": [
+   "sdc/tfb_top_clocks.sdc",
+   "sdc/tfb_top_func.sdc"
+  ]
+ },
  "goal": null,
- "lineage": {"kind": "own", "documents": []}
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
 }

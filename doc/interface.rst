@@ -441,7 +441,8 @@ Overflow
 ~~~~~~~~
 
 A frame overflows in the top when its link needs a new page and none is free, or when a page descriptor finds the
-link's descriptor queue full (32 page entries). The top then returns the pages that the open frame already queued,
+link's descriptor queue full (32 page entries). The first cause is kept as a guard only. It cannot occur with 192
+pages, because at most 128 queued pages, 4 prefetched pages and the 5 pages in the read pipeline are in use. The top then returns the pages that the open frame already queued,
 takes and drops the frame's later beats, and queues its frame end with the overflow flag. Frame ends have 8 entries
 of their own in each link's queue, so a frame end is lost only when 8 closed frames wait already; it is then counted
 as an overflow and as a discarded frame, and the link will be late or missing for that orbit. With ``out_ready`` high,
@@ -481,7 +482,8 @@ and are cleared by a core reset and by ``CONTROL.clear``.
      - ``STATUS``
      - RO
      - live
-     - 3:0 block lock, 7:4 links taken by the merger, 23:16 free pages
+     - 3:0 block lock, 7:4 links taken by the merger, 23:16 free pages (188 when idle, since each link holds one
+       prefetched page)
    * - ``0x010``
      - ``TIMEFRAMES``
      - RO
