@@ -11,3 +11,5 @@ heartbeat frames, merged by orbit, as a 256-bit timeframe stream.
 - `Models <models.rst>`__
 - `Test plan <test_plan.rst>`__
 - `Design review <design_review.rst>`__
+- `Own checks: scan flush and four-state simulation <own_checks.rst>`__
+- `Own checks: timing and power grid <own_checks_timing.rst>`__
