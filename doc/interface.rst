@@ -205,6 +205,10 @@ Frame rules
   whose count field or actual count differs from the header's length, and a heartbeat inside a packet each set the
   protocol-error flag. A bad header and a data word outside a packet are not stored; the other words are.
 - A trailer whose CRC differs from the CRC computed over the data words sets the CRC-error flag.
+- Errors are counted (``evt_crc``, ``evt_protocol``) only while a frame is open. Invalid sync headers are counted
+  (``evt_sync``) whether or not a frame is open.
+- Every heartbeat, lock loss and rx reset ends the current packet. A packet header inside a packet starts a new one.
+  Data words beyond the header's length are stored, and the trailer then sets the protocol flag.
 
 Orbit check
 ~~~~~~~~~~~
@@ -424,15 +428,20 @@ The merger works on the closed frames at the head of each link's descriptor queu
    frame has the orbit flag, or if a timeframe has already been built and the frame's orbit equals the last built
    orbit or lies up to 64 behind it.
 2. The merger selects the oldest orbit ``X`` among the head frames of the enabled links.
-3. It waits until every enabled link has a closed head frame, or until ``TIMEOUT`` has passed since the first frame of
-   orbit ``X`` closed. The time runs from that frame's close, even while an earlier timeframe was still being sent.
+3. It waits until every enabled link has a closed head frame, or until ``TIMEOUT`` has passed since the first close of
+   a head frame of orbit ``X`` without the gap and lock-loss flags, or of a head frame newer than ``X``. The time runs
+   from that close, even while an earlier timeframe was still being sent. A head frame of orbit ``X`` with the gap or
+   lock-loss flag may have been closed early, by an extra heartbeat, a lock loss or an rx reset, so its close starts
+   a wait of ``TIMEOUT`` plus 58 units (4.03 us, the longest heartbeat interval). An early close on one link then
+   makes no other link late.
 4. A link whose head frame has orbit ``X`` is present, or overflowed if the frame has the overflow flag. A link whose
    head frame is newer is missing and keeps that frame. A link with no closed frame is late.
 5. The header is sent, then the present links' pages. Present and overflowed frames leave the queue, and every page is
    returned after its last beat is read or, for an overflowed frame, at once.
 6. ``X`` becomes the last built orbit.
 
-Enables are sampled at step 1. A link that is disabled there has its head frames discarded at that selection and at
+While it waits at step 3 the merger repeats steps 1 and 2, so a frame of an older orbit that closes during the wait
+becomes the new ``X``. Enables are sampled at step 1. A link that is disabled there has its head frames discarded at that selection and at
 every later one while it stays disabled, including the frame that closes after the disable. It takes part again from
 the first selection at which it is enabled. A ``TIMEOUT`` of zero means the merger waits for no link whose frame has
 not closed.

@@ -49,8 +49,11 @@ module tfb_merger (
 
     localparam int ORBIT_FLAG = 6;
     localparam int OVERFLOW_FLAG = 5;
+    localparam int GAP_FLAG = 2;
+    localparam int LOCK_LOSS_FLAG = 3;
     localparam int ISSUE_DEPTH = 4;
     localparam logic [15:0] LATE_WINDOW = 16'd64;
+    localparam logic [16:0] HEARTBEAT_UNITS = 17'd58;   // 4.03 us, the longest heartbeat interval
 
     // One selection round takes five cycles, and its decision is registered
     // before anything is popped.
@@ -129,6 +132,8 @@ module tfb_merger (
     logic [3:0][15:0] age;
     logic [3:0][3:0] equal;
     logic [3:0][3:0] behind_sign;            // sign of orbit j - orbit i
+    logic [3:0]      regular;                // closed by its own next heartbeat
+    logic [16:0]     timeout_early;          // wait after an early close
 
     logic [3:0]       discard_next;
     logic [3:0][15:0] behind_last;
@@ -156,7 +161,9 @@ module tfb_merger (
     always_ff @(posedge clk) begin
         if (state == COMPUTE) begin
             discard <= discard_next;
+            timeout_early <= {1'b0, timeout} + HEARTBEAT_UNITS;
             for (int link = 0; link < 4; link++) begin
+                regular[link] <= !head_flags[link][GAP_FLAG] && !head_flags[link][LOCK_LOSS_FLAG];
                 age[link] <= time_now - head_stamp[link];
                 long_age[link] <= head_epoch[link] == 2'd2 ||
                                   (head_epoch[link] == 2'd1 && time_now >= head_stamp[link]);
@@ -170,6 +177,7 @@ module tfb_merger (
 
     // DECIDE
     logic [3:0]  expired;
+    logic [3:0]  expired_early;
     logic [3:0]  candidate;
     logic [3:0]  oldest;
     logic [1:0]  pick;
@@ -181,6 +189,7 @@ module tfb_merger (
     always_comb begin
         for (int link = 0; link < 4; link++) begin
             expired[link] = long_age[link] || age[link] >= timeout;
+            expired_early[link] = long_age[link] || {1'b0, age[link]} >= timeout_early;
         end
     end
 
@@ -222,7 +231,19 @@ module tfb_merger (
         end
     end
 
-    assign ready = has_pick && ((enable & ~head_valid) == '0 || (match & expired) != '0);
+    // A frame cut short by an extra heartbeat, a lock loss or an rx reset
+    // can close up to one heartbeat interval before the other links' frames
+    // of its orbit, so its wait is one heartbeat interval longer. A newer
+    // frame shows that its link has finished the picked orbit.
+    logic [3:0] timed;
+    logic [3:0] timed_early;
+
+    assign timed = candidate & (~match | regular);
+    assign timed_early = match & ~regular;
+
+    assign ready = has_pick && ((enable & ~head_valid) == '0 ||
+                                (timed & expired) != '0 ||
+                                (timed_early & expired_early) != '0);
 
     // DECISION REGISTERS
     logic        do_discard;
