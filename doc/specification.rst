@@ -251,7 +251,7 @@ Clocks and modes
    * - ``scan_clk``
      - 40 ns
      - 1.2 / 0.05 ns
-     - reaches every flop through one clock mux per domain, shift only
+     - reaches every flop through one clock mux per domain while ``scan_mode`` is high
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,10 @@ Scan
 ----
 
 The design has 48 chains. Every flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) and the chains are stitched
-by location after placement. In ``shift`` each domain's clock mux selects ``scan_clk``.
+by location after placement. While ``scan_mode`` is high, each domain's clock mux selects ``scan_clk``. With
+``scan_en`` high as well the chains shift (mode ``shift``). With ``scan_en`` low every flop captures its functional
+input on ``scan_clk``, which is the capture state of a scan test. The testbench uses it to run the links on
+``scan_clk`` alone with the functional clocks held low. Only ``func`` and ``shift`` are timed modes.
 
 .. list-table::
    :header-rows: 1

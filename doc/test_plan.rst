@@ -29,6 +29,9 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
    * - ``+test=stall_long``
      - long ``out_ready`` stalls with traffic running. Whole links are dropped as overflowed, every beat sent is
        correct, no beat is lost or repeated, traffic recovers, and the free-page count is back to 192 at the end.
+       Before the stalls, thirteen long frames (1,076 to 1,124 blocks) overflow on all four links at once, so the
+       higher links wait for the rollbacks of the lower ones with full beat buffers, and their closing heartbeats
+       fall before, inside and after that wait.
      - R3
    * - ``+test=stall_toggle``
      - ``out_ready`` toggling every cycle, then at random. Every beat is taken exactly once.
@@ -68,7 +71,9 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
    * - ``+test=registers``
      - every register with its reset value, RW and RO behaviour, ``s_axi_wstrb``, unmapped addresses, address before
        data and data before address, back-to-back accesses, a read and a write meeting on one register, counter
-       clear
+       clear. It starts with ``scan_mode`` high and ``scan_en`` low, the functional clocks held low and ``scan_clk``
+       running at 40 ns, so every flop runs on ``scan_clk``. ``STATUS`` must show no lock before 64 blocks and all
+       four links locked after 150.
      -
 
 Each counterexample that a Murphi model finds becomes a case in one of these runs. Where the timing of the links
@@ -145,3 +150,115 @@ Coverage and mutants
 - The runs catch at least 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 - A surviving mutant gets a better test, and the design is never changed to remove one.
 - A run that fails stays in the list as a miss, with its reason in tb/pending, until it passes.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The default draw of ``signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`` left eight survivors, and
+the same check on ``tfb_link`` (the partition's mutants go into all four instances) left eight more. We answered
+each one with a run that catches it where some legal stimulus shows the change at the ports. The others are listed
+here with the reason why no test can see them, or why none does yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Level
+     - Mutant
+     - Outcome
+   * - top
+     - link 1's rx clock mux keeps ``rx_clk1`` when ``scan_mode`` is high
+     - caught by ``+test=registers``, whose ``scan_mode`` phase finds link 1's lock bit unchanged
+   * - top
+     - entry 5 of link 2's beat buffer is loaded in every cycle that its write index points at it
+     - caught by ``+test=stall_long``. A full buffer with a heartbeat waiting overwrites its oldest beat with a
+       frame end, and the overflow and discard counters of link 2 are off by one
+   * - top
+     - the free list never clears the bit of page 170 when the page is taken
+     - unreachable. The free list hands out the lowest free page, and at most about 140 pages are out of its bitmap
+       at once (the 137 of the Interface note, section Overflow, plus its candidate and staged page), so page 170
+       is never taken
+   * - top
+     - the slot base of page 175 has row 498 instead of 466
+     - unreachable, for the same reason
+   * - top
+     - link 0's packer loses a frame end that has to wait (``pending`` stuck at 0)
+     - unreachable. A frame end waits only for a full beat buffer, and link 0's never fills. The top withholds
+       ``wr_gnt`` for long only while a link's open frame is rolled back, one page per cycle and lowest link first,
+       so link 0 waits about 33 cycles at most, while eight beats and the port register take 36 words, about 41
+       core cycles at one word per ``rx_clk`` cycle.
+       In the pile-ups of ``+test=stall_long`` the buffers of links 1 to 3 fill and link 0's does not
+   * - top
+     - link 1's FIFO read side counts its reset stretch 4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0
+     - equivalent. The stretch is non-zero for the same four cycles and is read nowhere else
+   * - top
+     - link 1's core half of the reset handshake shows ``cleared`` at all times
+     - not visible. After an rx reset the core half has cleared its pointers before the rx request falls, as in
+       the design. After a core reset the core half clears its pointers in its first held cycle, so the rx half,
+       which now stops waiting for ``cleared``, still finds both pointers at zero. The link only resumes writing a
+       few cycles earlier, while ``cfg_enable`` is still low from the reset, and the specification does not fix
+       that cycle
+   * - top
+     - link 1's core half enters hold two cycles after its reset instead of at once
+     - not visible. ``core_rst_sync_n`` stays low for at least six cycles, which keeps ``word_valid`` and the loss
+       marker in reset over the two cycles, and the pointers are cleared before the half leaves hold
+   * - partition
+     - ``rx_clk`` mux keeps the functional clock when ``scan_mode`` is high
+     - caught by ``+test=registers``, as at the top
+   * - partition
+     - the packer drops a beat that finds the beat buffer full without setting the overflow flag
+     - caught by ``+test=stall_long``. Frames of links 1 and 2 are delivered with words missing
+   * - partition
+     - the packer loses the orbit flag of a frame end that waits for room
+     - caught by ``+test=stall_long``. The frame with the flipped orbit is sent as overflowed instead of discarded
+   * - partition
+     - while a frame end waits for room, the packer clears its overflow state, or clears bit 2 of its beat count
+     - not caught yet. Both change only the overflow flag and ``wr_words`` of the waiting frame end, which the top
+       ignores when it is dropping that frame. In our runs the beat buffer fills only while the top rolls back the
+       open frame, so every frame that closes into a full buffer is one the top drops. A frame that the top still
+       writes would have to close into a full buffer after the rollback of an earlier frame whose end was lost
+       (eight closed frames waiting), and no run builds that case yet
+   * - partition
+     - the rx reset synchronizer stretches for two cycles instead of four
+     - not visible. The rx request then lasts three rx cycles instead of five. It rises two cycles after the last
+       FIFO write, so the core half has read every word when it sees the request and enters hold at once
+   * - partition
+     - the rx half of the handshake leaves hold up to three cycles late (its cleared count wraps)
+     - not visible. After an rx reset those cycles come long before lock, and after a core reset they fall
+       while ``cfg_enable`` is low, at a restart cycle that the specification leaves open
+   * - partition
+     - the core half raises ``cleared`` during its own reset
+     - not visible, for the reasons of the top's ``cleared`` mutant above
+
+The mutant and coverage figures before and after these runs were added come from ``signoff run ... --only
+lock,design,bench,mutants`` and ``--only coverage`` on each configuration. The partition's configuration needs the
+``[[macro]]`` entry of the page buffer's SRAM, which the top's bench instantiates, or its bench does not build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Before
+     - After
+   * - top mutants, all modules
+     - 27 of 30
+     - 28 of 30
+   * - top mutants, control logic
+     - 15 of 20
+     - 16 of 20
+   * - partition mutants, all modules
+     - 23 of 30 (below the bar)
+     - 26 of 30
+   * - partition mutants, control logic
+     - 19 of 20
+     - 19 of 20
+   * - top lines, branches
+     - 99.53%, 99.25%
+     - 99.81%, 99.75%
+   * - partition lines, branches
+     - 98.97%, 97.85%
+     - 100%, 100%
+
+The one place the top's runs never reach is the descriptor queue's count of time-stamp wraps, because the stamp
+wraps once every 65,536 units of 8 core cycles (4.55 ms), far beyond any run.

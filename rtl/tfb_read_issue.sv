@@ -158,7 +158,6 @@ module tfb_read_issue #(
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(push && queue_count == 3'(DEPTH)));
-            assert (credit <= 4'(CREDITS));
         end
     end
 

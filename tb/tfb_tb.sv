@@ -24,6 +24,9 @@ module tfb_tb;
   logic core_clk = 0;
   logic axi_clk = 0;
   logic [3:0] rx_clk = '0;
+  logic scan_clk = 0;
+  logic scan_mode = 0;
+  bit scan_phase = 0;                      // functional clocks held low at the pins
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -63,6 +66,23 @@ module tfb_tb;
     end
   end
 
+  // scan_clk only in the scan phase
+  always begin
+    wait (scan_phase);
+    #20.0 scan_clk = 1;
+    #20.0 scan_clk = 0;
+  end
+
+  logic core_clk_pin;
+  logic axi_clk_pin;
+  logic [3:0] rx_clk_pin;
+  logic [3:0] source_clk;
+
+  assign core_clk_pin = core_clk && !scan_phase;
+  assign axi_clk_pin = axi_clk && !scan_phase;
+  assign rx_clk_pin = rx_clk & {4{!scan_phase}};
+  assign source_clk = scan_phase ? {4{scan_clk}} : rx_clk;
+
   // DUT
   logic [3:0] rx_rst_n = '0;
   logic [63:0] rx_data[4];
@@ -93,10 +113,10 @@ module tfb_tb;
   logic [47:0] scan_out;
 
   tfb_top dut (
-      .rx_clk0(rx_clk[0]),
-      .rx_clk1(rx_clk[1]),
-      .rx_clk2(rx_clk[2]),
-      .rx_clk3(rx_clk[3]),
+      .rx_clk0(rx_clk_pin[0]),
+      .rx_clk1(rx_clk_pin[1]),
+      .rx_clk2(rx_clk_pin[2]),
+      .rx_clk3(rx_clk_pin[3]),
       .rx_rst_n0(rx_rst_n[0]),
       .rx_rst_n1(rx_rst_n[1]),
       .rx_rst_n2(rx_rst_n[2]),
@@ -113,8 +133,8 @@ module tfb_tb;
       .out_valid(out_valid),
       .out_last(out_last),
       .out_ready(out_ready),
-      .core_clk(core_clk),
-      .axi_clk(axi_clk),
+      .core_clk(core_clk_pin),
+      .axi_clk(axi_clk_pin),
       .core_rst_n(core_rst_n),
       .axi_rst_n(axi_rst_n),
       .s_axi_awvalid(s_axi_awvalid),
@@ -136,9 +156,9 @@ module tfb_tb;
       .s_axi_rready(s_axi_rready),
       .s_axi_rdata(s_axi_rdata),
       .s_axi_rresp(s_axi_rresp),
-      .scan_clk(1'b0),
+      .scan_clk(scan_clk),
       .scan_en(1'b0),
-      .scan_mode(1'b0),
+      .scan_mode(scan_mode),
       .scan_in(48'h0),
       .scan_out(scan_out)
   );
@@ -146,7 +166,7 @@ module tfb_tb;
   // LINK SOURCES
   for (genvar i = 0; i < 4; i++) begin : gen_link
     tfb_link_source source (
-        .rx_clk(rx_clk[i]),
+        .rx_clk(source_clk[i]),
         .link(i),
         .rx_data(rx_data[i]),
         .rx_header(rx_header[i])
@@ -506,6 +526,41 @@ module tfb_tb;
       board.links[i].default_fate = FATE_DELIVER;
   endtask
 
+  // Every link overflows in the top at once, so the higher links wait for the rollbacks of the lower ones with full
+  // beat buffers, and the length of each long frame moves its closing heartbeat across that wait. Some long frames
+  // of links 2 and 3 carry a flipped orbit bit, and the top must still discard them after their frame end waited.
+  task automatic rollback_pileup(input int first, input int last, input int step);
+    logic [31:0] orbit;
+    logic [31:0] long_orbit;
+    int frames;
+    wait_slots(3, 1);
+    frames = 0;
+    for (int i = 0; i < 4; i++) begin
+      tfb_link_model link;
+      link = board.links[i];
+      orbit = link.orbit;
+      link.period_plan.push_back(400 - heartbeat_offset[i]);
+      frames = 1;
+      for (int length = first; length <= last; length += step) begin
+        long_orbit = orbit + 32'(frames);
+        link.period_plan.push_back(length);
+        link.period_plan.push_back(400);
+        link.planned_fate[long_orbit + 32'd1] = FATE_ANY;
+        if (i >= 2 && frames % 8 == 3) begin
+          link.flip_at[long_orbit] = 32'h0010_0000;
+          link.planned_overflow[long_orbit ^ 32'h0010_0000] = 1;
+          board.expect_status(16'(long_orbit), i, LINK_LATE);
+        end else begin
+          link.planned_fate[long_orbit] = FATE_OVERFLOW;
+          board.expect_status(16'(long_orbit), i, LINK_OVERFLOWED);
+        end
+        frames += 2;
+      end
+      link.period_plan[$] = 400 + heartbeat_offset[i];
+    end
+    wait_slots(3, frames + 1);
+  endtask
+
   task automatic run_stall_long();
     setup_links(400, 100, 0, 64, 0, 25, 50, 75, 32'h0007FFF0);
     set_enable(4'hF);
@@ -522,6 +577,10 @@ module tfb_tb;
       board.expect_status(board.links[i].open_frame.orbit[15:0], i, LINK_OVERFLOWED);
     end
     wait_slots(0, 3);
+
+    // rollbacks of all links at once
+    rollback_pileup(1076, 1124, 4);
+    wait_slots(0, 2);
 
     // long stalls with traffic running
     wait_quiet(1000.0);
@@ -1015,6 +1074,58 @@ module tfb_tb;
     finish_run();
   endtask
 
+  // SCAN CAPTURE
+  clocking scan_sample @(posedge scan_clk);
+    input s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp;
+  endclocking
+
+  task automatic scan_read(input logic [11:0] address, output logic [31:0] data);
+    int count;
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1;
+    count = 0;
+    do begin
+      @(scan_sample);
+      count++;
+    end while (scan_sample.s_axi_arready !== 1'b1 && count < 200);
+    s_axi_arvalid <= 0;
+    count = 0;
+    do begin
+      @(scan_sample);
+      count++;
+    end while (scan_sample.s_axi_rvalid !== 1'b1 && count < 200);
+    if (count >= 200 || scan_sample.s_axi_rresp !== OKAY)
+      fail($sformatf("scan_mode read %h: no response or %b", address, scan_sample.s_axi_rresp));
+    data = scan_sample.s_axi_rdata;
+  endtask
+
+  // With scan_mode high and scan_en low every flop runs on scan_clk, so the links must lock with their own clocks
+  // held still. Lock is read twice because a domain left on a still clock would keep its power-up value.
+  task automatic scan_capture();
+    logic [31:0] data;
+    scan_mode = 1;
+    scan_phase = 1;
+    repeat (8) @(posedge scan_clk);
+    rx_rst_n <= '1;
+    core_rst_n <= 1;
+    axi_rst_n <= 1;
+    repeat (24) @(posedge scan_clk);
+    scan_read(REG_STATUS, data);
+    if (data[3:0] !== 4'h0)
+      fail($sformatf("scan_mode: STATUS lock %b before 64 blocks", data[3:0]));
+    repeat (150) @(posedge scan_clk);
+    scan_read(REG_STATUS, data);
+    if (data !== {8'h0, 8'(FREE_IDLE), 8'h0, 4'h0, 4'hF})
+      fail($sformatf("scan_mode: STATUS %h after 150 blocks", data));
+    rx_rst_n <= '0;
+    core_rst_n <= 0;
+    axi_rst_n <= 0;
+    repeat (2) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_mode = 0;
+    scan_phase = 0;
+  endtask
+
   // REGISTERS RUN
   task automatic run_registers();
     logic [31:0] data;
@@ -1163,16 +1274,20 @@ module tfb_tb;
   endtask
 
   initial begin
-    board = new();
-    board.verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    board = new();
     case (test_name)
       "workload": limit_ns = 420000.0;
       "heartbeat": limit_ns = 160000.0;
-      "stall_long": limit_ns = 150000.0;
+      "stall_long": limit_ns = 400000.0;
       default: limit_ns = 120000.0;
     endcase
+    if (test_name == "registers") begin
+      scan_capture();
+      board = new();
+    end
+    board.verbose = $test$plusargs("verbose");
     release_all_resets();
     case (test_name)
       "workload": run_workload();

@@ -97,6 +97,7 @@ package tfb_tb_pkg;
     bit running;                 // heartbeats and packets are produced
     bit silent;                  // heartbeat slots pass without a block
     int period;
+    int period_plan[$];          // lengths of the next frames, then period again
     int countdown;
     int fill_pct;                // share of blocks inside packets
     int length_min;
@@ -112,6 +113,7 @@ package tfb_tb_pkg;
     int skip_heartbeats;
     bit repeat_next;
     logic [31:0] flip_next;
+    logic [31:0] flip_at[logic [31:0]];   // bits flipped in the heartbeat of an orbit
     int delay_next;
     int extra_at;                // block of the interval that carries an extra heartbeat, -1 for none
     int crc_errors;
@@ -154,6 +156,8 @@ package tfb_tb_pkg;
     int packet_seen;
     logic [31:0] packet_check;
     fate_t default_fate;
+    fate_t planned_fate[logic [31:0]];
+    bit planned_overflow[logic [31:0]];
     int serial;
 
     // expected counters since the last clear
@@ -277,7 +281,7 @@ package tfb_tb_pkg;
           delay_next = -delay_next;
         end else begin
           logic [31:0] carried;
-          countdown = period;
+          countdown = period_plan.size() > 0 ? period_plan.pop_front() : period;
           if (delay_next < 0) begin
             countdown = period + delay_next;
             delay_next = 0;
@@ -288,6 +292,8 @@ package tfb_tb_pkg;
           repeat_next = 0;
           carried = carried ^ flip_next;
           flip_next = '0;
+          if (flip_at.exists(orbit))
+            carried = carried ^ flip_at[orbit];
           orbit = orbit + 1;
           bunch = bunch + 12'd7;
           barrier = -1;
@@ -546,7 +552,9 @@ package tfb_tb_pkg;
             fail($sformatf("bench: link %0d heartbeat inside a packet", index));
           close_frame(now, 1, payload[63:32], '0);
           if (enabled) begin
-            open_frame = new(index, serial++, payload[63:32], now, default_fate);
+            open_frame = new(index, serial++, payload[63:32], now,
+                             planned_fate.exists(payload[63:32]) ? planned_fate[payload[63:32]] : default_fate);
+            open_frame.expect_overflow = planned_overflow.exists(payload[63:32]);
             frame_previous = heartbeat_last;
             frame_previous_valid = heartbeat_valid;
             frames.push_back(open_frame);
