@@ -3,7 +3,8 @@ Design review
 
 The first plan was reviewed against the hand-off sheet before any design work, and a second review covered the plan
 after those fixes. Both worked concrete cases through the plan and report only faults shown by a failing case. R1 to
-R7 come from the first review and cases 1 to 6 from the second, which all hold for the first plan too. The
+R7 come from the first review and cases 1 to 6 from the second, which all hold for the first plan too. M1 was
+found by the reference model and changed the merger rules, so it is kept here as well. The
 specification and the `Interface <interface.rst>`__ note now carry every fix.
 
 .. list-table::
@@ -121,6 +122,14 @@ specification and the `Interface <interface.rst>`__ note now carry every fix.
      - Two signals each way, reset request and cleared. A half leaves reset when no request is active and it has
        seen the other half cleared since the latest request began (Interface, Resets of one domain).
      - ``+test=reset_rx``, ``+test=reset_core``
+   * - M1
+     - Found by the reference model after the fix of case 5. Link 1 sees an extra heartbeat 0.5 us into a 4 us
+       frame. Its short frame starts the orbit's timeout, which passes before the other links close, so the other
+       three links are late and their frames are discarded.
+     - high
+     - A head frame with the gap or lock-loss flag may have closed early, so its close starts a wait one heartbeat
+       interval longer. A newer head frame also starts the wait (Interface, Merger rules).
+     - ``+test=heartbeat``, ``+test=lock``, the model test of the extra heartbeat early in a frame
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).
