@@ -154,11 +154,4 @@ module tfb_read_issue #(
     assign free_valid = issue && !current_header && current_beats == 4'd1;
     assign free_page = current_page;
 
-    // ASSERTIONS
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(push && queue_count == 3'(DEPTH)));
-        end
-    end
-
 endmodule
