@@ -1,0 +1,291 @@
+Own checks: timing and power grid
+=================================
+
+Annatto-TFB is hardened in two levels. The link partition ``tfb_link`` is one layout, placed four times in
+``tfb_top`` as ``u_link0`` to ``u_link3``, and the top times it by its Liberty view. Sign-off judges each level on its
+own, so it never sees a path that crosses the partition boundary, the skew of ``core_clk`` across both levels, the
+spread between the bits of a Gray pointer bus, or current density in the power grid. Five short scripts of our own
+cover these. They run from ``flow/sta.mk``, and each has a bad input that must make it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Target
+     - Runs
+     - Files
+   * - ``make gray-report``
+     - delay and spread of every Gray pointer bus, on the partition's layout, at slow and fast
+     - ``scripts/gray_report.tcl``
+   * - ``make flat-timing``
+     - setup and hold of the flat design in ``func`` and ``shift``, at slow and fast
+     - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
+   * - ``make clock-report``
+     - skew and insertion of every clock at every flop and macro, flat, at slow and fast; these are also the
+       clock-tree reports of the hand-off
+     - ``scripts/clock_report.tcl``
+   * - ``make link-inputs``
+     - slack of every ``rx_data`` and ``rx_header`` bit of every partition against ``rx_clk<i>`` at the pin
+     - ``scripts/link_inputs.tcl``
+   * - ``make em-check``
+     - current density of every supply wire and via of each level
+     - ``scripts/em_check.py``, ``scripts/em_shapes.tcl``
+   * - ``make sta-checks``
+     - all five
+     -
+
+Every check prints one ``PASS`` or ``FAIL`` line for each corner or level and exits non-zero on a miss. A missing
+database, netlist, SPEF or current file, an SDC warning that is not expected, an error or crash of OpenROAD or
+OpenSTA, and a figure that cannot be measured (an ideal clock, a bus without a bounded path) all fail.
+
+Limits
+------
+
+The figures are the specification's (Crossings, and Timing and Clock trees under Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Check
+   * - Gray bus, datapath delay of each bit
+     - 4.0 ns
+     - ``gray-report``
+   * - Gray bus, spread between its bits
+     - 1.0 ns
+     - ``gray-report``
+   * - ``core_clk`` skew, every flop and macro of both levels
+     - 0.8 ns
+     - ``clock-report``
+   * - ``core_clk`` insertion, late arrival at any flop or macro
+     - 5.1 ns
+     - ``clock-report``
+   * - ``rx_clk<i>`` skew in one partition
+     - 0.5 ns
+     - ``clock-report``, ``link-inputs``
+   * - ``rx_clk<i>`` insertion from the partition pin
+     - 2.7 ns
+     - ``clock-report``
+   * - link inputs, setup and hold slack against the top's 4.5 ns and 1.0 ns input delays
+     - 0 ns
+     - ``link-inputs``
+   * - flat setup and hold WNS in every mode
+     - 0 ns
+     - ``flat-timing``
+   * - current over the LEF's DC limit, per wire and per via
+     - 1.0
+     - ``em-check``
+
+The macros are planned about 0.4 ns ahead of their registers. The clock report gives that offset but does not
+judge it, because the figure is approximate. ``axi_clk`` is reported beside ``core_clk`` and not judged either.
+
+Inputs
+------
+
+Each check takes the newest database of each level (``6_final``, ``5_route``, ``4_cts`` or ``3_place``), and a level
+counts as having a clock tree from ``4_cts`` on. Netlists and parasitics are taken as a pair, so that their names
+agree:
+
+- once sign-off has extracted a level: its ``layout/final.v`` and ``parasitics/CORNER.spef`` under ``LINK_SIGNOFF``
+  or ``TOP_SIGNOFF`` (default ``build/signoff/tfb_link`` and ``build/signoff/tfb_top``),
+- once the flow has routed a level: ``6_final.v`` and ``6_final.spef``, one nominal extraction that serves both
+  corners,
+- before that: a netlist written from the database by ``scripts/level_views.tcl``, fill and decap cells left out,
+  and no parasitics.
+
+Each report names the files that it read. Reports and logs go to ``build/sta`` (``STA_DIR``).
+
+Gray-bus report
+---------------
+
+The report finds the buses by query. A bus is the set of indexed first stages (``stage1[i]``) of one synchronizer
+instance, so it finds the write pointer (rx to core), the read pointer (core to rx) and the two bits of the FIFO
+reset handshake each way, which the SDC bounds like the pointers. It reads the partition's database with its own
+SDC in ``func``, one corner a session, with the extracted SPEF of a final database or else the placement estimate
+from the platform's layer RC.
+
+For each bit it takes the bounded path from the other clock's flop (the SDC's ``set_max_delay
+-ignore_clock_latency``). The datapath delay is the arrival at D, counted from the launching clock pin, with the
+SDC's 5% late derate. The spread is taken on the arrival at D counted from the clock source, so the launching
+flops' own clock skew is part of it. A bit without a bounded path fails.
+
+The four copies share one layout and the paths lie wholly inside it, so one report covers ``u_link0`` to ``u_link3``.
+Until the partition has a tree the launching flops are clocked ideally, and the spread is that of the datapaths alone.
+
+Flat timing
+-----------
+
+``scripts/flat_design.tcl`` builds the flat design in OpenSTA. It reads the Liberty of one corner, the partition
+netlist and then the top's, links ``tfb_top`` with the four copies, reads the top's parasitics and the partition's
+once for each copy (``read_spef -path u_link<i>``), then the top's SDC for the mode.
+
+The top's SDC times each partition by its Liberty, so the flat run adds the partition's own crossing bounds for each
+copy, found by the same query as in the partition's SDC: pointer and handshake bits at 4.0 ns, lock status, the rx
+reset input and the FIFO entries at 8.68 ns, each with its hold false path. The top's bounds on
+``u_link<i>/rx_rst_n`` name the block's pin, which is no endpoint once the partition is read. Those four warnings
+are expected, and the bound from the ``rx_rst_n<i>`` port takes their place. Every other SDC warning fails the run.
+
+Clocks follow the top's SDC, which propagates them once ``::clock_tree_built`` is set. That is set only when both
+levels have a tree. With a tree in the partition alone, ``rx_clk0`` to ``rx_clk3`` are propagated before the mode's
+SDC is read, because their trees lie wholly inside the partitions, and ``core_clk``, ``axi_clk`` and ``scan_clk``
+stay ideal.
+
+``flat_timing.tcl`` reports setup and hold WNS and TNS, the worst endpoints of each path group, the worst path of
+each kind, and unconstrained endpoints, which fail the run. It also prints the count of unannotated drivers, which is
+not judged: the partition's clock-tree dummy loads have no net, and a net that crosses the boundary is annotated
+only on the side whose SPEF has been read.
+
+Clock report
+------------
+
+The clock report reads the flat design in ``func`` and takes, at every register clock pin of each clock, the early
+and late arrival of its rising edge. Clock gates are not sinks. Skew is the spread of the arrivals midway between
+early and late, so the 5% derates cancel, and insertion is the latest late arrival. For ``rx_clk<i>`` the insertion
+counts from the partition pin, taken at the leaf pin that it feeds inside the partition. The report lists each level
+apart (top flops, top macros, each partition), and ends with OpenSTA's own ``report_clock_latency`` and
+``report_clock_skew`` for the propagated clocks. A ``.csv`` beside each report holds every sink's arrivals.
+
+A clock that is still ideal is not measured and fails, so ``core_clk`` fails until the top has its tree.
+
+Link inputs
+-----------
+
+For each partition, every ``rx_data<i>`` and ``rx_header<i>`` pin is timed flat against ``rx_clk<i>``, with the top's
+input delays of 4.5 ns (max) and 1.0 ns (min) against the clock at the pin. The report gives the worst setup and
+hold slack from each pin and the register that it reaches.
+
+The input registers must stay on the balanced rx tree (review finding R7). An input register fails when its clock
+arrival lies more than 0.5 ns from that of any other register of the partition's rx tree, which is where an early
+branch shows. The check needs the rx tree and fails while ``rx_clk<i>`` is ideal.
+
+Current density
+---------------
+
+``scripts/em_shapes.tcl`` writes the supply wires, the vias (with their cut count) and the supply pin shapes of every
+cell, macro and partition from the level's final database. ``scripts/em_check.py`` reads the DC limits of every layer
+from the technology LEF (``DCCURRENTDENSITY AVERAGE``, a single value or a width table) and every row of sign-off's
+``ir/NET.current.csv`` (currents in amperes), and matches each row to the database:
+
+- A row between two nodes of one layer is a wire. Its width is that of the supply wire that holds both nodes, across
+  the direction of the row, and its limit is the layer's figure in mA per um of width.
+- A row between two layers is a via on the cut layer between them. The solver splits a via array into several rows,
+  so their currents are added up for the via and compared with the limit per cut times its cuts.
+- A row inside one shape of a cell's or macro's supply pin takes that shape's width. A row from a pin to the rail or
+  to the next cell's pin, which no single shape holds, is judged at the layer's minimum width.
+
+The report gives the worst ratio of current to limit for each net and layer. A ratio over 1.0 fails, as do a row
+that matches no layer, wire or via, a layer without a limit, and a line that cannot be read. The check needs
+sign-off's IR run of the level (``signoff run ... --only ir``), and fails while that has not run.
+
+Failure demonstrations
+----------------------
+
+Each bad input is made by a script in ``tests/cases`` from the current database, or is kept there, and a make
+target expects the failure and the line that names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Bad input
+     - Expected line
+   * - ``gray-report-fails``
+     - the first stage of write pointer bit 2 is moved to the far corner of the partition
+       (``tests/cases/gray_detour.tcl``), so its wire crosses the partition
+     - ``FAIL gray slow: u_fifo_read.u_write_sync: ... spread``
+   * - ``flat-timing-fails``
+     - twelve delay cells ahead of ``u_link2/wr_gnt`` in the top (``tests/cases/flat_detour.tcl``), a path that the
+       partition's Liberty hides
+     - ``FAIL flat func slow: ... setup WNS -`` and a violated endpoint in ``u_link2``
+   * - ``clock-report-fails``
+     - the input register of ``rx_data[5]`` clocked from the root of the rx tree (``tests/cases/early_rx_branch.tcl``)
+     - ``FAIL clocks slow: ... rx_clk0 skew``
+   * - ``link-inputs-fails``
+     - the same early branch
+     - ``FAIL link inputs slow: link 0: 1 input registers off the balanced tree``
+   * - ``em-check-fails``
+     - a Metal4 strap carrying 5 mA (``tests/cases/em_over_limit``), and a row on no wire
+       (``tests/cases/em_unmatched``)
+     - ``1 layers over`` and ``1 rows unmatched``
+
+Last results
+------------
+
+The figures below come from one ``make sta-checks`` run, with ``tfb_link`` at ``6_final`` (routed, with the flow's
+own extraction) and ``tfb_top`` at ``4_cts`` (clock tree built, timing repaired, not routed). ``TOP_ODB`` named a copy
+of that database, so that every check read the same one while the flow went on. Neither level had been through
+sign-off, so the top was timed without parasitics and the partition with the flow's nominal extraction at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 28 14
+
+   * - Check
+     - Slow
+     - Fast
+     - Result
+   * - Gray buses (4), longest delay
+     - 0.764 ns
+     - 0.322 ns
+     - pass
+   * - Gray buses (4), widest spread
+     - 0.199 ns (write pointer)
+     - 0.087 ns
+     - pass
+   * - flat ``func``, setup / hold WNS
+     - 0.421 / -1.432 ns
+     - 2.805 / -0.615 ns
+     - fail
+   * - flat ``shift``, setup / hold WNS
+     - 24.950 / -1.567 ns
+     - 27.151 / -0.725 ns
+     - fail
+   * - ``core_clk`` skew / insertion
+     - 1.578 / 4.161 ns
+     - 0.676 / 1.793 ns
+     - fail
+   * - ``core_clk`` macros from the flops' mean
+     - -0.463 ns
+     - -0.198 ns
+     - reported
+   * - ``rx_clk<i>`` skew / insertion from the pin
+     - 0.126 / 1.265 ns
+     - 0.055 / 0.547 ns
+     - pass
+   * - link inputs, worst setup / hold slack
+     - 4.996 / 0.704 ns
+     - 5.137 / 0.837 ns
+     - pass
+   * - current density
+     - not run
+     -
+     - fail
+
+What the failures show:
+
+- The ``core_clk`` skew at slow is the top's own spread and the levels' offset together. The top's flops arrive
+  from 2.340 to 3.700 ns, 1.36 ns apart on their own, and the partitions' flops later still, from 3.168 ns
+  (``u_link0``) to 3.918 ns (``u_link2``). Each partition's tree is only about 0.3 ns wide.
+- The worst ``func`` hold misses are on the SRAM data inputs (``A_DIN``), whose clock pins are early, and on the
+  scan inputs of the AXI slave's write data registers on ``axi_clk``. In ``shift`` the worst is
+  ``cfg_link_enable[2]``. The top had no parasitics in this run, so the hold figures will move with the top's
+  routing.
+- Current density was not measured, because sign-off's IR run has not been made on either level.
+
+As a trial of the script only, ``em_check.py`` was run on the partition's ``6_final`` database with currents from
+OpenROAD's own ``analyze_power_grid``, at the typical corner with the default activity and fed over all the
+partition's supply pins. Every one of its 238,867 rows matched a wire, via or pin, and the worst ratio was 0.222
+(Metal1 rail of ``VSS``), with vias at 0.073 or less. These currents are not sign-off's, and the figure only shows
+that the check reads and matches a real grid.
+
+Still to run
+------------
+
+- Flat timing and the clock report on the routed top with sign-off's parasitics for both levels, which replaces
+  the missing top parasitics of the run above.
+- The Gray-bus report with sign-off's slow and fast extraction in place of the flow's nominal one.
+- The current-density check, on sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of each level.
