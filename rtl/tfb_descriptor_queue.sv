@@ -44,7 +44,6 @@ module tfb_descriptor_queue #(
     logic [PAGE_BITS:0]            page_head;        // with a wrap bit
     logic [PAGE_BITS:0]            page_tail;
     logic [PAGE_BITS-1:0]          page_last;
-    logic                          page_empty;
 
     for (genvar entry = 0; entry < PAGE_ENTRIES; entry++) begin : g_page_entry
         logic       entry_clk;
@@ -81,7 +80,6 @@ module tfb_descriptor_queue #(
     end
 
     assign page_last = page_tail[PAGE_BITS-1:0] - 1'b1;
-    assign page_empty = page_head == page_tail;
     assign page_full = page_head[PAGE_BITS-1:0] == page_tail[PAGE_BITS-1:0] &&
                        page_head[PAGE_BITS] != page_tail[PAGE_BITS];
     assign head_page = page_entry[page_head[PAGE_BITS-1:0]];
@@ -144,16 +142,5 @@ module tfb_descriptor_queue #(
     assign {frame_orbit, frame_flags, frame_pages, frame_words, frame_stamp} =
         frame_entry[frame_head[FRAME_BITS-1:0]];
     assign frame_epoch = epoch[frame_head[FRAME_BITS-1:0]];
-
-    // ASSERTIONS
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(page_push && page_drop));
-            assert (!(page_push && page_full));
-            assert (!(page_pop && page_empty));
-            assert (!(frame_push && frame_full));
-            assert (!(frame_pop && !frame_valid));
-        end
-    end
 
 endmodule

@@ -43,7 +43,8 @@ module tfb_link_gray_pointer #(
     end
 
     // ONE BIT PER STEP
-    assign gray_step = gray ^ gray_next;
+    // Taken from the count alone, so that it holds from any power-up value.
+    assign gray_step = (count ^ (count >> 1)) ^ gray_next;
 
     always_ff @(posedge clk) begin
         if (!clear && advance) begin

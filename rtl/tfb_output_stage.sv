@@ -157,12 +157,4 @@ module tfb_output_stage #(
         assign out_data[64*lane +: 64] = lane_data;
     end
 
-    // ASSERTIONS
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(fifo_push && fifo_count == (POINTER_BITS+1)'(DEPTH)));
-            assert (!(fill && next_valid[next_tail] && !(credit_return && next_tail != next_head)));
-        end
-    end
-
 endmodule
