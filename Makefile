@@ -148,6 +148,9 @@ tfb_link_SDC := sdc/tfb_link.sdc
 $(eval $(call block_flow,tfb_link))
 
 -include flow/tfb_top/top.mk
+-include flow/checks.mk
+-include flow/sta.mk
+-include model/model.mk
 
 # CHECKS
 .PHONY: check-placed check-placed-fails
@@ -169,6 +172,7 @@ ci:
 	@test -f signoff/tfb_top.toml || { echo "ci: signoff/tfb_top.toml is missing"; exit 1; }
 	@test -f flow/tfb_top/top.mk || { echo "ci: flow/tfb_top/top.mk is missing"; exit 1; }
 	signoff run signoff/tfb_top.toml --only $(CI_TOP_CHECKS) --out build/ci/top_function
+	signoff run signoff/tfb_link.toml --only lock,design --out build/ci/tfb_link_function
 	$(MAKE) tfb_link-place
 	signoff run signoff/tfb_link.toml --early build/tfb_link/3_place.odb --out build/ci/tfb_link_early
 	$(MAKE) $(TOP_EARLY_NETLIST)

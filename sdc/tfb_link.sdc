@@ -84,6 +84,22 @@ if {$mode eq "shift"} {
     set_input_delay {*}$scan_outside -min 0.0 [get_ports $shift_inputs]
     set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
     set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+
+    # CROSSINGS IN SHIFT
+    # Every flop loads its scan input in shift, so the data pins of the synchronizers' first stages and of the FIFO
+    # read register take nothing from the other functional domain. Those paths keep no hold check here, as in the
+    # functional mode, where they are bounded instead. The link reset keeps its hold check, because it comes from a
+    # port. The FIFO read register is found from the FIFO entries.
+    set first_stage_data [get_pins -of_objects [get_cells *stage1*] -filter "lib_pin_name == D"]
+    set entry_outputs [get_pins -of_objects [get_cells entries*] -filter "direction == output"]
+    set fifo_read_data {}
+    foreach pin [get_fanout -from $entry_outputs -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend fifo_read_data $pin
+        }
+    }
+    set_false_path -hold -from [all_registers] -to $first_stage_data
+    set_false_path -hold -from [all_registers] -to $fifo_read_data
 } else {
     # LINK INPUTS
     # Against rx_clk at the pin: valid 4.5 ns after the edge, held 1.0 ns.

@@ -56,7 +56,13 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# MACROS
+# The partition holds no macro. The top's bench, which tests it in place, needs the page buffer's SRAM.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # CROSSINGS
+# The crossing search leaves out the shift mode, so the link reset has an entry for the functional mode alone.
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]

@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
+# buffer_ports and repair_design pass over an input held by case analysis, so the scan enable would drive every
+# scan flop from its pin. Its case analysis is lifted until repair_design has built its buffer tree.
+if {[info exists scan_enable]} {
+    unset_case_analysis [get_ports $scan_enable]
+}
 buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
 estimate_parasitics -placement
@@ -18,6 +23,9 @@ if {[info exists scan_chains]} {
 
 # REPAIR AND LEGALIZE
 repair_design
+if {[info exists scan_enable]} {
+    read_constraints
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

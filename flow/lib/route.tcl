@@ -33,16 +33,18 @@ detailed_route \
     -verbose 1
 
 # ANTENNAS
-# Diodes are placed on the routed wires, where the check is quicker than on global routes, and only the changed
-# nets are routed again. Fill makes way for them and comes back afterwards.
-if {[check_antennas -report_file $build_dir/5_route.antenna.rpt]} {
+# Diodes go on the detailed routes, because on the global routes of this partition the check had not finished after
+# 15 minutes. Fill makes way for them and comes back, and the changed nets are routed again. A round can leave a
+# few nets, so up to three rounds are run.
+set round 0
+while {[check_antennas -report_file $build_dir/5_route.antenna.rpt] && $round < 3} {
     remove_fillers
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
     detailed_route \
         -output_drc $build_dir/5_route.drc.rpt \
         -verbose 1
-    check_antennas -report_file $build_dir/5_route.antenna.rpt
+    incr round
 }
 
 global_connect

@@ -45,5 +45,7 @@ for info in list(merged.layer_infos()):
         copied += 1
 print("stream: %d pin labels copied" % copied)
 
-merged.write(output)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+merged.write(output, save_options)
 print("stream: wrote %s" % output)

@@ -36,6 +36,6 @@ read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${block}_$corner -cell_name $block $view_dir/${block}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$block.lef
-    write_verilog $view_dir/$block.v
+    file copy -force $build_dir/6_final.v $view_dir/$block.v
     file copy -force $build_dir/6_final.spef $view_dir/$block.spef
 }

@@ -71,6 +71,10 @@ proc chain_order {flops} {
 
 # STITCH
 set chain_report {}
+if {![info exists scan_port_buffer]} {
+    set scan_port_buffer sg13g2_buf_4
+}
+set port_buffer [[ord::get_db] findMaster $scan_port_buffer]
 dict for {source chains} $scan_chains {
     set flops [lsort -integer -index 0 [dict get $domain_flops $source]]
     set count [llength $flops]
@@ -92,7 +96,8 @@ dict for {source chains} $scan_chains {
             set data_net [[$inst findITerm Q] getNet]
         }
 
-        # The scan output was tied low in the netlist: drop the tie and drive the port from the chain's last flop.
+        # The scan output was tied low in the netlist: drop the tie and drive the port from the chain's last flop,
+        # through a buffer of its own so that the port is not on the flop's functional net.
         set port [$chip_block findBTerm "scan_out\[$chain\]"]
         set tie_net [$port getNet]
         if {$tie_net ne "NULL"} {
@@ -102,7 +107,13 @@ dict for {source chains} $scan_chains {
             $port disconnect
             odb::dbNet_destroy $tie_net
         }
-        $port connect $data_net
+        set buffer [odb::dbInst_create $chip_block $port_buffer "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $data_net
+        set port_net [odb::dbNet_create $chip_block "scan_out_$chain"]
+        [$buffer findITerm X] connect $port_net
+        $port connect $port_net
+        $buffer setLocation {*}[[lindex $order end] getLocation]
+        $buffer setPlacementStatus PLACED
         lappend chain_report [list $chain $source [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
 }

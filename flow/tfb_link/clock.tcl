@@ -9,3 +9,16 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
+
+# LINK INPUT HOLD
+# The input register is clocked about 1.5 ns after rx_clk at the pin, later than the 1.0 ns that the link data
+# holds, so every link input gets a delay cell behind its input buffer. Hold repair adds what a corner still needs.
+set index 0
+foreach port [get_ports {rx_data* rx_header*}] {
+    set input_buffer [get_cells -of_objects [get_pins -of_objects [get_nets [get_name $port]]]]
+    set input_net [get_nets -of_objects [get_pins -of_objects $input_buffer -filter "direction == output"]]
+    set loads [get_pins -of_objects $input_net -filter "direction == input"]
+    insert_buffer -buffer_cell $link_input_delay -load_pins $loads \
+        -buffer_name link_input_delay_$index -net_name link_input_delay_net_$index
+    incr index
+}

@@ -17,6 +17,7 @@ set scan_flop sg13g2_dfrbpq_1
 set scan_twin sg13g2_sdfrbpq_1
 set scan_enable scan_en
 set scan_chain_limit 1000
+set scan_port_buffer sg13g2_buf_4
 set scan_chains {
     rx_clk   {0 1}
     core_clk {2 3 4 5 6 7}
@@ -30,6 +31,7 @@ set clock_cluster_size 8
 set clock_buffer_distance 100
 set setup_margin 0.10
 set hold_margin 0.10
+set link_input_delay sg13g2_dlygate4sd3_1
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
