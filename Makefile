@@ -164,6 +164,8 @@ check-placed-fails:
 	grep 'FAIL pins: .*on the east edge' build/ci/check_placed_fails.log
 
 # CI
+# The top's early check needs only the partition's ports and arcs, so CI takes its views from the placed partition
+# instead of routing it first.
 TOP_EARLY_NETLIST ?= build/tfb_top/1_synth.v
 CI_TOP_CHECKS ?= lock,design,bench,mutants
 
@@ -175,7 +177,7 @@ ci:
 	signoff run signoff/tfb_link.toml --only lock,design --out build/ci/tfb_link_function
 	$(MAKE) tfb_link-place
 	signoff run signoff/tfb_link.toml --early build/tfb_link/3_place.odb --out build/ci/tfb_link_early
-	$(MAKE) $(TOP_EARLY_NETLIST)
+	$(MAKE) TOP_LINK_ODB=build/tfb_link/3_place.odb TOP_LINK_SPEF= TOP_LINK_VIEWS=build/ci/link $(TOP_EARLY_NETLIST)
 	signoff run signoff/tfb_top.toml --early $(TOP_EARLY_NETLIST) --out build/ci/tfb_top_early
 	python3 -m pytest tests/
 	$(MAKE) check-placed
