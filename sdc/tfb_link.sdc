@@ -89,7 +89,9 @@ if {$mode eq "shift"} {
     # Every flop loads its scan input in shift, so the data pins of the synchronizers' first stages and of the FIFO
     # read register take nothing from the other functional domain. Those paths keep no hold check here, as in the
     # functional mode, where they are bounded instead. The link reset keeps its hold check, because it comes from a
-    # port. The FIFO read register is found from the FIFO entries.
+    # port. The FIFO read register is found from the FIFO entries. Proof that the cut hides no failure: scan_en is 1
+    # here by case analysis, and with SCE at 1 the kit's scan flop samples SCD and never D, so no value on these D pins
+    # is ever captured in this mode; the shift flush (make scan-flush) moves patterns through every chain in it.
     set first_stage_data [get_pins -of_objects [get_cells *stage1*] -filter "lib_pin_name == D"]
     set entry_outputs [get_pins -of_objects [get_cells entries*] -filter "direction == output"]
     set fifo_read_data {}

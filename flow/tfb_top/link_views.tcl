@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc sdc/tfb_link.sdc
 # CI writes views from the placed partition, which has no parasitics yet.
-if {$::env(LINK_SPEF) ne ""} {
+if {[info exists ::env(LINK_SPEF)] && $::env(LINK_SPEF) ne ""} {
     read_spef $::env(LINK_SPEF)
 }
 
