@@ -363,7 +363,9 @@ every ``wr_*`` output from a flop.
   descriptor: ``wr_last`` and ``wr_frame_end`` high and ``wr_words`` zero. It carries no page and writes nothing, and
   the link keeps its prefetched page.
 - If the beat buffer is full when a beat must be pushed, the partition drops the rest of the frame's words, sets the
-  overflow flag and still sends the frame end.
+  overflow flag and still sends the frame end. Up to four frame ends can wait for room in the beat buffer, and every
+  word that arrives while one waits is dropped. The frames behind the first one therefore close page-less, and every
+  frame that lost words carries the overflow flag. A fifth frame end that arrives while four wait is lost.
 
 Page buffer
 -----------

@@ -31,7 +31,11 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
        correct, no beat is lost or repeated, traffic recovers, and the free-page count is back to 192 at the end.
        Before the stalls, thirteen long frames (1,076 to 1,124 blocks) overflow on all four links at once, so the
        higher links wait for the rollbacks of the lower ones with full beat buffers, and their closing heartbeats
-       fall before, inside and after that wait.
+       fall before, inside and after that wait. Then link 0 keeps one frame open over ten heartbeats with
+       ``TIMEOUT`` at 1,024 units, so eight empty frames wait on links 1 to 3 and the frame ends of their next frames
+       (30 pages each) are lost and counted. While the top returns those pages, link 3's next frame overflows in its
+       beat buffer and its frame end waits there, link 3 closes one more frame 340 ns later, and link 2's frame of
+       31 words closes into a full buffer with seven beats of its page pushed.
      - R3
    * - ``+test=stall_toggle``
      - ``out_ready`` toggling every cycle, then at random. Every beat is taken exactly once.
@@ -42,9 +46,12 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
        built, a repeated orbit
      - cases 3 and 5
    * - ``+test=heartbeat``
-     - a lost and an extra heartbeat, two lost heartbeats in a row (only that frame is lost), a heartbeat with one
-       orbit bit flipped (exactly one frame is lost)
-     - R2, cases 1 and 2
+     - a lost heartbeat, two lost heartbeats in a row (only that frame is lost), a heartbeat with one orbit bit
+       flipped (exactly one frame is lost). With ``TIMEOUT`` at 32 (2.2 us) and 4 us frames, link 1 repeats its orbit
+       0.5 us into a frame, and link 2 loses lock 1.2 us into another and stays unlocked over its next heartbeat.
+       All four links must be present in both orbits, link 1's second frame of its orbit is discarded, and link 2 is
+       late in the next orbit.
+     - R2, cases 1 and 2, the early-close finding of the reference model
    * - ``+test=lock``
      - lock loss and relock, a link enabled mid-run, a link disabled with closed and open frames and enabled much
        later
@@ -79,6 +86,21 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
 Each counterexample that a Murphi model finds becomes a case in one of these runs. Where the timing of the links
 leaves an outcome open (a frame closing within a few cycles of the timeout), the bench accepts exactly the outcomes
 that the specification allows.
+
+Misses
+~~~~~~
+
+``+test=stall_long`` fails on the present RTL and stays in as a miss. While the top rolls back the lost frames,
+link 3's frame of 42 words overflows in its beat buffer and its frame end waits for room. Link 3's next heartbeat
+closes an empty frame 340 ns later, while that frame end still waits. The packer holds only one waiting frame end and
+loses the second, so the top never sees the empty frame. The timeframe of its orbit marks link 3 late, and
+``DISCARDED3`` reads 4 where the bench counts 5. The Interface note requires the partition to send every frame end
+(Page write port), and only the top may lose one, when its frame-end entries are full, counting it as an overflow
+and a discard (Overflow). While this run fails, the mutant check has no passing run to start from.
+
+The specification does not say whether a frame end that finds the beat buffer full keeps the words of its last beat
+or drops them with the overflow flag. The RTL keeps them, and the bench accepts both for link 2's second short frame
+in the same case.
 
 Checks in CI
 ------------
@@ -149,7 +171,7 @@ Coverage and mutants
 - All runs together reach 90% of the RTL's lines and 90% of its branches, from RTL freeze on.
 - The runs catch at least 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 - A surviving mutant gets a better test, and the design is never changed to remove one.
-- A run that fails stays in the list as a miss, with its reason in tb/pending, until it passes.
+- A run that fails stays in the list as a miss, with its reason in signoff/pending, until it passes.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -184,9 +206,9 @@ here with the reason why no test can see them, or why none does yet.
    * - top
      - link 0's packer loses a frame end that has to wait (``pending`` stuck at 0)
      - unreachable. A frame end waits only for a full beat buffer, and link 0's never fills. The top withholds
-       ``wr_gnt`` for long only while a link's open frame is rolled back, one page per cycle and lowest link first,
-       so link 0 waits about 33 cycles at most, while eight beats and the port register take 36 words, about 41
-       core cycles at one word per ``rx_clk`` cycle.
+       ``wr_gnt`` for long only while it rolls back a link's open frame or a frame whose end was lost, one page per
+       cycle and lowest link first, so link 0 waits about 33 cycles at most, while eight beats and the port register
+       take 36 words, about 41 core cycles at one word per ``rx_clk`` cycle.
        In the pile-ups of ``+test=stall_long`` the buffers of links 1 to 3 fill and link 0's does not
    * - top
      - link 1's FIFO read side counts its reset stretch 4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0
@@ -212,12 +234,12 @@ here with the reason why no test can see them, or why none does yet.
      - the packer loses the orbit flag of a frame end that waits for room
      - caught by ``+test=stall_long``. The frame with the flipped orbit is sent as overflowed instead of discarded
    * - partition
-     - while a frame end waits for room, the packer clears its overflow state, or clears bit 2 of its beat count
-     - not caught yet. Both change only the overflow flag and ``wr_words`` of the waiting frame end, which the top
-       ignores when it is dropping that frame. In our runs the beat buffer fills only while the top rolls back the
-       open frame, so every frame that closes into a full buffer is one the top drops. A frame that the top still
-       writes would have to close into a full buffer after the rollback of an earlier frame whose end was lost
-       (eight closed frames waiting), and no run builds that case yet
+     - while a frame end waits for room, the packer clears its overflow state
+     - caught by ``+test=stall_long``. Link 3's frame that lost words in its beat buffer arrives present with 36 of
+       its 42 words instead of overflowed
+   * - partition
+     - while a frame end waits for room, the packer clears bit 2 of its beat count
+     - caught by ``+test=stall_long``. Link 2's frame of 31 words arrives with 15
    * - partition
      - the rx reset synchronizer stretches for two cycles instead of four
      - not visible. The rx request then lasts three rx cycles instead of five. It rises two cycles after the last
@@ -259,6 +281,13 @@ lock,design,bench,mutants`` and ``--only coverage`` on each configuration. The p
    * - partition lines, branches
      - 98.97%, 97.85%
      - 100%, 100%
+
+While ``+test=stall_long`` fails, the mutant check stops before its first mutant. We ran ``signoff run ... --only
+design,bench,mutants`` on both configurations from a copy of the repository whose bench differs only in link 3's
+empty frame, which closes 4 us later so that its frame end meets no waiting one. All runs pass there. The top keeps
+the six survivors listed above (28 of 30, 16 of 20), and the partition keeps three, all in its reset synchronizer and
+handshake (27 of 30, 20 of 20). Both packer mutants of the waiting frame end are caught in that copy. In the bench as
+it stands, each adds its own errors to the listed miss of that run.
 
 The one place the top's runs never reach is the descriptor queue's count of time-stamp wraps, because the stamp
 wraps once every 65,536 units of 8 core cycles (4.55 ms), far beyond any run.

@@ -19,26 +19,35 @@ module tfb_link_packer (
 );
 
     localparam int OVERFLOW = 5;           // flag bit
+    localparam int WAIT_DEPTH = 4;
 
     logic [3:0][63:0] slot;
     logic [2:0]       fill;                // words in the slots, 0 to 4
     logic [2:0]       beats;               // beats of the page already pushed
-    logic             dropping;            // the frame overflowed
-    logic             pending;             // a frame end waits for room
-    logic             pending_lost;        // the next frame lost words meanwhile
-    logic [6:0]       pending_flags;
-    logic [15:0]      pending_orbit;
+    logic             dropping;            // the open frame lost words
 
-    logic closing;
-    logic take;
-    logic flush_beat;
-    logic page_beat;
+    // Frame ends wait here while the beat buffer is full. The first one owns
+    // the slots; the frames behind it lost their words and close page-less.
+    logic [2:0]                   wait_count;
+    logic [1:0]                   wait_head;
+    logic [1:0]                   wait_tail;
+    logic [WAIT_DEPTH-1:0][22:0]  wait_entry;   // orbit and flags
+
+    logic        waiting;
+    logic        closing;
+    logic [22:0] close_entry;
+    logic        enqueue;
+    logic        dequeue;
+    logic        take;
+    logic        flush_beat;
+    logic        page_beat;
 
     // A complete beat stays in the slots until the next word shows that the frame
     // goes on, so the frame's last beat can still carry the frame end. The eighth
     // beat of a page leaves at once, and a frame that ends there closes with a
     // page-less descriptor.
-    assign closing    = pending || close_valid;
+    assign waiting    = wait_count != 3'd0;
+    assign closing    = waiting || close_valid;
     assign take       = store_valid && !closing && !dropping;
     assign flush_beat = take && (fill == 3'd4);
     assign page_beat  = take && (fill == 3'd3) && (beats == 3'd7);
@@ -55,8 +64,40 @@ module tfb_link_packer (
     assign push_last      = closing || page_beat;
     assign push_words     = {beats, 2'b00} + (closing ? {3'b000, fill} : 6'd4);
     assign push_frame_end = closing;
-    assign push_orbit     = pending ? pending_orbit : close_orbit;
-    assign push_flags     = (pending ? pending_flags : close_flags) | (7'(dropping) << OVERFLOW);
+    assign close_entry    = {close_orbit, close_flags | (7'(dropping) << OVERFLOW)};
+    assign {push_orbit, push_flags} = waiting ? wait_entry[wait_head] : close_entry;
+
+    // WAITING FRAME ENDS
+    // A fifth frame end that arrives while four wait is lost.
+    assign dequeue = waiting && !buffer_full;
+    assign enqueue = close_valid && (waiting || buffer_full) &&
+                     (wait_count != 3'(WAIT_DEPTH) || dequeue);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wait_count <= '0;
+            wait_head  <= '0;
+            wait_tail  <= '0;
+        end else begin
+            if (enqueue) begin
+                wait_tail <= wait_tail + 2'd1;
+            end
+            if (dequeue) begin
+                wait_head <= wait_head + 2'd1;
+            end
+            if (enqueue && !dequeue) begin
+                wait_count <= wait_count + 3'd1;
+            end else if (dequeue && !enqueue) begin
+                wait_count <= wait_count - 3'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (enqueue) begin
+            wait_entry[wait_tail] <= close_entry;
+        end
+    end
 
     // SLOTS
     for (genvar k = 0; k < 4; k++) begin : g_slot
@@ -87,26 +128,16 @@ module tfb_link_packer (
     // PAGE POSITION
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fill         <= '0;
-            beats        <= '0;
-            dropping     <= 1'b0;
-            pending      <= 1'b0;
-            pending_lost <= 1'b0;
+            fill  <= '0;
+            beats <= '0;
         end else if (closing) begin
             if (!buffer_full) begin
-                fill         <= '0;
-                beats        <= '0;
-                dropping     <= pending && (pending_lost || store_valid);
-                pending      <= 1'b0;
-                pending_lost <= 1'b0;
-            end else begin
-                pending      <= 1'b1;
-                pending_lost <= pending && (pending_lost || store_valid);
+                fill  <= '0;
+                beats <= '0;
             end
         end else if (take) begin
             if ((flush_beat || page_beat) && buffer_full) begin
-                fill     <= '0;
-                dropping <= 1'b1;
+                fill <= '0;
             end else if (flush_beat) begin
                 fill  <= 3'd1;
                 beats <= beats + 3'd1;
@@ -119,12 +150,18 @@ module tfb_link_packer (
         end
     end
 
-    // A second frame end that arrives while one waits is lost. It needs two
-    // heartbeats within the time the page writer takes to free one entry.
+    // WORDS LOST
+    // A new frame starts clean at its heartbeat. It loses its words while frame
+    // ends wait before it, and the rest of them once a beat finds no room.
     always_ff @(posedge clk) begin
-        if (close_valid && !pending) begin
-            pending_flags <= close_flags;
-            pending_orbit <= close_orbit;
+        if (!rst_n) begin
+            dropping <= 1'b0;
+        end else if (close_valid) begin
+            dropping <= 1'b0;
+        end else if (store_valid && closing) begin
+            dropping <= 1'b1;
+        end else if (take && (flush_beat || page_beat) && buffer_full) begin
+            dropping <= 1'b1;
         end
     end
 

@@ -561,6 +561,88 @@ module tfb_tb;
     wait_slots(3, frames + 1);
   endtask
 
+  // Link 0 keeps one frame open over ten heartbeat slots with a long TIMEOUT, so eight empty frames of links 1 to 3
+  // wait at the top and the frame ends of their next frames (30 pages each) are lost. The top then holds each link's
+  // grants while it returns those pages, lowest link first, for about 30, 60 and 90 cycles. Meanwhile link 3's next
+  // frame (42 words) overflows its beat buffer, its frame end waits, and one more frame closes behind it. Link 2's
+  // frame of 31 words closes into a full buffer with seven beats of its page pushed.
+  task automatic lost_frame_ends();
+    int tail_periods[4][4] = '{'{420, 10, 48, 366}, '{400, 44, 34, 391}, '{400, 10, 34, 450}, '{400, 44, 34, 441}};
+    logic [31:0] first;
+    int start[4];
+    write_reg(REG_TIMEOUT, 32'h400);
+    wait_slots(3, 1);
+    first = board.links[3].orbit + 32'd1;
+    for (int i = 0; i < 4; i++) begin
+      tfb_link_model link;
+      link = board.links[i];
+      start[i] = link.slots;
+      if (link.period_plan.size() != 0)
+        fail($sformatf("bench: link %0d still has planned heartbeat slots", i));
+      link.use_plan = 1;
+      link.plan.delete();
+
+      // heartbeat slots, aligned from orbit first to first + 10
+      link.period_plan.push_back(400 - heartbeat_offset[i]);
+      repeat (8)
+        link.period_plan.push_back(40);
+      repeat (2)
+        link.period_plan.push_back(400);
+      for (int k = 0; k < 4; k++)
+        link.period_plan.push_back(tail_periods[i][k]);
+
+      // frame contents, one entry per heartbeat sent
+      repeat (i == 0 ? 2 : 9)
+        link.plan.push_back(-1);
+      if (i > 0) begin
+        repeat (15)
+          link.plan.push_back(64);
+        link.plan.push_back(-1);
+        link.plan.push_back(i == 2 ? 6 : 40);
+        link.plan.push_back(-1);
+      end
+      if (i == 2)
+        link.plan.push_back(29);
+      repeat (i == 0 ? 3 : 2)
+        link.plan.push_back(-1);
+
+      // outcomes
+      for (int k = 0; k < 8; k++)
+        board.expect_status(16'(first + k), i, (i == 0 && k > 0) ? LINK_MISSING : LINK_PRESENT);
+      board.expect_status(16'(first + 11), i, i == 3 ? LINK_OVERFLOWED : LINK_PRESENT);
+      if (i != 2)
+        board.expect_status(16'(first + 12), i, LINK_PRESENT);
+      if (i > 0) begin
+        link.planned_fate[first + 32'd8] = FATE_DROP;
+        link.planned_overflow[first + 32'd8] = 1;
+      end
+    end
+    board.links[3].planned_fate[first + 32'd11] = FATE_OVERFLOW;
+
+    // Link 3's next frame starts while two frame ends still wait, so it loses its words
+    board.links[3].planned_fate[first + 32'd13] = FATE_OVERFLOW;
+
+    // Whether a frame end that waits in a full buffer keeps its last words is not fixed by the specification
+    board.links[2].planned_fate[first + 32'd12] = FATE_ANY;
+
+    // lost heartbeats
+    while (board.links[0].slots < start[0] + 2)
+      @(posedge core_clk);
+    board.links[0].skip_heartbeats = 10;
+    for (int i = 1; i < 4; i++) begin
+      while (board.links[i].slots < start[i] + 10)
+        @(posedge core_clk);
+      board.links[i].skip_heartbeats = 2;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      while (board.links[i].slots < start[i] + 15)
+        @(posedge core_clk);
+      board.links[i].use_plan = 0;
+    end
+    write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
   task automatic run_stall_long();
     setup_links(400, 100, 0, 64, 0, 25, 50, 75, 32'h0007FFF0);
     set_enable(4'hF);
@@ -580,6 +662,10 @@ module tfb_tb;
 
     // rollbacks of all links at once
     rollback_pileup(1076, 1124, 4);
+    wait_slots(0, 2);
+
+    // frame ends lost behind a silent link
+    lost_frame_ends();
     wait_slots(0, 2);
 
     // long stalls with traffic running
@@ -680,13 +766,28 @@ module tfb_tb;
     board.expect_status(16'(orbit + 1), 0, LINK_LATE);
     wait_slots(0, 4);
 
-    // an extra heartbeat late in the frame
+    // Link 1 repeats its orbit 0.5 us into a frame, long before the other links close that orbit. Its short frame
+    // and all three other links must be present, and the second frame of the orbit is discarded.
     wait_quiet(1000.0);
-    link.extra_at = 300;
-    while (link.extra_at != -1)
+    board.links[1].extra_at = 50;
+    while (board.links[1].extra_at != -1)
       @(posedge core_clk);
-    link.open_frame.fate = FATE_DROP;
+    orbit = board.links[1].open_frame.orbit;
+    board.links[1].open_frame.fate = FATE_DROP;
+    for (int i = 0; i < 4; i++)
+      board.expect_status(16'(orbit), i, LINK_PRESENT);
     wait_slots(0, 3);
+
+    // Link 2 loses lock 1.2 us into a frame and stays unlocked over its next heartbeat
+    wait_slots(2, 1);
+    orbit = board.links[2].open_frame.orbit;
+    board.links[2].garbage_at = 120;
+    board.links[2].garbage_length = 300;
+    for (int i = 0; i < 4; i++)
+      board.expect_status(16'(orbit), i, LINK_PRESENT);
+    board.expect_status(16'(orbit + 1), 2, LINK_LATE);
+    board.expect_status(16'(orbit + 2), 2, LINK_PRESENT);
+    wait_slots(0, 4);
 
     // two lost heartbeats
     wait_quiet(1000.0);
@@ -1279,8 +1380,8 @@ module tfb_tb;
     board = new();
     case (test_name)
       "workload": limit_ns = 420000.0;
-      "heartbeat": limit_ns = 160000.0;
-      "stall_long": limit_ns = 400000.0;
+      "heartbeat": limit_ns = 200000.0;
+      "stall_long": limit_ns = 440000.0;
       default: limit_ns = 120000.0;
     endcase
     if (test_name == "registers") begin
