@@ -70,8 +70,10 @@ Decisions on open points
 Findings
 ~~~~~~~~
 
-Each finding but the last has a scenario in ``tests/cases/`` and a test in ``tests/test_model.py``. Every scenario
-should also be run as a bench test.
+Each finding but the last has a scenario in ``tests/cases/`` and a test in ``tests/test_model.py``. The bench runs the
+same cases: the early extra heartbeat and the early lock loss in ``+test=heartbeat``, the two lost heartbeats in
+``+test=heartbeat``, the silent link in ``+test=late`` and the long stalls in ``+test=stall_long``. The last finding
+needs 64 lost heartbeats in a row and is not run.
 
 .. list-table::
    :header-rows: 1
