@@ -182,3 +182,33 @@ ci:
 	python3 -m pytest tests/
 	$(MAKE) check-placed
 	$(MAKE) check-placed-fails
+
+# SIGN-OFF
+# Every level from its sources to GDS, then signoff at each level, the partition first because the top's levels check
+# reads its report, then the project's own checks. Every step runs even after a failure, and the target fails at the
+# end if any step did.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-link signoff-top signoff-own
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-link || failed="$$failed tfb_link"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed tfb_top"; \
+	$(MAKE) --no-print-directory signoff-own || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+signoff-link:
+	$(MAKE) tfb_link-gds tfb_link-views
+	signoff run signoff/tfb_link.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfb_link
+
+signoff-top:
+	$(MAKE) top-gds
+	signoff run signoff/tfb_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/tfb_top
+
+signoff-own:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-flush SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory sta-checks || status=1; \
+	exit $$status
