@@ -33,3 +33,6 @@ tfb_link_signoff,tfb_link FIFO_DEPTH=10 three antenna rounds,route,0.242,0.000,0
 tfb_link_signoff,tfb_link FIFO_DEPTH=10 three antenna rounds,final,0.420,0.000,0.086,,0,416214,18945,4195
 tfb_link_signoff,tfb_link FIFO_DEPTH=10 third run,signoff,0.227,,0.035,,0,416214,18945,4195
 tfb_link_signoff,tfb_link FIFO_DEPTH=10 fourth run,signoff,0.227,,0.035,,0,416214,18945,4195
+top_route_1,tfb_top,groute,,,,,,,,
+top_route_2,tfb_top scratch without non-default rules,groute,,,,22932,,,,
+top_route_3,tfb_top scratch with adjustments of 0.10 and 0.05,groute,,,,6194,,,,

@@ -163,6 +163,50 @@ into the header fields in the same cycle, 17 cells deep. One ``sg13g2_nand3_1`` 
 The hold misses are the SRAMs' ``A_DIN`` pins, which need about 1.0 ns of hold at the slow corner. They are left to the
 clock tree stage, where the macros are clocked ahead of their registers and hold is repaired.
 
+Placement by make
+-----------------
+
+``top_place_3`` came from a scratch script that ran the same stage scripts. ``make top-place`` now runs them in the same
+order (views, synthesis, floorplan, placement), and the make runs below replace it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition views
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Worst endpoint
+   * - top_place_4
+     - placed partition, ideal clocks
+     - -0.865
+     - -5.568
+     - -0.709
+     - ``u_core.u_free_list.release_page[18]``
+   * - top_place_5
+     - routed partition, with its tree
+     - -0.068
+     - -0.195
+     - -0.707
+     - ``u_core.u_merger.long_age[1]``
+
+``top_place_4`` used the views of ``top_place_3`` and the RTL of its day, in which the core reset synchronizer had lost
+two flops (50,964 cells at synthesis against 51,214), so the two runs do not compare cell for cell. Its worst path
+runs from a descriptor queue's ``page_tail`` to the free list, 20 cells deep, and again one weak gate drives a long
+wire that repair left alone::
+
+    1    0.169    2.190    1.953    8.253 ^ _47125_/Y (sg13g2_a22oi_1)
+                                    -0.865   slack (VIOLATED)
+
+For ``top_place_5`` the views were written from the partition's routed database and its parasitics, with its own SDC,
+propagated clocks and no driving cell on the clock ports, one corner a session (``flow/tfb_top/link_views.tcl``). Its
+arcs now hold the partition's clock tree, 1.53 to 1.81 ns at the slow corner, which the top counts only once its own
+tree is built. The merger's ``header_data`` registers of ``top_place_3`` meet timing in ``top_place_5`` with 0.21 ns
+to spare (bit 29, from ``stat_links_taken[1]``, 19 cells). Here too a weak gate on a long wire takes the largest share,
+a ``sg13g2_nor3_1`` with 1.43 ns. The misses of these runs come from such gates, which placement repair leaves
+as they are, and not from the depth of the logic, so we see no need for an RTL change.
+
 Not checked
 -----------
 

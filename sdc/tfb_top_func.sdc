@@ -3,6 +3,13 @@
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# REFERENCE REGISTERS
+# Port delays count from the register nearest the mean clock arrival, looked up once for each clock.
+set outside [dict create]
+foreach clock {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    dict set outside $clock [at_mean_arrival $clock]
+}
+
 # LINK INPUTS
 # Data is timed against rx_clk at the pin, not at the registers.
 foreach link {0 1 2 3} {
@@ -13,29 +20,28 @@ foreach link {0 1 2 3} {
 
 # OUTPUT STREAM
 set outputs [get_ports {out_data* out_valid out_last}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 4.3 $outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min -0.3 $outputs
-set_input_delay {*}[at_mean_arrival core_clk] -max 4.6 [get_ports out_ready]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports out_ready]
+set_output_delay {*}[dict get $outside core_clk] -max 4.3 $outputs
+set_output_delay {*}[dict get $outside core_clk] -min -0.3 $outputs
+set_input_delay {*}[dict get $outside core_clk] -max 4.6 [get_ports out_ready]
+set_input_delay {*}[dict get $outside core_clk] -min 0.0 [get_ports out_ready]
 
 # AXI4-LITE
 set inputs [get_ports s_axi_* -filter "direction == input"]
 set outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay {*}[at_mean_arrival axi_clk] -max 7.0 $inputs
-set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 $inputs
-set_output_delay {*}[at_mean_arrival axi_clk] -max 7.0 $outputs
-set_output_delay {*}[at_mean_arrival axi_clk] -min 0.0 $outputs
+set_input_delay {*}[dict get $outside axi_clk] -max 7.0 $inputs
+set_input_delay {*}[dict get $outside axi_clk] -min 0.0 $inputs
+set_output_delay {*}[dict get $outside axi_clk] -max 7.0 $outputs
+set_output_delay {*}[dict get $outside axi_clk] -min 0.0 $outputs
 
 # RESETS
 # The external delays of core_rst_n and axi_rst_n count against their 8.68 ns bound below, so both are half a
-# core_clk period, although axi_rst_n belongs to the slower axi_clk.
-set_input_delay {*}[at_mean_arrival core_clk] -max 4.34 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -max 4.34 [get_ports axi_rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports axi_rst_n]
+# core_clk period, although axi_rst_n belongs to the slower axi_clk. They count from the clock's edge at its source
+# and not from the mean arrival of the tree, which would add the tree's insertion to an asynchronous input.
+set_input_delay -clock core_clk -max 4.34 [get_ports {core_rst_n axi_rst_n}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {core_rst_n axi_rst_n}]
 foreach link {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival rx_clk$link] -max 5.0 [get_ports rx_rst_n$link]
-    set_input_delay {*}[at_mean_arrival rx_clk$link] -min 0.0 [get_ports rx_rst_n$link]
+    set_input_delay {*}[dict get $outside rx_clk$link] -max 5.0 [get_ports rx_rst_n$link]
+    set_input_delay {*}[dict get $outside rx_clk$link] -min 0.0 [get_ports rx_rst_n$link]
 }
 
 # Reset inputs are asynchronous and enter the top's own two-flop synchronizers, so only their delay to the first
@@ -61,8 +67,8 @@ for {set chain 0} {$chain < 48} {incr chain} {
         set clock core_clk
     }
     set half [expr {[get_property [get_clocks $clock] period] / 2}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $half [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -max $half [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}[dict get $outside $clock] -max $half [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}[dict get $outside $clock] -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[dict get $outside $clock] -max $half [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[dict get $outside $clock] -min 0.0 [get_ports "scan_out\[$chain\]"]
 }

@@ -4,16 +4,17 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
+set outside [at_mean_arrival scan_clk]
 set inputs {}
 foreach port [all_inputs] {
     if {![regexp {^(core_clk|axi_clk|rx_clk\d|scan_clk|scan_mode|scan_en)$} [get_name $port]]} {
         lappend inputs $port
     }
 }
-set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 $inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 10.0 [all_outputs]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [all_outputs]
+set_input_delay {*}$outside -max 10.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 10.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # EXCEPTIONS
 # The link resets go straight to each partition's own synchronizer, which has its bound inside the partition.

@@ -18,3 +18,31 @@ set scan_chains {
     core_clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46}
     axi_clk  {47}
 }
+
+# CLOCK TREE
+# The trunks from the east pins and the branches to the partitions are placed by flow/tfb_top/clock.tcl, with their
+# repeaters 400 um apart. The tree builder then works below the clock muxes and the clock gates, where the kit's
+# fanout limit of 8 sets the leaf clusters.
+set clock_trunk_buffer sg13g2_buf_8
+set trunk_spacing 400.0
+set link_branch_stages 3
+set clock_layers Metal4-Metal5
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_size 8
+set clock_buffer_distance 400
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.13
+set clock_trim_window 0.35
+set setup_margin 0.10
+set hold_margin 0.10
+
+# Insertion delay of the partition's core_clk at the slow corner, from its clock tree run, for views that lack the
+# clock tree path.
+set link_clock_insertion 1.99
+
+# ROUTING
+# Metal2 and Metal4 carry the lanes north through the gaps between the macros, so Metal2 keeps half its tracks.
+set route_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

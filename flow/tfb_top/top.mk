@@ -1,8 +1,11 @@
 # TOP LEVEL
 # The partitions are one hardened block, read from its views: synthesis takes tfb_link as a black box from its
-# Liberty, and the floorplan places its abstract.
+# Liberty, the floorplan places its abstract and the GDS takes in its layout. The views are written from the
+# partition's routed database and parasitics, one corner a session.
 TOP_LINK_VIEWS ?= build/tfb_top/link
-TOP_LINK_ODB ?= build/tfb_link/3_place.odb
+TOP_LINK_ODB ?= build/tfb_link/6_final.odb
+TOP_LINK_SPEF ?= build/tfb_link/6_final.spef
+TOP_LINK_GDS ?= build/tfb_link/6_final.gds
 TOP_LINK_CORNERS := slow typ fast
 
 tfb_top_RTL ?= $(filter-out rtl/tfb_link%,$(shell flow/lib/design_files.py designs/tfb_top.json))
@@ -12,21 +15,26 @@ $(eval $(call block_flow,tfb_top))
 tfb_top_MACRO_LEFS += $(TOP_LINK_VIEWS)/tfb_link.lef
 tfb_top_MACRO_SLOW += $(TOP_LINK_VIEWS)/tfb_link_slow.lib
 tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
+tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
-.PHONY: top-link-views top-synth top-floorplan top-place top-early top-picture
+.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
 top-place: tfb_top-place
+top-cts: tfb_top-cts
+top-route: tfb_top-route
+top-final: tfb_top-final
+top-gds: tfb_top-gds
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef
 
-$(TOP_LINK_VIEWS)/views.stamp: $(TOP_LINK_ODB) FORCE
-	@$(STAMP) $@ $(TOP_LINK_ODB) flow/tfb_top/link_views.tcl
+$(TOP_LINK_VIEWS)/views.stamp: $(TOP_LINK_ODB) $(TOP_LINK_SPEF) FORCE
+	@$(STAMP) $@ $(TOP_LINK_ODB) $(TOP_LINK_SPEF) flow/tfb_top/link_views.tcl sdc/tfb_link.sdc
 
 $(TOP_LINK_VIEWS)/tfb_link.lef: $(TOP_LINK_VIEWS)/views.stamp
 	for corner in $(TOP_LINK_CORNERS); do \
-	    CORNER=$$corner LINK_ODB=$(TOP_LINK_ODB) VIEW_DIR=$(TOP_LINK_VIEWS) \
+	    CORNER=$$corner LINK_ODB=$(TOP_LINK_ODB) LINK_SPEF=$(TOP_LINK_SPEF) VIEW_DIR=$(TOP_LINK_VIEWS) \
 	        $(OPENROAD) flow/tfb_top/link_views.tcl > $(TOP_LINK_VIEWS)/$$corner.log 2>&1 || \
 	        { tail -20 $(TOP_LINK_VIEWS)/$$corner.log; exit 1; }; \
 	done
