@@ -36,3 +36,4 @@ tfb_link_signoff,tfb_link FIFO_DEPTH=10 fourth run,signoff,0.227,,0.035,,0,41621
 top_route_1,tfb_top,groute,,,,,,,,
 top_route_2,tfb_top scratch without non-default rules,groute,,,,22932,,,,
 top_route_3,tfb_top scratch with adjustments of 0.10 and 0.05,groute,,,,6194,,,,
+tfb_link_signoff,tfb_link FIFO_DEPTH=10 four waiting frame ends,signoff,0.007,,0.083,,0,423693,19310,4195

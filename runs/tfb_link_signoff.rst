@@ -143,3 +143,41 @@ What is open
   joins those pins from TopMetal1 only where its straps cross them, so the 0.045% is a lower bound, and it does not
   include the top's own drop.
 - The liberty views are written from the flow's own extraction (``6_final.spef``), not from sign-off's parasitics.
+
+Sign-off pass
+-------------
+
+The packer change (four waiting frame ends) moved the partition's RTL, so the flow rebuilt it from synthesis with
+``make tfb_link-gds tfb_link-views`` and ``signoff run signoff/tfb_link.toml -j 8 --record`` judged the new GDS. The
+pending rows of the earlier runs no longer failed and were removed. The verdict::
+
+   PASS  slack        30 of 30 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tfb_link: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner (ns)
+     - +0.007
+   * - hold slack, worst mode and corner (ns)
+     - +0.083
+   * - utilization (cells over core)
+     - 65.1%
+   * - cells placed (final), cell area
+     - 19,310, 423,693 um2
+   * - power on the workload, typical corner
+     - 16.73 mW
+   * - static IR drop
+     - 0.046% (every Metal5 pin fed, so a lower bound)
+   * - lines, branches covered; mutants caught (all, control)
+     - 100%, 100%; 90%, 100%
+
+The setup margin is thin. The worst path at the slow corner runs from the beat buffer's read index through the head
+mux into the port register (``u_beat_buffer.read_index[0]`` to ``wr_words[2]``) and ends 7 ps inside the period, so any
+later change to the partition must be timed again before the top takes its views.
