@@ -36,7 +36,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 | core_clk insertion / skew across levels | 5.1 / 0.8 ns | 4.86 ns / about 1.0 ns (slow, placement parasitics) | `top_cts_2` |
 | channels between partitions | 30 um max | 29.76 um | `top_place_5` |
 | top routed, DRC, LVS, IR drop (2.0%) | clean | not reached: global routing overflows | `top_route_1` to `top_route_3` (runs/top_route.rst) |
-| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | CI `signoff run signoff/tfb_top.toml --only lock,design,bench,mutants` |
+| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in doc/test_plan.rst) | `make ci` on commit 91e111d (`signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`) |
 | coverage, lines / branches | 90% | top 99.8% / 99.75%; partition 100% / 100% | `--only coverage`; tfb_link_signoff |
 
 
