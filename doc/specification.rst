@@ -698,3 +698,17 @@ Measured
 
 Placed and routed figures are not in this note. They are kept in runs/, with one table of runs and a record of each
 run that decided something, and the README's table compares them with the targets.
+
+Where the runs moved the plan:
+
+- ``FIFO_DEPTH`` is 10. The partition places at 17,135 cells there (4,195 of them ties), the count nearest to
+  17,000, against 18,862 at 16 (runs, fifo_depth).
+- The top's own logic places at 59,738 cells, 12,441 of them ties (run top_place_5), far above the estimate above.
+  The estimate counted flops and a few gates for each, while the mapped muxes of the output stage, the descriptor
+  queues and the write steering take several times that. The top is not area-capped, and its cell budget will be
+  revised with the routed figures.
+- Global routing of the top overflows in the G0 and G1 rows (runs, top_route). The 72 um gaps hold fewer vertical
+  tracks than the nets that must cross those rows, and standard-cell rows in the gaps take tracks too. The gaps, and
+  with them the die width, are to be widened, which changes the die figures above.
+- The partition ends at 65.1% utilization in its 840.96 x 790.02 um outline. From its placed cell area (376,109 um2),
+  62% gives an outline of 840.96 x 737.10 um, the figure to fix at RTL freeze.
