@@ -19,24 +19,24 @@ but it is not routed yet, so the design as a whole is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | `signoff run signoff/tfb_link.toml` (runs/tfb_link_signoff.rst) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | `signoff run signoff/tfb_link.toml` (run record tfb_link_signoff) |
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.007 / +0.083 ns | same |
 | partition DRC, LVS, antennas, routing | clean | clean | same |
 | partition IR drop | 1.0% | 0.046% (all Metal5 pins fed: a lower bound) | same |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.126 / 1.265 ns (slow) | `make clock-report` on the routed partition (doc/own_checks_timing.rst) |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.126 / 1.265 ns (slow) | `make clock-report` on the routed partition (Own checks: timing and power grid) |
 | Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.764 / 0.199 ns (slow) | `make gray-report` on the routed partition |
 | link inputs against rx_clk at the pin, setup / hold | 4.5 ns in, 1.0 ns hold | +4.996 / +0.704 ns slack (slow) | `make link-inputs` |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
-| partition cells as placed (R6) | about 17,000 | 17,135 at FIFO_DEPTH 10 (19,310 after clock tree and routing) | runs/fifo_depth.rst, tfb_link_signoff |
+| partition cells as placed (R6) | about 17,000 | 17,135 at FIFO_DEPTH 10 (19,310 after clock tree and routing) | run records fifo_depth and tfb_link_signoff |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline | tfb_link_signoff |
-| top's own cells as placed | 15,000 planned (26,000 with ties) | 59,738 (12,441 ties) | `top_place_5` (runs/top_place.rst) |
+| top's own cells as placed | 15,000 planned (26,000 with ties) | 59,738 (12,441 ties) | `top_place_5` (run record top_place) |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | -0.068 ns | `top_place_5` |
-| top after clock tree, setup / fast hold | >= 0 ns | -0.400 / -0.033 ns | `top_cts_2` (runs/top_cts.rst) |
+| top after clock tree, setup / fast hold | >= 0 ns | -0.400 / -0.033 ns | `top_cts_2` (run record top_cts) |
 | core_clk insertion / skew across levels | 5.1 / 0.8 ns | 4.86 ns / about 1.0 ns (slow, placement parasitics) | `top_cts_2` |
 | channels between partitions | 30 um max | 29.76 um | `top_place_5` |
-| top routed, DRC, LVS, IR drop (2.0%) | clean | not reached: global routing overflows | `top_route_1` to `top_route_3` (runs/top_route.rst) |
-| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in doc/test_plan.rst) | `make ci` on commit 91e111d (`signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`) |
+| top routed, DRC, LVS, IR drop (2.0%) | clean | not reached: global routing overflows | `top_route_1` to `top_route_3` (run record top_route) |
+| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `make ci` on commit 91e111d (`signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`) |
 | coverage, lines / branches | 90% | top 99.8% / 99.75%; partition 100% / 100% | `--only coverage`; tfb_link_signoff |
 
 
@@ -45,7 +45,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 - RTL of both levels at full size, with the reference model, the Murphi models and the self-checking testbench (12
   runs, about 13 s together), all passing. Every finding of the design review (R1 to R7), the six cases of the second
   review and the model's finding M1 are fixed in the specification and the RTL, each with the run that covers it
-  (doc/design_review.rst).
+  (the design review table).
 - The partition `tfb_link`: synthesis, floorplan, scan, clock tree, routing, GDS and views through `make`, and
   SIGNOFF PASS.
 - Both levels synthesized and placed at full size with 12 SRAMs and 4 partitions; placed slow-corner timing within 5%
@@ -58,7 +58,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 ## Open
 
 - The top is not routed. Global routing overflows, mostly vertically in the G0 and G1 macro rows, whose 72 um gaps hold
-  fewer tracks than the nets that must cross them (runs/top_route.rst). The gaps, and with them the die width, must
+  fewer tracks than the nets that must cross them (run record top_route). The gaps, and with them the die width, must
   grow, and the standard-cell rows must leave the gaps. That is a floorplan change to the specification.
 - So the top has no GDS and no full `signoff run`; signoff/pending lists each of its checks with that reason. Flat
   timing, the clock report across levels and the EM check wait for the routed top.
@@ -68,7 +68,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 - The top holds 59,738 cells against the 26,000 planned with ties; the specification's cell budget is to be revised
   with the routed figures.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
-  unknown (doc/own_checks.rst).
+  unknown (Own checks: scan flush and four-state simulation).
 - RTL freeze is not declared, because the routed top may still call for RTL changes. From the placed cell area of the
   partition (376,109 um2, run tfb_link_signoff, place stage), 62% utilization gives a core of 606,627 um2, which with
   the 831.36 um core width is an outline of 840.96 x 737.10 um (619,870 um2).
