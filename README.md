@@ -24,8 +24,8 @@ but it is not routed yet, so the design as a whole is not signed off.
 | partition DRC, LVS, antennas, routing | clean | clean | same |
 | partition IR drop | 1.0% | 0.046% (all Metal5 pins fed: a lower bound) | same |
 | rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.126 / 1.265 ns (slow) | `make clock-report` on the routed partition (Own checks: timing and power grid) |
-| Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.764 / 0.199 ns (slow) | `make gray-report` on the routed partition |
-| link inputs against rx_clk at the pin, setup / hold | 4.5 ns in, 1.0 ns hold | +4.996 / +0.704 ns slack (slow) | `make link-inputs` |
+| Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.751 / 0.222 ns (slow), 0.300 / 0.039 ns (fast) | `make gray-report` on the signed-off partition with its extracted parasitics (excerpt in runs/tfb_link_gray_report.txt) |
+| link inputs against rx_clk at the pin, setup / hold slack (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | +4.973 / +0.687 ns (slow), +5.122 / +0.848 ns (fast) | `make link-inputs`, flat, on the signed-off partition with its parasitics and the top's clock-tree database |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
 | partition cells as placed (R6) | about 17,000 | 17,135 at FIFO_DEPTH 10 (19,310 after clock tree and routing) | run records fifo_depth and tfb_link_signoff |
