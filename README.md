@@ -23,7 +23,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.007 / +0.083 ns | same |
 | partition DRC, LVS, antennas, routing | clean | clean | same |
 | partition IR drop | 1.0% | 0.046% (all Metal5 pins fed: a lower bound) | same |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.126 / 1.265 ns (slow) | `make clock-report` on the routed partition (Own checks: timing and power grid) |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.251 / 1.312 ns (slow) | `make clock-report` on the signed-off partition with its parasitics (Own checks: timing and power grid) |
 | Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.751 / 0.222 ns (slow), 0.300 / 0.039 ns (fast) | `make gray-report` on the signed-off partition with its extracted parasitics (excerpt in runs/tfb_link_gray_report.txt) |
 | link inputs against rx_clk at the pin, setup / hold slack (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | +4.973 / +0.687 ns (slow), +5.122 / +0.848 ns (fast) | `make link-inputs`, flat, on the signed-off partition with its parasitics and the top's clock-tree database |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
@@ -33,7 +33,7 @@ but it is not routed yet, so the design as a whole is not signed off.
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,738 (12,441 ties) | `top_place_5` (run record top_place) |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | -0.068 ns | `top_place_5` |
 | top after clock tree, setup / fast hold | >= 0 ns | -0.400 / -0.033 ns | `top_cts_2` (run record top_cts) |
-| core_clk insertion / skew across levels | 5.1 / 0.8 ns | 4.86 ns / about 1.0 ns (slow, placement parasitics) | `top_cts_2` |
+| core_clk insertion / skew across levels | 5.1 / 0.8 ns | 4.86 ns / 1.016 ns (slow; top without parasitics) | `top_cts_2`, and `make clock-report` flat over both levels (fails on the skew) |
 | channels between partitions | 30 um max | 29.76 um | `top_place_5` |
 | top routed, DRC, LVS, IR drop (2.0%) | clean | not reached: global routing overflows | `top_route_1` to `top_route_3` (run record top_route) |
 | mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `make ci` on commit 91e111d (`signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`) |
