@@ -52,8 +52,9 @@ but it is not routed yet, so the design as a whole is not signed off.
   of every period at both levels.
 - CI (`make ci`, about 8 minutes here): the bench with mutants, the partition flow through placement with its
   checks, `signoff run --early` at both levels, the model tests and the placed-design check.
-- Own checks, each shown to fail on a planted fault: scan shift through all 48 chains, four-state reset simulation,
-  Gray-bus report, flat timing, clock report, link-input check, EM check.
+- Own checks, each shown to fail on a planted fault: scan shift (all 8 chains of the signed-off partition, and all 48
+  chains of the placed top with the partitions' netlists), four-state reset simulation, Gray-bus report, flat timing,
+  clock report, link-input check, EM check.
 
 ## Open
 
