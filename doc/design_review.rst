@@ -4,7 +4,8 @@ Design review
 The first plan was reviewed against the hand-off sheet before any design work, and a second review covered the plan
 after those fixes. Both worked concrete cases through the plan and report only faults shown by a failing case. R1 to
 R7 come from the first review and cases 1 to 6 from the second, which all hold for the first plan too. M1 was
-found by the reference model and changed the merger rules, so it is kept here as well. The
+found by the reference model and changed the merger rules, and F1 by the top's first routing, which changed the
+floorplan, so both are kept here as well. The
 specification and the `Interface <interface.rst>`__ note now carry every fix.
 
 .. list-table::
@@ -130,6 +131,15 @@ specification and the `Interface <interface.rst>`__ note now carry every fix.
      - A head frame with the gap or lock-loss flag may have closed early, so its close starts a wait one heartbeat
        interval longer. A newer head frame also starts the wait (Interface, Merger rules).
      - ``+test=heartbeat``, ``+test=lock``, the model test of the extra heartbeat early in a frame
+   * - F1
+     - Found by the top's first global routing. The 72 um gaps between the SRAMs held about 200 usable vertical tracks
+       each, but 1,007 nets cross the G0 and G1 rows, up to 265 through one gap, and standard-cell rows in the gaps
+       took tracks as well. Global routing overflowed by 6,000 to 23,000 gcells.
+     - high
+     - Gaps of 130.08 um between macros and about 90 um at the die edges, with no rows in them, a 381.8 um control
+       band and a 3,708.96 x 2,048.76 um die (Specification, Floorplan).
+     - global routing of the placed top without overflow (runs top_floorplan, top_route_4). After the clock tree
+       169 to 197 gcells still overflow in one strip of the control band (top_route_6, top_route_7): open
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

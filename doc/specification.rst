@@ -406,8 +406,9 @@ Regions
      - Size (planned)
      - Reason
    * - die
-     - 3,500 x 1,950 um
-     - width from the macro rows, height from the stack (Budgets, Die), core margin 17.5 um
+     - 3,708.96 x 2,048.76 um
+     - width from the macro rows and their gaps, height from the stack (Budgets, Die), core margin 17.5 um. The first
+       plan's 3,500 x 1,950 um did not route (Measured)
    * - partition
      - 840.96 x 790.02 um
      - 407,700 um2 of cells at 62% (Budgets), 1,752 sites by 209 rows, fixed at RTL freeze
@@ -415,16 +416,16 @@ Regions
      - 30 um
      - plain channels with no cells, the limit of the hand-off sheet
    * - control band
-     - at least 250 um
+     - 381.8 um (250 um planned)
      - about 500,000 um2 of cells at 60% need 833,000 um2, 240 um over the 3,465 um core width. Words 2 and 3 of
        partitions 0 and 1 and words 0 and 1 of partitions 2 and 3 cross its middle on Metal3 and Metal5, 512 wires
    * - macro row
      - 191.34 um high
      - one group of four macros
    * - gaps in a row
-     - 72.4 um
-     - five equal gaps measured from the die edges, (3,500 - 4 x 784.48) / 5, so the two end gaps keep 55 um
-       inside the core
+     - 130.08 um between macros, about 90 um at the die edges
+     - sized from the 1,007 nets that cross the G0 and G1 rows, at most 265 in one gap, on Metal2 and Metal4. The
+       gaps hold no standard-cell rows, so that no rail or via stack takes their tracks
    * - channel between G1 and G2
      - at least 80 um
      - macro pins face it from both sides, and 40 um channels between stacked SRAMs failed global routing on this kit
@@ -437,8 +438,11 @@ Regions
 
 Each lane sends 192 wires north through every row. At G0 and G1 these are the 128 write wires of G1 and G2 and the 64
 read wires of G0, and at G2 the read wires of all three groups. Metal5 is the only signal layer over a macro and runs
-east-west, so these wires use Metal2 and Metal4 in the gaps. At the 0.48 um pitch they take 96 tracks, 46 um on each
-layer, which is 64% of a gap between macros.
+east-west, so these wires use Metal2 and Metal4 in the gaps. The first plan counted only these and gave each gap
+72.4 um. The placed netlist has 1,007 nets that cross the G0 and G1 rows (control, addresses, enables and the G1 pins
+that face north besides the data), and after the router's layer adjustments a gap of width w holds 1.35 w / 0.48
+tracks. The gaps are therefore 130.08 um between macros and about 90 um at the die edges, which hold 1,602 tracks for
+the 1,007 nets (63%). The control band grows to 381.8 um for the 1,195 nets that run along it on Metal3 and Metal5.
 
 Pins
 ~~~~
@@ -625,8 +629,8 @@ shared.
 Die
 ~~~
 
-- The core is 3,465 x 1,915 um, the die less two margins of 17.5 um each way.
-- Four macros of 784.48 um and five gaps of 72.4 um make up the die width. Four partitions of 840.96 um with three
+- The die is 3,708.96 x 2,048.76 um, with core margins of 17.5 um. The first plan below was 3,500 x 1,950 um.
+- Four macros of 784.48 um and five gaps of 72.4 um made up the first plan's die width. Four partitions of 840.96 um with three
   channels of just under 30 um take 3,453 um of the core width, and a partition may grow to 843 um.
 - From south to north the stack is 790 um of partitions, 260 um of control band with the G0 halo, G0, 10 um, G1,
   100 um of channel with both halos, G2 and 130 um of output band with the G2 halo. With three macro rows of
@@ -707,8 +711,10 @@ Where the runs moved the plan:
   The estimate counted flops and a few gates for each, while the mapped muxes of the output stage, the descriptor
   queues and the write steering take several times that. The top is not area-capped, and its cell budget will be
   revised with the routed figures.
-- Global routing of the top overflows in the G0 and G1 rows (runs, top_route). The 72 um gaps hold fewer vertical
-  tracks than the nets that must cross those rows, and standard-cell rows in the gaps take tracks too. The gaps, and
-  with them the die width, are to be widened, which changes the die figures above.
+- Global routing of the top overflowed in the G0 and G1 rows (runs, top_route). The 72 um gaps held fewer vertical
+  tracks than the nets that must cross those rows, and standard-cell rows in the gaps took tracks too. The gaps are
+  now 130.08 um with no rows, the control band 381.8 um and the die 3,708.96 x 2,048.76 um. Global routing of the
+  placed top then ends without overflow. After the clock tree 169 to 197 gcells still overflow, nearly all
+  horizontally in one strip of the control band where the partitions' write data cross (runs, top_floorplan).
 - The partition ends at 65.1% utilization in its 840.96 x 790.02 um outline. From its placed cell area (376,109 um2),
   62% gives an outline of 840.96 x 737.10 um, the figure to fix at RTL freeze.

@@ -36,4 +36,12 @@ tfb_link_signoff,tfb_link FIFO_DEPTH=10 fourth run,signoff,0.227,,0.035,,0,41621
 top_route_1,tfb_top,groute,,,,,,,,
 top_route_2,tfb_top scratch without non-default rules,groute,,,,22932,,,,
 top_route_3,tfb_top scratch with adjustments of 0.10 and 0.05,groute,,,,6194,,,,
+top_floorplan_1,tfb_top scratch on the floorplan of top_place_5,place,-0.268,-0.279,-0.707,,,1055177,59690,
+top_place_6,tfb_top,synth,,,,,,836727,51518,12441
+top_place_6,tfb_top,place,-0.107,-0.468,-0.700,,,1055729,59764,
+top_route_4,tfb_top scratch on top_place_6,groute,,,,0,,,,
+top_cts_3,tfb_top,cts,-0.306,-0.515,0.000,,,1231635,71922,
+top_route_5,tfb_top scratch on top_cts_3,groute,,,,,,,,
+top_route_6,tfb_top scratch on top_cts_3 without non-default rules,groute,,,,169,,,,
+top_route_7,tfb_top scratch on top_cts_3 without non-default rules 50 iterations,groute,,,,197,,,,
 tfb_link_signoff,tfb_link FIFO_DEPTH=10 four waiting frame ends,signoff,0.007,,0.083,,0,423693,19310,4195

@@ -27,24 +27,7 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# DIE AND ROWS
-set die_width 3500.0
-set die_height 1950.0
-set core_left [snap_up 17.5 0.48]
-set core_bottom [snap_up 17.5 3.78]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom [expr {$die_width - $core_left}] [expr {$die_height - $core_bottom}]]
-
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-
-# PARTITIONS
-# Link i sits under column i in deserializer order. The channels between them stay at most 30 um wide, rounded
-# down to the 0.48 um grid, so that the partition's tracks continue the top's.
+# BLOCKS
 set links {}
 foreach inst [find_instances tfb_link] {
     if {![regexp {u_link(\d)} [$inst getName] -> index]} {
@@ -55,15 +38,62 @@ foreach inst [find_instances tfb_link] {
 if {[dict size $links] != 4} {
     error "expected 4 partitions u_link0..3, found [dict size $links]"
 }
-
 set link_master [[dict get $links 0] getMaster]
 set link_width [expr {[$link_master getWidth] / double($micron)}]
 set link_height [expr {[$link_master getHeight] / double($micron)}]
-set link_pitch [expr {floor(($link_width + 30.0) / 0.48) * 0.48}]
-set link_left [snap [expr {($die_width - 3 * $link_pitch - $link_width) / 2}] 0.48]
-# Four rows under the partitions hold the buffers of the link inputs, right below the pins that they feed.
+
+set macros {}
+foreach inst [find_instances RM_IHPSG13_1P_512x64_c2_bm_bist] {
+    if {![regexp {group\D*(\d)\D.*lane\D*(\d)} [$inst getName] -> group lane]} {
+        error "macro [$inst getName] has no group<g> and lane<k> in its name"
+    }
+    dict set macros $group $lane $inst
+}
+set macro_master [[dict get $macros 0 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($micron)}]
+set macro_height [expr {[$macro_master getHeight] / double($micron)}]
+
+# DIE AND ROWS
+# The macro rows set the width and the stack from the partitions up sets the height. About 1,000 nets cross G0 and
+# G1 northward on Metal2 and Metal4, up to 265 of them through one inner gap and 143 through an end gap. An inner gap
+# of 130 um holds 365 of these tracks after the routing adjustments, and an end gap of 90 um, counted from the die
+# edge, holds 253.
+set inner_gap 130.08
+set end_gap 90.24
+set die_width [snap_up [expr {4 * $macro_width + 3 * $inner_gap + 2 * $end_gap}] 0.48]
+set core_left [snap_up 17.5 0.48]
+set core_bottom [snap_up 17.5 3.78]
+
+# The partitions' write data cross the middle of the control band on Metal3 and Metal5, about 1,200 nets at the
+# middle of the die, so the band is made taller than its cells need.
+set control_band 380.0
+set output_band 140.0
+set group_channel 100.0
+set back_to_back 10.0
 set link_bottom [expr {$core_bottom + 4 * 3.78}]
 set link_top [expr {$link_bottom + $link_height}]
+set row_y(0) [snap [expr {$link_top + $control_band}] 3.78]
+set row_y(1) [snap [expr {$row_y(0) + $macro_height + $back_to_back}] 3.78]
+set row_y(2) [snap [expr {$row_y(1) + $macro_height + $group_channel}] 3.78]
+set core_top [snap_up [expr {$row_y(2) + $macro_height + $output_band}] 3.78]
+set die_height [expr {$core_top + $core_bottom}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom [expr {$die_width - $core_left}] $core_top]
+puts "die [format %.2f $die_width] x [format %.2f $die_height] um"
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# PARTITIONS
+# Link i sits under column i in deserializer order. The channels between them stay at most 30 um wide, rounded
+# down to the 0.48 um grid, so that the partition's tracks continue the top's. Four rows under the partitions hold
+# the buffers of the link inputs, right below the pins that they feed.
+set link_pitch [expr {floor(($link_width + 30.0) / 0.48) * 0.48}]
+set link_left [snap [expr {($die_width - 3 * $link_pitch - $link_width) / 2}] 0.48]
 foreach index {0 1 2 3} {
     place_fixed [dict get $links $index] [expr {$link_left + $index * $link_pitch}] $link_bottom R0
 }
@@ -82,38 +112,20 @@ foreach {left right} $edges {
 
 # PAGE BUFFER
 # Rows from south to north: G0 (pins down, to the control band), G1 back to back with it (pins up), the channel with
-# the G1 and G2 registers, G2 (pins down) and the output band. The control band takes what the partitions leave.
-set output_band 140.0
-set group_channel 100.0
-set back_to_back 10.0
-
-set macros {}
-foreach inst [find_instances RM_IHPSG13_1P_512x64_c2_bm_bist] {
-    if {![regexp {group\D*(\d)\D.*lane\D*(\d)} [$inst getName] -> group lane]} {
-        error "macro [$inst getName] has no group<g> and lane<k> in its name"
-    }
-    dict set macros $group $lane $inst
-}
-set macro_master [[dict get $macros 0 0] getMaster]
-set macro_width [expr {[$macro_master getWidth] / double($micron)}]
-set macro_height [expr {[$macro_master getHeight] / double($micron)}]
-
-set core_top [expr {$die_height - $core_bottom}]
-set row_y(2) [snap [expr {$core_top - $output_band - $macro_height}] 3.78]
-set row_y(1) [snap [expr {$row_y(2) - $group_channel - $macro_height}] 3.78]
-set row_y(0) [snap [expr {$row_y(1) - $back_to_back - $macro_height}] 3.78]
+# the G1 and G2 registers, G2 (pins down) and the output band.
 set row_orient(0) R0
 set row_orient(1) MX
 set row_orient(2) R0
-set control_band [expr {$row_y(0) - $link_top}]
-puts "control band [format %.1f $control_band] um, output band [format %.1f [expr {$core_top - $row_y(2) - $macro_height}]] um"
+puts "control band [format %.1f [expr {$row_y(0) - $link_top}]] um, output band [format %.1f [expr {$core_top - $row_y(2) - $macro_height}]] um"
 
-# Equal gaps between the four macros of a row and at both die edges.
-set macro_gap [expr {($die_width - 4 * $macro_width) / 5}]
+# Column k stays above partition k. The wider gaps put the columns 44 um a step further apart than the partitions,
+# so the inner columns sit 22 um and the outer ones 66 um off their partitions' middles.
 for {set lane 0} {$lane < 4} {incr lane} {
-    set column_x($lane) [snap [expr {$macro_gap + $lane * ($macro_width + $macro_gap)}] 0.48]
+    set column_x($lane) [snap [expr {$end_gap + $lane * ($macro_width + $inner_gap)}] 0.48]
+    set offset [expr {$column_x($lane) + $macro_width / 2 - ($link_left + $lane * $link_pitch + $link_width / 2)}]
+    puts "column $lane at x = [format %.2f $column_x($lane)] um, [format %+.1f $offset] um from partition $lane"
 }
-puts "macro gap [format %.1f $macro_gap] um"
+puts "gaps [format %.2f $inner_gap] um between macros, [format %.2f $end_gap] um to the die edges"
 
 set halo 10.0
 dict for {group lanes} $macros {
@@ -127,17 +139,17 @@ dict for {group lanes} $macros {
     }
 }
 
-# The gaps carry each lane's 192 wires north on Metal2 and Metal4. Soft blockages keep global placement out of them
-# while repair buffers may still go there.
-for {set group 0} {$group < 3} {incr group} {
-    set y1 $row_y($group)
-    set y2 [expr {$row_y($group) + $macro_height}]
+# The gaps carry the northbound wires on Metal2 and Metal4. They are blocked hard over the height of each row and its
+# halos, so that no row, rail or via stack to TopMetal1 stands in them.
+foreach {bottom top} [list $row_y(0) [expr {$row_y(1) + $macro_height}] $row_y(2) [expr {$row_y(2) + $macro_height}]] {
+    set y1 [expr {$bottom - $halo}]
+    set y2 [expr {$top + $halo}]
     set left $core_left
     for {set lane 0} {$lane < 4} {incr lane} {
-        create_blockage -soft -region [list $left $y1 [expr {$column_x($lane) - $halo}] $y2]
-        set left [expr {$column_x($lane) + $macro_width + $halo}]
+        create_blockage -region [list $left $y1 $column_x($lane) $y2]
+        set left [expr {$column_x($lane) + $macro_width}]
     }
-    create_blockage -soft -region [list $left $y1 [expr {$die_width - $core_left}] $y2]
+    create_blockage -region [list $left $y1 [expr {$die_width - $core_left}] $y2]
 }
 
 cut_rows

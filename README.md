@@ -7,10 +7,11 @@ a 48 KB page buffer of 12 SRAMs at the top (`tfb_top`). When every enabled link 
 sends a timeframe header and each link's pages, in link order, on a 256-bit output stream. An AXI4-Lite slave holds
 the control and status registers.
 
-![Placed top level](runs/top_place.png)
+![Placed top level](runs/top_floorplan.png)
 
-The picture is the placed top (run `top_place_3`): the four partitions along the south edge, the control band above
-them, the three SRAM rows (G0, G1 mirrored, G2) and the output band at the north edge.
+The picture is the placed top on the widened floorplan (run `top_place_6`): the four partitions along the south edge,
+the control band above them, the three SRAM rows (G0, G1 mirrored, G2) with their gaps, and the output band at the
+north edge.
 
 ## Status
 
@@ -31,11 +32,12 @@ but it is not routed yet, so the design as a whole is not signed off.
 | partition cells as placed (R6) | about 17,000 | 17,135 at FIFO_DEPTH 10 (19,310 after clock tree and routing) | run records fifo_depth and tfb_link_signoff |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline | tfb_link_signoff |
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,738 (12,441 ties) | `top_place_5` (run record top_place) |
-| top placed setup, slow corner | within 5% of the period (-0.43 ns) | -0.068 ns | `top_place_5` |
-| top after clock tree, setup / fast hold | >= 0 ns | -0.400 / -0.033 ns | `top_cts_2` (run record top_cts) |
-| core_clk insertion / skew across levels | 5.1 / 0.8 ns | 4.86 ns / 1.016 ns (slow; top without parasitics) | `top_cts_2`, and `make clock-report` flat over both levels (fails on the skew) |
+| top placed setup, slow corner | within 5% of the period (-0.43 ns) | -0.107 ns on the widened floorplan (-0.068 ns on the first) | `top_place_6` (`top_place_5`) |
+| top after clock tree, setup / hold | >= 0 ns | -0.306 / 0.000 ns | `top_cts_3` (run record top_floorplan) |
+| core_clk insertion / skew across levels | 5.1 / 0.8 ns | 5.071 ns at the top's registers (spread 0.782 ns) in `top_cts_3`; 1.016 ns skew across levels flat on `top_cts_2` | `top_cts_3`; `make clock-report` (fails on the skew) |
 | channels between partitions | 30 um max | 29.76 um | `top_place_5` |
-| top routed, DRC, LVS, IR drop (2.0%) | clean | not reached: global routing overflows | `top_route_1` to `top_route_3` (run record top_route) |
+| top global route overflow | 0 | 0 placed (`top_route_4`); 169 to 197 gcells after the clock tree (`top_route_6`, `top_route_7`); 6,194 to 22,932 on the first floorplan | run records top_route, top_floorplan |
+| top routed, DRC, LVS, IR drop (2.0%) | clean | not reached | |
 | mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `make ci` on commit 91e111d (`signoff run signoff/tfb_top.toml --only lock,design,bench,mutants`) |
 | coverage, lines / branches | 90% | top 99.8% / 99.75%; partition 100% / 100% | `--only coverage`; tfb_link_signoff |
 
@@ -58,13 +60,15 @@ but it is not routed yet, so the design as a whole is not signed off.
 
 ## Open
 
-- The top is not routed. Global routing overflows, mostly vertically in the G0 and G1 macro rows, whose 72 um gaps hold
-  fewer tracks than the nets that must cross them (run record top_route). The gaps, and with them the die width, must
-  grow, and the standard-cell rows must leave the gaps. That is a floorplan change to the specification.
+- The top is not routed. On the first floorplan global routing overflowed in the G0 and G1 macro rows, whose 72 um
+  gaps held fewer tracks than the 1,007 nets that cross them (run record top_route, review finding F1). The die is
+  now 3,708.96 x 2,048.76 um with 130 um gaps and no rows in them, and the placed top routes globally without
+  overflow; after the clock tree 169 to 197 gcells still overflow in one strip of the control band (run record
+  top_floorplan). Detailed routing has not been run.
 - So the top has no GDS and no full `signoff run`; signoff/pending lists each of its checks with that reason. Flat
   timing, the clock report across levels and the EM check wait for the routed top.
-- After the clock tree the top misses setup by 0.400 ns on a cloned clock gate's enable, fast-corner hold by 0.033
-  ns from `out_ready`, and the 0.8 ns core_clk skew across levels (about 1.0 ns).
+- After the clock tree the top misses setup by 0.306 ns (`scan_in[18]` into `u_link2`, an input buffer 2 mm from its
+  west-edge port), and the 0.8 ns core_clk skew across levels (1.016 ns flat on the earlier tree).
 - Shift-mode timing at the top needs partition views that carry the shift arcs (a timing view per mode).
 - The top holds 59,738 cells against the 26,000 planned with ties; the specification's cell budget is to be revised
   with the routed figures.
