@@ -35,6 +35,8 @@ $(1)_MACRO_GDS = $$(foreach macro,$$($(1)_MACROS),$(KIT)/sg13g2_sram/gds/$$(macr
 $(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) FLOW_LIB=flow/lib SDC="$$($(1)_SDC)" \
     MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS_SLOW="$$($(1)_MACRO_SLOW)" MACRO_LIBS_FAST="$$($(1)_MACRO_FAST)"
 $(1)_SCRIPTS = flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
+$(1)_ROUTE_INPUT ?= build/$(1)/4_cts.odb
+$(1)_ROUTE_TCL ?= flow/lib/route.tcl
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
@@ -93,12 +95,12 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 	head -5 build/$(1)/4_cts.timing.txt
 
 # ROUTING, ANTENNAS AND FILL
-build/$(1)/5_route.stamp: build/$(1)/4_cts.odb FORCE
-	@$(STAMP) $$@ build/$(1)/4_cts.odb flow/lib/route.tcl $$($(1)_SCRIPTS)
+build/$(1)/5_route.stamp: $$($(1)_ROUTE_INPUT) FORCE
+	@$(STAMP) $$@ $$($(1)_ROUTE_INPUT) $$($(1)_ROUTE_TCL) $$($(1)_SCRIPTS)
 
 build/$(1)/5_route.odb: build/$(1)/5_route.stamp
-	$$($(1)_ENV) STAGE_INPUT=build/$(1)/4_cts.odb STAGE_OUTPUT=$$@.new \
-	    $(OPENROAD) flow/lib/route.tcl > build/$(1)/5_route.log 2>&1 || { tail -20 build/$(1)/5_route.log; exit 1; }
+	$$($(1)_ENV) STAGE_INPUT=$$($(1)_ROUTE_INPUT) STAGE_OUTPUT=$$@.new \
+	    $(OPENROAD) $$($(1)_ROUTE_TCL) > build/$(1)/5_route.log 2>&1 || { tail -20 build/$(1)/5_route.log; exit 1; }
 	flow/lib/check_log build/$(1)/5_route.log
 	mv $$@.new $$@
 	head -5 build/$(1)/5_route.timing.txt

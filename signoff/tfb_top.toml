@@ -64,41 +64,41 @@ reason = "the top's flops become scan flops and are stitched into chains 32 to 4
 
 # POWER
 # The chip's supply reaches the block where its TopMetal2 straps and ring end at the east and west edges, so the
-# drop is taken from those ends.
+# drop is taken from those ends. The lists are printed by scripts/power_sources.tcl from the top's floorplan.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 10.0, 4.9], ["TopMetal2", 10.0, 70.3], ["TopMetal2", 10.0, 145.9],
-    ["TopMetal2", 10.0, 221.5], ["TopMetal2", 10.0, 297.1], ["TopMetal2", 10.0, 372.7], ["TopMetal2", 10.0, 448.3],
-    ["TopMetal2", 10.0, 523.9], ["TopMetal2", 10.0, 599.5], ["TopMetal2", 10.0, 675.1], ["TopMetal2", 10.0, 750.7],
-    ["TopMetal2", 10.0, 826.3], ["TopMetal2", 10.0, 901.9], ["TopMetal2", 10.0, 977.5], ["TopMetal2", 10.0, 1053.1],
-    ["TopMetal2", 10.0, 1128.7], ["TopMetal2", 10.0, 1204.3], ["TopMetal2", 10.0, 1279.9],
-    ["TopMetal2", 10.0, 1355.5], ["TopMetal2", 10.0, 1431.1], ["TopMetal2", 10.0, 1506.7],
-    ["TopMetal2", 10.0, 1582.3], ["TopMetal2", 10.0, 1657.9], ["TopMetal2", 10.0, 1733.5],
-    ["TopMetal2", 10.0, 1809.1], ["TopMetal2", 10.0, 1884.7], ["TopMetal2", 10.0, 1941.8],
-    ["TopMetal2", 3490.0, 4.9], ["TopMetal2", 3490.0, 70.3], ["TopMetal2", 3490.0, 145.9],
-    ["TopMetal2", 3490.0, 221.5], ["TopMetal2", 3490.0, 297.1], ["TopMetal2", 3490.0, 372.7],
-    ["TopMetal2", 3490.0, 448.3], ["TopMetal2", 3490.0, 523.9], ["TopMetal2", 3490.0, 599.5],
-    ["TopMetal2", 3490.0, 675.1], ["TopMetal2", 3490.0, 750.7], ["TopMetal2", 3490.0, 826.3],
-    ["TopMetal2", 3490.0, 901.9], ["TopMetal2", 3490.0, 977.5], ["TopMetal2", 3490.0, 1053.1],
-    ["TopMetal2", 3490.0, 1128.7], ["TopMetal2", 3490.0, 1204.3], ["TopMetal2", 3490.0, 1279.9],
-    ["TopMetal2", 3490.0, 1355.5], ["TopMetal2", 3490.0, 1431.1], ["TopMetal2", 3490.0, 1506.7],
-    ["TopMetal2", 3490.0, 1582.3], ["TopMetal2", 3490.0, 1657.9], ["TopMetal2", 3490.0, 1733.5],
-    ["TopMetal2", 3490.0, 1809.1], ["TopMetal2", 3490.0, 1884.7], ["TopMetal2", 3490.0, 1941.8]]
-sources.VSS = [["TopMetal2", 10.0, 11.9], ["TopMetal2", 10.0, 32.5], ["TopMetal2", 10.0, 108.1],
-    ["TopMetal2", 10.0, 183.7], ["TopMetal2", 10.0, 259.3], ["TopMetal2", 10.0, 334.9], ["TopMetal2", 10.0, 410.5],
-    ["TopMetal2", 10.0, 486.1], ["TopMetal2", 10.0, 561.7], ["TopMetal2", 10.0, 637.3], ["TopMetal2", 10.0, 712.9],
-    ["TopMetal2", 10.0, 788.5], ["TopMetal2", 10.0, 864.1], ["TopMetal2", 10.0, 939.7], ["TopMetal2", 10.0, 1015.3],
-    ["TopMetal2", 10.0, 1090.9], ["TopMetal2", 10.0, 1166.5], ["TopMetal2", 10.0, 1242.1],
-    ["TopMetal2", 10.0, 1317.7], ["TopMetal2", 10.0, 1393.3], ["TopMetal2", 10.0, 1468.9],
-    ["TopMetal2", 10.0, 1544.5], ["TopMetal2", 10.0, 1620.1], ["TopMetal2", 10.0, 1695.7],
-    ["TopMetal2", 10.0, 1771.3], ["TopMetal2", 10.0, 1846.9], ["TopMetal2", 10.0, 1922.5],
-    ["TopMetal2", 10.0, 1934.8], ["TopMetal2", 3490.0, 11.9], ["TopMetal2", 3490.0, 32.5],
-    ["TopMetal2", 3490.0, 108.1], ["TopMetal2", 3490.0, 183.7], ["TopMetal2", 3490.0, 259.3],
-    ["TopMetal2", 3490.0, 334.9], ["TopMetal2", 3490.0, 410.5], ["TopMetal2", 3490.0, 486.1],
-    ["TopMetal2", 3490.0, 561.7], ["TopMetal2", 3490.0, 637.3], ["TopMetal2", 3490.0, 712.9],
-    ["TopMetal2", 3490.0, 788.5], ["TopMetal2", 3490.0, 864.1], ["TopMetal2", 3490.0, 939.7],
-    ["TopMetal2", 3490.0, 1015.3], ["TopMetal2", 3490.0, 1090.9], ["TopMetal2", 3490.0, 1166.5],
-    ["TopMetal2", 3490.0, 1242.1], ["TopMetal2", 3490.0, 1317.7], ["TopMetal2", 3490.0, 1393.3],
-    ["TopMetal2", 3490.0, 1468.9], ["TopMetal2", 3490.0, 1544.5], ["TopMetal2", 3490.0, 1620.1],
-    ["TopMetal2", 3490.0, 1695.7], ["TopMetal2", 3490.0, 1771.3], ["TopMetal2", 3490.0, 1846.9],
-    ["TopMetal2", 3490.0, 1922.5], ["TopMetal2", 3490.0, 1934.8]]
+sources.VDD = [["TopMetal2", 6.3, 4.9], ["TopMetal2", 6.3, 70.3], ["TopMetal2", 6.3, 145.9],
+    ["TopMetal2", 6.3, 221.5], ["TopMetal2", 6.3, 297.1], ["TopMetal2", 6.3, 372.7], ["TopMetal2", 6.3, 448.3],
+    ["TopMetal2", 6.3, 523.9], ["TopMetal2", 6.3, 599.5], ["TopMetal2", 6.3, 675.1], ["TopMetal2", 6.3, 750.7],
+    ["TopMetal2", 6.3, 826.3], ["TopMetal2", 6.3, 901.9], ["TopMetal2", 6.3, 977.5], ["TopMetal2", 6.3, 1053.1],
+    ["TopMetal2", 6.3, 1128.7], ["TopMetal2", 6.3, 1204.3], ["TopMetal2", 6.3, 1279.9], ["TopMetal2", 6.3, 1355.5],
+    ["TopMetal2", 6.3, 1431.1], ["TopMetal2", 6.3, 1506.7], ["TopMetal2", 6.3, 1582.3], ["TopMetal2", 6.3, 1657.9],
+    ["TopMetal2", 6.3, 1733.5], ["TopMetal2", 6.3, 1809.1], ["TopMetal2", 6.3, 1884.7], ["TopMetal2", 6.3, 1960.3],
+    ["TopMetal2", 6.3, 2035.9], ["TopMetal2", 6.3, 2081.7], ["TopMetal2", 3702.7, 4.9], ["TopMetal2", 3702.7, 70.3],
+    ["TopMetal2", 3702.7, 145.9], ["TopMetal2", 3702.7, 221.5], ["TopMetal2", 3702.7, 297.1],
+    ["TopMetal2", 3702.7, 372.7], ["TopMetal2", 3702.7, 448.3], ["TopMetal2", 3702.7, 523.9],
+    ["TopMetal2", 3702.7, 599.5], ["TopMetal2", 3702.7, 675.1], ["TopMetal2", 3702.7, 750.7],
+    ["TopMetal2", 3702.7, 826.3], ["TopMetal2", 3702.7, 901.9], ["TopMetal2", 3702.7, 977.5],
+    ["TopMetal2", 3702.7, 1053.1], ["TopMetal2", 3702.7, 1128.7], ["TopMetal2", 3702.7, 1204.3],
+    ["TopMetal2", 3702.7, 1279.9], ["TopMetal2", 3702.7, 1355.5], ["TopMetal2", 3702.7, 1431.1],
+    ["TopMetal2", 3702.7, 1506.7], ["TopMetal2", 3702.7, 1582.3], ["TopMetal2", 3702.7, 1657.9],
+    ["TopMetal2", 3702.7, 1733.5], ["TopMetal2", 3702.7, 1809.1], ["TopMetal2", 3702.7, 1884.7],
+    ["TopMetal2", 3702.7, 1960.3], ["TopMetal2", 3702.7, 2035.9], ["TopMetal2", 3702.7, 2081.7]]
+sources.VSS = [["TopMetal2", 6.3, 32.5], ["TopMetal2", 6.3, 108.1], ["TopMetal2", 6.3, 183.7],
+    ["TopMetal2", 6.3, 259.3], ["TopMetal2", 6.3, 334.9], ["TopMetal2", 6.3, 410.5], ["TopMetal2", 6.3, 486.1],
+    ["TopMetal2", 6.3, 561.7], ["TopMetal2", 6.3, 637.3], ["TopMetal2", 6.3, 712.9], ["TopMetal2", 6.3, 788.5],
+    ["TopMetal2", 6.3, 864.1], ["TopMetal2", 6.3, 939.7], ["TopMetal2", 6.3, 1015.3], ["TopMetal2", 6.3, 1090.9],
+    ["TopMetal2", 6.3, 1166.5], ["TopMetal2", 6.3, 1242.1], ["TopMetal2", 6.3, 1317.7], ["TopMetal2", 6.3, 1393.3],
+    ["TopMetal2", 6.3, 1468.9], ["TopMetal2", 6.3, 1544.5], ["TopMetal2", 6.3, 1620.1], ["TopMetal2", 6.3, 1695.7],
+    ["TopMetal2", 6.3, 1771.3], ["TopMetal2", 6.3, 1846.9], ["TopMetal2", 6.3, 1922.5], ["TopMetal2", 6.3, 1998.1],
+    ["TopMetal2", 13.3, 11.9], ["TopMetal2", 13.3, 2074.7], ["TopMetal2", 3695.7, 11.9],
+    ["TopMetal2", 3695.7, 2074.7], ["TopMetal2", 3702.7, 32.5], ["TopMetal2", 3702.7, 108.1],
+    ["TopMetal2", 3702.7, 183.7], ["TopMetal2", 3702.7, 259.3], ["TopMetal2", 3702.7, 334.9],
+    ["TopMetal2", 3702.7, 410.5], ["TopMetal2", 3702.7, 486.1], ["TopMetal2", 3702.7, 561.7],
+    ["TopMetal2", 3702.7, 637.3], ["TopMetal2", 3702.7, 712.9], ["TopMetal2", 3702.7, 788.5],
+    ["TopMetal2", 3702.7, 864.1], ["TopMetal2", 3702.7, 939.7], ["TopMetal2", 3702.7, 1015.3],
+    ["TopMetal2", 3702.7, 1090.9], ["TopMetal2", 3702.7, 1166.5], ["TopMetal2", 3702.7, 1242.1],
+    ["TopMetal2", 3702.7, 1317.7], ["TopMetal2", 3702.7, 1393.3], ["TopMetal2", 3702.7, 1468.9],
+    ["TopMetal2", 3702.7, 1544.5], ["TopMetal2", 3702.7, 1620.1], ["TopMetal2", 3702.7, 1695.7],
+    ["TopMetal2", 3702.7, 1771.3], ["TopMetal2", 3702.7, 1846.9], ["TopMetal2", 3702.7, 1922.5],
+    ["TopMetal2", 3702.7, 1998.1]]

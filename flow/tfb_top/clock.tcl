@@ -287,6 +287,86 @@ buffer_chain $axi_net [signal_loads $axi_net] $clock_trunk_buffer axi_clk_trunk 
 puts [format "clock: trunks of %d stages from x = %.1f to %.1f um at y = %.1f um" \
     $trunk_stages $core_x $centre_x $band_y]
 
+# PORT REPEATERS
+# Global placement puts a port's buffer beside its far end when that is a partition pin, so the port drives the
+# whole wire: scan_in[18] drove 2 mm from the west edge into u_link2 (run record top_floorplan). The buffer goes next
+# to its port, and the wire beyond it gets a repeater every 400 um.
+set port_buffer $clock_trunk_buffer
+set port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set repeated 0
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc buffer_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+            return $iterm
+        }
+    }
+    return ""
+}
+foreach bterm [$chip getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lassign [port_location [$bterm getName]] port_x port_y
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [signal_loads $net]
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ni $port_buffers} {
+            continue
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set far_net [[buffer_pin $buffer out] getNet]
+        set far_pins [signal_loads $far_net]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $port_buffers} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set far_net [[buffer_pin $buffer in] getNet]
+        set far_driver [net_driver $far_net]
+        if {$far_driver eq "" || [llength [signal_loads $far_net]] != 1} {
+            continue
+        }
+        set far_pins [list $far_driver]
+    } else {
+        continue
+    }
+    if {![llength $far_pins]} {
+        continue
+    }
+    set far_x [expr {[tcl::mathop::+ {*}[lmap pin $far_pins {lindex [pin_location $pin] 0}]] / [llength $far_pins]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap pin $far_pins {lindex [pin_location $pin] 1}]] / [llength $far_pins]}]
+    set length [expr {abs($far_x - $port_x) + abs($far_y - $port_y)}]
+    if {$length < 500.0} {
+        continue
+    }
+    # The port buffer moves 10 um inside the die from its port.
+    set die [$chip getDieArea]
+    set inside_x [expr {min(max($port_x, 10.0), [microns [$die xMax]] - 10.0)}]
+    set inside_y [expr {min(max($port_y, 10.0), [microns [$die yMax]] - 10.0)}]
+    $buffer setLocation [expr {round($inside_x * $micron)}] [expr {round($inside_y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    set count [expr {int($length / 400.0)}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_repeater
+    if {[$bterm getIoType] eq "INPUT"} {
+        buffer_chain $far_net $far_pins $port_buffer $name $count \
+            $inside_x $inside_y $far_x $far_y
+    } else {
+        buffer_chain $far_net [list [buffer_pin $buffer in]] $port_buffer $name $count \
+            $far_x $far_y $inside_x $inside_y
+    }
+    incr repeated
+}
+puts "clock: $repeated ports with repeaters"
+
 # TREES
 # Below each mux and each clock gate, and scan_clk to the muxes and the partitions. Leaf clusters take 8 sinks, the
 # kit's fanout limit.
@@ -297,6 +377,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none \
     -repair_clock_nets
 
 # TREE TRIM

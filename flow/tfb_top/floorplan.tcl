@@ -65,8 +65,11 @@ set core_left [snap_up 17.5 0.48]
 set core_bottom [snap_up 17.5 3.78]
 
 # The partitions' write data cross the middle of the control band on Metal3 and Metal5, about 1,200 nets at the
-# middle of the die, so the band is made taller than its cells need.
-set control_band 380.0
+# middle of the die, so the band is made taller than its cells need. At 380 um, global routing after the clock tree
+# overflowed by one to three wires a gcell in the column of a TopMetal1 strap near the middle, whose via stacks to
+# the Metal1 rails take tracks on every layer (run record top_floorplan); 40 um more gives the crossing about 150
+# horizontal tracks.
+set control_band 420.0
 set output_band 140.0
 set group_channel 100.0
 set back_to_back 10.0

@@ -44,5 +44,8 @@ set link_clock_insertion 1.99
 # ROUTING
 # Metal2 and Metal4 carry the lanes north through the gaps between the macros, so Metal2 keeps half its tracks.
 set route_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set route_iterations 30
+# Diodes from the global routes with a 30% margin on the ratio.
+set antenna_margin 30
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -11,13 +11,16 @@ TOP_LINK_CORNERS := slow typ fast
 tfb_top_RTL ?= $(filter-out rtl/tfb_link%,$(shell flow/lib/design_files.py designs/tfb_top.json))
 tfb_top_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 tfb_top_SDC := sdc/tfb_top_clocks.sdc sdc/tfb_top_func.sdc
+# The top routes in two stages, global (5_1_groute) and detailed (5_route), with a database between them.
+tfb_top_ROUTE_INPUT := build/tfb_top/5_1_groute.odb
+tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 $(eval $(call block_flow,tfb_top))
 tfb_top_MACRO_LEFS += $(TOP_LINK_VIEWS)/tfb_link.lef
 tfb_top_MACRO_SLOW += $(TOP_LINK_VIEWS)/tfb_link_slow.lib
 tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
-.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-route top-final top-gds top-early top-picture
+.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
 top-place: tfb_top-place
@@ -25,6 +28,22 @@ top-cts: tfb_top-cts
 top-route: tfb_top-route
 top-final: tfb_top-final
 top-gds: tfb_top-gds
+top-groute: build/tfb_top/5_1_groute.odb
+
+# Every stage of the top runs on 8 threads, pinned so that a run repeats.
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
+
+# GLOBAL ROUTING
+build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
+	@$(STAMP) $@ build/tfb_top/4_cts.odb flow/tfb_top/global_route.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_1_groute.odb: build/tfb_top/5_1_groute.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/4_cts.odb STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/global_route.tcl > build/tfb_top/5_1_groute.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_1_groute.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_1_groute.log
+	mv $@.new $@
+	head -5 build/tfb_top/5_1_groute.timing.txt
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef

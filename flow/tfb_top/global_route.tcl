@@ -1,0 +1,40 @@
+# GLOBAL ROUTING OF THE TOP
+# The top routes in two stages with a database between them, so that detailed routing starts again from the same
+# global routes: 5_1_groute (global routes, repair on them, antenna diodes) and 5_route (fill, detailed routing).
+source $::env(FLOW_LIB)/common.tcl
+source flow/$block/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(STAGE_INPUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/5_1_groute.congestion.rpt -congestion_iterations $route_iterations \
+    -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_groute.congestion_repair.rpt
+
+# ANTENNAS
+# Diodes on the global routes, with a margin on the ratio, so that detailed routing seldom needs another round.
+global_route -start_incremental
+repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_groute.congestion_antenna.rpt
+
+global_connect
+estimate_parasitics -global_routing
+check_placement -verbose
+check_supplies
+report_stage 5_1_groute
+save_stage $::env(STAGE_OUTPUT)
