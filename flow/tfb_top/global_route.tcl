@@ -18,12 +18,19 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
 # REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
+# With the parasitics of the global routes the gated core_clk branches to the output band arrive up to 1.6 ns after
+# the registers that feed them, and 1,547 endpoints missed hold. Repair in incremental mode reroutes after every
+# buffer and had not finished its first pass after 10 minutes, so the repair works on the parasitics of these routes
+# and the whole design is routed again afterwards.
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin 0.0
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_groute.congestion_repair.rpt
+global_route -congestion_report_file $build_dir/5_1_groute.congestion_repair.rpt \
+    -congestion_iterations $route_iterations -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_repaired
 
 # ANTENNAS
 # Diodes on the global routes, with a margin on the ratio, so that detailed routing seldom needs another round.

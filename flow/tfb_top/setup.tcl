@@ -45,6 +45,7 @@ set link_clock_insertion 1.99
 # Metal2 and Metal4 carry the lanes north through the gaps between the macros, so Metal2 keeps half its tracks.
 set route_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set route_iterations 30
+set route_hold_margin 0.05
 # Diodes from the global routes with a 30% margin on the ratio.
 set antenna_margin 30
 set antenna_diode sg13g2_antennanp
