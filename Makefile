@@ -37,6 +37,8 @@ $(1)_ENV = BLOCK=$(1) BUILD_DIR=build/$(1) FLOW_LIB=flow/lib SDC="$$($(1)_SDC)" 
 $(1)_SCRIPTS = flow/lib/common.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
 $(1)_ROUTE_INPUT ?= build/$(1)/4_cts.odb
 $(1)_ROUTE_TCL ?= flow/lib/route.tcl
+$(1)_FINAL_INPUT ?= build/$(1)/5_route.odb
+$(1)_GDS_ALLOW_EMPTY ?=
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
@@ -106,11 +108,11 @@ build/$(1)/5_route.odb: build/$(1)/5_route.stamp
 	head -5 build/$(1)/5_route.timing.txt
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
-build/$(1)/6_final.stamp: build/$(1)/5_route.odb FORCE
-	@$(STAMP) $$@ build/$(1)/5_route.odb flow/lib/final.tcl $$($(1)_SCRIPTS)
+build/$(1)/6_final.stamp: $$($(1)_FINAL_INPUT) FORCE
+	@$(STAMP) $$@ $$($(1)_FINAL_INPUT) flow/lib/final.tcl $$($(1)_SCRIPTS)
 
 build/$(1)/6_final.odb: build/$(1)/6_final.stamp
-	$$($(1)_ENV) STAGE_INPUT=build/$(1)/5_route.odb STAGE_OUTPUT=$$@.new \
+	$$($(1)_ENV) STAGE_INPUT=$$($(1)_FINAL_INPUT) STAGE_OUTPUT=$$@.new \
 	    $(OPENROAD) flow/lib/final.tcl > build/$(1)/6_final.log 2>&1 || { tail -20 build/$(1)/6_final.log; exit 1; }
 	flow/lib/check_log build/$(1)/6_final.log
 	mv $$@.new $$@
@@ -124,7 +126,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/lib/stream.py
 	    -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	    -rd lef_files="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$($(1)_MACRO_LEFS)" \
 	    -rd gds_files="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS)" \
-	    -rd output=$$@.new > build/$(1)/6_final.gds.log 2>&1 || { tail -20 build/$(1)/6_final.gds.log; exit 1; }
+	    -rd allow_empty='$$($(1)_GDS_ALLOW_EMPTY)' -rd output=$$@.new > build/$(1)/6_final.gds.log 2>&1 || { tail -20 build/$(1)/6_final.gds.log; exit 1; }
 	mv $$@.new $$@
 
 # LAYOUT PICTURE
@@ -169,7 +171,7 @@ check-placed-fails:
 # The top's early check needs only the partition's ports and arcs, so CI takes its views from the placed partition
 # instead of routing it first.
 TOP_EARLY_NETLIST ?= build/tfb_top/1_synth.v
-CI_TOP_CHECKS ?= lock,design,bench,mutants
+CI_TOP_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci:

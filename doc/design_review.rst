@@ -136,10 +136,10 @@ specification and the `Interface <interface.rst>`__ note now carry every fix.
        each, but 1,007 nets cross the G0 and G1 rows, up to 265 through one gap, and standard-cell rows in the gaps
        took tracks as well. Global routing overflowed by 6,000 to 23,000 gcells.
      - high
-     - Gaps of 130.08 um between macros and about 90 um at the die edges, with no rows in them, a 381.8 um control
-       band and a 3,708.96 x 2,048.76 um die (Specification, Floorplan).
-     - global routing of the placed top without overflow (runs top_floorplan, top_route_4). After the clock tree
-       169 to 197 gcells still overflow in one strip of the control band (top_route_6, top_route_7): open
+     - Gaps of 130.08 um between macros and about 90 um at the die edges, with no rows in them, a 419.6 um control
+       band and a 3,708.96 x 2,086.56 um die (Specification, Floorplan).
+     - global routing of the placed top without overflow (runs top_floorplan, top_route_4), and after the clock
+       tree with the taller control band (top_route_8, top_route_9, run record top_closure)
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

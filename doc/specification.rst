@@ -406,7 +406,7 @@ Regions
      - Size (planned)
      - Reason
    * - die
-     - 3,708.96 x 2,048.76 um
+     - 3,708.96 x 2,086.56 um
      - width from the macro rows and their gaps, height from the stack (Budgets, Die), core margin 17.5 um. The first
        plan's 3,500 x 1,950 um did not route (Measured)
    * - partition
@@ -416,7 +416,7 @@ Regions
      - 30 um
      - plain channels with no cells, the limit of the hand-off sheet
    * - control band
-     - 381.8 um (250 um planned)
+     - 419.6 um (250 um planned)
      - about 500,000 um2 of cells at 60% need 833,000 um2, 240 um over the 3,465 um core width. Words 2 and 3 of
        partitions 0 and 1 and words 0 and 1 of partitions 2 and 3 cross its middle on Metal3 and Metal5, 512 wires
    * - macro row
@@ -442,7 +442,10 @@ east-west, so these wires use Metal2 and Metal4 in the gaps. The first plan coun
 72.4 um. The placed netlist has 1,007 nets that cross the G0 and G1 rows (control, addresses, enables and the G1 pins
 that face north besides the data), and after the router's layer adjustments a gap of width w holds 1.35 w / 0.48
 tracks. The gaps are therefore 130.08 um between macros and about 90 um at the die edges, which hold 1,602 tracks for
-the 1,007 nets (63%). The control band grows to 381.8 um for the 1,195 nets that run along it on Metal3 and Metal5.
+the 1,007 nets (63%). The control band grows to 419.6 um for the 1,195 nets that run along it on Metal3 and Metal5.
+At 381.8 um, global routing after the clock tree still overflowed by one to three wires a gcell in the column of a
+TopMetal1 strap near the middle of the die, where the via stacks down to the Metal1 rails take tracks on every
+layer. The extra 38 um give the crossing about 150 horizontal tracks.
 
 Pins
 ~~~~
@@ -629,7 +632,7 @@ shared.
 Die
 ~~~
 
-- The die is 3,708.96 x 2,048.76 um, with core margins of 17.5 um. The first plan below was 3,500 x 1,950 um.
+- The die is 3,708.96 x 2,086.56 um, with core margins of 17.5 um. The first plan below was 3,500 x 1,950 um.
 - Four macros of 784.48 um and five gaps of 72.4 um made up the first plan's die width. Four partitions of 840.96 um with three
   channels of just under 30 um take 3,453 um of the core width, and a partition may grow to 843 um.
 - From south to north the stack is 790 um of partitions, 260 um of control band with the G0 halo, G0, 10 um, G1,
@@ -713,8 +716,20 @@ Where the runs moved the plan:
   revised with the routed figures.
 - Global routing of the top overflowed in the G0 and G1 rows (runs, top_route). The 72 um gaps held fewer vertical
   tracks than the nets that must cross those rows, and standard-cell rows in the gaps took tracks too. The gaps are
-  now 130.08 um with no rows, the control band 381.8 um and the die 3,708.96 x 2,048.76 um. Global routing of the
-  placed top then ends without overflow. After the clock tree 169 to 197 gcells still overflow, nearly all
-  horizontally in one strip of the control band where the partitions' write data cross (runs, top_floorplan).
-- The partition ends at 65.1% utilization in its 840.96 x 790.02 um outline. From its placed cell area (376,109 um2),
-  62% gives an outline of 840.96 x 737.10 um, the figure to fix at RTL freeze.
+  now 130.08 um with no rows. Global routing of the placed top then ended without overflow, but after the clock
+  tree 169 to 197 gcells still overflowed, nearly all horizontally in one strip of the control band where the
+  partitions' write data cross (runs, top_floorplan). With the control band at 419.6 um and the die
+  3,708.96 x 2,086.56 um, global routing after the clock tree ends without overflow (runs, top_closure).
+- The partition ends at 65.1% utilization in its 840.96 x 790.02 um outline (run tfb_link_rebuild).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a06b390, the last change to rtl/. The routed top and the sign-off runs of both levels
+since then called for no RTL change. Later changes go through the design review like any change of the
+architecture.
+
+The partition's outline at 62% utilization comes from its placed cell area, 384,384 um2 in the place stage of run
+tfb_link_rebuild. That needs a core of 619,975 um2, which over the 831.36 um core width is 197 rows of 3.78 um
+(744.66 um, 62.1%). With the margins of 4.80 um at the sides and 3.78 um at the top and bottom the outline is
+840.96 x 752.22 um, a die area of 632,587 um2, against 664,375 um2 now.

@@ -114,8 +114,8 @@ Checks in CI
    * - Check
      - What fails it
    * - top function
-     - ``signoff run signoff/tfb_top.toml --only lock,design,bench``, with mutants from the first landing whose
-       testbench passes and coverage from RTL freeze on
+     - ``signoff run signoff/tfb_top.toml --only lock,design,bench,mutants,coverage``, with mutants from the first
+       landing whose testbench passes and coverage from RTL freeze on
    * - partition flow
      - ``tfb_link`` through global placement, failing on an unconstrained endpoint, a constraint that matches
        nothing, an illegal macro or an unconnected supply

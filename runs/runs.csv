@@ -45,3 +45,16 @@ top_route_5,tfb_top scratch on top_cts_3,groute,,,,,,,,
 top_route_6,tfb_top scratch on top_cts_3 without non-default rules,groute,,,,169,,,,
 top_route_7,tfb_top scratch on top_cts_3 without non-default rules 50 iterations,groute,,,,197,,,,
 tfb_link_signoff,tfb_link FIFO_DEPTH=10 four waiting frame ends,signoff,0.007,,0.083,,0,423693,19310,4195
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,place,-0.079,-1.199,0.053,,,384384,17292,4278
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,cts,0.027,0.000,0.088,,,421024,19089,4278
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,global_route,-0.561,-57.808,0.083,0,,421024,19089,4278
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,route,0.135,0.000,0.035,0,0,423367,19292,4278
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,final,0.367,0.000,0.083,,0,423367,19292,4278
+tfb_link_rebuild,tfb_link FIFO_DEPTH=10 from an empty build,signoff,0.055,,0.085,,0,423367,19292,4278
+top_place_7,tfb_top control band 419.6 um,synth,,,,,,,51518,12441
+top_place_7,tfb_top control band 419.6 um,place,0.000,0.000,-0.698,,,1054439,59715,12441
+top_cts_4,tfb_top no tree NDR and port repeaters,cts,0.111,0.000,0.019,,,1254173,72958,12441
+top_route_8,tfb_top global routes of top_cts_4,groute,-2.407,-77.340,-0.681,0,,1254173,72958,12441
+top_route_9,tfb_top repair on the first global routes and routed again,groute,-0.878,-6.699,-0.233,0,,1272734,74391,12441
+top_route_10,tfb_top detailed routes with global-route parasitics,route,-0.874,-3.672,-0.895,0,0,1273257,74391,12441
+top_route_10,tfb_top detailed routes extracted,route,-3.519,-254.774,-0.697,0,0,1273257,74391,12441

@@ -6,16 +6,17 @@ patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
 # Views of the routed partition (make top-link-views) and its layout; -D link=DIR or -D link_gds=FILE reads others,
-# and -D synth=FILE the netlist that a layout was made from.
+# -D synth=FILE the netlist that a layout was made from, and -D layout=DIR a copy of the top's final database and GDS.
 [vars]
 link = "build/tfb_top/link"
 link_gds = "build/tfb_link/6_final.gds"
 synth = "build/tfb_top/1_synth.v"
+layout = "build/tfb_top"
 
 [files]
 synth = "$synth"
-odb = "build/tfb_top/6_final.odb"
-gds = "build/tfb_top/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,3 +1,5 @@
+import re
+
 import pya
 
 # LEF paths are given whole, because the kit's .lyt would look for them beside the DEF and leave the vias out
@@ -24,7 +26,11 @@ merged.dbu = layout.dbu
 top = merged.create_cell(design)
 top.copy_tree(layout.cell(design))
 
-empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != design]
+# The kit's SRAM layouts place bit-cell kit cells that ship without layout. A block that holds SRAMs names them in
+# allow_empty (a regular expression).
+allowed = re.compile(globals().get("allow_empty", "") or "$^")
+empty = [cell.name for cell in merged.each_cell()
+         if cell.is_empty() and cell.name != design and not allowed.fullmatch(cell.name)]
 if empty:
     raise RuntimeError("cells without layout: " + " ".join(sorted(empty)))
 orphans = [cell.name for cell in merged.each_cell() if cell.name != design and cell.parent_cells() == 0]

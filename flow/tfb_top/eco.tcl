@@ -1,0 +1,155 @@
+# TIMING ECO ON THE ROUTED TOP
+# Repair on extracted parasitics of the routed database. Cells that were there stay where they are, so only the nets
+# of new and resized cells lose their wires, and the router patches them in.
+source $::env(FLOW_LIB)/common.tcl
+source flow/$block/setup.tcl
+
+source flow/tfb_top/net_names.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(STAGE_INPUT)
+rename_buffer_nets
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set chip [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Extraction drops the router's patches from the database, so the parasitics come from a SPEF extracted in a session
+# of its own. Nets that repair changes are estimated from placement. With the global router as their source, repair
+# stopped on a net whose global route from the database reached only one of its pins (RSZ-0074), and the router's
+# incremental mode refuses placement estimates (EST-0104). The changed nets get new global routes afterwards.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_stage 5_2_eco_before
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
+# REPAIR
+set masters [dict create]
+foreach inst [$chip getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# PLACEMENT OF NEW CELLS
+# Old cells are locked while the new ones are legalized, then released again.
+set changed {}
+foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$chip getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# WIRES OF THE CHANGED NETS
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+
+# PORT PINS AT THE RAILS
+# The Metal1 rails run on to the die edge, and the grid drops a via stack to each of them in the margin outside the
+# core. West and east pins on Metal3 that lie at the height of a rail short to that stack on their way in (13 shorts
+# after detailed routing). Those stacks go, because the rails are fed inside the core, and the pins' nets are routed
+# again.
+set core [$chip getCoreArea]
+set margin [expr {round(1.0 * $micron)}]
+set outside {}
+foreach supply {VDD VSS} {
+    foreach swire [[$chip findNet $supply] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire xMax] > [$core xMin] && [$wire xMin] < [$core xMax]} {
+                continue
+            }
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$wire getTechLayer] getName]
+            }
+            if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+                lappend outside $wire
+            }
+        }
+    }
+}
+set doomed [dict create]
+foreach bterm [$chip getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMax] > [$core xMin] && [$box xMin] < [$core xMax]} {
+                continue
+            }
+            foreach wire $outside {
+                if {[$wire yMax] >= [$box yMin] - $margin && [$wire yMin] <= [$box yMax] + $margin
+                        && ([$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1")} {
+                    dict set doomed $wire 1
+                }
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach wire [dict keys $doomed] {
+    odb::dbSBox_destroy $wire
+}
+puts "eco: [dict size $doomed] supply shapes removed beside the edge pins"
+
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $nets] nets to route again"
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations
+
+# ROUTING
+filler_placement $fill_cells
+detailed_route \
+    -output_drc $build_dir/5_2_eco.drc.rpt \
+    -verbose 1
+
+set round 0
+while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 2} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    detailed_route \
+        -output_drc $build_dir/5_2_eco.drc.rpt \
+        -verbose 1
+    incr round
+}
+
+global_connect
+check_placement -verbose
+check_supplies
+save_stage $::env(STAGE_OUTPUT)
