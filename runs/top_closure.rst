@@ -163,3 +163,33 @@ net the same name when both are asked for one name, as the clock and port stages
 and an instance of one name. The SPEF reader then missed the pins of these nets (``STA-1652``). Both the extraction
 and the ECO rename such nets with the suffix ``_net`` (``flow/tfb_top/net_names.tcl``); the clock stage itself still
 gives the names.
+
+Sign-off before the ECO
+-----------------------
+
+``top_signoff_1`` was a whole ``signoff run signoff/tfb_top.toml -j 6`` on a copy of the final database and GDS of
+``top_route_10`` (``-D layout=build/tfb_top_pre``), written by the flow's final stage and GDS writer outside the
+build folder while the ECO ran. Its results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, bench, coverage, mutants, placement, grid, macros, routing, corners, sdc, constrained,
+       exceptions, lvs
+     - pass (LVS with the partitions and SRAMs as black boxes, the partition's own run passed)
+   * - rtl, structure, crossings, equiv, power, ir, gatesim (final netlist)
+     - no result: Yosys stops on the final netlist, where 780 buffers and their output nets share a name
+   * - parasitics
+     - 711 nets, the same ones, without parasitics
+   * - antenna
+     - one net, ratio 359.5 on Metal2 against 200
+   * - slack
+     - setup -4.704 ns at slow (1,365 endpoints); hold -0.849 ns at slow and -0.292 ns at fast
+   * - electrical
+     - 1,994 slew, 153 capacitance and 18 fanout violations at slow, the fanout ones on clock buffers
+   * - clocks
+     - 311 clock pins over 150 ps at typical; scan_clk port registers up to 2.29 ns from the mean in shift mode
+
+The partition's own sign-off run (``tfb_link_rebuild``) passed with the GDS that the top took in.
