@@ -58,3 +58,5 @@ top_route_8,tfb_top global routes of top_cts_4,groute,-2.407,-77.340,-0.681,0,,1
 top_route_9,tfb_top repair on the first global routes and routed again,groute,-0.878,-6.699,-0.233,0,,1272734,74391,12441
 top_route_10,tfb_top detailed routes with global-route parasitics,route,-0.874,-3.672,-0.895,0,0,1273257,74391,12441
 top_route_10,tfb_top detailed routes extracted,route,-3.519,-254.774,-0.697,0,0,1273257,74391,12441
+top_eco_1,tfb_top timing ECO on top_route_10 stopped in detailed routing (DRT-0206),eco,-1.030,-3.6,0.050,,,,,
+top_eco_2,tfb_top timing ECO with every changed net rerouted stopped in antenna repair (GRT-0183),eco,-1.030,-3.6,0.050,,0,,,

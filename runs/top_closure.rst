@@ -158,6 +158,29 @@ changed nets, the SPEF for the others and no incremental router fixed 322 slew, 
 violations with 187 buffers, and took setup from -3.52 to -0.98 ns in two passes. The stage now runs that, then
 routes the design globally again for the changed nets and routes them in detail.
 
+The first whole run of the stage (``top_eco_1``) repaired setup from -3.559 to -1.030 ns on its own estimates, with
+187 buffers from repair_design and 81 hold buffers, and routed 2,265 nets again. Detailed routing went from 21,875
+violations to 2,579 and 2,148, and then stopped in its fourth pass on 36 nets whose wires no longer reached their
+pins::
+
+    Error: checkConnectivity break, net _21284_
+    ...
+    [ERROR DRT-0206] checkConnectivity error.
+
+The stage had taken only the nets of new and resized cells as changed. Buffer removal (13 buffers), cloning and pin
+swaps also change nets whose cells stay. The stage now notes every net's pins, with their cells' masters and places,
+before repair, and routes again every net whose list differs afterwards.
+
+The second run (``top_eco_2``) routed 2,364 nets again, and detailed routing ended without violations (22,505,
+2,310, 1,844, 7, 0). The antenna check then found 54 nets, and diode repair, which routes globally again, failed::
+
+    [INFO GRT-0015] Inserted 106 diodes.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: axi_clk_trunk_48241_net
+    [ERROR GRT-0183] Net net1108: heap underflow during 3D maze routing.
+
+The stage now takes the non-default rules off the trunk nets before the antenna rounds, since they are routed by
+then. That run had not finished when this record was written.
+
 The same sessions showed 780 nets whose names equal an instance's. ``insert_buffer`` gives a buffer and its output
 net the same name when both are asked for one name, as the clock and port stages do, and a netlist can't hold a wire
 and an instance of one name. The SPEF reader then missed the pins of these nets (``STA-1652``). Both the extraction

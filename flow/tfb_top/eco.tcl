@@ -28,9 +28,24 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
 # REPAIR
+# Each net's pins, and each cell's master and place, are noted first. Buffer removal, cloning and pin swaps change
+# nets whose cells stay, so a net keeps its wires only if its pins and their cells are all unchanged; the first run
+# of this stage kept such wires and the router stopped on 36 broken nets (DRT-0206).
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+    }]]
+}
 set masters [dict create]
 foreach inst [$chip getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$chip getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -58,12 +73,13 @@ puts "eco: [llength $changed] new or resized cells"
 
 # WIRES OF THE CHANGED NETS
 set nets [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
+foreach net [$chip getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set nets $name $net
     }
 }
 
@@ -138,6 +154,14 @@ detailed_route \
     -output_drc $build_dir/5_2_eco.drc.rpt \
     -verbose 1
 
+# ANTENNAS
+# Diode repair reroutes globally, and there the router dropped the trunk rule of axi_clk_trunk_4 and then failed on
+# another net with a heap underflow (GRT-0183, run top_eco_2). The trunks are routed by now, so their rules go first.
+foreach net [$chip getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 set round 0
 while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 2} {
     remove_fillers

@@ -69,8 +69,10 @@ whole is not signed off. RTL freeze is declared (below).
   endpoints, AOI gates of the read mux that drive up to 0.4 pF into the transport registers) and hold by 0.849 ns
   (123 endpoints, scan paths between output FIFO entries on clock branches far apart). Slew repair had not run after
   the second global routing. The timing ECO (`make top-eco`, run record top_closure) repairs on the extracted
-  parasitics of the routed database and routes the changed nets again; its result has not been through `signoff
-  run` yet.
+  parasitics of the routed database (setup -1.030 ns, hold +0.050 ns on its own estimates) and routes the changed
+  nets again. Its first run stopped in detailed routing on nets whose wires it had kept (DRT-0206), its second routed
+  without violations and then failed in antenna repair (GRT-0183). The stage has a fix for each; the third run and
+  a sign-off run of its result are still to come.
 - Top clock tree. On extracted parasitics the core_clk registers spread from 3.176 to 5.519 ns at the slow corner,
   against 0.8 ns of skew and 5.1 ns of insertion. The gated branches to the output band are padded by the tree
   builder on placement parasitics and come out late. 311 clock pins miss the 150 ps slew at typical and 18 clock
