@@ -179,7 +179,9 @@ The second run (``top_eco_2``) routed 2,364 nets again, and detailed routing end
     [ERROR GRT-0183] Net net1108: heap underflow during 3D maze routing.
 
 The stage now takes the non-default rules off the trunk nets before the antenna rounds, since they are routed by
-then. That run had not finished when this record was written.
+then. In the third run (``top_eco_3``) the first antenna round then went through: 54 nets, 106 diodes, and detailed
+routing back to 0 violations. The check after it found 4 nets, which took 5 diodes in the second round. That round,
+the final database and a sign-off run of the result had not finished when this record was written.
 
 The same sessions showed 780 nets whose names equal an instance's. ``insert_buffer`` gives a buffer and its output
 net the same name when both are asked for one name, as the clock and port stages do, and a netlist can't hold a wire

@@ -71,8 +71,9 @@ whole is not signed off. RTL freeze is declared (below).
   the second global routing. The timing ECO (`make top-eco`, run record top_closure) repairs on the extracted
   parasitics of the routed database (setup -1.030 ns, hold +0.050 ns on its own estimates) and routes the changed
   nets again. Its first run stopped in detailed routing on nets whose wires it had kept (DRT-0206), its second routed
-  without violations and then failed in antenna repair (GRT-0183). The stage has a fix for each; the third run and
-  a sign-off run of its result are still to come.
+  without violations and then failed in antenna repair (GRT-0183). With a fix for each, the third run routed without
+  violations through its first antenna round (top_eco_3); its last antenna round, the final database and a sign-off
+  run of the result are still to come.
 - Top clock tree. On extracted parasitics the core_clk registers spread from 3.176 to 5.519 ns at the slow corner,
   against 0.8 ns of skew and 5.1 ns of insertion. The gated branches to the output band are padded by the tree
   builder on placement parasitics and come out late. 311 clock pins miss the 150 ps slew at typical and 18 clock
