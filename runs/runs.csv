@@ -60,4 +60,5 @@ top_route_10,tfb_top detailed routes with global-route parasitics,route,-0.874,-
 top_route_10,tfb_top detailed routes extracted,route,-3.519,-254.774,-0.697,0,0,1273257,74391,12441
 top_eco_1,tfb_top timing ECO on top_route_10 stopped in detailed routing (DRT-0206),eco,-1.030,-3.6,0.050,,,,,
 top_eco_2,tfb_top timing ECO with every changed net rerouted stopped in antenna repair (GRT-0183),eco,-1.030,-3.6,0.050,,0,,,
-top_eco_3,tfb_top timing ECO with trunk rules dropped before antenna repair (first antenna round),eco,-1.030,-3.6,0.050,,0,,,
+top_eco_3,tfb_top timing ECO with trunk rules dropped before antenna repair stopped in the supply check (PSM-0069),eco,-1.030,-3.6,0.050,,0,,,
+top_signoff_1,tfb_top signoff run on top_route_10,signoff,-4.704,,-0.849,,0,,,

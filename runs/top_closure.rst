@@ -180,8 +180,13 @@ The second run (``top_eco_2``) routed 2,364 nets again, and detailed routing end
 
 The stage now takes the non-default rules off the trunk nets before the antenna rounds, since they are routed by
 then. In the third run (``top_eco_3``) the first antenna round then went through: 54 nets, 106 diodes, and detailed
-routing back to 0 violations. The check after it found 4 nets, which took 5 diodes in the second round. That round,
-the final database and a sign-off run of the result had not finished when this record was written.
+routing back to 0 violations. The check after it found 4 nets, which took 5 diodes in the second round. The second
+round left one net and routed clean, but the supply check at the end of the stage failed::
+
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Removing the via stacks beside the edge pins left pieces of VSS in the margin without a path to the grid. The stage
+has no fix for this yet, so the top has no database after its ECO.
 
 The same sessions showed 780 nets whose names equal an instance's. ``insert_buffer`` gives a buffer and its output
 net the same name when both are asked for one name, as the clock and port stages do, and a netlist can't hold a wire
@@ -202,8 +207,10 @@ build folder while the ECO ran. Its results:
    * - Check
      - Result
    * - lock, design, size, bench, coverage, mutants, placement, grid, macros, routing, corners, sdc, constrained,
-       exceptions, lvs
-     - pass (LVS with the partitions and SRAMs as black boxes, the partition's own run passed)
+       exceptions, lvs, drc, levels, goals
+     - pass (LVS and DRC with the partitions and SRAMs as black boxes, the partition's own run passed; DRC took
+       10,327 s). The verdict lists most of these as failed only because the pending rows of the unrouted top were
+       still in place when the run started.
    * - rtl, structure, crossings, equiv, power, ir, gatesim (final netlist)
      - no result: Yosys stops on the final netlist, where 780 buffers and their output nets share a name
    * - parasitics

@@ -16,8 +16,9 @@ gaps, and the output band at the north edge.
 ## Status
 
 **Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed in detail with its GDS,
-and its first whole `signoff run` fails on timing, clock and electrical checks (signoff/pending), so the design as a
-whole is not signed off. RTL freeze is declared (below).
+and its first whole `signoff run` passes DRC, LVS, grid, routing and the levels check but fails on timing, clock and
+electrical checks and on the checks that read its netlist (signoff/pending), so the design as a whole is not signed
+off. RTL freeze is declared (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,6 +37,7 @@ whole is not signed off. RTL freeze is declared (below).
 | top after clock tree, setup / hold (placement parasitics) | >= 0 ns | +0.111 / +0.019 ns | `top_cts_4` (run record top_closure) |
 | top global route overflow | 0 | 0 after the clock tree | `top_route_8`, `top_route_9` |
 | top detailed routing violations | 0 | 0 (after two antenna rounds) | `top_route_10` |
+| top DRC, LVS, grid, levels | clean | clean | `top_signoff_1` |
 | top setup / hold, slow corner, signoff's extraction | >= 0 ns | -4.704 / -0.849 ns before the timing ECO | `signoff run` on `top_route_10` (run `top_signoff_1`) |
 | core_clk insertion / skew at the top's registers | 5.1 / 0.8 ns | 5.519 / 2.343 ns (slow, flow extraction, before the ECO) | `top_route_10` |
 | channels between partitions | 30 um max | 29.76 um | `top_place_7` |
@@ -72,8 +74,9 @@ whole is not signed off. RTL freeze is declared (below).
   parasitics of the routed database (setup -1.030 ns, hold +0.050 ns on its own estimates) and routes the changed
   nets again. Its first run stopped in detailed routing on nets whose wires it had kept (DRT-0206), its second routed
   without violations and then failed in antenna repair (GRT-0183). With a fix for each, the third run routed without
-  violations through its first antenna round (top_eco_3); its last antenna round, the final database and a sign-off
-  run of the result are still to come.
+  violations through both antenna rounds and then failed its supply check (PSM-0069 on VSS), because removing the
+  via stacks beside the edge pins left VSS pieces in the margin unconnected (top_eco_3). A database after the ECO and
+  its sign-off run are still to come.
 - Top clock tree. On extracted parasitics the core_clk registers spread from 3.176 to 5.519 ns at the slow corner,
   against 0.8 ns of skew and 5.1 ns of insertion. The gated branches to the output band are padded by the tree
   builder on placement parasitics and come out late. 311 clock pins miss the 150 ps slew at typical and 18 clock
@@ -94,8 +97,7 @@ whole is not signed off. RTL freeze is declared (below).
 The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390. The
 partition's runs used the flow as it stands at commit 981ecba, whose changes since 38b0274 leave the partition's
 stages unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275, and top_signoff_1 the
-sign-off configuration of commit 981ecba. Its drc, levels, goals and faults checks had not finished when this README
-was written, so signoff/pending has no row for them yet.
+sign-off configuration of commit 981ecba. Its DRC (10,327 s), levels and goals passed as well.
 
 ## Building and testing
 
