@@ -83,59 +83,6 @@ foreach net [$chip getNets] {
     }
 }
 
-# PORT PINS AT THE RAILS
-# The Metal1 rails run on to the die edge, and the grid drops a via stack to each of them in the margin outside the
-# core. West and east pins on Metal3 that lie at the height of a rail short to that stack on their way in (13 shorts
-# after detailed routing). Those stacks go, because the rails are fed inside the core, and the pins' nets are routed
-# again.
-set core [$chip getCoreArea]
-set margin [expr {round(1.0 * $micron)}]
-set outside {}
-foreach supply {VDD VSS} {
-    foreach swire [[$chip findNet $supply] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire xMax] > [$core xMin] && [$wire xMin] < [$core xMax]} {
-                continue
-            }
-            if {[$wire isVia]} {
-                set via [$wire getBlockVia]
-                set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
-                set layer [[$via getBottomLayer] getName]
-            } else {
-                set layer [[$wire getTechLayer] getName]
-            }
-            if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-                lappend outside $wire
-            }
-        }
-    }
-}
-set doomed [dict create]
-foreach bterm [$chip getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box xMax] > [$core xMin] && [$box xMin] < [$core xMax]} {
-                continue
-            }
-            foreach wire $outside {
-                if {[$wire yMax] >= [$box yMin] - $margin && [$wire yMin] <= [$box yMax] + $margin
-                        && ([$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1")} {
-                    dict set doomed $wire 1
-                }
-            }
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach wire [dict keys $doomed] {
-    odb::dbSBox_destroy $wire
-}
-puts "eco: [dict size $doomed] supply shapes removed beside the edge pins"
-
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
