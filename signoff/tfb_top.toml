@@ -37,6 +37,27 @@ lef = "$link/tfb_link.lef"
 gds = "$link_gds"
 lib = { slow = "$link/tfb_link_slow.lib", typical = "$link/tfb_link_typ.lib", fast = "$link/tfb_link_fast.lib" }
 
+# STRUCTURE
+# The AXI4-Lite slave answers OKAY (00) or SLVERR (10) only, and of the register map only ID (0x54464201) sets bits
+# 31:24 of the read data (Interface, Register map).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[27]",
+    "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "response bit 0 is 0 in OKAY and SLVERR; read-data bits 24, 25, 27, 29 and 31 are 0 in every register"
+
+# Address bits 1:0 are ignored, the writable fields lie in bits 15:0 (strobes 1:0), and protection is not decoded
+# (Interface, Register map).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+    "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+    "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "word-aligned registers, writable fields in bits 15:0 only, and the protection type is not decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -49,12 +70,6 @@ scheme = "other"
 from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
 modes = ["func"]
 reason = "each link reset goes straight to its partition, whose own synchronizer is checked in the partition's run"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
-modes = ["shift"]
-reason = "in scan shift every flop runs on scan_clk and the resets are held inactive by the tester"
 
 # SCAN
 [[inserted]]
