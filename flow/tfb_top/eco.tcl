@@ -1,6 +1,7 @@
 # TIMING ECO ON THE ROUTED TOP
 # Repair on extracted parasitics of the routed database. Cells that were there stay where they are, so only the nets
-# of new and resized cells lose their wires, and the router patches them in.
+# of new, moved and resized cells lose their wires, and the router patches them in. Ahead of the repair come the
+# edits that the extracted timing of the routed top called for (run record top_closure, Timing ECO).
 source $::env(FLOW_LIB)/common.tcl
 source flow/$block/setup.tcl
 
@@ -15,19 +16,9 @@ set_dont_use $dont_use
 set chip [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Extraction drops the router's patches from the database, so the parasitics come from a SPEF extracted in a session
-# of its own. Nets that repair changes are estimated from placement. With the global router as their source, repair
-# stopped on a net whose global route from the database reached only one of its pins (RSZ-0074), and the router's
-# incremental mode refuses placement estimates (EST-0104). The changed nets get new global routes afterwards.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_stage 5_2_eco_before
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
-# REPAIR
 # Each net's pins, and each cell's master and place, are noted first. Buffer removal, cloning and pin swaps change
 # nets whose cells stay, so a net keeps its wires only if its pins and their cells are all unchanged; the first run
 # of this stage kept such wires and the router stopped on 36 broken nets (DRT-0206).
@@ -47,6 +38,176 @@ foreach net [$chip getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+
+proc signal_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+}
+
+# TRUNK RULES
+# The trunks were routed at double width and spacing. Diode repair routes globally again, and with the rules on, the
+# router dropped the rule of axi_clk_trunk_4 and then failed on another net with a heap underflow (GRT-0183, run
+# top_eco_2). Taking the rules off between detailed routing and the antenna rounds instead left 8 trunk nets open at
+# sign-off, with Metal4 and Metal5 pieces under the minimum area (run top_signoff_2). So the rules go here, and the
+# trunks lose their wires and are routed again at the default width with the other changed nets.
+set trunks {}
+foreach net [$chip getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        lappend trunks $net
+    }
+}
+puts "eco: [llength $trunks] trunk nets without their rule"
+
+# CLOCK MUX DELAYS
+# The delay buffers that balance axi_clk against core_clk stand in front of the clock mux's functional input, so
+# scan_clk passes them by in shift mode, and there the axi_clk registers ran 2.29 ns ahead of the core_clk ones
+# (scan_clk port skew, limit 1.2 ns, run top_signoff_1). The chain moves behind the mux, where it serves both modes.
+foreach mux {u_axi_clock_mux.u_mux u_core_clock_mux.u_mux} {
+    set inst [$chip findInst $mux]
+    set a0 [$inst findITerm A0]
+    set chain {}
+    set net [$a0 getNet]
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]
+                || [llength [signal_loads $net]] != 1} {
+            break
+        }
+        set chain [linsert $chain 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $chain]} {
+        puts "eco: no delay buffers in front of $mux"
+        continue
+    }
+    set first [[lindex $chain 0] findITerm A]
+    set feed [$first getNet]
+    set chain_out [$a0 getNet]
+    set muxed [[$inst findITerm X] getNet]
+    set muxed_loads [signal_loads $muxed]
+    $a0 disconnect
+    $a0 connect $feed
+    $first disconnect
+    $first connect $muxed
+    foreach iterm $muxed_loads {
+        $iterm disconnect
+        $iterm connect $chain_out
+    }
+    $chain_out setSigType CLOCK
+    puts "eco: [llength $chain] delay buffers moved behind $mux"
+}
+
+# CLOCK GATES AWAY FROM THEIR TREES
+# A clock gate drives its tree's root, and legalization after the tree left one of them 230 um away: its weak output
+# drove 0.25 pF with 0.65 ns of slew at the fast corner, and the 63 latest core_clk registers (5.6 to 5.9 ns at the
+# slow corner, run top_route_10) hang below it. A gate more than 100 um from its root moves beside the root.
+set moved {}
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+foreach gate [$chip getInsts] {
+    if {[$gate getMaster] ne $gate_master} {
+        continue
+    }
+    set loads [signal_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    lassign [location $gate] x y
+    lassign [location [[lindex $loads 0] getInst]] root_x root_y
+    if {abs($root_x - $x) + abs($root_y - $y) > 100.0} {
+        $gate setLocation [expr {round($root_x * $micron)}] [expr {round(($root_y - 3.78) * $micron)}]
+        lappend moved [$gate getName]
+        puts [format "eco: %s moved from (%.1f, %.1f) um to its root at (%.1f, %.1f) um" [$gate getName] $x $y \
+            $root_x $root_y]
+    }
+}
+
+# BUFFER CHAINS
+# Setup repair on global routes strung buffers one after another on side paths, up to 40 buf_1 in a row behind a
+# partition output (run top_eco_4, u_link1/wr_words[0] to u_core.g_group[2].access_link[1], -2.259 ns). Chains of
+# six or more go, and the repair below buffers those paths afresh. The list is never empty when remove_buffers runs,
+# since with no names it would take out every buffer.
+set chained {}
+foreach inst [$chip getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [net_driver $input]
+    if {$driver ne "" && [string match rebuffer* [[$driver getInst] getName]]
+            && [llength [signal_loads $input]] == 1} {
+        continue
+    }
+    set chain [list $inst]
+    while {1} {
+        set loads [signal_loads [[[lindex $chain end] findITerm X] getNet]]
+        if {[llength $loads] != 1 || ![string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            break
+        }
+        lappend chain [[lindex $loads 0] getInst]
+    }
+    if {[llength $chain] >= 6} {
+        lappend chained {*}[lmap buffer $chain {$buffer getName}]
+    }
+}
+puts "eco: [llength $chained] buffers in chains of six or more"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+}
+
+# PARASITICS
+# Extraction drops the router's patches from the database, so the parasitics come from a SPEF extracted in a session
+# of its own, read after the edits above (with parasitics loaded, the buffer removal stopped with EST-0104). Nets that
+# the edits and the repair change are estimated from placement. With the global router as their source, repair
+# stopped on a net whose global route from the database reached only one of its pins (RSZ-0074), and the router's
+# incremental mode refuses placement estimates (EST-0104). The changed nets get new global routes afterwards.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_stage 5_2_eco_before
+
+# WEAK DRIVERS OF LONG ROUTES
+# Some nets came out of detailed routing far longer than their Steiner trees, such as read-mux AOI gates into the
+# transport registers: 0.4 pF and 4.2 ns of slew on a net of 525 um between its pins (run top_eco_4). repair_design
+# sizes its buffering by the Steiner tree and left them. A drive-1 cell whose output slew on the extracted routes
+# exceeds 1.5 ns gets a buf_8 beside it.
+sta::worst_slack_cmd max
+set weak 0
+foreach net [$chip getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+            || ![string match *_1 [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin [sta::find_pin [$driver getName]]
+    if {$pin eq "" || [get_property $pin slew_max] < 1.5} {
+        continue
+    }
+    lassign [location [$driver getInst]] x y
+    incr weak
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x [expr {$y + 3.78}]] \
+        -buffer_name long_route_buffer_$weak -net_name long_route_net_$weak
+}
+puts "eco: $weak weak drivers with a buf_8 beside them"
+
+# REPAIR
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -57,7 +218,8 @@ repair_timing -setup -setup_margin $eco_setup_margin
 set changed {}
 foreach inst [$chip getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || $name in $moved} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -69,7 +231,7 @@ foreach inst [$chip getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new, moved or resized cells"
 
 # WIRES OF THE CHANGED NETS
 set nets [dict create]
@@ -81,6 +243,9 @@ foreach net [$chip getNets] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set nets $name $net
     }
+}
+foreach net $trunks {
+    dict set nets [$net getName] $net
 }
 
 foreach net [dict values $nets] {
@@ -102,13 +267,6 @@ detailed_route \
     -verbose 1
 
 # ANTENNAS
-# Diode repair reroutes globally, and there the router dropped the trunk rule of axi_clk_trunk_4 and then failed on
-# another net with a heap underflow (GRT-0183, run top_eco_2). The trunks are routed by now, so their rules go first.
-foreach net [$chip getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 set round 0
 while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 2} {
     remove_fillers
