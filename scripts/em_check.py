@@ -12,7 +12,7 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TILE = 20.0        # um, bucket size of the shape index
 SLACK = 0.005      # um, a node on the edge of a shape is inside it
-VIA_REACH = 2.5    # um, a via row's nodes lie on the metal grid around the cut array
+VIA_REACH = 5.0    # um, a via row's nodes lie on the metal grid around the cut array, on TopMetal1 up to 4.7 um off
 
 
 class CheckError(Exception):

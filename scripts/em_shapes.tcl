@@ -32,6 +32,12 @@ foreach net [$block getNets] {
                 if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
                     dict lappend cuts [$layer getName] [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
                         [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+                } elseif {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    # The via's metal on each routing layer is a wire too: in a stack of vias the solver runs
+                    # resistors along it, such as on Metal2 between the Via1 and Via2 arrays at the die's edge.
+                    set bounds [lmap value [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]] {format %.4f [expr {$value / $units}]}]
+                    puts $output [join [list wire $name [$layer getName] {*}$bounds] \t]
                 }
             }
             dict for {layer shapes} $cuts {
