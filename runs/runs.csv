@@ -62,3 +62,7 @@ top_eco_1,tfb_top timing ECO on top_route_10 stopped in detailed routing (DRT-02
 top_eco_2,tfb_top timing ECO with every changed net rerouted stopped in antenna repair (GRT-0183),eco,-1.030,-3.6,0.050,,0,,,
 top_eco_3,tfb_top timing ECO with trunk rules dropped before antenna repair stopped in the supply check (PSM-0069),eco,-1.030,-3.6,0.050,,0,,,
 top_signoff_1,tfb_top signoff run on top_route_10,signoff,-4.704,,-0.849,,0,,,
+top_eco_4,tfb_top timing ECO on top_route_10 without the supply-shape removal (final extraction),eco,-2.961,-21.757,0.021,,0,,,
+top_signoff_2,tfb_top signoff run on top_eco_4 stopped after 23 minutes (8 trunk nets open; func hold met),signoff,-4.084,,,,,,,
+top_eco_5,tfb_top ECO with trunk rules off first and clock mux/gate/chain/weak-driver edits (final extraction),eco,-0.530,-5.088,-0.021,,0,,,
+top_signoff_3,tfb_top signoff run on top_eco_5 (DRC not finished),signoff,-1.080,,-0.014,,,,,

@@ -225,3 +225,174 @@ build folder while the ECO ran. Its results:
      - 311 clock pins over 150 ps at typical; scan_clk port registers up to 2.29 ns from the mean in shift mode
 
 The partition's own sign-off run (``tfb_link_rebuild``) passed with the GDS that the top took in.
+
+The fourth ECO and the second sign-off run
+------------------------------------------
+
+The fourth run of the ECO stage (``top_eco_4``) kept the supply via stacks beside the edge pins, and ran through. Its
+repair on the extraction of ``top_route_10`` was the same as before (187 buffers from repair_design, setup -1.030 ns
+on its own estimates, 81 hold buffers). It routed 2,152 nets again; detailed routing went from 19,451 violations to
+2,238, 1,817, 7 and 0, the first antenna round (42 nets) back to 0, and the second round (6 nets) left 3 nets. The
+supply check passed. The final stage's extraction gave::
+
+    corner slow: setup -2.961 tns -21.757 hold 0.056
+    corner fast: setup 2.046 tns 0.000 hold 0.021
+
+against -3.519 ns and -260.9 ns of TNS before it. A whole ``signoff run -j 12 --record`` on this database
+(``top_signoff_2``) was stopped after 23 minutes, once the routing check had found trunk nets open (below); DRC, LVS,
+ir and levels had not finished. What it had judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, grid, macros, bench, coverage, mutants, corners, sdc, constrained, exceptions
+     - pass
+   * - equiv, power, gatesim (final netlist)
+     - pass; the final netlist reads now that the ECO renames the buffers' nets
+   * - structure
+     - 7 constant outputs and 28 unread inputs of the AXI slave, all as the register map says; listed under
+       ``[[allow]]`` since, and passing on the same netlist (``signoff run --only structure,crossings``, run
+       ``top_structure_1``)
+   * - crossings
+     - the shift-mode entry for the resets matched nothing, since signoff searches shift mode for scan chains only;
+       removed since, and passing in ``top_structure_1``
+   * - routing
+     - 8 trunk nets open, with Metal4 and Metal5 pieces under the minimum area, for example
+       ``core_clk_trunk_38235/X on Metal1 ... does not reach core_clk_trunk_48236/A``
+   * - parasitics
+     - the same 8 nets, whose extracted resistor networks fall apart in two
+   * - antenna
+     - 3 nets, ratios 243.9, 359.5 and 408.9 against 200
+   * - slack
+     - setup -4.084 ns at slow (418 endpoints), the read-mux path of before; output setup -0.035 ns. In shift mode
+       setup -15.355 ns from ``scan_in[29]`` to ``u_link3/scan_in[5]`` (3,321 endpoints) and hold -1.315 ns from
+       ``u_axi_slave.write_data[1]`` to ``cfg_link_enable[1]`` (955 endpoints)
+   * - electrical
+     - 1,048 slew, 108 capacitance and 18 fanout violations at slow
+   * - clocks
+     - 305 clock pins over 150 ps at typical (worst 561 ps); scan_clk port skew 2.287 ns in shift mode (limit 1.2)
+
+The open trunks came from the stage itself. It took the trunks' non-default rules off between detailed routing and
+the antenna rounds, to avoid ``GRT-0183``, and the later rounds of detailed routing then cut the wide wires that
+no longer fitted their rule without the router reporting a violation.
+
+What the reports of ``top_route_10`` and ``top_eco_4`` showed
+-------------------------------------------------------------
+
+These were read from the databases and the flow's extraction in OpenROAD sessions of their own, and from the
+sign-off reports of ``top_signoff_2``:
+
+- The 63 latest core_clk registers (5.6 to 5.9 ns at the slow corner, the rest 3.4 to 4.6 ns) hang below one clock
+  gate clone, ``g_fifo_entry[5]`` part 2, which legalization after the tree had left 230 um from the root of its
+  tree: its sg13g2_slgcp_1 drove 0.25 pF with 0.65 ns of slew at the fast corner.
+- Legalization after the tree moved cells by up to 213 um (the ``4_cts`` log), because the output band is full:
+  leaf buffers of the output FIFO's gated trees sit up to 270 um from their registers, and 278 of the 305 clock
+  pins over 150 ps are output FIFO registers.
+- The 22 delay buffers that balance axi_clk against core_clk stand in front of the axi_clk mux's functional input,
+  so scan_clk passes them by: in shift mode the axi_clk port registers run 2.3 ns ahead of the core_clk ones. This
+  is the scan_clk port skew, and the hold miss from the AXI slave into the control registers.
+- Setup repair on the global routes strung up to 40 buf_1 in a row behind a partition output
+  (``u_link1/wr_words[0]`` to ``u_core.g_group[2].access_link[1]``, -2.259 ns).
+- The read-mux AOI gates in front of the transport registers drive routed nets of 0.4 pF (4.2 ns of slew) where
+  their pins lie 525 um apart. repair_design sizes buffering by the Steiner tree and left them.
+- The scan_mode and scan_en trees are held constant by case analysis in the flow, so no repair sees their slew: the
+  diodes on scan_mode at the partitions see 7.2 ns, and the clock gates' scan enables 4.6 ns. The partitions' write
+  data outputs drive their nets with up to 4.9 ns of slew at the far pins.
+- 18 root buffers of gated trees drive 32 registers each (the fanout limit is 8).
+- Shift-mode timing at the top reads the partitions' views, which are written in the functional mode (scan_mode held
+  at 0). Their scan pins are timed against core_clk and rx_clk, and a shift path from a top port into a partition
+  is judged as a crossing from scan_clk into core_clk (the -15.355 ns above). Views that serve both modes are
+  still to be written.
+- The port repeater step of the clock stage also took the core_clk and axi_clk ports for data ports: it moved each
+  trunk's first buffer next to its port and put one repeater into each trunk.
+
+The fifth ECO
+-------------
+
+The stage now does, in this order, on the database of ``top_route_10`` and its extraction (``top_eco_5``, 8
+threads):
+
+- takes the non-default rules off the 26 trunk nets and routes them again with the changed nets, at the default
+  width, so that no rule changes between detailed routing and the antenna rounds;
+- moves the 22 delay buffers in front of the axi_clk mux's functional input behind the mux (the core_clk mux had
+  none);
+- moves the clock gate clone ``g_fifo_entry[5]`` part 2 from (2332.8, 1719.9) to its root at (2356.8, 1950.5) um;
+- removes 21 buffers in chains of six or more;
+- reads the extraction, and puts a buf_8 beside each of 621 drive-1 cells whose output slew on the routes exceeds
+  1.5 ns;
+- then repair_design (150 buffers on 246 nets), setup repair (to -0.060 ns on its own estimates), hold repair (87
+  buffers) and setup repair again (+0.056 ns).
+
+It placed 1,555 new, moved or resized cells and routed 3,080 nets again. Detailed routing went from 30,288
+violations to 2,557, 2,037, 6 and 0; the first antenna round (117 nets) back to 0, the second (12 nets) to 0, and 5
+nets were left. The final stage's extraction gave::
+
+    corner slow: setup -0.530 tns -5.088 hold 0.053
+    corner fast: setup 2.111 tns 0.000 hold -0.021
+    clock core_clk slow: 9848 registers, arrival 3.600 to 4.594 ns, mean 4.028, spread 0.994
+
+The same figures after ``top_eco_4`` were -2.961 ns, -21.757 ns, +0.021 ns and 3.298 to 5.624 ns. A scratch run of
+the same edits on the database of ``top_eco_4`` (whose trunks were open) had reached setup +0.057 ns on the stage's
+own estimates before routing; it was stopped for this run.
+
+The third sign-off run
+----------------------
+
+``signoff run signoff/tfb_top.toml -j 14 --record`` on the final database and GDS of ``top_eco_5``
+(``top_signoff_3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, placement, grid, macros, bench, coverage, mutants, corners, sdc, constrained, exceptions,
+       structure, crossings, equiv, gatesim, power, ir, rtl, routing, lvs
+     - pass (rtl, ir and parasitics listed as failed only for their pending rows, which are gone since)
+   * - parasitics
+     - pass: every net has its parasitics
+   * - antenna
+     - 5 nets: ratios 223.8 (Metal2), 311.6 (Metal2), 428.7 (Metal3, at an SRAM data input) and two more
+   * - slack
+     - func: setup -1.080 ns at slow (271 endpoints, read mux into ``transport_data[227]``), output setup -0.039 ns
+       (``scan_out[24]``), hold -0.014 ns at fast on one SRAM data input; slow and typical hold met. Shift: setup
+       -14.76 ns and output setup -13.72 ns (scan pins of the partitions, timed by their functional views), hold
+       -0.517 ns at slow on partition outputs into SRAM data registers
+   * - electrical
+     - 754 slew, 17 capacitance and 18 fanout violations at slow; worst slew 6.99 ns on scan_mode
+   * - clocks
+     - 322 clock pins over 150 ps at typical (worst 548 ps); scan_clk port skew in shift mode passes now
+   * - drc
+     - not finished when this record was written (the run's DRC decks ran one thread each)
+
+The shift-mode SDC then cut hold from registers to the D pins of scan flops, which take nothing in shift (proof in
+``sdc/tfb_top_shift.sdc``). A first version cut hold from ports too, and the constrained check failed on 45 ports
+timed for setup with hold cut; the cut now starts at registers only. ``signoff run --only
+slack,exceptions,sdc,constrained`` with it (``top_timing_2``): exceptions, sdc and constrained pass, and in shift
+mode the internal hold misses at slow and typical are gone; the partition scan pins' setup and output misses stay,
+with hold -0.014 ns at fast on the same SRAM data input as in the functional mode.
+
+Own checks on the routed top
+----------------------------
+
+On the netlists and extractions of ``tfb_link_rebuild`` and ``top_signoff_3`` (``make sta-checks``, run
+``top_sta_1``):
+
+- Gray-bus report: pass at slow and fast, as before.
+- Flat timing, functional mode: setup -1.181 ns (TNS -140.3 ns) and hold +0.034 ns at slow; setup +2.431 ns and
+  hold -0.037 ns at fast.
+- Flat timing, shift mode, with the SDC of ``top_signoff_3``: setup +23.44 ns at slow, hold -0.595 ns at slow and
+  -0.247 ns at fast, all on register-to-D paths that the revised shift SDC cuts.
+- Clock report at slow: core_clk 3.516 to 4.809 ns over the top's flops, its 12 SRAMs and the partitions' flops,
+  skew 1.294 ns and insertion 5.106 ns (limits 0.8 and 5.1); SRAMs 0.481 ns ahead of the flops' mean; rx_clk skew
+  0.255 ns and insertion up to 1.470 ns from the partition pin. At fast: skew 0.656 ns, insertion 2.243 ns, pass.
+- Link inputs against rx_clk at the pin: pass at slow and fast.
+- EM: the first run left 3,043 rows of the top's current files unmatched (Metal2 in the via stacks at the die's
+  edge, and TopVia1 rows whose TopMetal1 node lay 4.7 um from the cuts), so it failed. With via metal taken as wire
+  and a via reach of 5 um (``top_em_2``): tfb_top 0.936 of the DC limit (Metal1 into a cell pin), tfb_link 0.143,
+  no row unmatched; both planted faults still fail.
+
+The scan flush of the final netlists (``make scan-flush-tfb_top SCAN_STAGE=6_final``, run ``top_scan_flush_1``)
+moved patterns through the top's 48 chains with the partitions' chains inside them: 785 shifts, 0 failed.

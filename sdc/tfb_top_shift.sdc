@@ -22,3 +22,12 @@ foreach link {0 1 2 3} {
     set_max_delay 8.68 -ignore_clock_latency -to [get_pins u_link$link/rx_rst_n]
     set_false_path -hold -to [get_pins u_link$link/rx_rst_n]
 }
+
+# SCAN FLOP DATA INPUTS
+# In shift every flop loads its scan input. scan_en is 1 here by case analysis, and with SCE at 1 the kit's scan flop
+# samples SCD and never D, so no value on a D pin is captured in this mode, and the paths from registers to D pins
+# keep no hold check here; the functional mode checks them. Ports keep theirs. Proof that the cut hides no failure:
+# every flop of the top and of the partitions is a scan flop on a chain (the chain lists against the flop count in
+# make scan-flush), and the shift flush moves patterns through every chain of the final netlists in this mode.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

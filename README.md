@@ -9,40 +9,46 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the routed top of run `top_route_10`, drawn from its GDS by scripts/layout_picture.py: the four
-partitions along the south edge, the control band above them, the three SRAM rows (G0, G1 mirrored, G2) with their
-gaps, and the output band at the north edge.
+The picture is the routed top after its timing ECO (run `top_eco_5`), drawn from its GDS by
+scripts/layout_picture.py: the four partitions along the south edge, the control band above them, the three SRAM
+rows (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
 
 ## Status
 
-**Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed in detail with its GDS,
-and its first whole `signoff run` passes DRC, LVS, grid, routing and the levels check but fails on timing, clock and
-electrical checks and on the checks that read its netlist (signoff/pending), so the design as a whole is not signed
-off. RTL freeze is declared (below).
+**Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed, repaired by a timing
+ECO on its routed database and written to GDS. Its latest whole `signoff run` (`top_signoff_3`) passes LVS, routing,
+parasitics, grid, every check that reads its final netlist (rtl, structure, crossings, equiv, gate-level simulation,
+power, IR) and the function checks, and fails on slack, electrical, clock slew and antenna checks (signoff/pending). Its DRC had not
+finished when these figures were taken; the last DRC of the top that finished passed, on the layout before the ECO
+(`top_signoff_1`). So the design as a whole is not signed off. RTL freeze is declared (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff run signoff/tfb_link.toml` on the partition rebuilt from an empty build (run `tfb_link_rebuild`) |
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.055 / +0.085 ns | same |
 | partition DRC, LVS, antennas, routing | clean | clean | same |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.251 / 1.312 ns (slow) | `make clock-report` on the signed-off partition of run tfb_link_signoff (Own checks: timing and power grid) |
-| Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.753 / 0.220 ns (slow), 0.306 / 0.090 ns (fast) | `make gray-report` on `tfb_link_rebuild` with signoff's parasitics (excerpt in runs/tfb_link_gray_report.txt) |
-| link inputs against rx_clk at the pin, setup / hold slack (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | +4.973 / +0.687 ns (slow), +5.122 / +0.848 ns (fast) | `make link-inputs`, flat, on the partition of tfb_link_signoff and the top's clock-tree database of top_cts_3 |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.255 / 1.470 ns (slow, worst of the four) | `make clock-report`, flat, on the signed-off partition and the top of `top_signoff_3` (run `top_sta_1`) |
+| Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.753 / 0.220 ns (slow), 0.306 / 0.090 ns (fast) | `make gray-report` on `tfb_link_rebuild` with signoff's parasitics (excerpt in runs/tfb_link_gray_report.txt); passes again in `top_sta_1` |
+| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs`, flat, on the routed partition and the routed top (run `top_sta_1`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
 | partition cells as placed (R6) | about 17,000 | 17,292 at FIFO_DEPTH 10 (19,292 routed) | `tfb_link_rebuild` |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,715 (12,441 ties) | `top_place_7` |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
-| top after clock tree, setup / hold (placement parasitics) | >= 0 ns | +0.111 / +0.019 ns | `top_cts_4` (run record top_closure) |
 | top global route overflow | 0 | 0 after the clock tree | `top_route_8`, `top_route_9` |
-| top detailed routing violations | 0 | 0 (after two antenna rounds) | `top_route_10` |
-| top DRC, LVS, grid, levels | clean | clean | `top_signoff_1` |
-| top setup / hold, slow corner, signoff's extraction | >= 0 ns | -4.704 / -0.849 ns before the timing ECO | `signoff run` on `top_route_10` (run `top_signoff_1`) |
-| core_clk insertion / skew at the top's registers | 5.1 / 0.8 ns | 5.519 / 2.343 ns (slow, flow extraction, before the ECO) | `top_route_10` |
+| top detailed routing violations | 0 | 0 after the ECO's two antenna rounds | `top_eco_5` |
+| top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3` |
+| top DRC | clean | clean before the ECO; not finished after it | `top_signoff_1`; `top_signoff_3` |
+| top setup / hold, func, signoff's extraction | >= 0 ns | setup -1.080 ns at slow (271 endpoints); hold -0.014 ns at fast (1 endpoint), met at slow and typical | `top_signoff_3` |
+| top setup / hold, flat across both levels, func | >= 0 ns | setup -1.181 ns at slow; hold +0.034 ns at slow, -0.037 ns at fast | `make flat-timing` (run `top_sta_1`) |
+| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 1.294 / 5.106 ns (slow, flops and macros) | `make clock-report` (run `top_sta_1`) |
+| SRAM clock ahead of the registers | about 0.4 ns | 0.481 ns | same |
+| top electromigration against the LEF's DC limits | below 1 | 0.936 (Metal1 into a cell pin); partition 0.143 | `make em-check` on the currents of `top_signoff_3` (run `top_em_2`) |
+| scan flush through every chain of the final netlists | every chain | 48 chains at the top with the partitions' 8 each, 785 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (run `top_scan_flush_1`) |
 | channels between partitions | 30 um max | 29.76 um | `top_place_7` |
-| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `signoff run signoff/tfb_top.toml --only lock,design,bench,mutants` |
-| coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `signoff run signoff/tfb_top.toml --only coverage`; `tfb_link_rebuild` |
+| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `top_signoff_3` |
+| coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_signoff_1` (the check passes again in `top_signoff_3`, same RTL and bench); `tfb_link_rebuild` |
 
 ## Closed
 
@@ -57,47 +63,44 @@ off. RTL freeze is declared (below).
 - The partition `tfb_link`: synthesis, floorplan, scan, clock tree, routing, GDS and views through `make`, and
   SIGNOFF PASS, rebuilt from an empty build.
 - The top `tfb_top` through `make`: synthesis, floorplan (die 3,708.96 x 2,086.56 um), scan, clock tree, global
-  routing without overflow, detailed routing without violations, antenna repair, fill and GDS with the partitions'
-  and SRAMs' layouts (run record top_closure).
+  routing without overflow, detailed routing, a timing ECO on the routed database, antenna repair, fill and GDS with
+  the partitions' and SRAMs' layouts (run record top_closure). Its final netlist reads in every tool, and LVS,
+  routing, parasitics, structure, crossings, equivalence, gate-level simulation, power and IR pass (`top_signoff_3`).
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
   `signoff run --early` at both levels, the model tests and the placed-design check.
 - Own checks, each shown to fail on a planted fault: scan shift, four-state reset simulation, Gray-bus report, flat
-  timing, clock report, link-input check, EM check. Scan shift, four-state simulation and the Gray-bus report pass
-  on the rebuilt partition.
+  timing, clock report, link-input check, EM check. Scan shift, the Gray-bus report, the link-input check and the
+  EM check pass on the routed levels; flat timing and the clock report run there and fail as listed below.
 
 ## Open
 
-- Top timing. On signoff's extraction of `top_route_10` setup misses by 4.704 ns at the slow corner (1,365
-  endpoints, AOI gates of the read mux that drive up to 0.4 pF into the transport registers) and hold by 0.849 ns
-  (123 endpoints, scan paths between output FIFO entries on clock branches far apart). Slew repair had not run after
-  the second global routing. The timing ECO (`make top-eco`, run record top_closure) repairs on the extracted
-  parasitics of the routed database (setup -1.030 ns, hold +0.050 ns on its own estimates) and routes the changed
-  nets again. Its first run stopped in detailed routing on nets whose wires it had kept (DRT-0206), its second routed
-  without violations and then failed in antenna repair (GRT-0183). With a fix for each, the third run routed without
-  violations through both antenna rounds and then failed its supply check (PSM-0069 on VSS), because removing the
-  via stacks beside the edge pins left VSS pieces in the margin unconnected (top_eco_3). A database after the ECO and
-  its sign-off run are still to come.
-- Top clock tree. On extracted parasitics the core_clk registers spread from 3.176 to 5.519 ns at the slow corner,
-  against 0.8 ns of skew and 5.1 ns of insertion. The gated branches to the output band are padded by the tree
-  builder on placement parasitics and come out late. 311 clock pins miss the 150 ps slew at typical and 18 clock
-  buffers drive more than 8 sinks. Trimming the tree on global-route parasitics halved part of the spread in a
-  scratch run (run record top_closure) and is not in the flow yet.
-- The run before the ECO also failed where the flow gave 780 buffers and their output nets the same name, which no
-  netlist reader accepts (rtl, structure, crossings, equiv, gatesim, power, ir, parasitics). The ECO and its
-  extraction rename these nets; the clock stage still gives the names.
-- Shift-mode timing at the top reads the partitions' functional views, because signoff takes one Liberty per corner
-  for a macro and not one per mode (a mode's vars do not reach [[macro]], tried on an early run). No check fails on
-  it, but the partitions' shift arcs are not timed at the top there. The flat timing of the own checks times shift
-  across both levels, and has not been run on the routed top yet.
+- Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271
+  endpoints, in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at
+  the fast corner (`top_signoff_3`). The flow's own extraction reads -0.530 ns (`top_eco_5`). One output, scan_out[24]
+  from u_link3, misses setup by 0.039 ns.
+- Top timing, shift mode. The partitions' timing views are written in the functional mode, so at the top their scan
+  pins are timed against core_clk and rx_clk, and shift paths into and out of them fail by up to 14.76 ns in
+  signoff's shift mode. Views that serve both modes are still to be written. Flat timing of both netlists, which
+  does not use the views, meets shift setup by 23.4 ns; its hold figures are in the run record (top_closure).
+- Top clock tree. Across both levels core_clk spreads 1.294 ns with a latest arrival of 5.106 ns at the slow corner
+  (specification 0.8 and 5.1 ns); on the top's registers alone 3.600 to 4.594 ns on the flow's extraction, down from
+  3.298 to 5.624 ns before the ECO. 322 clock pins exceed 150 ps of slew at typical, mostly output FIFO registers
+  whose leaf buffers legalization left up to 270 um away, and 18 roots of gated trees drive 32 registers each
+  against the fanout limit of 8. These call for changes in placement and the tree stage (run record top_closure).
+- Electrical: 754 pins over the slew limit at slow, led by the scan_mode and scan_en trees, which case analysis
+  hides from the flow's repair, and the partitions' write-data outputs; 17 pins over capacitance.
+- Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input).
+- DRC of the layout after the ECO had not finished when the README was last written.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
-- Flat timing, the clock report across levels and the EM check have not been run on the routed top.
 
 The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390. The
-partition's runs used the flow as it stands at commit 981ecba, whose changes since 38b0274 leave the partition's
-stages unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275, and top_signoff_1 the
-sign-off configuration of commit 981ecba. Its DRC (10,327 s), levels and goals passed as well.
+partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
+unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
+the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
+commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_2 the shift-mode SDC with the hold cut on scan
+flops' D pins, committed together with this README.
 
 ## Building and testing
 
