@@ -384,7 +384,10 @@ On the netlists and extractions of ``tfb_link_rebuild`` and ``top_signoff_3`` (`
 - Flat timing, functional mode: setup -1.181 ns (TNS -140.3 ns) and hold +0.034 ns at slow; setup +2.431 ns and
   hold -0.037 ns at fast.
 - Flat timing, shift mode, with the SDC of ``top_signoff_3``: setup +23.44 ns at slow, hold -0.595 ns at slow and
-  -0.247 ns at fast, all on register-to-D paths that the revised shift SDC cuts.
+  -0.247 ns at fast, on register-to-D paths that the revised shift SDC cuts. With the revised SDC: hold -0.415 ns
+  (TNS -2.732 ns) at slow and -0.202 ns at fast, from ``scan_in`` ports into chain heads such as
+  ``out_data[47]/SCD``, whose clock arrives at 4.993 ns against the mean of 4.052 ns that the port delays count
+  from. The flow repairs hold in the functional mode only, so these remain.
 - Clock report at slow: core_clk 3.516 to 4.809 ns over the top's flops, its 12 SRAMs and the partitions' flops,
   skew 1.294 ns and insertion 5.106 ns (limits 0.8 and 5.1); SRAMs 0.481 ns ahead of the flops' mean; rx_clk skew
   0.255 ns and insertion up to 1.470 ns from the partition pin. At fast: skew 0.656 ns, insertion 2.243 ns, pass.

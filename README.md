@@ -81,7 +81,10 @@ finished when these figures were taken; the last DRC of the top that finished pa
 - Top timing, shift mode. The partitions' timing views are written in the functional mode, so at the top their scan
   pins are timed against core_clk and rx_clk, and shift paths into and out of them fail by up to 14.76 ns in
   signoff's shift mode. Views that serve both modes are still to be written. Flat timing of both netlists, which
-  does not use the views, meets shift setup by 23.4 ns; its hold figures are in the run record (top_closure).
+  does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at slow and 0.202 ns at
+  fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after the mean that the
+  port delays count from; the flow repairs hold in the functional mode only (run top_sta_1, flat shift with the
+  revised shift SDC).
 - Top clock tree. Across both levels core_clk spreads 1.294 ns with a latest arrival of 5.106 ns at the slow corner
   (specification 0.8 and 5.1 ns); on the top's registers alone 3.600 to 4.594 ns on the flow's extraction, down from
   3.298 to 5.624 ns before the ECO. 322 clock pins exceed 150 ps of slew at typical, mostly output FIFO registers
