@@ -29,5 +29,8 @@ foreach link {0 1 2 3} {
 # keep no hold check here; the functional mode checks them. Ports keep theirs. Proof that the cut hides no failure:
 # every flop of the top and of the partitions is a scan flop on a chain (the chain lists against the flop count in
 # make scan-flush), and the shift flush moves patterns through every chain of the final netlists in this mode.
+# A netlist from before scan insertion has no scan flops, and then no cut.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+if {[llength $scan_flops]} {
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
