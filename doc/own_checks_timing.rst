@@ -169,9 +169,11 @@ from the technology LEF (``DCCURRENTDENSITY AVERAGE``, a single value or a width
 ``ir/NET.current.csv`` (currents in amperes), and matches each row to the database:
 
 - A row between two nodes of one layer is a wire. Its width is that of the supply wire that holds both nodes, across
-  the direction of the row, and its limit is the layer's figure in mA per um of width.
-- A row between two layers is a via on the cut layer between them. The solver splits a via array into several rows,
-  so their currents are added up for the via and compared with the limit per cut times its cuts.
+  the direction of the row, and its limit is the layer's figure in mA per um of width. A via's metal on each routing
+  layer counts as a wire too, because in a stack of vias the solver runs resistors along it.
+- A row between two layers is a via on the cut layer between them, the nearest one within 5 um of both nodes (the
+  solver put TopMetal1 nodes up to 4.7 um from a TopVia1 row on the top). The solver splits a via array into several
+  rows, so their currents are added up for the via and compared with the limit per cut times its cuts.
 - A row inside one shape of a cell's or macro's supply pin takes that shape's width. A row from a pin to the rail or
   to the next cell's pin, which no single shape holds, is judged at the layer's minimum width.
 
@@ -282,10 +284,16 @@ partition's supply pins. Every one of its 238,867 rows matched a wire, via or pi
 (Metal1 rail of ``VSS``), with vias at 0.073 or less. These currents are not sign-off's, and the figure only shows
 that the check reads and matches a real grid.
 
-Still to run
-------------
+Runs on the routed levels
+-------------------------
 
-- Flat timing and the clock report on the routed top with sign-off's parasitics for both levels, which replaces
-  the missing top parasitics of the run above.
-- The Gray-bus report with sign-off's slow and fast extraction in place of the flow's nominal one.
-- The current-density check, on sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of each level.
+``make sta-checks`` on the netlists and sign-off extractions of ``tfb_link_rebuild`` and ``top_signoff_3`` (run
+``top_sta_1``; figures and paths in the run record top_closure, excerpt in runs/top_clock_report.txt):
+
+- Gray-bus report and link inputs: pass at slow and fast.
+- Flat timing: fails. Functional setup -1.181 ns at slow, hold -0.037 ns at fast; shift hold -0.415 ns at slow with
+  the shift SDC that cuts hold to scan flops' D pins.
+- Clock report: fails at slow, core_clk skew 1.294 ns and insertion 5.106 ns (limits 0.8 and 5.1); passes at fast.
+- Current density: the first run left 3,043 rows of the top unmatched (the via metal and via reach above were
+  missing), and failed. With both (run ``top_em_2``) it passes: tfb_top at 0.936 of the DC limit, tfb_link at 0.143,
+  no row unmatched; ``em-check-fails`` still fails on both bad inputs.
