@@ -372,7 +372,9 @@ The shift-mode SDC then cut hold from registers to the D pins of scan flops, whi
 timed for setup with hold cut; the cut now starts at registers only. ``signoff run --only
 slack,exceptions,sdc,constrained`` with it (``top_timing_2``): exceptions, sdc and constrained pass, and in shift
 mode the internal hold misses at slow and typical are gone; the partition scan pins' setup and output misses stay,
-with hold -0.014 ns at fast on the same SRAM data input as in the functional mode.
+with hold -0.014 ns at fast on the same SRAM data input as in the functional mode. On the synthesised netlist of
+CI's early run the cut named no pin and failed the sdc check, so it now applies only where scan flops exist; the
+same run with that version (``top_timing_3``) gave the same results as ``top_timing_2``.
 
 Own checks on the routed top
 ----------------------------

@@ -102,8 +102,9 @@ The figures come from the runs named in each row (records in `runs/`), all on th
 partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
-commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_2 the shift-mode SDC with the hold cut on scan
-flops' D pins, committed together with this README.
+commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 (slack, exceptions, sdc and constrained on the same
+layout) the shift-mode SDC of commit 2515ef1. CI (`bash .ci/run` on a clean clone of commit 2515ef1) passed in 14
+minutes.
 
 ## Building and testing
 
