@@ -15,12 +15,12 @@ rows (G0, G1 mirrored, G2) with their gaps, and the output band at the north edg
 
 ## Status
 
-**Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed, repaired by a timing
-ECO on its routed database and written to GDS. Its latest whole `signoff run` (`top_signoff_3`) passes LVS, routing,
+**Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed, repaired by a timing ECO
+on its routed database and written to GDS. Its latest whole `signoff run` (`top_signoff_3`) passes LVS, routing,
 parasitics, grid, every check that reads its final netlist (rtl, structure, crossings, equiv, gate-level simulation,
-power, IR) and the function checks, and fails on slack, electrical, clock slew and antenna checks (signoff/pending). Its DRC had not
-finished when these figures were taken; the last DRC of the top that finished passed, on the layout before the ECO
-(`top_signoff_1`). So the design as a whole is not signed off. RTL freeze is declared (below).
+power, IR) and the function checks, and fails on slack, electrical, clock slew and antenna checks (signoff/pending).
+Its DRC had not finished when these figures were taken; the last DRC of the top that finished passed, on the layout
+before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RTL freeze is declared (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,8 +103,8 @@ The figures come from the runs named in each row (records in `runs/`), all on th
 partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
-commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 (slack, exceptions, sdc and constrained on the same
-layout) the shift-mode SDC of commit 2515ef1. CI (`bash .ci/run` on a clean clone of commit 2515ef1) passed in 14
+commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 (slack, exceptions, sdc and constrained on the
+same layout) the shift-mode SDC of commit 2515ef1. CI (`bash .ci/run` on a clean clone of commit 2515ef1) passed in 14
 minutes.
 
 ## Building and testing
