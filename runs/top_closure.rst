@@ -402,3 +402,22 @@ On the netlists and extractions of ``tfb_link_rebuild`` and ``top_signoff_3`` (`
 
 The scan flush of the final netlists (``make scan-flush-tfb_top SCAN_STAGE=6_final``, run ``top_scan_flush_1``)
 moved patterns through the top's 48 chains with the partitions' chains inside them: 785 shifts, 0 failed.
+
+Trial: partition views for both modes
+-------------------------------------
+
+A trial outside the flow (``top_views_1``) wrote the partition's three timing views as ``make top-link-views`` does,
+but with the case analysis on ``scan_mode`` and ``scan_en`` taken off after reading the partition's SDC, so that
+the clock muxes pass both clocks and every scan pin gets arcs against scan_clk as well as core_clk or rx_clk. Copies
+of the top's mode SDCs then stopped, with ``set_sense -type clock -stop_propagation``, scan_clk at the partitions'
+scan_clk pins in the functional mode, and core_clk and rx_clk at their core_clk and rx_clk pins in shift. ``signoff
+run --only slack`` on the layout of ``top_eco_5`` with these views and SDCs (scratch configuration in the build
+folder, not committed):
+
+- Functional mode: unchanged, setup -1.080 ns at slow, hold -0.014 ns at fast, output setup -0.039 ns.
+- Shift mode: the 3,321 endpoints at -14.76 ns are gone. Left are the four link resets into the partitions (setup
+  -6.33 ns at slow, their 8.68 ns bound now measured against the partitions' scan_clk arcs) and output hold
+  -0.252 ns at slow on seven scan outputs of the partitions.
+
+This is the way to views that serve both modes. It changes the views that the top's synthesis and floorplan read,
+so the top is to be rebuilt with it.

@@ -80,7 +80,10 @@ before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RT
   from u_link3, misses setup by 0.039 ns.
 - Top timing, shift mode. The partitions' timing views are written in the functional mode, so at the top their scan
   pins are timed against core_clk and rx_clk, and shift paths into and out of them fail by up to 14.76 ns in
-  signoff's shift mode. Views that serve both modes are still to be written. Flat timing of both netlists, which
+  signoff's shift mode. Views that serve both modes are still to be written; a trial with views written without
+  the scan case analysis, and each mode's SDC stopping the other mode's clocks at the partition pins, left 4 link
+  resets and 7 scan outputs failing in shift and the functional figures unchanged (run record top_closure, run
+  top_views_1). Flat timing of both netlists, which
   does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at slow and 0.202 ns at
   fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after the mean that the
   port delays count from; the flow repairs hold in the functional mode only (run top_sta_1, flat shift with the
