@@ -365,8 +365,8 @@ The third sign-off run
    * - clocks
      - 322 clock pins over 150 ps at typical (worst 548 ps); scan_clk port skew in shift mode passes now
    * - drc
-     - not finished when this record was written: two of its deck runs (one thread each) had ended with 0 errors
-       after 22 and 38 minutes, four were still running
+     - not finished when this record was written: three of its deck runs (one thread each) had ended with 0 errors
+       after 22, 38 and 41 minutes, three were still running
 
 The shift-mode SDC then cut hold from registers to the D pins of scan flops, which take nothing in shift (proof in
 ``sdc/tfb_top_shift.sdc``). A first version cut hold from ports too, and the constrained check failed on 45 ports

@@ -96,7 +96,7 @@ before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RT
 - Electrical: 754 pins over the slew limit at slow, led by the scan_mode and scan_en trees, which case analysis
   hides from the flow's repair, and the partitions' write-data outputs; 17 pins over capacitance.
 - Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input).
-- DRC of the layout after the ECO had not finished when the README was last written: two of its deck runs
+- DRC of the layout after the ECO had not finished when the README was last written: three of its deck runs
   had ended with 0 errors, the others were still running (`top_signoff_3`).
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
