@@ -3,6 +3,11 @@
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The partitions' timing views serve both modes: their clock muxes pass core_clk or rx_clk and scan_clk, and each
+# pin has arcs against both. In this mode the muxes inside select the functional clocks, so scan_clk clocks nothing
+# in a partition and stops at its scan_clk pin.
+set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins u_link*/scan_clk]
+
 # REFERENCE REGISTERS
 # Port delays count from the register nearest the mean clock arrival, looked up once for each clock.
 set outside [dict create]

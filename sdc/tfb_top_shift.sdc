@@ -3,6 +3,11 @@
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The partitions' timing views serve both modes (see the functional mode's SDC). In shift the muxes inside select
+# scan_clk, so core_clk and rx_clk clock nothing in a partition and stop at its clock pins.
+set_sense -type clock -stop_propagation -clocks [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}] \
+    [get_pins {u_link*/core_clk u_link*/rx_clk}]
+
 # PORTS
 set outside [at_mean_arrival scan_clk]
 set inputs {}
@@ -16,12 +21,10 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
-# EXCEPTIONS
-# The link resets go straight to each partition's own synchronizer, which has its bound inside the partition.
-foreach link {0 1 2 3} {
-    set_max_delay 8.68 -ignore_clock_latency -to [get_pins u_link$link/rx_rst_n]
-    set_false_path -hold -to [get_pins u_link$link/rx_rst_n]
-}
+# The link resets are inputs like the others here: the partitions' synchronizers run on scan_clk in this mode, and
+# the views time rx_rst_n against it. The functional mode's bound of 8.68 ns counted from the port against the
+# partitions' scan_clk arcs missed by 6.33 ns (trial top_views_1) and belongs to core_clk, which stops at the
+# partitions in this mode.
 
 # SCAN FLOP DATA INPUTS
 # In shift every flop loads its scan input. scan_en is 1 here by case analysis, and with SCE at 1 the kit's scan flop

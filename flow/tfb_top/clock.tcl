@@ -294,6 +294,14 @@ puts [format "clock: trunks of %d stages from x = %.1f to %.1f um at y = %.1f um
 set port_buffer $clock_trunk_buffer
 set port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set repeated 0
+# Clock ports have their trunks: the first version of this step took the core_clk and axi_clk ports for data ports,
+# moved each trunk's first buffer to its port and put a repeater into each trunk (run record top_closure).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -312,7 +320,7 @@ proc buffer_pin {inst direction} {
 }
 foreach bterm [$chip getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
         continue
     }
     lassign [port_location [$bterm getName]] port_x port_y
@@ -387,6 +395,45 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 trim_tree core_clk $clock_trim_window
+
+# FANOUT
+# For a gated net of a few dozen registers the tree builder puts one root buffer in front of them all: 18 roots drove
+# 32 registers each against the kit's fanout limit of 8 (run top_signoff_3). Such a buffer's sinks are split by
+# place into groups of at most 8, each behind a buffer of its own at the group's centre.
+set split 0
+foreach inst [$chip getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set net [$output getNet]
+    set sinks [signal_loads $net]
+    if {[llength $sinks] <= $clock_cluster_size} {
+        continue
+    }
+    # Sorted along the longer side of their box and cut into equal runs.
+    set located [lmap sink $sinks {list $sink {*}[pin_location $sink]}]
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set located [lsort -real -index $axis $located]
+    set groups [expr {int(ceil([llength $located] / double($clock_cluster_size)))}]
+    set size [expr {int(ceil([llength $located] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $located [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+        buffer_loads $net [lmap entry $members {lindex $entry 0}] $clock_trunk_buffer clock_split_[incr split] $x $y
+    }
+}
+puts "clock: $split buffers split clock nets over the fanout limit"
 
 # PARTITION BRANCHES
 # Each partition's core_clk pin gets a chain of its own from the end of the trunk, west or east along the band and

@@ -12,11 +12,16 @@ read_db $::env(LINK_ODB)
 read_liberty $kit/sg13g2_stdcell/lib/$liberty.lib
 
 # CONSTRAINTS AND PARASITICS
-# The partition's own SDC in its functional mode, with the tree built and no driving cell on the clock ports,
-# because write_timing_model would count that cell into every arc.
+# The partition's own SDC, with the tree built and no driving cell on the clock ports, because write_timing_model
+# would count that cell into every arc. Its case analysis on scan_mode and scan_en is taken off, so that the clock
+# muxes pass both clocks and the views serve both of the top's modes: every pin gets its arcs against core_clk or
+# rx_clk and against scan_clk. Each mode's SDC at the top stops the other mode's clocks at the partitions' clock
+# pins. Written in the functional mode only, the views timed the scan pins against core_clk and rx_clk in shift mode
+# too, and the top's shift mode missed setup by 14.76 ns on them (run top_signoff_3).
 set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc sdc/tfb_link.sdc
+unset_case_analysis [get_ports {scan_mode scan_en}]
 # CI writes views from the placed partition, which has no parasitics yet.
 if {[info exists ::env(LINK_SPEF)] && $::env(LINK_SPEF) ne ""} {
     read_spef $::env(LINK_SPEF)
