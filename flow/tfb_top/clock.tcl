@@ -399,7 +399,9 @@ trim_tree core_clk $clock_trim_window
 # FANOUT
 # For a gated net of a few dozen registers the tree builder puts one root buffer in front of them all: 18 roots drove
 # 32 registers each against the kit's fanout limit of 8 (run top_signoff_3). Such a buffer's sinks are split by
-# place into groups of at most 8, each behind a buffer of its own at the group's centre.
+# place into groups of at most 8, each behind a buffer of its own at the group's centre. The trim above destroyed
+# cells, so the parasitics are estimated again first (EST-0104 otherwise).
+estimate_parasitics -placement
 set split 0
 foreach inst [$chip getInsts] {
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
