@@ -208,7 +208,11 @@ foreach net [$chip getNets] {
 puts "eco: $weak weak drivers with a buf_8 beside them"
 
 # REPAIR
-repair_design
+# As on the global routes (flow/tfb_top/global_route.tcl): scan_mode and scan_en are buffered with their case
+# analysis lifted, and the repair keeps 60% below the slew limit and 20% below the capacitance limits.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 60 -cap_margin 20
+read_constraints
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -268,7 +272,8 @@ detailed_route \
 
 # ANTENNAS
 set round 0
-while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 2} {
+# Two rounds left 5 nets over the ratio (run top_signoff_3), so there are three.
+while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 3} {
     remove_fillers
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
