@@ -56,6 +56,12 @@ The partition's views are needed only to rebuild or re-time the top. A chip-leve
 top's Liberty, which times the partitions by their own Liberty. Paths that cross the partition boundary are checked
 flat by our own script before hand-off.
 
+The partition's Liberty serves both modes. It is written one corner a session from the partition's SDC without the
+driving cell on its clock ports and without the case analysis on ``scan_mode`` and ``scan_en``, so that each pin has
+its arcs against ``core_clk`` or ``rx_clk`` and against ``scan_clk``. A timing run that reads it stops, in each mode,
+the other mode's clocks at the partition's clock pins, as ``sdc/tfb_top_func.sdc`` and ``sdc/tfb_top_shift.sdc`` do
+with ``set_sense -type clock -stop_propagation``.
+
 Pins
 ----
 
