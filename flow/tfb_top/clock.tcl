@@ -612,3 +612,16 @@ foreach link [dict values $links] {
     }
 }
 puts "clock: $diodes diodes at the partition pins"
+
+# REPAIR WITH MARGINS
+# scan_mode and scan_en are held by case analysis, and repair passes over such nets: after the ECO of top_eco_5 the
+# scan_mode net reached 6.99 ns of slew at the partitions' pins and scan_en 4.6 ns at the clock gates (run
+# top_signoff_3). Their case analysis is lifted while repair_design buffers them, and the SDC read again after it.
+# Drivers whose routes gave slews of 1.0 to 1.6 ns, well under the kit's limit of 2.5 ns, made the worst setup path
+# at sign-off (the read mux into the transport registers, run top_signoff_3), and on the first global routes of
+# top_route_11 an a221oi_1 drove 0.53 pF with 10 ns of slew. So the repair keeps 60% below the slew limit and 20%
+# below the capacitance limits, here on placement parasitics, where it is quick.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 60 -cap_margin 20
+read_constraints

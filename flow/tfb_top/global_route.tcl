@@ -22,15 +22,11 @@ report_stage 5_1_global_route
 # the registers that feed them, and 1,547 endpoints missed hold. Repair in incremental mode reroutes after every
 # buffer and had not finished its first pass after 10 minutes, so the repair works on the parasitics of these routes
 # and the whole design is routed again afterwards.
-#
-# scan_mode and scan_en are held by case analysis, and repair passes over such nets: after the ECO of top_eco_5 the
-# scan_mode net reached 6.99 ns of slew at the partitions' pins and scan_en 4.6 ns at the clock gates (run
-# top_signoff_3). Their case analysis is lifted while repair_design buffers them, and the SDC read again after it.
-# Drivers whose routes gave slews of 1.0 to 1.6 ns, well under the kit's limit of 2.5 ns, made the worst setup path
-# at sign-off (the read mux into the transport registers, run top_signoff_3), so the repair keeps 60% below the
-# slew limit and 20% below the capacitance limits.
+# scan_mode and scan_en are buffered with their case analysis lifted, as in the clock stage. The margins on slew and
+# capacitance are kept in the clock stage: here, with the global routes' parasitics, repair_design with them had
+# added 1,275 buffers in 24 minutes and was stopped (run top_route_11).
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 60 -cap_margin 20
+repair_design
 read_constraints
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0
