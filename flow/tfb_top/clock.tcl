@@ -222,11 +222,24 @@ foreach pin $srams {
 }
 
 # CLOCK GATES
-# A gate whose registers spread over more than 600 um, such as an output FIFO entry across all four lanes, is
-# cloned once for each part of the die that its registers occupy. Every clone takes the same enable, and each one
-# sits among its own registers, so no gated tree has to span the die.
+# A gate whose registers spread over more than 600 um, such as an output FIFO entry across all four lanes, or lie on
+# both sides of an SRAM row, is cloned once for each part of the die that its registers occupy: a quarter of the
+# width within one band between SRAM rows. Every clone takes the same enable, and each one sits among its own
+# registers, so no gated tree spans the die or crosses a macro row. With parts in thirds of the height, one clone
+# took registers of the G1/G2 channel and of the output band, and its leaf buffers, legalized beside the G2 row,
+# stood up to 540 um from their registers (run top_cts_5).
 set die_width [microns [[$chip getDieArea] xMax]]
 set die_height [microns [[$chip getDieArea] yMax]]
+set macro_tops [lsort -unique -real [lmap pin $srams {microns [[[$pin getInst] getBBox] yMax]}]]
+proc band_of {y} {
+    set band 0
+    foreach top $::macro_tops {
+        if {$y > $top} {
+            incr band
+        }
+    }
+    return $band
+}
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clones 0
 foreach gate [$chip getInsts] {
@@ -237,14 +250,17 @@ foreach gate [$chip getInsts] {
     set parts {}
     set xs {}
     set ys {}
+    set bands {}
     foreach sink [signal_loads $gated] {
         lassign [pin_location $sink] x y
         lappend xs $x
         lappend ys $y
-        dict lappend parts [list [expr {int(4 * $x / $die_width)}] [expr {int(3 * $y / $die_height)}]] $sink
+        set band [band_of $y]
+        dict set bands $band 1
+        dict lappend parts [list [expr {int(4 * $x / $die_width)}] $band] $sink
     }
-    if {[dict size $parts] < 2 || max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) < 600} {
+    if {[dict size $parts] < 2 || ([dict size $bands] < 2 && max([tcl::mathfunc::max {*}$xs] -
+            [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) < 600)} {
         continue
     }
     set part_index 0
