@@ -421,3 +421,52 @@ folder, not committed):
 
 This is the way to views that serve both modes. It changes the views that the top's synthesis and floorplan read,
 so the top is to be rebuilt with it.
+
+Rebuild with views for both modes
+---------------------------------
+
+The top was built again from synthesis (8 threads, flow of the commits that follow ``f6035a9``), with these changes:
+
+- Partition views for both modes: ``flow/tfb_top/link_views.tcl`` takes the case analysis off ``scan_mode`` and
+  ``scan_en`` after reading the partition's SDC, one corner a session as before. The functional SDC stops scan_clk at
+  the partitions' scan_clk pins, the shift SDC stops core_clk and rx_clk at their core_clk and rx_clk pins
+  (``set_sense -type clock -stop_propagation``), and in shift the link resets are timed as inputs against scan_clk
+  like the other ports, in place of the functional mode's 8.68 ns bound.
+- Placement density 0.50 in place of 0.60 (the output band and the G1/G2 channel had reached 0.72 and 0.77 of their
+  rows after the tree of ``top_cts_4``).
+- Clock stage: the port repeater step leaves clock ports alone; clock nets over the fanout limit are split into
+  groups of at most 8 behind buffers of their own; clock gates are cloned per quarter of the width and per band
+  between SRAM rows, in place of thirds of the die's height; and ``repair_design`` runs at its end with ``scan_mode``
+  and ``scan_en`` free and margins of 60% on slew and 20% on capacitance.
+- ECO stage: the same ``repair_design`` settings, and three antenna rounds in place of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What happened
+   * - top_place_8
+     - placed at density 0.50: setup -0.533 ns (TNS -4.640 ns), hold -0.692 ns, ideal clocks; worst path from the
+       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,855 cells. At 0.60
+       (``top_place_7``) placement had met setup.
+   * - top_cts_5
+     - stopped in the clock stage with EST-0104: the tree trim destroys cells, and the fanout split inserted buffers
+       without estimating the parasitics again.
+   * - top_cts_6
+     - setup +0.106 ns, hold +0.084 ns; core_clk registers 3.719 to 4.384 ns at slow (spread 0.665 ns, 0.897 ns in
+       ``top_cts_4``); 32 split buffers, 54 gate clones; legalization moved cells up to 211 um.
+   * - top_route_11
+     - global routes of ``top_cts_6``: setup -11.610 ns at slow, an a221oi_1 in the read mux driving 0.53 pF with
+       10.3 ns of slew. Repair with the margins on these parasitics had added 1,275 buffers after 24 minutes and was
+       stopped; the margins moved to the clock stage.
+   * - top_cts_7
+     - margins in the clock stage: 2,033 slew, 110 fanout and 10 capacitance violations, 2,522 buffers and 382
+       resized cells in one pass; setup +0.085 ns, hold +0.088 ns, spread 0.665 ns. 311 of 2,168 clock buffers that
+       drive registers stood more than 100 um from their registers, up to 559 um: an output FIFO gate clone took
+       registers in the G1/G2 channel and in the output band, and its leaf buffers were legalized beside the G2 row.
+       Its global routing was stopped for the next change.
+   * - top_cts_8
+     - gate clones per band: 91 clones, 140 of 2,031 register-driving clock buffers more than 100 um from their
+       registers (worst 406 um, on the ungated tree). Setup +0.091 ns, hold +0.070 ns at fast; core_clk registers
+       3.870 to 4.631 ns at slow (spread 0.761 ns, mean 4.197 ns), partitions 4.24 to 4.29 ns with their
+       insertion; legalization still moves some cell up to 211 um.
