@@ -48,8 +48,8 @@ proc buffer_chain {net loads cell name count x1 y1 x2 y2} {
 }
 
 # ARRIVALS
-# Insertion delay of the partition's core_clk at the slow corner, the middle of its view's clock tree paths.
-proc view_insertion {} {
+# Insertion delay of a partition clock pin at the slow corner, the middle of its view's clock tree paths.
+proc view_insertion {{clock_pin core_clk}} {
     foreach lib [regexp -all -inline {\S+} $::env(MACRO_LIBS_SLOW)] {
         if {![string match *tfb_link* [file tail $lib]]} {
             continue
@@ -57,8 +57,10 @@ proc view_insertion {} {
         set file [open $lib]
         set text [read $file]
         close $file
-        if {[regexp {pin\("core_clk"\) \{.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} \
-                $text -> early late]} {
+        set pattern [string cat {pin\("} $clock_pin {"\) \{}]
+        append pattern {.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
+        append pattern {.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
+        if {[regexp $pattern $text -> early late]} {
             return [expr {($early + $late) / 2}]
         }
     }
@@ -70,6 +72,16 @@ proc arrival {pin} {
     sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
     return [expr {1e9 * [dict get $times core_clk slow]}]
+}
+
+# The arrival of one clock at a pin, in ns at the slow corner; an error where the clock does not reach the pin.
+proc clock_arrival_at {pin clock} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+    if {![dict exists $times $clock slow]} {
+        error "clock: $clock does not reach $pin"
+    }
+    return [expr {1e9 * [dict get $times $clock slow]}]
 }
 
 proc register_mean {clock} {
@@ -579,6 +591,40 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 dict for {pin dy} $sram_offsets {
     puts [format "clock: %s at %.3f ns" $pin [arrival $pin]]
+}
+
+# SCAN CLOCK TO THE PARTITIONS
+# In shift the top's registers take scan_clk through the clock mux and the core_clk tree below it, while each
+# partition takes it at its scan_clk pin, straight from the scan_clk tree. The port delays of the partitions' scan
+# pins count from the mean arrival at the top's registers, and the partitions' registers came about 1.5 ns before
+# it: seven of their scan outputs missed output hold in shift by up to 0.252 ns (trial top_views_1). Each scan_clk
+# pin gets delay buffers until its registers (pin arrival plus the view's scan_clk insertion) meet that mean. Shift
+# runs at 40 ns, so the delay costs no setup. The functional SDC stops scan_clk at these pins, past which nothing
+# here is measured.
+set scan_insertion [view_insertion scan_clk]
+if {$scan_insertion eq ""} {
+    error "clock: the partition view has no clock tree path for scan_clk"
+}
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set top_scan [expr {[clock_arrival_at u_core_clock_mux.u_mux/A1 scan_clk] + [register_mean core_clk]
+        - [arrival u_core_clock_mux.u_mux/A0]}]
+    set changed 0
+    set arrivals {}
+    dict for {index link} $links {
+        set link_scan [expr {[clock_arrival_at u_link$index/scan_clk scan_clk] + $scan_insertion}]
+        lappend arrivals [format %.3f $link_scan]
+        set count [stages_for [expr {$top_scan - $link_scan}]]
+        if {$count} {
+            delay_pin u_link$index/scan_clk $count 0 10
+            set changed 1
+        }
+    }
+    puts [format "clock: round %d, scan_clk at the top's registers %.3f ns, partitions %s" $round $top_scan \
+        [join $arrivals " "]]
+    if {!$changed} {
+        break
+    }
 }
 
 # TRUNK WIRES
