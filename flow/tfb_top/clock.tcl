@@ -599,8 +599,8 @@ dict for {pin dy} $sram_offsets {
 # pins count from the mean arrival at the top's registers, and the partitions' registers came about 1.5 ns before
 # it: seven of their scan outputs missed output hold in shift by up to 0.252 ns (trial top_views_1). Each scan_clk
 # pin gets delay buffers until its registers (pin arrival plus the view's scan_clk insertion) meet that mean. Shift
-# runs at 40 ns, so the delay costs no setup. The functional SDC stops scan_clk at these pins, past which nothing
-# here is measured.
+# runs at 40 ns, so the delay costs no setup. The functional SDC stops scan_clk at these pins, so the arrival is
+# taken at the output of the cell that drives each of them, the last delay buffer once there is one.
 set scan_insertion [view_insertion scan_clk]
 if {$scan_insertion eq ""} {
     error "clock: the partition view has no clock tree path for scan_clk"
@@ -612,7 +612,8 @@ for {set round 1} {$round <= 6} {incr round} {
     set changed 0
     set arrivals {}
     dict for {index link} $links {
-        set link_scan [expr {[clock_arrival_at u_link$index/scan_clk scan_clk] + $scan_insertion}]
+        set driver [net_driver [driving_net u_link$index/scan_clk]]
+        set link_scan [expr {[clock_arrival_at [$driver getName] scan_clk] + $scan_insertion}]
         lappend arrivals [format %.3f $link_scan]
         set count [stages_for [expr {$top_scan - $link_scan}]]
         if {$count} {
