@@ -4,10 +4,10 @@ set signal_layers Metal2-Metal5
 set supply_pin_layer TopMetal2
 
 # PLACEMENT
-# After the clock tree of top_cts_4 the busiest 50 um strips of the output band and of the channel between G1 and
-# G2 held 0.72 and 0.77 of their rows, against 0.58 and 0.67 when placed, and legalization moved clock buffers up to
-# 213 um from their registers. At 0.50 the tree's cells find room beside their registers.
-set place_density 0.50
+# Density 0.50 left the legalization after the tree moving cells as far as at 0.60 (211 um, runs top_cts_6 to
+# top_cts_8), and the longer wires took the read mux into the transport registers from -0.878 ns to -2.084 ns of
+# setup after repair on the global routes (runs top_route_9 and top_route_12).
+set place_density 0.60
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SCAN
