@@ -470,3 +470,17 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        registers (worst 406 um, on the ungated tree). Setup +0.091 ns, hold +0.070 ns at fast; core_clk registers
        3.870 to 4.631 ns at slow (spread 0.761 ns, mean 4.197 ns), partitions 4.24 to 4.29 ns with their
        insertion; legalization still moves some cell up to 211 um.
+   * - top_route_12
+     - global routes of ``top_cts_8``: setup -2.595 ns (TNS -91.3 ns) and hold -0.341 ns at slow on the first
+       routes; after repair and routing again -2.084 ns (TNS -13.3 ns), hold -0.336 ns at fast. The worst paths
+       are the read mux again: ``tag_group[3]`` of the read path fans out over the four columns through buf_1 and
+       buf_2 trees (5.6 ns), and the last nand2_1 and a21oi_1 drive 0.21 and 0.17 pF into the transport register,
+       which is clocked 0.64 ns before the tag register. ``top_route_9`` (density 0.60) had reached -0.878 ns at
+       the same point. Stopped, since the next run changes placement.
+   * - top_cts_9
+     - as ``top_cts_8``, with scan_clk to the partitions balanced: the partitions' registers took scan_clk at 2.98
+       to 3.08 ns and the top's registers at 4.81 ns; after one round of delay buffers 4.81 to 4.99 ns against
+       4.75 ns. Setup +0.091 ns, hold +0.071 ns.
+   * - top_place_9
+     - density back to 0.60: setup 0.000 ns and hold -0.698 ns, the figures of ``top_place_7``; the partition views
+       for both modes leave placement unchanged.
