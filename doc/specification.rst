@@ -693,6 +693,12 @@ Clock trees
 - ``rx_clk<i>`` has a skew of at most 0.5 ns and an insertion of at most 2.7 ns from the partition pin. We plan
   1.8 ns, the value that the link-input budget above assumes.
 - ``axi_clk`` is balanced with core_clk, because paths between them are timed both ways.
+- ``scan_clk`` reaches the top's flops through the clock muxes and the core_clk and axi_clk trees, and each
+  partition at its ``scan_clk`` pin. The partitions' branches are delayed to the mean arrival at the top's flops,
+  from which the scan ports' budgets count.
+- A clock gate whose registers lie in more than one band between SRAM rows, or spread over more than 600 um, is
+  cloned once for each quarter of the width and each band that its registers occupy, so that no gated tree crosses
+  a macro row.
 
 Models
 ------
