@@ -484,3 +484,10 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
    * - top_place_9
      - density back to 0.60: setup 0.000 ns and hold -0.698 ns, the figures of ``top_place_7``; the partition views
        for both modes leave placement unchanged.
+   * - top_cts_10
+     - the tree of ``top_cts_9`` on the placement of ``top_place_9``: setup +0.133 ns, hold +0.086 ns; core_clk
+       registers 3.581 to 4.307 ns at slow (spread 0.726 ns, 0.897 ns in ``top_cts_4``), partitions 3.88 to
+       3.93 ns with their insertion; 89 gate clones, 32 split buffers; 1,911 slew, 109 fanout and 9 capacitance
+       violations under the margins fixed with 2,289 buffers; 100 of 1,989 register-driving clock buffers more than
+       100 um from their registers (311 in ``top_cts_7``). scan_clk: partitions 2.98 to 3.08 ns before the
+       balance, 4.49 to 4.72 ns after it, against 4.39 ns at the top's registers. 73,664 cells.
