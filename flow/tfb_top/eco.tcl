@@ -262,6 +262,8 @@ puts "eco: [dict size $nets] nets to route again"
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/tfb_top/route_regions.tcl
+adjust_partition_strip
 global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations
 
 # ROUTING

@@ -12,6 +12,8 @@ set_dont_use $dont_use
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/tfb_top/route_regions.tcl
+adjust_partition_strip
 global_route -congestion_report_file $build_dir/5_1_groute.congestion.rpt -congestion_iterations $route_iterations \
     -verbose
 estimate_parasitics -global_routing
