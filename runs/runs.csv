@@ -66,3 +66,14 @@ top_eco_4,tfb_top timing ECO on top_route_10 without the supply-shape removal (f
 top_signoff_2,tfb_top signoff run on top_eco_4 stopped after 23 minutes (8 trunk nets open; func hold met),signoff,-4.084,,,,,,,
 top_eco_5,tfb_top ECO with trunk rules off first and clock mux/gate/chain/weak-driver edits (final extraction),eco,-0.530,-5.088,-0.021,,0,,,
 top_signoff_3,tfb_top signoff run on top_eco_5 (DRC not finished),signoff,-1.080,,-0.014,,,,,
+top_signoff_4,tfb_top whole signoff run with --record on top_eco_5 (DRC finished),signoff,-1.080,,-0.014,,0,,,
+top_place_8,tfb_top density 0.50 with partition views for both modes,place,-0.533,-4.640,-0.692,,,,59839,
+top_cts_6,tfb_top fanout split and port repeaters without clock ports,cts,0.106,0.000,0.084,,,,,
+top_route_11,tfb_top global routes of top_cts_6 (repair with margins stopped),groute,-11.610,-106.177,-0.316,,,,,
+top_cts_7,tfb_top repair_design margins in the clock stage,cts,0.085,0.000,0.088,,,,74866,
+top_cts_8,tfb_top gate clones per band,cts,0.091,0.000,0.070,,,,,
+top_route_12,tfb_top global routes of top_cts_8 repaired and routed again,groute,-2.084,-13.302,-0.336,0,,,,
+top_cts_9,tfb_top scan_clk balanced to the partitions,cts,0.091,0.000,0.071,,,,,
+top_place_9,tfb_top density 0.60 with partition views for both modes,place,0.000,0.000,-0.698,,,1054439,59715,
+top_cts_10,tfb_top tree of top_cts_9 on top_place_9,cts,0.133,0.000,0.086,,,1264581,73648,
+top_route_13,tfb_top global routes of top_cts_10 stopped with overflow (GRT-0116),groute,,,,199,,,,

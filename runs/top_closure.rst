@@ -447,7 +447,7 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
      - What happened
    * - top_place_8
      - placed at density 0.50: setup -0.533 ns (TNS -4.640 ns), hold -0.692 ns, ideal clocks; worst path from the
-       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,855 cells. At 0.60
+       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,839 cells without the macros. At 0.60
        (``top_place_7``) placement had met setup.
    * - top_cts_5
      - stopped in the clock stage with EST-0104: the tree trim destroys cells, and the fanout split inserted buffers
@@ -491,3 +491,22 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        violations under the margins fixed with 2,289 buffers; 100 of 1,989 register-driving clock buffers more than
        100 um from their registers (311 in ``top_cts_7``). scan_clk: partitions 2.98 to 3.08 ns before the
        balance, 4.49 to 4.72 ns after it, against 4.39 ns at the top's registers. 73,664 cells.
+   * - top_route_13
+     - global routes of ``top_cts_10``: stopped with GRT-0116 after 30 extra iterations, a disabled rule on
+       ``link2_clock`` and 30 more: 199 overflow in 71 gcells, 136 of it on Metal4, all but four gcells in the strip
+       right above the partitions' north edge at x = 1,500 to 2,300 um, among the partitions' write-data nets and
+       the buffers beside their pins. ``top_route_8`` had ended without overflow on a tree with 2,289 fewer repair
+       buffers. The next run gives that strip the full capacity of Metal2 to Metal5
+       (``flow/tfb_top/route_regions.tcl``).
+
+The whole sign-off run on the post-ECO layout
+---------------------------------------------
+
+``signoff run signoff/tfb_top.toml -j 6 --record`` on the final database and GDS of ``top_eco_5``, with the
+partition views and the sign-off configuration of commit ``f6035a9`` (``top_signoff_4``, excerpt in
+``runs/top_signoff_4.txt``): 26 checks pass. DRC passes, 3 of 3 items, after 13,123 s (its deck runs on one thread
+each); signoff notes that density was not checked and that the partition and the SRAMs are black boxes inside it.
+LVS, routing, grid, parasitics, IR, power, rtl, equiv, gatesim, structure, crossings, the function checks and the
+timing-setup checks pass. Antenna, slack, clocks and electrical are open with the figures of ``top_signoff_3``
+(same layout). The run wrote the top's 16 main figures to ``runs/signoff.csv``; the record check failed only on
+the pending row ``tfb_top:record``, under which nothing failed once the figures were written.
