@@ -447,7 +447,8 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
      - What happened
    * - top_place_8
      - placed at density 0.50: setup -0.533 ns (TNS -4.640 ns), hold -0.692 ns, ideal clocks; worst path from the
-       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,839 cells without the macros. At 0.60
+       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,839 cells without the macros.
+       At 0.60
        (``top_place_7``) placement had met setup.
    * - top_cts_5
      - stopped in the clock stage with EST-0104: the tree trim destroys cells, and the fanout split inserted buffers
@@ -490,7 +491,8 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        3.93 ns with their insertion; 89 gate clones, 32 split buffers; 1,911 slew, 109 fanout and 9 capacitance
        violations under the margins fixed with 2,289 buffers; 100 of 1,989 register-driving clock buffers more than
        100 um from their registers (311 in ``top_cts_7``). scan_clk: partitions 2.98 to 3.08 ns before the
-       balance, 4.49 to 4.72 ns after it, against 4.39 ns at the top's registers. 73,664 cells.
+       balance, 4.49 to 4.72 ns after it, against 4.39 ns at the top's registers. 73,648 cells
+       without the macros.
    * - top_route_13
      - global routes of ``top_cts_10``: stopped with GRT-0116 after 30 extra iterations, a disabled rule on
        ``link2_clock`` and 30 more: 199 overflow in 71 gcells, 136 of it on Metal4, all but four gcells in the strip
