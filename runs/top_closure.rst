@@ -447,9 +447,8 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
      - What happened
    * - top_place_8
      - placed at density 0.50: setup -0.533 ns (TNS -4.640 ns), hold -0.692 ns, ideal clocks; worst path from the
-       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,839 cells without the macros.
-       At 0.60
-       (``top_place_7``) placement had met setup.
+       descriptor queue's page tail into the free list (20 stages behind buf_1 fanout trees); 59,839 cells
+       without the macros. At 0.60 (``top_place_7``) placement had met setup.
    * - top_cts_5
      - stopped in the clock stage with EST-0104: the tree trim destroys cells, and the fanout split inserted buffers
        without estimating the parasitics again.
