@@ -16,11 +16,15 @@ rows (G0, G1 mirrored, G2) with their gaps, and the output band at the north edg
 ## Status
 
 **Not signed off.** The partition `tfb_link` gives SIGNOFF PASS. The top `tfb_top` is routed, repaired by a timing ECO
-on its routed database and written to GDS. Its latest whole `signoff run` (`top_signoff_3`) passes LVS, routing,
-parasitics, grid, every check that reads its final netlist (rtl, structure, crossings, equiv, gate-level simulation,
-power, IR) and the function checks, and fails on slack, electrical, clock slew and antenna checks (signoff/pending).
-Its DRC had not finished when these figures were taken; the last DRC of the top that finished passed, on the layout
-before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RTL freeze is declared (below).
+on its routed database and written to GDS. Its latest whole `signoff run` (`top_signoff_4`, with `--record`) passes 26
+checks, DRC and LVS among them, and every check that reads its final netlist; it fails on slack, electrical, clock
+slew and antenna checks (signoff/pending). So the design as a whole is not signed off. RTL freeze is declared (below).
+
+The top is being rebuilt with the flow of this commit: partition timing views that serve both modes, a clock stage
+that clones gates per band between SRAM rows, splits roots over the fanout limit, balances scan_clk to the
+partitions and repairs with slew and capacitance margins, and more global-routing capacity above the partitions.
+Its placement and clock tree are done (`top_place_9`, `top_cts_10`); its routing is not, so the layout figures below
+are still those of the previous build (`top_eco_5`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +42,10 @@ before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RT
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
 | top global route overflow | 0 | 0 after the clock tree | `top_route_8`, `top_route_9` |
 | top detailed routing violations | 0 | 0 after the ECO's two antenna rounds | `top_eco_5` |
-| top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3` |
-| top DRC | clean | clean before the ECO; not finished after it | `top_signoff_1`; `top_signoff_3` |
-| top setup / hold, func, signoff's extraction | >= 0 ns | setup -1.080 ns at slow (271 endpoints); hold -0.014 ns at fast (1 endpoint), met at slow and typical | `top_signoff_3` |
+| top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3`, `top_signoff_4` |
+| top DRC | clean | clean (3 of 3 items; density not checked by signoff) | `top_signoff_4` |
+| top setup / hold, func, signoff's extraction | >= 0 ns | setup -1.080 ns at slow (271 endpoints); hold -0.014 ns at fast (1 endpoint), met at slow and typical | `top_signoff_3`, `top_signoff_4` |
+| top clock tree of the rebuild, placement parasitics | skew 0.8 ns | core_clk registers 3.581 to 4.307 ns at slow (0.726 ns; 0.897 ns in `top_cts_4`); setup +0.133, hold +0.086 ns | `top_cts_10` |
 | top setup / hold, flat across both levels, func | >= 0 ns | setup -1.181 ns at slow; hold +0.034 ns at slow, -0.037 ns at fast | `make flat-timing` (run `top_sta_1`) |
 | core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 1.294 / 5.106 ns (slow, flops and macros) | `make clock-report` (run `top_sta_1`) |
 | SRAM clock ahead of the registers | about 0.4 ns | 0.481 ns | same |
@@ -76,28 +81,32 @@ before the ECO (`top_signoff_1`). So the design as a whole is not signed off. RT
 
 - Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271
   endpoints, in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at
-  the fast corner (`top_signoff_3`). The flow's own extraction reads -0.530 ns (`top_eco_5`). One output, scan_out[24]
-  from u_link3, misses setup by 0.039 ns.
-- Top timing, shift mode. The partitions' timing views are written in the functional mode, so at the top their scan
-  pins are timed against core_clk and rx_clk, and shift paths into and out of them fail by up to 14.76 ns in
-  signoff's shift mode. Views that serve both modes are still to be written; a trial with views written without
-  the scan case analysis, and each mode's SDC stopping the other mode's clocks at the partition pins, left 4 link
-  resets and 7 scan outputs failing in shift and the functional figures unchanged (run record top_closure, run
-  top_views_1). Flat timing of both netlists, which
-  does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at slow and 0.202 ns at
-  fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after the mean that the
-  port delays count from; the flow repairs hold in the functional mode only (run top_sta_1, flat shift with the
-  revised shift SDC).
+  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction reads -0.530 ns (`top_eco_5`). One
+  output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
+  path, fans out over all four columns, and after repair on the global routes of the rebuild it still missed by
+  2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). It calls for a change
+  in the RTL or in the tree (useful skew), which is not made yet.
+- Top timing, shift mode. With the partition views written in the functional mode, shift paths into and out of the
+  partitions fail by up to 14.76 ns in signoff's shift mode (`top_signoff_4`). The flow now writes views for both
+  modes, and each mode's SDC stops the other mode's clocks at the partition pins; on the layout of `top_eco_5` such
+  views left the 4 link resets (now timed as inputs against scan_clk) and output hold -0.252 ns on 7 partition scan
+  outputs (trial top_views_1), whose scan_clk the rebuilt clock stage now delays to the top's registers. Flat timing
+  of both netlists, which does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at
+  slow and 0.202 ns at fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after
+  the mean that the port delays count from; the flow repairs hold in the functional mode only (run top_sta_1).
 - Top clock tree. Across both levels core_clk spreads 1.294 ns with a latest arrival of 5.106 ns at the slow corner
-  (specification 0.8 and 5.1 ns); on the top's registers alone 3.600 to 4.594 ns on the flow's extraction, down from
-  3.298 to 5.624 ns before the ECO. 322 clock pins exceed 150 ps of slew at typical, mostly output FIFO registers
-  whose leaf buffers legalization left up to 270 um away, and 18 roots of gated trees drive 32 registers each
-  against the fanout limit of 8. These call for changes in placement and the tree stage (run record top_closure).
-- Electrical: 754 pins over the slew limit at slow, led by the scan_mode and scan_en trees, which case analysis
-  hides from the flow's repair, and the partitions' write-data outputs; 17 pins over capacitance.
-- Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input).
-- DRC of the layout after the ECO had not finished when the README was last written: three of its deck runs
-  had ended with 0 errors, the others were still running (`top_signoff_3`).
+  (specification 0.8 and 5.1 ns) on the layout of `top_eco_5` (run top_sta_1). 322 clock pins exceed 150 ps of slew
+  at typical, mostly output FIFO registers whose leaf buffers stood up to 270 um away, and 18 roots of gated trees
+  drive 32 registers each against the fanout limit of 8. The rebuilt clock stage clones gates per band and splits
+  those roots: 0.726 ns of spread on placement parasitics and 100 register-driving clock buffers more than 100 um
+  from their registers, against 311 (`top_cts_10`, `top_cts_7`); not yet routed.
+- Electrical: 754 pins over the slew limit at slow, led by the scan_mode and scan_en trees, which case analysis hid
+  from the flow's repair, and the partitions' write-data outputs; 17 pins over capacitance (`top_signoff_4`). The
+  rebuilt clock stage buffers both trees and repairs with margins; not yet routed.
+- Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input);
+  the ECO now runs three rounds.
+- Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
+  partitions (`top_route_13`); the run that gives that strip full capacity was under way when this was written.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
@@ -106,9 +115,11 @@ The figures come from the runs named in each row (records in `runs/`), all on th
 partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
-commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 (slack, exceptions, sdc and constrained on the
-same layout) the shift-mode SDC of commit 2515ef1. CI (`bash .ci/run` on a clean clone of commit 2515ef1) passed in 14
-minutes.
+commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
+top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9. The rebuild's runs
+top_place_8 to top_route_13 used the flow of the commits after f6035a9 that the run record names (top_cts_10: commit
+e167376). CI (`bash .ci/run` on a clean clone) passed in 14 minutes on commit 396b56a, which holds the views and SDCs
+of this flow.
 
 ## Building and testing
 
