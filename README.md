@@ -40,7 +40,7 @@ are still those of the previous build (`top_eco_5`).
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,715 (12,441 ties) | `top_place_7` |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
-| top global route overflow | 0 | 0 after the clock tree | `top_route_8`, `top_route_9` |
+| top global route overflow | 0 | 0 after the clock tree; 199 on the rebuild's first global routes, above the partitions | `top_route_8`, `top_route_9`; `top_route_13` |
 | top detailed routing violations | 0 | 0 after the ECO's two antenna rounds | `top_eco_5` |
 | top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3`, `top_signoff_4` |
 | top DRC | clean | clean (3 of 3 items; density not checked by signoff) | `top_signoff_4` |
@@ -69,8 +69,8 @@ are still those of the previous build (`top_eco_5`).
   SIGNOFF PASS, rebuilt from an empty build.
 - The top `tfb_top` through `make`: synthesis, floorplan (die 3,708.96 x 2,086.56 um), scan, clock tree, global
   routing without overflow, detailed routing, a timing ECO on the routed database, antenna repair, fill and GDS with
-  the partitions' and SRAMs' layouts (run record top_closure). Its final netlist reads in every tool, and LVS,
-  routing, parasitics, structure, crossings, equivalence, gate-level simulation, power and IR pass (`top_signoff_3`).
+  the partitions' and SRAMs' layouts (run record top_closure). Its final netlist reads in every tool, and DRC, LVS,
+  routing, parasitics, structure, crossings, equivalence, gate-level simulation, power and IR pass (`top_signoff_4`).
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
   `signoff run --early` at both levels, the model tests and the placed-design check.
 - Own checks, each shown to fail on a planted fault: scan shift, four-state reset simulation, Gray-bus report, flat
