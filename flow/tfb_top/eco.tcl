@@ -62,7 +62,8 @@ proc location {inst} {
 # router dropped the rule of axi_clk_trunk_4 and then failed on another net with a heap underflow (GRT-0183, run
 # top_eco_2). Taking the rules off between detailed routing and the antenna rounds instead left 8 trunk nets open at
 # sign-off, with Metal4 and Metal5 pieces under the minimum area (run top_signoff_2). So the rules go here, and the
-# trunks lose their wires and are routed again at the default width with the other changed nets.
+# trunks lose their wires and are routed again at the default width with the other changed nets. Global routing now
+# takes the rules off before the first routes (flow/tfb_top/global_route.tcl), so on such a database none is left.
 set trunks {}
 foreach net [$chip getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -262,8 +263,6 @@ puts "eco: [dict size $nets] nets to route again"
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source flow/tfb_top/route_regions.tcl
-adjust_partition_strip
 global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations
 
 # ROUTING

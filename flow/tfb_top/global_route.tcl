@@ -12,8 +12,21 @@ set_dont_use $dont_use
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-source flow/tfb_top/route_regions.tcl
-adjust_partition_strip
+
+# TRUNK RULES
+# The first global routes of top_cts_10 overflowed by 199 in 71 gcells in the strip right above the partitions'
+# north edge, where the partition branches of the clock come down to their pins at double width and spacing, and the
+# router took the rule off link2_clock to make room (GRT-0273) before giving up (top_route_13). The ECO takes the
+# rules off every trunk net anyway and routes them at the default width (flow/tfb_top/eco.tcl, Trunk rules), so
+# they go here, before the first global routes.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "route: $ruled nets without their non-default rule"
 global_route -congestion_report_file $build_dir/5_1_groute.congestion.rpt -congestion_iterations $route_iterations \
     -verbose
 estimate_parasitics -global_routing

@@ -40,8 +40,7 @@ $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
-	@$(STAMP) $@ build/tfb_top/4_cts.odb flow/tfb_top/global_route.tcl flow/tfb_top/route_regions.tcl \
-	    $(tfb_top_SCRIPTS)
+	@$(STAMP) $@ build/tfb_top/4_cts.odb flow/tfb_top/global_route.tcl $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_1_groute.odb: build/tfb_top/5_1_groute.stamp
 	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/4_cts.odb STAGE_OUTPUT=$@.new \
@@ -63,7 +62,7 @@ build/tfb_top/5_route.spef: build/tfb_top/5_route_spef.stamp
 
 build/tfb_top/5_2_eco.stamp: build/tfb_top/5_route.spef FORCE
 	@$(STAMP) $@ build/tfb_top/5_route.odb build/tfb_top/5_route.spef flow/tfb_top/eco.tcl flow/tfb_top/net_names.tcl \
-	    flow/tfb_top/route_regions.tcl $(tfb_top_SCRIPTS)
+	    $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_2_eco.odb: build/tfb_top/5_2_eco.stamp
 	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_route.odb ECO_SPEF=build/tfb_top/5_route.spef STAGE_OUTPUT=$@.new \
