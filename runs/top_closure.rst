@@ -496,9 +496,15 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
      - global routes of ``top_cts_10``: stopped with GRT-0116 after 30 extra iterations, a disabled rule on
        ``link2_clock`` and 30 more: 199 overflow in 71 gcells, 136 of it on Metal4, all but four gcells in the strip
        right above the partitions' north edge at x = 1,500 to 2,300 um, among the partitions' write-data nets and
-       the buffers beside their pins. ``top_route_8`` had ended without overflow on a tree with 2,289 fewer repair
-       buffers. The next run gives that strip the full capacity of Metal2 to Metal5
-       (``flow/tfb_top/route_regions.tcl``).
+       the buffers beside their pins, where the partition branches of the clock come down to their pins at double
+       width and spacing. ``top_route_8`` had ended without overflow on a tree with 2,289 fewer repair buffers.
+   * - top_route_14
+     - a first try gave the strip full capacity with ``set_global_routing_region_adjustment ... -adjustment 0.0`` on
+       Metal2 to Metal5. The router warned about 1,900 times ``GRT-0114 Underflow in reduce: cap, reducedCap: 0,
+       65521`` for the gcells that the region shared with the partitions, whose capacity is 0; the run was stopped.
+       In scratch runs (first routes only) a region that starts 8 um above the partitions gave no underflow, but
+       Metal4's resource fell from 671,172 to 660,858 instead of rising, so the region adjustment was dropped.
+       Global routing now takes the trunk rules off before its first routes, as the ECO did anyway.
 
 The whole sign-off run on the post-ECO layout
 ---------------------------------------------

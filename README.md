@@ -106,7 +106,9 @@ are still those of the previous build (`top_eco_5`).
 - Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input);
   the ECO now runs three rounds.
 - Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
-  partitions (`top_route_13`); the run that gives that strip full capacity was under way when this was written.
+  partitions (`top_route_13`), where the partition branches of the clock come down at double width and spacing;
+  global routing now takes those rules off first, as the ECO did anyway, and that run (`top_route_15`) was under way
+  when this was written.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
