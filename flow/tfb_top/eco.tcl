@@ -263,6 +263,12 @@ puts "eco: [dict size $nets] nets to route again"
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The strip right above the partitions' north edge, where their write-data outputs leave them and the repair
+# buffers beside those pins stand, overflowed by 188 to 199 on the first global routes of the rebuilt clock stage,
+# mostly vertical on Metal4, with Metal4 and Metal5 kept at 15% (runs top_route_13, top_route_15); the router
+# suggested 4% (GRT-0704). They are kept at 5% for the top's global routes.
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations
 
 # ROUTING

@@ -12,6 +12,12 @@ set_dont_use $dont_use
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The strip right above the partitions' north edge, where their write-data outputs leave them and the repair
+# buffers beside those pins stand, overflowed by 188 to 199 on the first global routes of the rebuilt clock stage,
+# mostly vertical on Metal4, with Metal4 and Metal5 kept at 15% (runs top_route_13, top_route_15); the router
+# suggested 4% (GRT-0704). They are kept at 5% for the top's global routes.
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # TRUNK RULES
 # The first global routes of top_cts_10 overflowed by 199 in 71 gcells in the strip right above the partitions'
