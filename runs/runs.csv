@@ -78,3 +78,4 @@ top_place_9,tfb_top density 0.60 with partition views for both modes,place,0.000
 top_cts_10,tfb_top tree of top_cts_9 on top_place_9,cts,0.133,0.000,0.086,,,1264581,73648,
 top_route_13,tfb_top global routes of top_cts_10 stopped with overflow (GRT-0116),groute,,,,199,,,,
 top_route_14,tfb_top global routes with a region adjustment above the partitions (stopped on GRT-0114),groute,,,,,,,,
+top_route_15,tfb_top global routes of top_cts_10 without trunk rules stopped with overflow (GRT-0116),groute,,,,188,,,,

@@ -505,6 +505,11 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        In scratch runs (first routes only) a region that starts 8 um above the partitions gave no underflow, but
        Metal4's resource fell from 671,172 to 660,858 instead of rising, so the region adjustment was dropped.
        Global routing now takes the trunk rules off before its first routes, as the ECO did anyway.
+   * - top_route_15
+     - global routes of ``top_cts_10`` without the trunk rules: 26 nets lost their rule; after 30 extra iterations
+       188 overflow in 74 gcells (114 on Metal4, vertical), again in the strip above partitions 1 and 2, and
+       GRT-0116. The rules were not the cause; the router suggested a layer adjustment of 4% (GRT-0704). Metal4
+       and Metal5 now keep 5% for the top's global routes (``top_route_16``).
 
 The whole sign-off run on the post-ECO layout
 ---------------------------------------------

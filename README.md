@@ -106,9 +106,8 @@ are still those of the previous build (`top_eco_5`).
 - Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input);
   the ECO now runs three rounds.
 - Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
-  partitions (`top_route_13`), where the partition branches of the clock come down at double width and spacing;
-  global routing now takes those rules off first, as the ECO did anyway, and that run (`top_route_15`) was under way
-  when this was written.
+  partitions (`top_route_13`), and by 188 with the trunks' rules taken off first (`top_route_15`); the run with
+  Metal4 and Metal5 at a 5% adjustment (`top_route_16`) was under way when this was written.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
@@ -120,8 +119,7 @@ the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d 
 commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
 top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9. The rebuild's runs
 top_place_8 to top_route_13 used the flow of the commits after f6035a9 that the run record names (top_cts_10: commit
-e167376). CI (`bash .ci/run` on a clean clone) passed in 14 minutes on commit 396b56a, which holds the views and SDCs
-of this flow.
+e167376). CI (`bash .ci/run` on a clean clone with an empty home) passed in 11 minutes on commit 01810e4.
 
 ## Building and testing
 
