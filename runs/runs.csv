@@ -79,3 +79,4 @@ top_cts_10,tfb_top tree of top_cts_9 on top_place_9,cts,0.133,0.000,0.086,,,1264
 top_route_13,tfb_top global routes of top_cts_10 stopped with overflow (GRT-0116),groute,,,,199,,,,
 top_route_14,tfb_top global routes with a region adjustment above the partitions (stopped on GRT-0114),groute,,,,,,,,
 top_route_15,tfb_top global routes of top_cts_10 without trunk rules stopped with overflow (GRT-0116),groute,,,,188,,,,
+top_route_16,tfb_top first global routes of top_cts_10 with Metal4 and Metal5 at 5%,groute,-2.297,-16.383,-0.230,0,,,,

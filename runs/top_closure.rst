@@ -510,6 +510,12 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        188 overflow in 74 gcells (114 on Metal4, vertical), again in the strip above partitions 1 and 2, and
        GRT-0116. The rules were not the cause; the router suggested a layer adjustment of 4% (GRT-0704). Metal4
        and Metal5 now keep 5% for the top's global routes (``top_route_16``).
+   * - top_route_16
+     - global routes of ``top_cts_10`` with Metal4 and Metal5 at 5%: no overflow after 24 extra iterations, 8.60 m
+       of wire (9.40 m in ``top_route_13``). On these routes setup -2.297 ns (TNS -16.383 ns) and hold -0.230 ns at
+       slow, -0.143 ns at fast (``top_route_8``: -2.407 ns, -77.340 ns, -0.681 ns); the worst three endpoints are
+       transport registers behind the read mux (-2.297, -1.678, -1.426 ns), then the read-issue queue at -0.587 ns.
+       core_clk registers 3.056 to 3.984 ns at slow (spread 0.928 ns, 1.606 ns in ``top_route_8``).
 
 The whole sign-off run on the post-ECO layout
 ---------------------------------------------
