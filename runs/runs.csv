@@ -80,3 +80,4 @@ top_route_13,tfb_top global routes of top_cts_10 stopped with overflow (GRT-0116
 top_route_14,tfb_top global routes with a region adjustment above the partitions (stopped on GRT-0114),groute,,,,,,,,
 top_route_15,tfb_top global routes of top_cts_10 without trunk rules stopped with overflow (GRT-0116),groute,,,,188,,,,
 top_route_16,tfb_top first global routes of top_cts_10 with Metal4 and Metal5 at 5%,groute,-2.297,-16.383,-0.230,0,,,,
+top_route_16,tfb_top repaired on the global routes and routed again,groute,-0.248,-0.453,-0.195,0,,,,

@@ -515,7 +515,11 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        of wire (9.40 m in ``top_route_13``). On these routes setup -2.297 ns (TNS -16.383 ns) and hold -0.230 ns at
        slow, -0.143 ns at fast (``top_route_8``: -2.407 ns, -77.340 ns, -0.681 ns); the worst three endpoints are
        transport registers behind the read mux (-2.297, -1.678, -1.426 ns), then the read-issue queue at -0.587 ns.
-       core_clk registers 3.056 to 3.984 ns at slow (spread 0.928 ns, 1.606 ns in ``top_route_8``).
+       core_clk registers 3.056 to 3.984 ns at slow (spread 0.928 ns, 1.606 ns in ``top_route_8``). Repair on
+       these routes (14 slew buffers, 4 setup buffers, 286 hold buffers) and global routing again, without
+       overflow: setup -0.248 ns (TNS -0.453 ns, four endpoints, the worst a transport register), hold -0.028 ns at
+       slow and -0.195 ns at fast; ``top_route_9`` had reached -0.878 ns, -6.699 ns and -0.233 ns at this point.
+       core_clk registers 3.086 to 4.198 ns at slow on the new routes (spread 1.112 ns).
 
 The whole sign-off run on the post-ECO layout
 ---------------------------------------------

@@ -23,8 +23,8 @@ slew and antenna checks (signoff/pending). So the design as a whole is not signe
 The top is being rebuilt with the flow of this commit: partition timing views that serve both modes, a clock stage
 that clones gates per band between SRAM rows, splits roots over the fanout limit, balances scan_clk to the
 partitions and repairs with slew and capacitance margins, and more global-routing capacity above the partitions.
-Its placement and clock tree are done (`top_place_9`, `top_cts_10`); its routing is not, so the layout figures below
-are still those of the previous build (`top_eco_5`).
+Its placement, clock tree and global routing are done (`top_place_9`, `top_cts_10`, `top_route_16`); detailed
+routing and the ECO are not, so the layout figures below are still those of the previous build (`top_eco_5`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,8 @@ are still those of the previous build (`top_eco_5`).
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,715 (12,441 ties) | `top_place_7` |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
-| top global route overflow | 0 | 0 after the clock tree; 199 on the rebuild's first global routes, above the partitions | `top_route_8`, `top_route_9`; `top_route_13` |
+| top global route overflow | 0 | 0 after the clock tree; in the rebuild 199 at 15% on Metal4 and Metal5, 0 at 5% | `top_route_8`, `top_route_9`; `top_route_13`, `top_route_16` |
+| top setup / hold after repair on the global routes | >= 0 ns | -0.248 ns (TNS -0.453 ns) / -0.195 ns at fast, rebuild | `top_route_16` |
 | top detailed routing violations | 0 | 0 after the ECO's two antenna rounds | `top_eco_5` |
 | top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3`, `top_signoff_4` |
 | top DRC | clean | clean (3 of 3 items; density not checked by signoff) | `top_signoff_4` |
@@ -106,8 +107,10 @@ are still those of the previous build (`top_eco_5`).
 - Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input);
   the ECO now runs three rounds.
 - Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
-  partitions (`top_route_13`), and by 188 with the trunks' rules taken off first (`top_route_15`); the run with
-  Metal4 and Metal5 at a 5% adjustment (`top_route_16`) was under way when this was written.
+  partitions (`top_route_13`), and by 188 with the trunks' rules taken off first (`top_route_15`). With Metal4 and
+  Metal5 at a 5% adjustment they end without overflow, and after repair on them setup reads -0.248 ns (TNS
+  -0.453 ns) and hold -0.195 ns at fast (`top_route_16`; -0.878 ns, -6.699 ns and -0.233 ns in `top_route_9`).
+  Detailed routing, the ECO, the final stage and sign-off of the rebuilt top are still to run.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
