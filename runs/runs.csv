@@ -81,3 +81,5 @@ top_route_14,tfb_top global routes with a region adjustment above the partitions
 top_route_15,tfb_top global routes of top_cts_10 without trunk rules stopped with overflow (GRT-0116),groute,,,,188,,,,
 top_route_16,tfb_top first global routes of top_cts_10 with Metal4 and Metal5 at 5%,groute,-2.297,-16.383,-0.230,0,,,,
 top_route_16,tfb_top repaired on the global routes and routed again,groute,-0.248,-0.453,-0.195,0,,,,
+top_route_16,tfb_top antenna repair on the global routes (stage result),groute,-0.244,-0.549,-0.185,0,,,,
+top_timing_4,tfb_top slack/sdc/constrained/exceptions/clocks with views for both modes on top_eco_5,signoff,-1.080,,-0.252,,,,,

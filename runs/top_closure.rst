@@ -519,7 +519,10 @@ The top was built again from synthesis (8 threads, flow of the commits that foll
        these routes (14 slew buffers, 4 setup buffers, 286 hold buffers) and global routing again, without
        overflow: setup -0.248 ns (TNS -0.453 ns, four endpoints, the worst a transport register), hold -0.028 ns at
        slow and -0.195 ns at fast; ``top_route_9`` had reached -0.878 ns, -6.699 ns and -0.233 ns at this point.
-       core_clk registers 3.086 to 4.198 ns at slow on the new routes (spread 1.112 ns).
+       core_clk registers 3.086 to 4.198 ns at slow on the new routes (spread 1.112 ns). Antenna repair on the
+       global routes (393 violations, then jumpers and diodes in three rounds, 5 left) closed the stage at setup
+       -0.244 ns (TNS -0.549 ns), hold -0.062 ns at slow and -0.185 ns at fast. Detailed routing of this database
+       had started when this record was written.
 
 The whole sign-off run on the post-ECO layout
 ---------------------------------------------
@@ -532,3 +535,16 @@ LVS, routing, grid, parasitics, IR, power, rtl, equiv, gatesim, structure, cross
 timing-setup checks pass. Antenna, slack, clocks and electrical are open with the figures of ``top_signoff_3``
 (same layout). The run wrote the top's 16 main figures to ``runs/signoff.csv``; the record check failed only on
 the pending row ``tfb_top:record``, under which nothing failed once the figures were written.
+
+The committed sign-off configuration on the post-ECO layout
+-----------------------------------------------------------
+
+``signoff run --only slack,sdc,constrained,exceptions,clocks -j 4`` on the database of ``top_eco_5`` with the
+partition views for both modes and the mode SDCs of this flow (``top_timing_4``): sdc (28 of 28), constrained (19 of
+19) and exceptions (3 of 3) pass with the ``set_sense`` stops. Slack passes 24 of 30 items, against 17 of 30 in
+``top_signoff_4``: every shift-mode setup item passes, the link resets included; left are the functional figures of
+``top_signoff_4`` (setup -1.080 ns, output setup -0.039 ns, hold -0.014 ns at fast) and, in shift, output hold
+-0.252 ns at slow and -0.048 ns at typical on seven and two partition scan outputs (``u_link0/scan_out[1]`` to
+``scan_out[1]`` the worst), and the same SRAM hold at fast (-0.014 ns). The clock slew items are those of
+``top_signoff_4``. This layout predates the clock stage's scan_clk balance, which delays the partitions' scan_clk to
+the top's registers.
