@@ -88,13 +88,13 @@ routing and the ECO are not, so the layout figures below are still those of the 
   2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). It calls for a change
   in the RTL or in the tree (useful skew), which is not made yet.
 - Top timing, shift mode. With the partition views written in the functional mode, shift paths into and out of the
-  partitions fail by up to 14.76 ns in signoff's shift mode (`top_signoff_4`). The flow now writes views for both
-  modes, and each mode's SDC stops the other mode's clocks at the partition pins; on the layout of `top_eco_5` such
-  views left the 4 link resets (now timed as inputs against scan_clk) and output hold -0.252 ns on 7 partition scan
-  outputs (trial top_views_1), whose scan_clk the rebuilt clock stage now delays to the top's registers. Flat timing
-  of both netlists, which does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at
-  slow and 0.202 ns at fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after
-  the mean that the port delays count from; the flow repairs hold in the functional mode only (run top_sta_1).
+  partitions failed by up to 14.76 ns in signoff's shift mode (`top_signoff_4`). The flow now writes views for both
+  modes, and each mode's SDC stops the other mode's clocks at the partition pins: on the same layout every shift
+  setup item passes, and output hold misses by 0.252 ns at slow on seven partition scan outputs (`top_timing_4`);
+  the rebuilt clock stage delays the partitions' scan_clk to the top's registers for these. Flat timing of both
+  netlists, which does not use the views, meets shift setup by 23.4 ns and misses shift hold by 0.415 ns at slow
+  and 0.202 ns at fast, from scan_in ports into chain heads in the output band, whose clock comes 0.94 ns after the
+  mean that the port delays count from; the flow repairs hold in the functional mode only (run top_sta_1).
 - Top clock tree. Across both levels core_clk spreads 1.294 ns with a latest arrival of 5.106 ns at the slow corner
   (specification 0.8 and 5.1 ns) on the layout of `top_eco_5` (run top_sta_1). 322 clock pins exceed 150 ps of slew
   at typical, mostly output FIFO registers whose leaf buffers stood up to 270 um away, and 18 roots of gated trees
@@ -120,7 +120,8 @@ partition's runs used the flow as it stands at commit 981ecba, whose later chang
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
 commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
-top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9. In the rebuild, top_place_9
+top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of
+commit 7dbb1ae. In the rebuild, top_place_9
 and top_cts_10 used the flow of commit e167376 and top_route_16 that of commit 7dbb1ae; the stopped runs between
 them the commits in between. CI (`bash .ci/run` on a clean clone with an empty home) passed in 11 minutes on commit
 01810e4.
