@@ -121,10 +121,9 @@ unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f8
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
 commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
 top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of
-commit 7dbb1ae. In the rebuild, top_place_9
-and top_cts_10 used the flow of commit e167376 and top_route_16 that of commit 7dbb1ae; the stopped runs between
-them the commits in between. CI (`bash .ci/run` on a clean clone with an empty home) passed in 11 minutes on commit
-01810e4.
+commit 8d2fc65. In the rebuild, top_place_9 and top_cts_10 used the flow of commit e167376 and top_route_16 that of
+commit 7dbb1ae; the stopped runs between them the commits in between. CI (`bash .ci/run` on a clean clone with an
+empty home) passed in 11 minutes on commit 01810e4.
 
 ## Building and testing
 
