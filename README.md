@@ -123,7 +123,7 @@ commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shif
 top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of
 commit 8d2fc65. In the rebuild, top_place_9 and top_cts_10 used the flow of commit e167376 and top_route_16 that of
 commit 7dbb1ae; the stopped runs between them the commits in between. CI (`bash .ci/run` on a clean clone with an
-empty home) passed in 11 minutes on commit 01810e4.
+empty home) passed on commit dcceb7c in 15 minutes, beside a detailed routing run on 8 threads.
 
 ## Building and testing
 
