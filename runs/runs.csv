@@ -83,3 +83,5 @@ top_route_16,tfb_top first global routes of top_cts_10 with Metal4 and Metal5 at
 top_route_16,tfb_top repaired on the global routes and routed again,groute,-0.248,-0.453,-0.195,0,,,,
 top_route_16,tfb_top antenna repair on the global routes (stage result),groute,-0.244,-0.549,-0.185,0,,,,
 top_timing_4,tfb_top slack/sdc/constrained/exceptions/clocks with views for both modes on top_eco_5,signoff,-1.080,,-0.252,,,,,
+top_rc_1,tfb_top read-mux path of top_eco_5 on the flow's nominal SPEF,sta,-0.425,,,,,,,
+top_rc_1,tfb_top read-mux path of top_eco_5 on sign-off's slow SPEF (capacitance x1.12),sta,-1.080,,,,,,,

@@ -548,3 +548,32 @@ partition views for both modes and the mode SDCs of this flow (``top_timing_4``)
 ``scan_out[1]`` the worst), and the same SRAM hold at fast (-0.014 ns). The clock slew items are those of
 ``top_signoff_4``. This layout predates the clock stage's scan_clk balance, which delays the partitions' scan_clk to
 the top's registers.
+
+Sign-off's RC corners and the flow's extraction
+-----------------------------------------------
+
+After ``top_eco_5`` the flow's own extraction read setup -0.530 ns at the slow corner and sign-off read -1.080 ns on
+the same layout, on the same path (``tag_group[7]`` to ``transport_data[227]``). Sign-off's SPEFs of
+``top_signoff_4`` differ from the flow's ``6_final.spef`` only in the ``*C_UNIT`` line: 1.12 PF at the slow corner,
+0.88 PF at the fast one and 1 PF at typical, its maximum- and minimum-RC corners of the flow's extraction rules
+(the timing chapter of signoff's help puts IHP's corners about 11% from nominal). A session with the database of
+``top_eco_5``, the slow libraries, the partition's slow view and the top's functional SDC alone (``top_rc_1``, two
+threads) read on that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Slack
+   * - the flow's ``6_final.spef`` (nominal)
+     - -0.425 ns
+   * - sign-off's ``slow_1p08V_125C.spef``
+     - -1.080 ns, sign-off's figure to the picosecond
+
+The remaining 0.105 ns between -0.425 ns and the flow's -0.530 ns comes from the flow's report, which loads the
+slow and fast corners in one session. The ECO therefore repaired on capacitance 12% below what sign-off times at
+the slow corner, and 12% above it at the fast one, where hold is judged. The ECO stage now writes one SPEF for each
+corner from the extraction, with sign-off's unit in its ``*C_UNIT`` line, and reads each with ``read_spef
+-corner``; the copy made that way is the same as sign-off's SPEF but for its date line. The partition's timing views
+are still written from its nominal extraction (``flow/tfb_top/link_views.tcl``); the flat timing of ``make
+sta-checks`` already reads sign-off's SPEF for each corner.

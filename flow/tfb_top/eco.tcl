@@ -16,7 +16,10 @@ set_dont_use $dont_use
 set chip [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set eco_setup_margin 0.05
+# Nets that the repair adds or changes are timed on placement estimates until they are routed. After top_eco_5 the
+# repair had read +0.056 ns on them, and its worst path, through new fanout buffers of the read mux, read -0.425 ns
+# on the extraction of the routed result (nominal capacitance, run top_rc_1). Setup repair keeps 0.15 ns in hand.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 
 # Each net's pins, and each cell's master and place, are noted first. Buffer removal, cloning and pin swaps change
@@ -175,17 +178,47 @@ if {[llength $chained]} {
 # the edits and the repair change are estimated from placement. With the global router as their source, repair
 # stopped on a net whose global route from the database reached only one of its pins (RSZ-0074), and the router's
 # incremental mode refuses placement estimates (EST-0104). The changed nets get new global routes afterwards.
+#
+# Sign-off times the slow corner with the extracted capacitance scaled by 1.12 (maximum RC) and the fast corner with
+# 0.88 (minimum RC): its SPEFs differ from this flow's only in their *C_UNIT line (run top_signoff_4). One path read
+# -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's, with the same database, libraries and SDC (run
+# top_rc_1), so the repair reads each corner's SPEF with sign-off's unit.
+proc corner_spef {spef corner scale} {
+    set path $::build_dir/5_2_eco_$corner.spef
+    set in [open $spef r]
+    set out [open $path w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            if {$line ne "*C_UNIT 1 PF"} {
+                error "eco: unexpected capacitance unit in $spef: $line"
+            }
+            puts $out "*C_UNIT $scale PF"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {!$found} {
+        error "eco: no *C_UNIT line in $spef"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    return $path
+}
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    read_spef -corner $corner [corner_spef $::env(ECO_SPEF) $corner $scale]
 }
 report_stage 5_2_eco_before
 
 # WEAK DRIVERS OF LONG ROUTES
 # Some nets came out of detailed routing far longer than their Steiner trees, such as read-mux AOI gates into the
 # transport registers: 0.4 pF and 4.2 ns of slew on a net of 525 um between its pins (run top_eco_4). repair_design
-# sizes its buffering by the Steiner tree and left them. A drive-1 cell whose output slew on the extracted routes
-# exceeds 1.5 ns gets a buf_8 beside it.
+# sizes its buffering by the Steiner tree and left them. A drive-1 or drive-2 cell whose output slew on the extracted
+# routes exceeds 1.5 ns gets a buf_8 beside it. Drive 2 was added after top_signoff_4, whose worst path ends in a
+# nand2_2 and an a21oi_2 with 1.39 and 1.61 ns of slew on 285 and 238 fF at the slow corner.
 sta::worst_slack_cmd max
 set weak 0
 foreach net [$chip getNets] {
@@ -194,7 +227,7 @@ foreach net [$chip getNets] {
     }
     set driver [net_driver $net]
     if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
-            || ![string match *_1 [[[$driver getInst] getMaster] getName]]} {
+            || ![regexp {_[12]$} [[[$driver getInst] getMaster] getName]]} {
         continue
     }
     set pin [sta::find_pin [$driver getName]]
