@@ -85,3 +85,4 @@ top_route_16,tfb_top antenna repair on the global routes (stage result),groute,-
 top_timing_4,tfb_top slack/sdc/constrained/exceptions/clocks with views for both modes on top_eco_5,signoff,-1.080,,-0.252,,,,,
 top_rc_1,tfb_top read-mux path of top_eco_5 on the flow's nominal SPEF,sta,-0.425,,,,,,,
 top_rc_1,tfb_top read-mux path of top_eco_5 on sign-off's slow SPEF (capacitance x1.12),sta,-1.080,,,,,,,
+top_antenna_strict_1,tfb_top stricter antenna deck on the GDS of top_eco_5 (22 gate polygons),drc,,,,,22,,,

@@ -577,3 +577,15 @@ corner from the extraction, with sign-off's unit in its ``*C_UNIT`` line, and re
 -corner``; the copy made that way is the same as sign-off's SPEF but for its date line. The partition's timing views
 are still written from its nominal extraction (``flow/tfb_top/link_views.tcl``); the flat timing of ``make
 sta-checks`` already reads sign-off's SPEF for each corner.
+
+A stricter antenna deck on the post-ECO GDS
+-------------------------------------------
+
+The kit's antenna deck passes a gate whose net has a diode anywhere, even where only a higher metal joins the diode
+to the gate. A copy of the deck made at run time with that credit taken away (three ``sed`` edits of the kit's
+``antenna.drc``, not committed) ran on the GDS of ``top_eco_5`` (``top_antenna_strict_1``, klayout, one thread, 55
+minutes). It flagged 22 gate polygons, which are 11 gates on the nets of sign-off's antenna check (ratios 311.5 and
+223.8 on Metal2, 420.7 on Metal3, 238.8 and 242.2 on Metal3 with cumulative ratios of 270.0 and 269.4) and at four
+more places whose cumulative ratio up to Metal2 or Metal4 is 200.8 to 219.1 against the limit of 200. None of them is at a
+partition pin, where the clock stage puts a diode beside every input and every gate that a partition output drives.
+This deck is not part of ``make``, and was not run on the rebuilt top.
