@@ -589,3 +589,25 @@ minutes). It flagged 22 gate polygons, which are 11 gates on the nets of sign-of
 more places whose cumulative ratio up to Metal2 or Metal4 is 200.8 to 219.1 against the limit of 200. None of them is at a
 partition pin, where the clock stage puts a diode beside every input and every gate that a partition output drives.
 This deck is not part of ``make``, and was not run on the rebuilt top.
+
+Detailed routing of the rebuild
+-------------------------------
+
+Detailed routing of the global routes of ``top_route_16`` (8 threads, flow of commit ``7dbb1ae``, started again from
+the saved ``5_1_groute`` database) went from 27,465 violations after the first pass to 13,690, 12,312, 1,393, 770,
+522, 305, 188, 166 and 94, then to 13 by the fourteenth pass, where it stayed until the twenty-seventh, which ended
+at 0. The last violations were Metal2 shorts and spacing among the buffers beside the partitions' north edge at x
+= 1,550 to 1,557 um, y = 850 to 856 um, the strip that had overflowed on the global routes of ``top_route_13`` and
+``top_route_15``. The first antenna check found 54 nets (60 pins); after its diodes the router went from 2,825
+violations to 0; the second found 6 nets, and again 0 violations; one net was left over the ratio
+(``u_core.g_group[0].u_memory.g_lane[2].captured[63]``). Detailed routing and its two antenna rounds took 1 h 40 min.
+The stage's own figures on global-route estimates (setup -0.150 ns at slow) are no guide: on the extraction of the
+routed top with sign-off's corner scaling, which the ECO reads first, setup is -2.708 ns at slow (TNS -691.2 ns over
+606 endpoints) and hold -0.150 ns at slow and -0.119 ns at fast. The worst endpoints are transport registers
+behind the read mux again (``transport_data[28]``, -2.708 ns; ``transport_data[227]``, -2.647 ns), then the
+merger's ``head_orbit[63]`` (-2.279 ns). In a session with the slow corner alone on this extraction
+(``top_skew_1``), the 256 transport registers take their clock at 3.87 to 4.17 ns and miss setup at their data
+inputs by up to 2.65 ns, while every path out of them keeps at least 3.85 ns of slack. A later clock on these
+registers would move slack from the paths out of them to the paths in, but the specification bounds core_clk skew
+at 0.8 ns and insertion at 5.1 ns, and the top's registers already spread over 3.58 to 4.31 ns at slow after the
+tree (``top_cts_10``), so only about 0.3 ns can be moved that way.
