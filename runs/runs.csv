@@ -86,3 +86,5 @@ top_timing_4,tfb_top slack/sdc/constrained/exceptions/clocks with views for both
 top_rc_1,tfb_top read-mux path of top_eco_5 on the flow's nominal SPEF,sta,-0.425,,,,,,,
 top_rc_1,tfb_top read-mux path of top_eco_5 on sign-off's slow SPEF (capacitance x1.12),sta,-1.080,,,,,,,
 top_antenna_strict_1,tfb_top stricter antenna deck on the GDS of top_eco_5 (22 gate polygons),drc,,,,,22,,,
+top_skew_1,tfb_top transport registers on the extraction of the routed rebuild (slow; worst data input),sta,-2.651,,,,,,,
+top_eco_6,tfb_top ECO on the routed rebuild with sign-off's RC corners: stopped at its global routes (GRT-0116 171 overflow),eco,,,,171,,,,

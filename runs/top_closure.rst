@@ -605,9 +605,10 @@ The stage's own figures on global-route estimates (setup -0.150 ns at slow) are 
 routed top with sign-off's corner scaling, which the ECO reads first, setup is -2.708 ns at slow (TNS -691.2 ns over
 606 endpoints) and hold -0.150 ns at slow and -0.119 ns at fast. The worst endpoints are transport registers
 behind the read mux again (``transport_data[28]``, -2.708 ns; ``transport_data[227]``, -2.647 ns), then the
-merger's ``head_orbit[63]`` (-2.279 ns). In a session with the slow corner alone on this extraction
-(``top_skew_1``), the 256 transport registers take their clock at 3.87 to 4.17 ns and miss setup at their data
+merger's ``head_orbit[63]`` (-2.279 ns). There the top's 9,848 core_clk registers take their clock at 3.948 to
+5.069 ns at slow (spread 1.121 ns, mean 4.319 ns). In a session with the slow corner alone on this extraction
+(``top_skew_1``), the 256 transport registers take their clock at 4.30 to 4.75 ns and miss setup at their data
 inputs by up to 2.65 ns, while every path out of them keeps at least 3.85 ns of slack. A later clock on these
-registers would move slack from the paths out of them to the paths in, but the specification bounds core_clk skew
-at 0.8 ns and insertion at 5.1 ns, and the top's registers already spread over 3.58 to 4.31 ns at slow after the
-tree (``top_cts_10``), so only about 0.3 ns can be moved that way.
+registers would move slack from the paths out of them to the paths in, but the specification bounds core_clk
+insertion at 5.1 ns and skew at 0.8 ns, and the latest registers are already at 5.069 ns, so that leaves at most
+0.35 to 0.8 ns to move, with the skew limit already missed.

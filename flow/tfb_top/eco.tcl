@@ -302,7 +302,13 @@ foreach {layer adjustment} $route_adjustments {
 # suggested 4% (GRT-0704). They are kept at 5% for the top's global routes.
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
-global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations
+# On the rebuilt top the ECO's global routes ended with 171 overflow after 30 extra iterations, again in that strip
+# (x = 1,400 to 2,300 um, y = 800 to 900 um), and the stage stopped with GRT-0116 (run top_eco_6). The global router
+# counts no detailed wires, while the detailed router, which reroutes only the changed nets and sees the wires
+# around them, had cleared that strip on the full routing (top_route_16). So the global routes may end congested;
+# the detailed router's violation count and sign-off's DRC and routing checks judge the result.
+global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations \
+    -allow_congestion -verbose
 
 # ROUTING
 filler_placement $fill_cells
