@@ -88,3 +88,4 @@ top_rc_1,tfb_top read-mux path of top_eco_5 on sign-off's slow SPEF (capacitance
 top_antenna_strict_1,tfb_top stricter antenna deck on the GDS of top_eco_5 (22 gate polygons),drc,,,,,22,,,
 top_skew_1,tfb_top transport registers on the extraction of the routed rebuild (slow; worst data input),sta,-2.651,,,,,,,
 top_eco_6,tfb_top ECO on the routed rebuild with sign-off's RC corners: stopped at its global routes (GRT-0116 171 overflow),eco,,,,171,,,,
+top_eco_7,tfb_top ECO with congested global routes allowed: detailed routing to 0 violations then stopped in the first antenna round (DRT-0352; 175 nets),eco,,,,171,0,,,

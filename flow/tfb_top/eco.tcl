@@ -316,19 +316,9 @@ detailed_route \
     -output_drc $build_dir/5_2_eco.drc.rpt \
     -verbose 1
 
-# ANTENNAS
-set round 0
-# Two rounds left 5 nets over the ratio (run top_signoff_3), so there are three.
-while {[check_antennas -report_file $build_dir/5_2_eco.antenna.rpt] && $round < 3} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    filler_placement $fill_cells
-    detailed_route \
-        -output_drc $build_dir/5_2_eco.drc.rpt \
-        -verbose 1
-    incr round
-}
-
+# The stage ends with the routed database. Antenna rounds follow in a stage of their own
+# (flow/tfb_top/antenna.tcl): on the rebuilt top the first of them stopped with DRT-0352 after an hour of this stage
+# (run top_eco_7), and the stage's routing was lost with its session.
 global_connect
 check_placement -verbose
 check_supplies

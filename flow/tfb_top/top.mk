@@ -14,8 +14,9 @@ tfb_top_SDC := sdc/tfb_top_clocks.sdc sdc/tfb_top_func.sdc
 # The top routes in two stages, global (5_1_groute) and detailed (5_route), with a database between them.
 tfb_top_ROUTE_INPUT := build/tfb_top/5_1_groute.odb
 tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
-# A timing ECO on the routed database (5_2_eco) comes between routing and the final database.
-tfb_top_FINAL_INPUT := build/tfb_top/5_2_eco.odb
+# A timing ECO on the routed database (5_2_eco) and antenna rounds (5_3_antenna) come between routing and the final
+# database.
+tfb_top_FINAL_INPUT := build/tfb_top/5_3_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -24,7 +25,8 @@ tfb_top_MACRO_SLOW += $(TOP_LINK_VIEWS)/tfb_link_slow.lib
 tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
-.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-early top-picture
+.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-final top-gds \
+    top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
 top-place: tfb_top-place
@@ -34,9 +36,10 @@ top-final: tfb_top-final
 top-gds: tfb_top-gds
 top-groute: build/tfb_top/5_1_groute.odb
 top-eco: build/tfb_top/5_2_eco.odb
+top-antenna: build/tfb_top/5_3_antenna.odb
 
 # Every stage of the top runs on 8 threads, pinned so that a run repeats.
-$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
@@ -71,6 +74,17 @@ build/tfb_top/5_2_eco.odb: build/tfb_top/5_2_eco.stamp
 	flow/lib/check_log build/tfb_top/5_2_eco.log
 	mv $@.new $@
 	head -5 build/tfb_top/5_2_eco_before.timing.txt
+
+# ANTENNA ROUNDS
+build/tfb_top/5_3_antenna.stamp: build/tfb_top/5_2_eco.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_2_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_3_antenna.odb: build/tfb_top/5_3_antenna.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_2_eco.odb STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_3_antenna.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_3_antenna.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_3_antenna.log
+	mv $@.new $@
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef

@@ -1,0 +1,29 @@
+# ANTENNA ROUNDS ON THE ROUTED TOP
+# From the routed database of the timing ECO (5_2_eco): check the antennas, and in each round put diodes where the
+# check finds some and route the changed nets again.
+source $::env(FLOW_LIB)/common.tcl
+source flow/$block/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(STAGE_INPUT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The ECO's global routes may end congested in the strip above the partitions (flow/tfb_top/eco.tcl). Diode repair
+# routes globally again, and without -allow_congestion the detailed router then refused those guides with DRT-0352
+# (run top_eco_7); the detailed router's violation count and sign-off's DRC and routing checks judge the result.
+set round 0
+# Two rounds left 5 nets over the ratio (run top_signoff_3), so there are three.
+while {[check_antennas -report_file $build_dir/5_3_antenna.rpt] && $round < 3} {
+    remove_fillers
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10 -allow_congestion
+    filler_placement $fill_cells
+    detailed_route \
+        -output_drc $build_dir/5_3_antenna.drc.rpt \
+        -verbose 1
+    incr round
+}
+
+global_connect
+check_placement -verbose
+check_supplies
+save_stage $::env(STAGE_OUTPUT)
