@@ -612,3 +612,33 @@ inputs by up to 2.65 ns, while every path out of them keeps at least 3.85 ns of 
 registers would move slack from the paths out of them to the paths in, but the specification bounds core_clk
 insertion at 5.1 ns and skew at 0.8 ns, and the latest registers are already at 5.069 ns, so that leaves at most
 0.35 to 0.8 ns to move, with the skew limit already missed.
+
+Timing ECO of the rebuild
+-------------------------
+
+The ECO stage ran on the routed database of ``top_route_16`` and its extraction, now with each corner's SPEF at
+sign-off's capacitance unit (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What happened
+   * - top_eco_6
+     - Edits and repair as in ``top_eco_5``: 21 delay buffers moved behind the axi_clk mux, 510 weak drivers (drive
+       1 and 2 with more than 1.5 ns of slew on the extracted routes) with a buf_8 beside them, then
+       ``repair_design`` (1,401 slew and 21 fanout violations; 432 cells resized, 212 buffers on 998 nets), setup
+       repair from -2.708 ns over 606 endpoints to +0.157 ns on its own estimates, hold repair over 441 endpoints
+       (428 buffers), 1,664 new, moved or resized cells and 3,551 nets to route again. Their global routes ended
+       with 171 overflow (Metal2 67, Metal3 31, Metal4 56, Metal5 17; at most 2 in a gcell) after 30 extra
+       iterations, in the strip above the partitions at x = 1,400 to 2,300 um, y = 800 to 900 um, and the stage
+       stopped with ``GRT-0116`` after 14 minutes.
+   * - top_eco_7
+     - The same, with the ECO's global routes allowed to end congested: the detailed router went from 23,365
+       violations to 2,948, 2,516, 54, 11 and 10, held 1 for several passes and ended at 0 after about an hour. The
+       antenna check then found 175 nets; diode repair routed them globally again, and the detailed router refused
+       those guides as congested (``DRT-0352``), which stopped the stage with its routing unsaved.
+   * - top_eco_8
+     - The ECO stage now ends with its routed database, and the antenna rounds run in a stage of their own
+       (``5_3_antenna``, ``flow/tfb_top/antenna.tcl``) whose diode repair may also leave congested global routes.
+       Started on the same inputs; it had not finished when this record was written.
