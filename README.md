@@ -22,9 +22,13 @@ slew and antenna checks (signoff/pending). So the design as a whole is not signe
 
 The top is being rebuilt with the flow of this commit: partition timing views that serve both modes, a clock stage
 that clones gates per band between SRAM rows, splits roots over the fanout limit, balances scan_clk to the
-partitions and repairs with slew and capacitance margins, and more global-routing capacity above the partitions.
-Its placement, clock tree and global routing are done (`top_place_9`, `top_cts_10`, `top_route_16`); detailed
-routing and the ECO are not, so the layout figures below are still those of the previous build (`top_eco_5`).
+partitions and repairs with slew and capacitance margins, more global-routing capacity above the partitions, and an
+ECO that repairs on sign-off's RC corners. Its placement, clock tree, global and detailed routing are done
+(`top_place_9`, `top_cts_10`, `top_route_16`: 0 routing violations, one net over the antenna ratio). The ECO on
+that routed database is not: it stopped twice (`top_eco_6` on congested global routes, `top_eco_7` in its first
+antenna round with its routing unsaved), and its third run (`top_eco_8`, with the antenna rounds split into a stage
+of their own) had not finished at this commit. So the sign-off figures below are still those of the previous build
+(`top_eco_5`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +46,8 @@ routing and the ECO are not, so the layout figures below are still those of the 
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
 | top global route overflow | 0 | 0 after the clock tree; in the rebuild 199 at 15% on Metal4 and Metal5, 0 at 5% | `top_route_8`, `top_route_9`; `top_route_13`, `top_route_16` |
 | top setup / hold after repair on the global routes | >= 0 ns | -0.248 ns (TNS -0.453 ns) / -0.195 ns at fast, rebuild | `top_route_16` |
-| top detailed routing violations | 0 | 0 after the ECO's two antenna rounds | `top_eco_5` |
+| top detailed routing violations | 0 | 0 after the ECO's two antenna rounds; rebuild 0 after detailed routing and two antenna rounds (1 net over the ratio) | `top_eco_5`; `top_route_16` |
+| top setup on the extraction of the routed rebuild, sign-off's RC corners | >= 0 ns | -2.708 ns at slow (TNS -691.2 ns, 606 endpoints, read mux first) before the ECO | `top_eco_6` (its first report) |
 | top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3`, `top_signoff_4` |
 | top DRC | clean | clean (3 of 3 items; density not checked by signoff) | `top_signoff_4` |
 | top setup / hold, func, signoff's extraction | >= 0 ns | setup -1.080 ns at slow (271 endpoints); hold -0.014 ns at fast (1 endpoint), met at slow and typical | `top_signoff_3`, `top_signoff_4` |
@@ -82,7 +87,10 @@ routing and the ECO are not, so the layout figures below are still those of the 
 
 - Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271
   endpoints, in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at
-  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction reads -0.530 ns (`top_eco_5`). One
+  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction read -0.530 ns (`top_eco_5`): sign-off
+times the slow corner with the extracted capacitance scaled by 1.12 and the fast one by 0.88, and the same path
+reads -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). The ECO now repairs on SPEFs with
+sign-off's scaling; the partition's timing views are still written from its nominal extraction. One
   output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
   path, fans out over all four columns, and after repair on the global routes of the rebuild it still missed by
   2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). It calls for a change
@@ -105,12 +113,21 @@ routing and the ECO are not, so the layout figures below are still those of the 
   from the flow's repair, and the partitions' write-data outputs; 17 pins over capacitance (`top_signoff_4`). The
   rebuilt clock stage buffers both trees and repairs with margins; not yet routed.
 - Antennas: 5 nets over the ratio after the ECO's two antenna rounds (worst 428.7 on Metal3 at an SRAM data input);
-  the ECO now runs three rounds.
+  the antenna stage now runs three rounds. A stricter copy of the kit's antenna deck, made at run time and not part
+  of `make`, found on the same GDS the nets of sign-off's check and four more places with cumulative ratios of
+  200.8 to 219.1 against 200, none at a partition pin (`top_antenna_strict_1`).
+- ECO of the rebuild: on the extraction of the routed rebuild the read mux misses setup by 2.708 ns at slow. The
+  transport registers keep at least 3.85 ns of slack on their outgoing paths, but their clock already arrives at
+  4.30 to 4.75 ns against the 5.1 ns insertion limit, with the registers spread over 1.121 ns (`top_skew_1`), so a
+  later clock can move little. The ECO's global routes overflow by 171 in the strip above the partitions, and are now
+  allowed to end congested, the detailed router clearing them (0 violations in `top_eco_7`); its antenna rounds now
+  run in a stage of their own (`top_eco_8`, not finished at this commit).
 - Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
   partitions (`top_route_13`), and by 188 with the trunks' rules taken off first (`top_route_15`). With Metal4 and
   Metal5 at a 5% adjustment they end without overflow, and after repair on them setup reads -0.248 ns (TNS
   -0.453 ns) and hold -0.195 ns at fast (`top_route_16`; -0.878 ns, -6.699 ns and -0.233 ns in `top_route_9`).
-  Detailed routing, the ECO, the final stage and sign-off of the rebuilt top are still to run.
+  Detailed routing then ended at 0 violations after 27 passes and two antenna rounds, with one net over the ratio
+  (`top_route_16`); the ECO, the final stage and sign-off of the rebuilt top are still to run.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
@@ -122,7 +139,10 @@ the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d 
 commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
 top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of
 commit 8d2fc65. In the rebuild, top_place_9 and top_cts_10 used the flow of commit e167376 and top_route_16 that of
-commit 7dbb1ae; the stopped runs between them the commits in between. CI (`bash .ci/run` on a clean clone with an
+commit 7dbb1ae (its detailed routing too, resumed from the saved global routes); the stopped runs between them the
+commits in between. top_rc_1 and top_skew_1 are timing sessions on the databases named with them; top_eco_6 ran
+the flow of commit 5cd9f09, top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a
+stricter copy of the kit's antenna deck on the GDS of top_eco_5 (run record top_closure). CI (`bash .ci/run` on a clean clone with an
 empty home) passed on commit dcceb7c in 15 minutes, beside a detailed routing run on 8 threads.
 
 ## Building and testing
