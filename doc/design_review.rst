@@ -4,8 +4,8 @@ Design review
 The first plan was reviewed against the hand-off sheet before any design work, and a second review covered the plan
 after those fixes. Both worked concrete cases through the plan and report only faults shown by a failing case. R1 to
 R7 come from the first review and cases 1 to 6 from the second, which all hold for the first plan too. M1 was
-found by the reference model and changed the merger rules, and F1 by the top's first routing, which changed the
-floorplan, so both are kept here as well. The
+found by the reference model and changed the merger rules, F1 by the top's first routing, which changed the
+floorplan, and T1 by the routed top's sign-off, which changed the read path, so these are kept here as well. The
 specification and the `Interface <interface.rst>`__ note now carry every fix.
 
 .. list-table::
@@ -140,6 +140,16 @@ specification and the `Interface <interface.rst>`__ note now carry every fix.
        band and a 3,708.96 x 2,086.56 um die (Specification, Floorplan).
      - global routing of the placed top without overflow (runs top_floorplan, top_route_4), and after the clock
        tree with the taller control band (top_route_8, top_route_9, run record top_closure)
+   * - T1
+     - Found by the routed top's sign-off. The transport register's 3:1 group mux took its select from the stage-3
+       tag, one register whose decode drove the 256 multiplexers over all four columns. Its buffer tree took 5.4 ns
+       of the worst path, and setup missed by 1.080 ns at the slow corner (run top_signoff_4), by 2.708 ns on the
+       extraction of the rebuilt top before its ECO (top_eco_6).
+     - medium
+     - The select is decoded from the stage-2 tag into one register set per 64-bit lane, kept apart in synthesis
+       (Specification, Pipelines).
+     - every bench run that reads pages (the transport data are checked against the reference model), setup at
+       the slow corner of the routed top once it is rebuilt from this RTL
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

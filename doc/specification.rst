@@ -115,7 +115,7 @@ Top
      - the merger rules of the Interface note, with the timeout of each orbit counted from its first close
    * - read path
      - core
-     - macro output register, per-lane 3:1 group mux, transport register
+     - macro output register, per-lane select registers and 3:1 group mux, transport register
    * - output stage
      - core
      - output FIFO of 8 beats and the output register at the north pins, with the credit count for the merger
@@ -203,7 +203,8 @@ Read
    * - 2
      - macro clock edge
    * - 3
-     - macro output register, with no logic in front of it
+     - macro output register, with no logic in front of it, and the lane selects of the group mux, one register set
+       per 64-bit lane
    * - 4
      - per-lane 3:1 group mux into the transport register
    * - 5
@@ -731,9 +732,12 @@ Where the runs moved the plan:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a06b390, the last change to rtl/. The routed top and the sign-off runs of both levels
-since then called for no RTL change. Later changes go through the design review like any change of the
-architecture.
+The RTL was first frozen at commit a06b390. The routed top then missed setup by 1.080 ns at the slow corner in front
+of the transport register, where one decoded select of the stage-3 tag fanned out over all four columns and its
+buffer tree took 5.4 ns of the worst path (run top_signoff_4). The read path now registers that select once for
+each 64-bit lane (design review, T1), and the RTL is frozen again with that change, the last one to rtl/. The
+layouts and sign-off runs of the top up to top_eco_8 were made from the RTL of commit a06b390. Later changes go
+through the design review like any change of the architecture.
 
 The partition's outline at 62% utilization comes from its placed cell area, 384,384 um2 in the place stage of run
 tfb_link_rebuild. That needs a core of 619,975 um2, which over the 831.36 um core width is 197 rows of 3.78 um

@@ -76,6 +76,26 @@ module tfb_read_path (
         assign header[lane] = stored;
     end
 
+    // LANE SELECTS
+    // The transport register's multiplexer select, decoded and registered once for each 64-bit lane from the stage-2
+    // tag, so that each lane's 64 multiplexers hang on registers of their own. Decoded from the stage-3 tag, one
+    // select fanned out over all four columns, and its buffer tree took 5.4 ns of the worst path at the slow corner
+    // (run top_signoff_4).
+    // The copies hold the same values, so synthesis would merge them into one register: the keep attribute on their
+    // process holds them apart (four copies of a select without it gave one register, a test synthesis of this
+    // module).
+    logic [3:0]       lane_header;
+    logic [3:0][2:0]  lane_group;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane_select
+        (* keep *) always_ff @(posedge clk) begin
+            lane_header[lane] <= tag_header[2];
+            for (int group = 0; group < 3; group++) begin
+                lane_group[lane][group] <= tag_group[2] == 2'(group) || (group == 0 && tag_group[2] == 2'd3);
+            end
+        end
+    end
+
     // TRANSPORT REGISTER
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -89,14 +109,12 @@ module tfb_read_path (
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
-            if (tag_header[3]) begin
+            if (lane_header[lane]) begin
                 transport_data[64*lane +: 64] <= lane < 3 ? header[lane % 3] : 64'd0;
             end else begin
-                case (tag_group[3])
-                    2'd1: transport_data[64*lane +: 64] <= group_data[1][lane];
-                    2'd2: transport_data[64*lane +: 64] <= group_data[2][lane];
-                    default: transport_data[64*lane +: 64] <= group_data[0][lane];
-                endcase
+                transport_data[64*lane +: 64] <= ({64{lane_group[lane][0]}} & group_data[0][lane])
+                                               | ({64{lane_group[lane][1]}} & group_data[1][lane])
+                                               | ({64{lane_group[lane][2]}} & group_data[2][lane]);
             end
         end
     end

@@ -58,18 +58,22 @@ of their own) had not finished at this commit. So the sign-off figures below are
 | top electromigration against the LEF's DC limits | below 1 | 0.936 (Metal1 into a cell pin); partition 0.143 | `make em-check` on the currents of `top_signoff_3` (run `top_em_2`) |
 | scan flush through every chain of the final netlists | every chain | 48 chains at the top with the partitions' 8 each, 785 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (run `top_scan_flush_1`) |
 | channels between partitions | 30 um max | 29.76 um | `top_place_7` |
-| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors) | `top_signoff_3` |
-| coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_signoff_1` (the check passes again in `top_signoff_3`, same RTL and bench); `tfb_link_rebuild` |
+| mutants caught at the top (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors explained in the test plan, Mutant survivors); the same survivors on the RTL with lane selects | `top_signoff_3`; `top_t1_1` |
+| coverage, lines / branches | 90% | top 99.81% / 99.76%, 99.81% / 99.75% on the RTL with lane selects; partition 100% / 100% | `top_signoff_1` (the check passes again in `top_signoff_3`, same RTL and bench), `top_t1_1`; `tfb_link_rebuild` |
 
 ## Closed
 
 - RTL of both levels at full size, with the reference model, the Murphi models and the self-checking testbench (12
   runs, about 13 s together), all passing. Every finding of the design review (R1 to R7, F1), the six cases of the
   second review and the model's finding M1 are fixed in the specification and the RTL, each with the run that covers
-  it (the design review table).
-- RTL freeze at commit a06b390, the last change to rtl/. From the placed cell area of the partition (384,384 um2,
-  run tfb_link_rebuild, place stage), 62% utilization gives a core of 619,975 um2, 197 rows over the 831.36 um core
-  width, and an outline of 840.96 x 752.22 um (632,587 um2) for the die_area_um2 goal (Specification, RTL freeze).
+  it (the design review table). T1, the read-mux select found by the routed top's sign-off, is fixed in the RTL;
+  its timing is to be measured on a top built from it.
+- RTL freeze, first at commit a06b390 and again with the read path's lane selects (design review T1), the last
+  change to rtl/, which the read-mux setup miss of the routed top called for. The top's layout and sign-off figures
+  below come from the RTL of a06b390, and the top has not been built from the new RTL yet; the partition's RTL is
+  unchanged. From the placed cell area of the partition (384,384 um2, run tfb_link_rebuild, place stage), 62%
+  utilization gives a core of 619,975 um2, 197 rows over the 831.36 um core width, and an outline of
+  840.96 x 752.22 um (632,587 um2) for the die_area_um2 goal (Specification, RTL freeze).
   Coverage runs in CI from here on.
 - The partition `tfb_link`: synthesis, floorplan, scan, clock tree, routing, GDS and views through `make`, and
   SIGNOFF PASS, rebuilt from an empty build.
@@ -93,8 +97,9 @@ reads -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). Th
 sign-off's scaling; the partition's timing views are still written from its nominal extraction. One
   output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
   path, fans out over all four columns, and after repair on the global routes of the rebuild it still missed by
-  2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). It calls for a change
-  in the RTL or in the tree (useful skew), which is not made yet.
+  2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). A later clock on the
+  transport registers can move little inside the clock limits (`top_skew_1`), so the read path now registers the
+  select once for each lane (design review T1); the top is still to be built from that RTL.
 - Top timing, shift mode. With the partition views written in the functional mode, shift paths into and out of the
   partitions failed by up to 14.76 ns in signoff's shift mode (`top_signoff_4`). The flow now writes views for both
   modes, and each mode's SDC stops the other mode's clocks at the partition pins: on the same layout every shift
@@ -142,7 +147,9 @@ commit 8d2fc65. In the rebuild, top_place_9 and top_cts_10 used the flow of comm
 commit 7dbb1ae (its detailed routing too, resumed from the saved global routes); the stopped runs between them the
 commits in between. top_rc_1 and top_skew_1 are timing sessions on the databases named with them; top_eco_6 ran
 the flow of commit 5cd9f09, top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a
-stricter copy of the kit's antenna deck on the GDS of top_eco_5 (run record top_closure). CI (`bash .ci/run` on a clean clone with an
+stricter copy of the kit's antenna deck on the GDS of top_eco_5 (run record top_closure). top_t1_1 is `signoff run
+signoff/tfb_top.toml --only design,bench,mutants,coverage` on the RTL with lane selects, which also passed the
+bench. CI (`bash .ci/run` on a clean clone with an
 empty home) passed on commit dcceb7c in 15 minutes, beside a detailed routing run on 8 threads.
 
 ## Building and testing
