@@ -22,9 +22,25 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc sdc/tfb_link.sdc
 unset_case_analysis [get_ports {scan_mode scan_en}]
-# CI writes views from the placed partition, which has no parasitics yet.
+# CI writes views from the placed partition, which has no parasitics yet. Sign-off times the slow corner with the
+# extracted capacitance scaled by 1.12 and the fast corner by 0.88, in the partition's own run too, so each view
+# reads a copy of the extraction with that unit (run top_rc_1).
 if {[info exists ::env(LINK_SPEF)] && $::env(LINK_SPEF) ne ""} {
-    read_spef $::env(LINK_SPEF)
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set in [open $::env(LINK_SPEF) r]
+    set spef $::env(VIEW_DIR)/tfb_link_$corner.spef
+    set out [open $spef w]
+    while {[gets $in line] >= 0 && ![string match {\*C_UNIT *} $line]} {
+        puts $out $line
+    }
+    if {$line ne "*C_UNIT 1 PF"} {
+        error "views: no capacitance unit of 1 PF in $::env(LINK_SPEF)"
+    }
+    puts $out "*C_UNIT $scale PF"
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef $spef
 }
 
 # VIEWS
