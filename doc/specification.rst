@@ -735,7 +735,7 @@ RTL freeze
 The RTL was first frozen at commit a06b390. The routed top then missed setup by 1.080 ns at the slow corner in front
 of the transport register, where one decoded select of the stage-3 tag fanned out over all four columns and its
 buffer tree took 5.4 ns of the worst path (run top_signoff_4). The read path now registers that select once for
-each 64-bit lane (design review, T1), and the RTL is frozen again with that change, the last one to rtl/. The
+each 64-bit lane (design review, T1), and the RTL is frozen again at commit 6d95fcf, the last change to rtl/. The
 layouts and sign-off runs of the top up to top_eco_8 were made from the RTL of commit a06b390. Later changes go
 through the design review like any change of the architecture.
 

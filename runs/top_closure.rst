@@ -642,3 +642,19 @@ sign-off's capacitance unit (8 threads):
      - The ECO stage now ends with its routed database, and the antenna rounds run in a stage of their own
        (``5_3_antenna``, ``flow/tfb_top/antenna.tcl``) whose diode repair may also leave congested global routes.
        Started on the same inputs; it had not finished when this record was written.
+
+The read-mux select in the RTL, and a new build
+-----------------------------------------------
+
+The transport registers' paths out have slack to spare, but their clock cannot come much later inside the clock
+limits (``top_skew_1``), and on every build so far most of the worst path has been the select's buffer tree: 5.4 ns
+from ``tag_group[7]`` through the decode and the fanout buffers to the last nand2 in ``top_signoff_4``. The read
+path now decodes the select from the stage-2 tag into one register set for each 64-bit lane (design review T1,
+commit ``6d95fcf``). A ``keep`` attribute on their process holds the four copies apart: a test synthesis of the
+read path without it merged them into one register (470 flops before the change, 471 without the attribute, 483
+with it). ``signoff run --only design,bench,mutants,coverage`` on the new RTL (``top_t1_1``) passed: bench 21 of 21,
+mutants 28 of 30 and 18 of 20 with the survivors of the test plan's list, lines 99.81% and branches 99.75%.
+
+The third ECO run on the routed top of the old RTL (``top_eco_8``) was stopped, since no sign-off of that layout
+can pass the RTL checks of this commit. The partition's timing views now read its extraction at sign-off's
+capacitance unit for each corner, and the top is being built again from synthesis with this RTL.

@@ -20,15 +20,16 @@ on its routed database and written to GDS. Its latest whole `signoff run` (`top_
 checks, DRC and LVS among them, and every check that reads its final netlist; it fails on slack, electrical, clock
 slew and antenna checks (signoff/pending). So the design as a whole is not signed off. RTL freeze is declared (below).
 
-The top is being rebuilt with the flow of this commit: partition timing views that serve both modes, a clock stage
-that clones gates per band between SRAM rows, splits roots over the fanout limit, balances scan_clk to the
-partitions and repairs with slew and capacitance margins, more global-routing capacity above the partitions, and an
-ECO that repairs on sign-off's RC corners. Its placement, clock tree, global and detailed routing are done
-(`top_place_9`, `top_cts_10`, `top_route_16`: 0 routing violations, one net over the antenna ratio). The ECO on
-that routed database is not: it stopped twice (`top_eco_6` on congested global routes, `top_eco_7` in its first
-antenna round with its routing unsaved), and its third run (`top_eco_8`, with the antenna rounds split into a stage
-of their own) had not finished at this commit. So the sign-off figures below are still those of the previous build
-(`top_eco_5`).
+The top was being rebuilt on the RTL of a06b390 with partition timing views that serve both modes, a clock stage that
+clones gates per band between SRAM rows, splits roots over the fanout limit, balances scan_clk to the partitions and
+repairs with slew and capacitance margins, more global-routing capacity above the partitions, and an ECO that
+repairs on sign-off's RC corners. Its placement, clock tree, global and detailed routing were done (`top_place_9`,
+`top_cts_10`, `top_route_16`: 0 routing violations, one net over the antenna ratio), and its ECO stopped twice
+(`top_eco_6` on congested global routes, `top_eco_7` in its first antenna round). The routed top's read mux, which
+that rebuild had not fixed, then called for the RTL change of design review T1 (commit 6d95fcf), so the third ECO
+run was stopped and the top is being built again from synthesis with this commit's RTL, flow and partition views
+(which now read the partition's extraction at sign-off's RC scaling). That build had not reached global routing at
+this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,11 +69,11 @@ of their own) had not finished at this commit. So the sign-off figures below are
   second review and the model's finding M1 are fixed in the specification and the RTL, each with the run that covers
   it (the design review table). T1, the read-mux select found by the routed top's sign-off, is fixed in the RTL;
   its timing is to be measured on a top built from it.
-- RTL freeze, first at commit a06b390 and again with the read path's lane selects (design review T1), the last
-  change to rtl/, which the read-mux setup miss of the routed top called for. The top's layout and sign-off figures
-  below come from the RTL of a06b390, and the top has not been built from the new RTL yet; the partition's RTL is
-  unchanged. From the placed cell area of the partition (384,384 um2, run tfb_link_rebuild, place stage), 62%
-  utilization gives a core of 619,975 um2, 197 rows over the 831.36 um core width, and an outline of
+- RTL freeze, first at commit a06b390 and again at commit 6d95fcf with the read path's lane selects (design review
+  T1), the last change to rtl/, which the read-mux setup miss of the routed top called for. The top's layout and
+  sign-off figures below come from the RTL of a06b390, and the top has not been built from the new RTL yet; the
+  partition's RTL is unchanged. From the placed cell area of the partition (384,384 um2, run tfb_link_rebuild, place
+  stage), 62% utilization gives a core of 619,975 um2, 197 rows over the 831.36 um core width, and an outline of
   840.96 x 752.22 um (632,587 um2) for the die_area_um2 goal (Specification, RTL freeze).
   Coverage runs in CI from here on.
 - The partition `tfb_link`: synthesis, floorplan, scan, clock tree, routing, GDS and views through `make`, and
@@ -126,7 +127,7 @@ sign-off's scaling; the partition's timing views are still written from its nomi
   4.30 to 4.75 ns against the 5.1 ns insertion limit, with the registers spread over 1.121 ns (`top_skew_1`), so a
   later clock can move little. The ECO's global routes overflow by 171 in the strip above the partitions, and are now
   allowed to end congested, the detailed router clearing them (0 violations in `top_eco_7`); its antenna rounds now
-  run in a stage of their own (`top_eco_8`, not finished at this commit).
+  run in a stage of their own. A third run on that routed top (`top_eco_8`) was stopped for the RTL change.
 - Routing of the rebuild: the first global routes of `top_cts_10` overflowed by 199 in the strip above the
   partitions (`top_route_13`), and by 188 with the trunks' rules taken off first (`top_route_15`). With Metal4 and
   Metal5 at a 5% adjustment they end without overflow, and after repair on them setup reads -0.248 ns (TNS
@@ -137,7 +138,8 @@ sign-off's scaling; the partition's timing views are still written from its nomi
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
 
-The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390. The
+The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390 but
+`top_t1_1`, which ran on the RTL of commit 6d95fcf. The
 partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
