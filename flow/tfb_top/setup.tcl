@@ -53,3 +53,28 @@ set route_hold_margin 0.05
 set antenna_margin 30
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# PARASITIC ESTIMATES
+# Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast corner by 0.88, and its
+# vias have 20 ohm where the platform's estimates give 2 (run top_rc_1). Every stage of the top estimates with the
+# same scaling after it loads its input.
+rename load_stage load_stage_nominal
+proc load_stage {input} {
+    load_stage_nominal $input
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        foreach {layer resistance capacitance} {
+            Metal2 2.53519E-03 1.69121E-04
+            Metal3 1.54329E-03 1.82832E-04
+            Metal4 6.31424E-04 1.66454E-04
+            Metal5 6.84051E-04 8.57431E-05
+        } {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] \
+                -corner $corner
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -via $via -resistance 20.0E-3 -corner $corner
+        }
+        set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] -corner $corner
+        set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] -corner $corner
+    }
+}
