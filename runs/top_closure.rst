@@ -658,3 +658,7 @@ mutants 28 of 30 and 18 of 20 with the survivors of the test plan's list, lines 
 The third ECO run on the routed top of the old RTL (``top_eco_8``) was stopped, since no sign-off of that layout
 can pass the RTL checks of this commit. The partition's timing views now read its extraction at sign-off's
 capacitance unit for each corner, and the top is being built again from synthesis with this RTL.
+
+Every stage of the top now estimates parasitics as sign-off extracts them at each corner: capacitance 1.12 times the
+platform's values at the slow corner and 0.88 times at the fast one, and 20 ohm for each via of Via1 to Via4, where
+the platform's estimates give 2 ohm and sign-off's extraction (like the technology LEF) 20 ohm.
