@@ -662,3 +662,8 @@ capacitance unit for each corner, and the top is being built again from synthesi
 Every stage of the top now estimates parasitics as sign-off extracts them at each corner: capacitance 1.12 times the
 platform's values at the slow corner and 0.88 times at the fast one, and 20 ohm for each via of Via1 to Via4, where
 the platform's estimates give 2 ohm and sign-off's extraction (like the technology LEF) 20 ohm.
+
+The placement of the new build (``top_place_10``, RTL of ``6d95fcf``, estimates at sign-off's RC corners) misses
+setup by 0.717 ns at slow with ideal clocks (TNS -2.702 ns), on five registers of the free list's release page fed
+from link 0's descriptor-queue page tail through three buf_1 fanout trees; the read mux is no longer among the worst
+paths. 59,992 cells (59,715 in ``top_place_9``). Its clock tree stage had started when this record was written.

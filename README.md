@@ -28,8 +28,9 @@ repairs on sign-off's RC corners. Its placement, clock tree, global and detailed
 (`top_eco_6` on congested global routes, `top_eco_7` in its first antenna round). The routed top's read mux, which
 that rebuild had not fixed, then called for the RTL change of design review T1 (commit 6d95fcf), so the third ECO
 run was stopped and the top is being built again from synthesis with this commit's RTL, flow and partition views
-(which now read the partition's extraction at sign-off's RC scaling). That build had not reached global routing at
-this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
+(which now read the partition's extraction at sign-off's RC scaling). Its placement misses setup by 0.717 ns at slow
+with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); its clock tree and global
+routing had not finished at this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,7 +45,7 @@ this commit. The sign-off figures below are still those of the previous build (`
 | partition cells as placed (R6) | about 17,000 | 17,292 at FIFO_DEPTH 10 (19,292 routed) | `tfb_link_rebuild` |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
 | top's own cells as placed | 15,000 planned (26,000 with ties) | 59,715 (12,441 ties) | `top_place_7` |
-| top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns | `top_place_7` |
+| top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns; -0.717 ns on the RTL of 6d95fcf with estimates at sign-off's RC corners (free list, behind buf_1 fanout trees) | `top_place_7`; `top_place_10` |
 | top global route overflow | 0 | 0 after the clock tree; in the rebuild 199 at 15% on Metal4 and Metal5, 0 at 5% | `top_route_8`, `top_route_9`; `top_route_13`, `top_route_16` |
 | top setup / hold after repair on the global routes | >= 0 ns | -0.248 ns (TNS -0.453 ns) / -0.195 ns at fast, rebuild | `top_route_16` |
 | top detailed routing violations | 0 | 0 after the ECO's two antenna rounds; rebuild 0 after detailed routing and two antenna rounds (1 net over the ratio) | `top_eco_5`; `top_route_16` |
