@@ -92,3 +92,4 @@ top_eco_7,tfb_top ECO with congested global routes allowed: detailed routing to 
 top_t1_1,tfb_top RTL with the read path's lane selects: design/bench/mutants/coverage pass (mutants 28 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
 top_eco_8,tfb_top ECO with the antenna rounds split off: stopped during detailed routing for the RTL change T1,eco,,,,,,,,
 top_place_10,tfb_top RTL of 6d95fcf with estimates at sign-off's RC corners (ideal clocks),place,-0.717,-2.702,-0.698,,,5521146,59992,
+top_cts_11,tfb_top tree on top_place_10 (RTL of 6d95fcf; estimates at sign-off's RC corners),cts,0.111,0.000,0.071,,,5741846,74505,

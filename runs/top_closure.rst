@@ -667,3 +667,11 @@ The placement of the new build (``top_place_10``, RTL of ``6d95fcf``, estimates 
 setup by 0.717 ns at slow with ideal clocks (TNS -2.702 ns), on five registers of the free list's release page fed
 from link 0's descriptor-queue page tail through three buf_1 fanout trees; the read mux is no longer among the worst
 paths. 59,992 cells (59,715 in ``top_place_9``). Its clock tree stage had started when this record was written.
+
+The clock stage of the new build (``top_cts_11``) closed that placement miss: setup +0.111 ns at slow and hold
++0.071 ns at fast on placement estimates with propagated clocks, the worst endpoints in the free list and the
+output register. core_clk reaches the top's 9,861 registers at 3.456 to 4.370 ns at slow (spread 0.913 ns; 0.726 ns
+in ``top_cts_10`` on nominal estimates) and 1.502 to 2.058 ns at fast; 84 gate clones, 34 split buffers; the margin
+repair fixed 2,206 slew, 107 fanout and 8 capacitance violations with 2,293 buffers; 74,505 cells. scan_clk reaches
+the top's registers at 4.52 ns and the partitions at 4.71 to 4.96 ns after the balance. Its global routing had
+started when this record was written.

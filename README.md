@@ -29,8 +29,8 @@ repairs on sign-off's RC corners. Its placement, clock tree, global and detailed
 that rebuild had not fixed, then called for the RTL change of design review T1 (commit 6d95fcf), so the third ECO
 run was stopped and the top is being built again from synthesis with this commit's RTL, flow and partition views
 (which now read the partition's extraction at sign-off's RC scaling). Its placement misses setup by 0.717 ns at slow
-with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); its clock tree and global
-routing had not finished at this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
+with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); after its clock tree setup is +0.111 ns and
+hold +0.071 ns on placement estimates (`top_cts_11`). Its global routing had not finished at this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ routing had not finished at this commit. The sign-off figures below are still th
 | top LVS, routing, grid, parasitics, checks on the final netlist | clean | clean | `top_signoff_3`, `top_signoff_4` |
 | top DRC | clean | clean (3 of 3 items; density not checked by signoff) | `top_signoff_4` |
 | top setup / hold, func, signoff's extraction | >= 0 ns | setup -1.080 ns at slow (271 endpoints); hold -0.014 ns at fast (1 endpoint), met at slow and typical | `top_signoff_3`, `top_signoff_4` |
-| top clock tree of the rebuild, placement parasitics | skew 0.8 ns | core_clk registers 3.581 to 4.307 ns at slow (0.726 ns; 0.897 ns in `top_cts_4`); setup +0.133, hold +0.086 ns | `top_cts_10` |
+| top clock tree of the rebuild, placement parasitics | skew 0.8 ns | core_clk registers 3.581 to 4.307 ns at slow (0.726 ns; 0.897 ns in `top_cts_4`); setup +0.133, hold +0.086 ns. New RTL with estimates at sign-off's RC corners: 3.456 to 4.370 ns (0.913 ns); setup +0.111, hold +0.071 ns | `top_cts_10`; `top_cts_11` |
 | top setup / hold, flat across both levels, func | >= 0 ns | setup -1.181 ns at slow; hold +0.034 ns at slow, -0.037 ns at fast | `make flat-timing` (run `top_sta_1`) |
 | core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 1.294 / 5.106 ns (slow, flops and macros) | `make clock-report` (run `top_sta_1`) |
 | SRAM clock ahead of the registers | about 0.4 ns | 0.481 ns | same |
@@ -140,8 +140,8 @@ sign-off's scaling; the partition's timing views are still written from its nomi
   unknown (Own checks: scan flush and four-state simulation).
 
 The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390 but
-`top_t1_1`, which ran on the RTL of commit 6d95fcf. The
-partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
+`top_t1_1`, `top_place_10` and `top_cts_11`, which ran on the RTL of commit 6d95fcf, the last two with the flow
+of commit 9e6a465. The partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
 unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
 the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
 commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
@@ -152,8 +152,8 @@ commits in between. top_rc_1 and top_skew_1 are timing sessions on the databases
 the flow of commit 5cd9f09, top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a
 stricter copy of the kit's antenna deck on the GDS of top_eco_5 (run record top_closure). top_t1_1 is `signoff run
 signoff/tfb_top.toml --only design,bench,mutants,coverage` on the RTL with lane selects, which also passed the
-bench. CI (`bash .ci/run` on a clean clone with an
-empty home) passed on commit dcceb7c in 15 minutes, beside a detailed routing run on 8 threads.
+bench. CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 85917c1 in 13 minutes, beside the
+top's clock stage on 8 threads; the commits after it change only the README and the run record.
 
 ## Building and testing
 
