@@ -28,9 +28,10 @@ repairs on sign-off's RC corners. Its placement, clock tree, global and detailed
 (`top_eco_6` on congested global routes, `top_eco_7` in its first antenna round). The routed top's read mux, which
 that rebuild had not fixed, then called for the RTL change of design review T1 (commit 6d95fcf), so the third ECO
 run was stopped and the top is being built again from synthesis with this commit's RTL, flow and partition views
-(which now read the partition's extraction at sign-off's RC scaling). Its placement misses setup by 0.717 ns at slow
-with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); after its clock tree setup is +0.111 ns and
-hold +0.071 ns on placement estimates (`top_cts_11`). Its global routing had not finished at this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
+(which now read the partition's extraction at sign-off's RC scaling). Its placement misses setup by 0.717 ns at
+slow with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); after its clock tree
+setup is +0.111 ns and hold +0.071 ns on placement estimates (`top_cts_11`). Its global routing had not finished at
+this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,11 +94,10 @@ hold +0.071 ns on placement estimates (`top_cts_11`). Its global routing had not
 
 - Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271
   endpoints, in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at
-  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction read -0.530 ns (`top_eco_5`): sign-off
-times the slow corner with the extracted capacitance scaled by 1.12 and the fast one by 0.88, and the same path
-reads -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). The ECO now repairs on SPEFs with
-sign-off's scaling; the partition's timing views are still written from its nominal extraction. One
-  output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
+  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction read -0.530 ns (`top_eco_5`):
+  sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast one by 0.88, and the
+  same path reads -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). The ECO, the partition's
+  timing views and the top's estimates in every stage now use sign-off's scaling. One output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
   path, fans out over all four columns, and after repair on the global routes of the rebuild it still missed by
   2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). A later clock on the
   transport registers can move little inside the clock limits (`top_skew_1`), so the read path now registers the
@@ -134,7 +134,7 @@ sign-off's scaling; the partition's timing views are still written from its nomi
   Metal5 at a 5% adjustment they end without overflow, and after repair on them setup reads -0.248 ns (TNS
   -0.453 ns) and hold -0.195 ns at fast (`top_route_16`; -0.878 ns, -6.699 ns and -0.233 ns in `top_route_9`).
   Detailed routing then ended at 0 violations after 27 passes and two antenna rounds, with one net over the ratio
-  (`top_route_16`); the ECO, the final stage and sign-off of the rebuilt top are still to run.
+  (`top_route_16`). That build was left for the RTL change, and the new one has its own routing still to run.
 - The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
