@@ -92,16 +92,17 @@ this commit. The sign-off figures below are still those of the previous build (`
 
 ## Open
 
-- Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271
-  endpoints, in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at
-  the fast corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction read -0.530 ns (`top_eco_5`):
-  sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast one by 0.88, and the
-  same path reads -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). The ECO, the partition's
-  timing views and the top's estimates in every stage now use sign-off's scaling. One output, scan_out[24] from u_link3, misses setup by 0.039 ns. The read mux's select, `tag_group[3]` of the read
-  path, fans out over all four columns, and after repair on the global routes of the rebuild it still missed by
-  2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns (`top_route_9`). A later clock on the
-  transport registers can move little inside the clock limits (`top_skew_1`), so the read path now registers the
-  select once for each lane (design review T1); the top is still to be built from that RTL.
+- Top timing, functional mode. On signoff's extraction setup misses by 1.080 ns at the slow corner over 271 endpoints,
+  in front of the transport registers behind the read mux, and hold by 0.014 ns on one SRAM data input at the fast
+  corner (`top_signoff_3`, `top_signoff_4`). The flow's own extraction read -0.530 ns (`top_eco_5`): sign-off times the
+  slow corner with the extracted capacitance scaled by 1.12 and the fast one by 0.88, and the same path reads -0.425 ns
+  on the nominal SPEF and -1.080 ns on sign-off's (`top_rc_1`). The ECO, the partition's timing views and the top's
+  estimates in every stage now use sign-off's scaling. One output, scan_out[24] from u_link3, misses setup by 0.039 ns.
+  The read mux's select, `tag_group[3]` of the read path, fans out over all four columns, and after repair on the global
+  routes of the rebuild it still missed by 2.084 ns at density 0.50 (`top_route_12`); at 0.60 it had been -0.878 ns
+  (`top_route_9`). A later clock on the transport registers can move little inside the clock limits (`top_skew_1`), so
+  the read path now registers the select once for each lane (design review T1); the top is still to be built from that
+  RTL.
 - Top timing, shift mode. With the partition views written in the functional mode, shift paths into and out of the
   partitions failed by up to 14.76 ns in signoff's shift mode (`top_signoff_4`). The flow now writes views for both
   modes, and each mode's SDC stops the other mode's clocks at the partition pins: on the same layout every shift
@@ -139,21 +140,21 @@ this commit. The sign-off figures below are still those of the previous build (`
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
 
-The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390 but
-`top_t1_1`, `top_place_10` and `top_cts_11`, which ran on the RTL of commit 6d95fcf, the last two with the flow
-of commit 9e6a465. The partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
-unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and
-the own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of
-commit 1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1;
-top_signoff_4 (the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of
-commit 8d2fc65. In the rebuild, top_place_9 and top_cts_10 used the flow of commit e167376 and top_route_16 that of
-commit 7dbb1ae (its detailed routing too, resumed from the saved global routes); the stopped runs between them the
-commits in between. top_rc_1 and top_skew_1 are timing sessions on the databases named with them; top_eco_6 ran
-the flow of commit 5cd9f09, top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a
-stricter copy of the kit's antenna deck on the GDS of top_eco_5 (run record top_closure). top_t1_1 is `signoff run
-signoff/tfb_top.toml --only design,bench,mutants,coverage` on the RTL with lane selects, which also passed the
-bench. CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 85917c1 in 13 minutes, beside the
-top's clock stage on 8 threads; the commits after it change only the README and the run record.
+The figures come from the runs named in each row (records in `runs/`), all on the RTL of commit a06b390 but `top_t1_1`,
+`top_place_10` and `top_cts_11`, which ran on the RTL of commit 6d95fcf, the last two with the flow of commit 9e6a465.
+The partition's runs used the flow as it stands at commit 981ecba, whose later changes leave the partition's stages
+unchanged. The top's runs top_place_7 to top_route_10 used the flow of commit f836275; top_eco_5, top_signoff_3 and the
+own checks on them (top_sta_1, top_scan_flush_1) the flow of commit 4eed40d and the sign-off configuration of commit
+1659ae0; top_em_2 the EM scripts of commit 9abbd8f; top_timing_3 the shift-mode SDC of commit 2515ef1; top_signoff_4
+(the same layout) the sign-off configuration and views of commit f6035a9, top_timing_4 those of commit 8d2fc65. In the
+rebuild, top_place_9 and top_cts_10 used the flow of commit e167376 and top_route_16 that of commit 7dbb1ae (its
+detailed routing too, resumed from the saved global routes); the stopped runs between them the commits in between.
+top_rc_1 and top_skew_1 are timing sessions on the databases named with them; top_eco_6 ran the flow of commit 5cd9f09,
+top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a stricter copy of the kit's antenna
+deck on the GDS of top_eco_5 (run record top_closure). top_t1_1 is `signoff run signoff/tfb_top.toml --only
+design,bench,mutants,coverage` on the RTL with lane selects, which also passed the bench. CI (`bash .ci/run` on a clean
+clone with an empty home) passed on commit 85917c1 in 13 minutes, beside the top's clock stage on 8 threads; the commits
+after it change only the README and the run record.
 
 ## Building and testing
 
