@@ -153,8 +153,8 @@ top_rc_1 and top_skew_1 are timing sessions on the databases named with them; to
 top_eco_7 that of 4bd2122 and top_eco_8 that of 6b0dc7b; top_antenna_strict_1 is a stricter copy of the kit's antenna
 deck on the GDS of top_eco_5 (run record top_closure). top_t1_1 is `signoff run signoff/tfb_top.toml --only
 design,bench,mutants,coverage` on the RTL with lane selects, which also passed the bench. CI (`bash .ci/run` on a clean
-clone with an empty home) passed on commit 85917c1 in 13 minutes, beside the top's clock stage on 8 threads; the commits
-after it change only the README and the run record.
+clone with an empty home) passed on commit 74ddc3d in 11 minutes, beside the top's global routing on 8 threads; the
+commit after it changes only this sentence.
 
 ## Building and testing
 
