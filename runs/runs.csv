@@ -93,3 +93,5 @@ top_t1_1,tfb_top RTL with the read path's lane selects: design/bench/mutants/cov
 top_eco_8,tfb_top ECO with the antenna rounds split off: stopped during detailed routing for the RTL change T1,eco,,,,,,,,
 top_place_10,tfb_top RTL of 6d95fcf with estimates at sign-off's RC corners (ideal clocks),place,-0.717,-2.702,-0.698,,,5521146,59992,
 top_cts_11,tfb_top tree on top_place_10 (RTL of 6d95fcf; estimates at sign-off's RC corners),cts,0.111,0.000,0.071,,,5741846,74505,
+top_shift_1,tfb_top shift-mode hold repair on the clock stage of top_cts_11 (estimates; 17 buffers),eco,22.797,0.000,0.056,,,,,
+top_shift_2,tfb_top shift-mode hold session on the routed top_route_16 (old RTL; 209 endpoints; 76 buffers),eco,,,0.050,,,,,

@@ -675,3 +675,20 @@ in ``top_cts_10`` on nominal estimates) and 1.502 to 2.058 ns at fast; 84 gate c
 repair fixed 2,206 slew, 107 fanout and 8 capacitance violations with 2,293 buffers; 74,505 cells. scan_clk reaches
 the top's registers at 4.52 ns and the partitions at 4.71 to 4.96 ns after the balance. Its global routing had
 started when this record was written.
+
+Shift-mode hold in the ECO
+--------------------------
+
+Every stage of the top repairs hold in the functional mode only. In shift mode all flops run on scan_clk, and the
+axi_clk registers, whose tree is shorter, clock well ahead of the mean arrival that the shift mode's port delays
+count from. A timing session on the clock stage of the new build with the shift mode's SDC (``top_shift_1``,
+placement estimates at sign-off's RC corners) read shift setup +22.797 ns and hold -0.594 ns at slow, on
+``scan_out[47]`` (the top's axi_clk chain) and ``s_axi_rdata``, ``s_axi_wready`` and ``s_axi_bresp``, and -0.118 ns
+at fast. The ECO now starts with a session of its own with the shift mode's SDC (``flow/tfb_top/eco_shift.tcl``)
+that repairs hold on the routed database, and the functional session goes on from its database, counting the
+cells it added and the nets whose pins it changed among its own changes. On the clock stage of ``top_cts_11`` that
+session put 17 hold buffers on 17 endpoints (-0.594 ns to +0.056 ns), all on outputs and input buffers with 1.19 to
+7.54 ns of functional setup slack, and the functional worst setup and hold stayed at +0.111 and +0.020 ns on the same
+estimates (``top_shift_1``). On the routed database of the old RTL (``top_route_16``, its extraction at sign-off's
+scaling) it found 209 endpoints, worst -1.536 ns at ``scan_out[47]``, and ended at +0.050 ns with 76 hold buffers
+and 5 resized cells (``top_shift_2``, the ECO's first steps only).

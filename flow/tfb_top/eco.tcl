@@ -6,9 +6,38 @@ source $::env(FLOW_LIB)/common.tcl
 source flow/$block/setup.tcl
 
 source flow/tfb_top/net_names.tcl
+source flow/tfb_top/corner_spef.tcl
+
+# SHIFT-MODE HOLD
+# A session holds one mode's constraints, so hold in shift mode is repaired first, in a session of its own
+# (flow/tfb_top/eco_shift.tcl) on the routed database with the shift mode's SDC. This session goes on from its
+# database, and counts the cells that it added and the nets whose pins it changed among its own changes.
+set shift_sdc [string map {tfb_top_func.sdc tfb_top_shift.sdc} $::env(SDC)]
+if {$shift_sdc eq $::env(SDC)} {
+    error "eco: no functional-mode SDC in '$::env(SDC)' to swap for the shift mode's"
+}
+set shift_odb $build_dir/5_2_eco_shift.odb
+set shift_changes $build_dir/5_2_eco_shift.changes
+set shift_log $build_dir/5_2_eco_shift.log
+file delete -force $shift_odb $shift_changes
+set func_env [list $::env(SDC) $::env(STAGE_OUTPUT)]
+set ::env(SDC) $shift_sdc
+set ::env(STAGE_OUTPUT) $shift_odb
+set ::env(SHIFT_CHANGES) $shift_changes
+if {[catch {exec [info nameofexecutable] -exit -no_init flow/tfb_top/eco_shift.tcl >& $shift_log} message]} {
+    error "eco: the shift-mode session failed ($message), see $shift_log"
+}
+if {[catch {exec flow/lib/check_log $shift_log} message]} {
+    error "eco: the shift-mode session's log fails its check: $message"
+}
+lassign $func_env ::env(SDC) ::env(STAGE_OUTPUT)
+set in [open $shift_changes r]
+lassign [read $in] shift_insts shift_nets
+close $in
+puts "eco: the shift-mode session added or resized [llength $shift_insts] cells and changed [llength $shift_nets] nets"
 
 set ::clock_tree_built 1
-load_stage $::env(STAGE_INPUT)
+load_stage $shift_odb
 rename_buffer_nets
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -40,6 +69,12 @@ foreach net [$chip getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         dict set pins_before [$net getName] [net_pins $net]
     }
+}
+foreach name $shift_insts {
+    dict unset masters $name
+}
+foreach name $shift_nets {
+    dict unset pins_before $name
 }
 
 proc signal_loads {net} {
@@ -179,38 +214,9 @@ if {[llength $chained]} {
 # stopped on a net whose global route from the database reached only one of its pins (RSZ-0074), and the router's
 # incremental mode refuses placement estimates (EST-0104). The changed nets get new global routes afterwards.
 #
-# Sign-off times the slow corner with the extracted capacitance scaled by 1.12 (maximum RC) and the fast corner with
-# 0.88 (minimum RC): its SPEFs differ from this flow's only in their *C_UNIT line (run top_signoff_4). One path read
-# -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's, with the same database, libraries and SDC (run
-# top_rc_1), so the repair reads each corner's SPEF with sign-off's unit.
-proc corner_spef {spef corner scale} {
-    set path $::build_dir/5_2_eco_$corner.spef
-    set in [open $spef r]
-    set out [open $path w]
-    set found 0
-    while {[gets $in line] >= 0} {
-        if {[string match {\*C_UNIT *} $line]} {
-            if {$line ne "*C_UNIT 1 PF"} {
-                error "eco: unexpected capacitance unit in $spef: $line"
-            }
-            puts $out "*C_UNIT $scale PF"
-            set found 1
-            break
-        }
-        puts $out $line
-    }
-    if {!$found} {
-        error "eco: no *C_UNIT line in $spef"
-    }
-    fcopy $in $out
-    close $in
-    close $out
-    return $path
-}
+# Each corner reads its SPEF with sign-off's capacitance unit (flow/tfb_top/corner_spef.tcl).
 estimate_parasitics -placement
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    read_spef -corner $corner [corner_spef $::env(ECO_SPEF) $corner $scale]
-}
+read_corner_spefs $::env(ECO_SPEF)
 report_stage 5_2_eco_before
 
 # WEAK DRIVERS OF LONG ROUTES

@@ -14,8 +14,8 @@ tfb_top_SDC := sdc/tfb_top_clocks.sdc sdc/tfb_top_func.sdc
 # The top routes in two stages, global (5_1_groute) and detailed (5_route), with a database between them.
 tfb_top_ROUTE_INPUT := build/tfb_top/5_1_groute.odb
 tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
-# A timing ECO on the routed database (5_2_eco) and antenna rounds (5_3_antenna) come between routing and the final
-# database.
+# A timing ECO on the routed database (5_2_eco: a shift-mode hold session, then the functional one) and antenna
+# rounds (5_3_antenna) come between routing and the final database.
 tfb_top_FINAL_INPUT := build/tfb_top/5_3_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -64,8 +64,8 @@ build/tfb_top/5_route.spef: build/tfb_top/5_route_spef.stamp
 	mv $@.new $@
 
 build/tfb_top/5_2_eco.stamp: build/tfb_top/5_route.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_route.odb build/tfb_top/5_route.spef flow/tfb_top/eco.tcl flow/tfb_top/net_names.tcl \
-	    $(tfb_top_SCRIPTS)
+	@$(STAMP) $@ build/tfb_top/5_route.odb build/tfb_top/5_route.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_shift.tcl \
+	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_2_eco.odb: build/tfb_top/5_2_eco.stamp
 	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_route.odb ECO_SPEF=build/tfb_top/5_route.spef STAGE_OUTPUT=$@.new \
