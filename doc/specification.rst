@@ -630,6 +630,51 @@ the descriptor queues, so the top's own logic is about 16,400 cells against 15,0
 hand-off sheet's 83,000 cells count the top without ties. The cell counts recorded in runs/ say whether ties are
 shared.
 
+Revised cell budget, top. The first build from the RTL of the second RTL freeze (``top_place_10``, synthesis of the
+same run) counts more than the plan above; the revised budget for the top's own cells is the count of that build,
+by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Planned
+     - Built
+   * - flops
+     - about 9,400
+     - 9,947
+   * - clock gates
+     -
+     - 203
+   * - logic cells, inverters included (3,731)
+     - about 7,000
+     - 28,979
+   * - ties (10,727 high, 1,727 low), not shared
+     - about 11,900
+     - 12,454
+   * - total after synthesis
+     - about 28,300
+     - 51,583
+   * - repair buffers added at placement
+     -
+     - 8,393
+   * - total as placed
+     -
+     - 59,976
+   * - clock tree, clones, and slew and timing repair added at the clock stage
+     -
+     - 14,513
+   * - total after the clock stage
+     -
+     - 74,489
+
+The counts leave out the 12 SRAMs and the four partitions. The flops are within 6% of the plan; the logic is four
+times it. The top is synthesized flat, so the count is not broken down by unit here; the plan's "other cells" was
+an estimate and not counted from the units. The revised budget replaces the 15,000 of the hand-off sheet for the
+top's own cells: about 29,000 logic cells and 9,950 flops after synthesis, 60,000 cells as placed with unshared
+ties and 74,500 after the clock stage. The die holds them at the placement density of 0.60 (Die, below).
+
 Die
 ~~~
 
