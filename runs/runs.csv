@@ -95,3 +95,5 @@ top_place_10,tfb_top RTL of 6d95fcf with estimates at sign-off's RC corners (ide
 top_cts_11,tfb_top tree on top_place_10 (RTL of 6d95fcf; estimates at sign-off's RC corners),cts,0.111,0.000,0.071,,,5741846,74505,
 top_shift_1,tfb_top shift-mode hold repair on the clock stage of top_cts_11 (estimates; 17 buffers),eco,22.797,0.000,0.056,,,,,
 top_shift_2,tfb_top shift-mode hold session on the routed top_route_16 (old RTL; 209 endpoints; 76 buffers),eco,,,0.050,,,,,
+top_clock_slew_1,tfb_top clock-pin slew at typical on the global routes of the new build (estimates; 15 pins over 150 ps; worst 396 ps),groute,,,,,,,,
+top_clock_slew_2,tfb_top ECO clock-pin step on the routed top_route_16 (old RTL; 42 pins over 0.17 ns at slow buffered),eco,,,,,,,,

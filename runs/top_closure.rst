@@ -692,3 +692,18 @@ session put 17 hold buffers on 17 endpoints (-0.594 ns to +0.056 ns), all on out
 estimates (``top_shift_1``). On the routed database of the old RTL (``top_route_16``, its extraction at sign-off's
 scaling) it found 209 endpoints, worst -1.536 ns at ``scan_out[47]``, and ended at +0.050 ns with 76 hold buffers
 and 5 resized cells (``top_shift_2``, the ECO's first steps only).
+
+Clock pins at the end of long clock routes
+------------------------------------------
+
+Sign-off's clock check holds every clock pin to 150 ps of slew at the typical corner. A timing session at the
+typical corner on the global routes of the new build (``top_clock_slew_1``, placement estimates at nominal RC)
+found 15 register and clock-gate clock pins over 150 ps, worst 396 ps on a register about 700 um from the level-6
+buffer of the core_clk tree that drives it (``clkbuf_6_4__f_core_clk_muxed_regs`` at y = 1,648 um, its loads at
+y = 937 to 1,104 um): legalization after the tree had moved upper-level buffers out of the SRAM rows. At the slow
+corner, with sign-off's capacitance scaling, the same pins read 1.16 to 1.66 times their typical slew (median
+1.40 over the 10,234 clock pins). The ECO now gives each register, clock gate and SRAM clock pin over 0.17 ns at
+slow a buf_4 of its own beside it. On the routed database of the old RTL and its extraction (``top_clock_slew_2``,
+the ECO's first steps only) that was 42 pins, mostly clock gates of the SRAM lanes and the output FIFO, with
+0.039 to 0.067 ns of slew after the buffer; a first version of the step that took every load of a clock net
+buffered antenna diodes and clock-mux inputs as well (67), and was narrowed to the CLK and A_CLK pins.

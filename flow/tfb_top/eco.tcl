@@ -219,6 +219,46 @@ estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF)
 report_stage 5_2_eco_before
 
+# CLOCK PINS AT THE END OF LONG CLOCK ROUTES
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner. Legalization after the tree left some
+# registers and clock gates far from the buffer that drives them: on the global routes of the new build, 15 clock
+# pins read over 150 ps at typical, worst 396 ps on a register 700 um from its level-6 buffer (trial top_clock_slew_1),
+# and after routing the old build 322 pins failed (top_signoff_4). This session loads the slow and fast corners only;
+# at slow those pins read 1.16 to 1.66 times their typical slew (top_clock_slew_1), so a register, clock gate or SRAM
+# clock pin over 0.17 ns at slow gets a buffer of its own beside it. Partition clock pins, whose names differ, are
+# left to the trunks that balance them.
+set clock_slew_limit 0.17
+set clock_slew_buffers 0
+sta::worst_slack_cmd max
+foreach net [$chip getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [signal_loads $net] {
+        # Clock pins of the kit's flops and clock gates (CLK) and of the SRAMs (A_CLK); buffers, muxes and antenna
+        # diodes on the tree have none.
+        if {[[$iterm getMTerm] getName] ni {CLK A_CLK}} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_limit} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "eco: no place for clock pin [$iterm getName]"
+        }
+        set x [expr {$x / double($micron)}]
+        set y [expr {$y / double($micron)}]
+        incr clock_slew_buffers
+        insert_buffer -load_pins [list [$iterm getName]] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+            -buffer_name clock_slew_buffer_$clock_slew_buffers -net_name clock_slew_net_$clock_slew_buffers
+        # insert_buffer appends a number to the net name, so the new net is taken from the clock pin.
+        [$iterm getNet] setSigType CLOCK
+    }
+}
+puts "eco: $clock_slew_buffers clock pins over $clock_slew_limit ns of slew at slow with a buffer beside them"
+
 # WEAK DRIVERS OF LONG ROUTES
 # Some nets came out of detailed routing far longer than their Steiner trees, such as read-mux AOI gates into the
 # transport registers: 0.4 pF and 4.2 ns of slew on a net of 525 um between its pins (run top_eco_4). repair_design
