@@ -97,3 +97,4 @@ top_shift_1,tfb_top shift-mode hold repair on the clock stage of top_cts_11 (est
 top_shift_2,tfb_top shift-mode hold session on the routed top_route_16 (old RTL; 209 endpoints; 76 buffers),eco,,,0.050,,,,,
 top_clock_slew_1,tfb_top clock-pin slew at typical on the global routes of the new build (estimates; 15 pins over 150 ps; worst 396 ps),groute,,,,,,,,
 top_clock_slew_2,tfb_top ECO clock-pin step on the routed top_route_16 (old RTL; 42 pins over 0.17 ns at slow buffered),eco,,,,,,,,
+top_route_17,tfb_top global routes of top_cts_11 after repair (RTL of 6d95fcf; sign-off's RC corners),groute,-0.241,-2.935,-0.057,0,,,,

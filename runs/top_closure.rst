@@ -707,3 +707,13 @@ slow a buf_4 of its own beside it. On the routed database of the old RTL and its
 the ECO's first steps only) that was 42 pins, mostly clock gates of the SRAM lanes and the output FIFO, with
 0.039 to 0.067 ns of slew after the buffer; a first version of the step that took every load of a clock net
 buffered antenna diodes and clock-mux inputs as well (67), and was narrowed to the CLK and A_CLK pins.
+
+Routing of the new build
+------------------------
+
+Global routing of the clock stage of ``top_cts_11`` (``top_route_17``, flow of commit ``9e6a465``, 8 threads) ended
+without overflow after 16 extra iterations (Metal2 40.3%, Metal3 43.8%, Metal4 25.7%, Metal5 33.9% used); on
+those routes setup read -0.839 ns at slow (TNS -63.352 ns) and hold -0.331 ns at fast before repair, and -0.241 ns
+(TNS -2.935 ns) and -0.057 ns after it, with 244 diodes from the global antenna repair. The whole stage took 23
+minutes. Detailed routing went from 41,260 violations after the first pass to 13,843, 13,036, 1,884, 1,135, 666,
+360, 135, 105, 83, 33, 30 and 15.

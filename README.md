@@ -30,8 +30,11 @@ that rebuild had not fixed, then called for the RTL change of design review T1 (
 run was stopped and the top is being built again from synthesis with this commit's RTL, flow and partition views
 (which now read the partition's extraction at sign-off's RC scaling). Its placement misses setup by 0.717 ns at
 slow with ideal clocks, in front of the free list rather than the read mux (`top_place_10`); after its clock tree
-setup is +0.111 ns and hold +0.071 ns on placement estimates (`top_cts_11`). Its global routing had not finished at
-this commit. The sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
+setup is +0.111 ns and hold +0.071 ns on placement estimates (`top_cts_11`). Its global routes end without
+overflow, and after repair on them setup reads -0.241 ns at slow (TNS -2.935 ns) and hold -0.057 ns at fast
+(`top_route_17`); its detailed routing was running at this commit. The ECO now starts with a shift-mode hold
+session of its own and buffers clock pins at the end of long clock routes (`top_shift_1`, `top_clock_slew_2`). The
+sign-off figures below are still those of the previous build (`top_eco_5`, RTL of a06b390).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +48,7 @@ this commit. The sign-off figures below are still those of the previous build (`
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
 | partition cells as placed (R6) | about 17,000 | 17,292 at FIFO_DEPTH 10 (19,292 routed) | `tfb_link_rebuild` |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
-| top's own cells as placed | 15,000 planned (26,000 with ties) | 59,715 (12,441 ties) | `top_place_7` |
+| top's own cells as placed | 15,000 planned (26,000 with ties); revised to 60,000 as placed (Specification, Revised cell budget) | 59,715 (12,441 ties); 59,976 on the RTL of 6d95fcf (12,454 ties) | `top_place_7`; `top_place_10` |
 | top placed setup, slow corner | within 5% of the period (-0.43 ns) | 0.000 ns; -0.717 ns on the RTL of 6d95fcf with estimates at sign-off's RC corners (free list, behind buf_1 fanout trees) | `top_place_7`; `top_place_10` |
 | top global route overflow | 0 | 0 after the clock tree; in the rebuild 199 at 15% on Metal4 and Metal5, 0 at 5% | `top_route_8`, `top_route_9`; `top_route_13`, `top_route_16` |
 | top setup / hold after repair on the global routes | >= 0 ns | -0.248 ns (TNS -0.453 ns) / -0.195 ns at fast, rebuild | `top_route_16` |
@@ -136,7 +139,6 @@ this commit. The sign-off figures below are still those of the previous build (`
   -0.453 ns) and hold -0.195 ns at fast (`top_route_16`; -0.878 ns, -6.699 ns and -0.233 ns in `top_route_9`).
   Detailed routing then ended at 0 violations after 27 passes and two antenna rounds, with one net over the ratio
   (`top_route_16`). That build was left for the RTL change, and the new one has its own routing still to run.
-- The top holds 59,715 cells against the 26,000 planned with ties; the specification's cell budget is to be revised.
 - The four-state check runs the RTL flattened by Yosys; on the mapped netlist gate-level X pessimism leaves outputs
   unknown (Own checks: scan flush and four-state simulation).
 
