@@ -98,3 +98,7 @@ top_shift_2,tfb_top shift-mode hold session on the routed top_route_16 (old RTL;
 top_clock_slew_1,tfb_top clock-pin slew at typical on the global routes of the new build (estimates; 15 pins over 150 ps; worst 396 ps),groute,,,,,,,,
 top_clock_slew_2,tfb_top ECO clock-pin step on the routed top_route_16 (old RTL; 42 pins over 0.17 ns at slow buffered),eco,,,,,,,,
 top_route_17,tfb_top global routes of top_cts_11 after repair (RTL of 6d95fcf; sign-off's RC corners),groute,-0.241,-2.935,-0.057,0,,,,
+top_route_17,tfb_top detailed routing of top_route_17 (28 passes and two antenna rounds to 0),route,,,,,0,,,
+top_eco_9,tfb_top ECO antenna and final stages on top_route_17 (flow of d18b135; final report on nominal extraction),final,-0.462,-12.301,-0.040,,0,,,
+top_signoff_5,tfb_top signoff without DRC on top_eco_9 (FAIL: crossings levels antenna-row clocks-row; open slack electrical record),signoff,-1.113,-52.07,-0.006,,0,1318717,76860,
+top_sta_3,tfb_top flat timing of both netlists on top_signoff_5 (func slow setup; fast hold),sta,-1.193,-112.167,-0.026,,,,,

@@ -71,7 +71,11 @@ set ::clock_tree_built [expr {$tree eq "both"}]
 set ::env(SIGNOFF_MODE) $mode
 
 # The top's bounds on u_link<i>/rx_rst_n name the block's pin, which is no endpoint once the partition is read, so
-# those warnings are expected. The partition's own bound from the port is added below. Any other warning fails.
+# those warnings are expected. The partition's own bound from the port is added below. Each mode's SDC also stops
+# the other mode's clocks at the partitions' clock pins, for the timing views, which carry arcs for both modes. Read
+# flat, those pins are hierarchical and set_sense leaves them out (warning 418); the partitions' clock muxes are
+# then read with the netlist, and the mode's case analysis on scan_mode selects their clock. Any other warning
+# fails.
 sta::redirect_string_begin
 read_sdc sdc/tfb_top_clocks.sdc
 if {$tree eq "link"} {
@@ -79,7 +83,7 @@ if {$tree eq "link"} {
 }
 read_sdc sdc/tfb_top_$mode.sdc
 set messages [sta::redirect_string_end]
-set expected {^Warning 1551: sdc/tfb_top_\w+\.sdc line \d+, 'u_link\d/rx_rst_n' is not a valid endpoint\.$}
+set expected {^Warning (1551: sdc/tfb_top_\w+\.sdc line \d+, 'u_link\d/rx_rst_n' is not a valid endpoint|418: (sdc/)?tfb_top_\w+\.sdc line \d+, hierarchical pin 'u_link\d/(scan_clk|core_clk|rx_clk)' not supported)\.$}
 foreach line [split $messages \n] {
     if {[regexp -nocase {warning|error} $line] && ![regexp $expected $line]} {
         fail "reading the top's SDC: $line"
