@@ -102,3 +102,4 @@ top_route_17,tfb_top detailed routing of top_route_17 (28 passes and two antenna
 top_eco_9,tfb_top ECO antenna and final stages on top_route_17 (flow of d18b135; final report on nominal extraction),final,-0.462,-12.301,-0.040,,0,,,
 top_signoff_5,tfb_top signoff without DRC on top_eco_9 (FAIL: crossings levels antenna-row clocks-row; open slack electrical record),signoff,-1.113,-52.07,-0.006,,0,1318717,76860,
 top_sta_3,tfb_top flat timing of both netlists on top_signoff_5 (func slow setup; fast hold),sta,-1.193,-112.167,-0.026,,,,,
+tfb_link_signoff_2,tfb_link whole signoff run on the RTL of 6d95fcf (SIGNOFF PASS),signoff,0.055,,0.085,,0,423370,,
