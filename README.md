@@ -135,16 +135,16 @@ The figures come from the runs named in each row (records in `runs/`). The top's
 `top_signoff_5` are one build from the RTL of commit 6d95fcf: placement and clock tree with the flow of commit
 9e6a465, global and detailed routing (`top_route_17`) with the same stages, and the ECO, antenna, final and GDS stages
 (`top_eco_9`) with the flow of commit d18b135, which adds the ECO's shift-mode session and clock-pin buffers (the
-trials `top_shift_1`, `top_shift_2`, `top_clock_slew_1` and `top_clock_slew_2` ran that ECO code on older
-databases). `top_signoff_5` is `signoff run signoff/tfb_top.toml` with every check but DRC on that build, with
-this commit's signoff/tfb_top.toml (signoff/pending was rewritten after the run); `top_scan_flush_2`, `top_sta_2` and `top_sta_3` are the own checks on its
-netlists, parasitics and currents, with the scripts of this commit; `tfb_link_signoff_2` is the partition's whole
-run with the RTL and configuration of this commit, on its layout of `tfb_link_rebuild`. Its other figures come from
-`tfb_link_rebuild` (flow of commit 981ecba, whose later changes leave the partition's stages unchanged); `top_place_7`
-and `top_signoff_4` belong to the previous build on the RTL of a06b390 (run record top_closure). CI (`bash .ci/run`
-on a clean clone with an empty home) passed on commit d18b135 in 15 minutes, beside the top's detailed routing on
-8 threads; the commits after it change the README, the run record, signoff/pending and the flat checks' list of
-expected SDC warnings.
+trials `top_shift_1`, `top_shift_2`, `top_clock_slew_1` and `top_clock_slew_2` ran that ECO code on older databases).
+`top_signoff_5` is `signoff run signoff/tfb_top.toml` with every check but DRC on that build, with this commit's
+signoff/tfb_top.toml (signoff/pending was rewritten after the run); `top_scan_flush_2`, `top_sta_2` and `top_sta_3`
+are the own checks on its netlists, parasitics and currents, with the scripts of this commit; `tfb_link_signoff_2` is
+the partition's whole run with the RTL and configuration of this commit, on its layout of `tfb_link_rebuild`. Its
+other figures come from `tfb_link_rebuild` (flow of commit 981ecba, whose later changes leave the partition's stages
+unchanged); `top_place_7` and `top_signoff_4` belong to the previous build on the RTL of a06b390 (run record
+top_closure). CI (`bash .ci/run` on a clean clone with an empty home) passed on commit d18b135 in 15 minutes, beside
+the top's detailed routing on 8 threads; the commits after it change the README, the run record, signoff/pending and
+the flat checks' list of expected SDC warnings.
 
 ## Building and testing
 
