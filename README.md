@@ -142,9 +142,11 @@ are the own checks on its netlists, parasitics and currents, with the scripts of
 the partition's whole run with the RTL and configuration of this commit, on its layout of `tfb_link_rebuild`. Its
 other figures come from `tfb_link_rebuild` (flow of commit 981ecba, whose later changes leave the partition's stages
 unchanged); `top_place_7` and `top_signoff_4` belong to the previous build on the RTL of a06b390 (run record
-top_closure). CI (`bash .ci/run` on a clean clone with an empty home) passed on commit d18b135 in 15 minutes, beside
-the top's detailed routing on 8 threads; the commits after it change the README, the run record, signoff/pending and
-the flat checks' list of expected SDC warnings.
+top_closure).
+
+CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 267a4fc in 11 minutes with the machine
+otherwise idle, and on commit d18b135 in 15 minutes beside the top's detailed routing on 8 threads; the commit after
+267a4fc changes only this sentence.
 
 ## Building and testing
 
