@@ -71,6 +71,25 @@ from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
 modes = ["func"]
 reason = "each link reset goes straight to its partition, whose own synchronizer is checked in the partition's run"
 
+# One timing view of the partition serves both modes, so its pins carry arcs against core_clk and against scan_clk,
+# and this check takes them for a clock-mux domain of their own. In the functional mode scan_mode is 0 and each
+# partition's clock muxes select core_clk (Clocks and modes): these are core_clk paths, which the functional SDC
+# times. The partition's own crossings are checked in its own run.
+[[crossing]]
+scheme = "other"
+from = ["u_link*.evt_crc", "u_link*.evt_frame", "u_link*.evt_gap", "u_link*.evt_lock_loss", "u_link*.evt_orbit",
+    "u_link*.evt_protocol", "u_link*.evt_sync", "u_link*.wr_flags", "u_link*.wr_orbit", "u_link*.wr_data",
+    "u_link*.stat_lock", "u_link*.wr_frame_end", "u_link*.wr_last", "u_link*.wr_req", "u_link*.wr_words"]
+modes = ["func"]
+reason = "partition outputs on core_clk in the functional mode; one view serves both modes, so its pins carry scan_clk arcs as well"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.g_link[*].u_write_port.wr_gnt", "core_rst_sync_n", "cfg_link_enable"]
+to = ["u_link*.wr_gnt", "u_link*.core_rst_sync_n", "u_link*.cfg_enable"]
+modes = ["func"]
+reason = "core_clk registers into partition inputs that are on core_clk in the functional mode; the view carries scan_clk arcs as well"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
