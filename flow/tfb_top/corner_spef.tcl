@@ -2,9 +2,11 @@
 # Sign-off times the slow corner with the extracted capacitance scaled by 1.12 (maximum RC) and the fast corner with
 # 0.88 (minimum RC): its SPEFs differ from this flow's only in their *C_UNIT line (run top_signoff_4). One path read
 # -0.425 ns on the nominal SPEF and -1.080 ns on sign-off's, with the same database, libraries and SDC (run
-# top_rc_1), so the ECO's sessions read each corner's SPEF with sign-off's unit.
+# top_rc_1), so the ECO's sessions read each corner's SPEF with sign-off's unit. The copies take the name of the ECO
+# round (ECO_NAME: 5_2_eco, then 5_4_eco).
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_2_eco"}]
 proc corner_spef {spef corner scale} {
-    set path $::build_dir/5_2_eco_$corner.spef
+    set path $::build_dir/${::eco_name}_$corner.spef
     set in [open $spef r]
     set out [open $path w]
     set found 0

@@ -2,6 +2,12 @@
 # Repair on extracted parasitics of the routed database. Cells that were there stay where they are, so only the nets
 # of new, moved and resized cells lose their wires, and the router patches them in. Ahead of the repair come the
 # edits that the extracted timing of the routed top called for (run record top_closure, Timing ECO).
+#
+# The stage runs twice. The first round (5_2_eco) starts from the routed database; the nets that it changes are
+# timed on placement estimates and routed afterwards, and on sign-off's extraction of its result a few of them came
+# out far longer than estimated (run top_signoff_5). The second round (5_4_eco) repeats the stage on the routed
+# database of the first, after its antenna rounds, with that database's own extraction. ECO_NAME names the round's
+# files and ECO_SETUP_MARGIN sets its setup margin.
 source $::env(FLOW_LIB)/common.tcl
 source flow/$block/setup.tcl
 
@@ -16,9 +22,9 @@ set shift_sdc [string map {tfb_top_func.sdc tfb_top_shift.sdc} $::env(SDC)]
 if {$shift_sdc eq $::env(SDC)} {
     error "eco: no functional-mode SDC in '$::env(SDC)' to swap for the shift mode's"
 }
-set shift_odb $build_dir/5_2_eco_shift.odb
-set shift_changes $build_dir/5_2_eco_shift.changes
-set shift_log $build_dir/5_2_eco_shift.log
+set shift_odb $build_dir/${eco_name}_shift.odb
+set shift_changes $build_dir/${eco_name}_shift.changes
+set shift_log $build_dir/${eco_name}_shift.log
 file delete -force $shift_odb $shift_changes
 set func_env [list $::env(SDC) $::env(STAGE_OUTPUT)]
 set ::env(SDC) $shift_sdc
@@ -47,8 +53,11 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Nets that the repair adds or changes are timed on placement estimates until they are routed. After top_eco_5 the
 # repair had read +0.056 ns on them, and its worst path, through new fanout buffers of the read mux, read -0.425 ns
-# on the extraction of the routed result (nominal capacitance, run top_rc_1). Setup repair keeps 0.15 ns in hand.
-set eco_setup_margin 0.15
+# on the extraction of the routed result (nominal capacitance, run top_rc_1). Setup repair keeps 0.15 ns in hand in
+# the first round. After top_eco_9 it had read +0.152 ns, and on sign-off's extraction the paths through nets that
+# it had changed read down to -0.231 ns, leaving aside four nets that the router had detoured (run top_signoff_5):
+# the second round, which changes far fewer nets, keeps 0.30 ns.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 set eco_hold_margin 0.05
 
 # Each net's pins, and each cell's master and place, are noted first. Buffer removal, cloning and pin swaps change
@@ -217,7 +226,7 @@ if {[llength $chained]} {
 # Each corner reads its SPEF with sign-off's capacitance unit (flow/tfb_top/corner_spef.tcl).
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF)
-report_stage 5_2_eco_before
+report_stage ${eco_name}_before
 
 # CLOCK PINS AT THE END OF LONG CLOCK ROUTES
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner. Legalization after the tree left some
@@ -353,13 +362,13 @@ set_global_routing_layer_adjustment Metal5 0.05
 # counts no detailed wires, while the detailed router, which reroutes only the changed nets and sees the wires
 # around them, had cleared that strip on the full routing (top_route_16). So the global routes may end congested;
 # the detailed router's violation count and sign-off's DRC and routing checks judge the result.
-global_route -congestion_report_file $build_dir/5_2_eco.congestion.rpt -congestion_iterations $route_iterations \
+global_route -congestion_report_file $build_dir/$eco_name.congestion.rpt -congestion_iterations $route_iterations \
     -allow_congestion -verbose
 
 # ROUTING
 filler_placement $fill_cells
 detailed_route \
-    -output_drc $build_dir/5_2_eco.drc.rpt \
+    -output_drc $build_dir/$eco_name.drc.rpt \
     -verbose 1
 
 # The stage ends with the routed database. Antenna rounds follow in a stage of their own

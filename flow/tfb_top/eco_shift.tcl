@@ -41,9 +41,9 @@ estimate_parasitics -placement
 if {[info exists ::env(ECO_SPEF)]} {
     read_corner_spefs $::env(ECO_SPEF)
 }
-report_stage 5_2_eco_shift_before
+report_stage ${eco_name}_shift_before
 repair_timing -hold -hold_margin $eco_shift_hold_margin
-report_stage 5_2_eco_shift
+report_stage ${eco_name}_shift
 
 set new_insts {}
 foreach inst [$chip getInsts] {
