@@ -13,11 +13,15 @@ Port budgets
 ------------
 
 The page write port and the status outputs leave the partition from flops, and the inputs from the top come from the
-top's flops. The partition keeps a flop and an output buffer near each output pin, so it needs little of the
-period there, while the top has to carry ``wr_*`` up to about 3.1 mm to its write steering and through a 4:1 mux
-into the macro input register (the specification, Budgets). We therefore give most of the period to the top on the
-outputs. On the inputs the partition needs the larger share, because ``wr_gnt`` enables about 300 output flops and
-``core_rst_sync_n`` reaches the reset logic of every ``core_clk`` flop, each through a fan-out tree of at most 8.
+top's flops. The plan keeps a flop and an output buffer near each output pin, so that the partition needs little of the
+period there, while the top has to carry ``wr_*`` up to about 3.1 mm to its write steering and through a 4:1 mux into
+the macro input register (the specification, Budgets). We therefore give most of the period to the top on the outputs.
+The routed partition does not keep that plan: its placement leaves the output buffers, drive-1 buffers from
+``buffer_ports``, away from their pins: 299 of its 304 output buffers stand more than 100 um from them (``wr_last``'s
+787 um, with 0.2 pF of route inside the partition). The partition meets its share all the same; at the top, the paths
+from ``u_link3/wr_last`` miss setup (run record top_closure, Whole sign-off run of the second ECO round). On the inputs
+the partition needs the larger share, because ``wr_gnt`` enables about 300 output flops and ``core_rst_sync_n`` reaches
+the reset logic of every ``core_clk`` flop, each through a fan-out tree of at most 8.
 
 .. list-table::
    :header-rows: 1
