@@ -103,3 +103,11 @@ top_eco_9,tfb_top ECO antenna and final stages on top_route_17 (flow of d18b135;
 top_signoff_5,tfb_top signoff without DRC on top_eco_9 (FAIL: crossings levels antenna-row clocks-row; open slack electrical record),signoff,-1.113,-52.07,-0.006,,0,1318717,76860,
 top_sta_3,tfb_top flat timing of both netlists on top_signoff_5 (func slow setup; fast hold),sta,-1.193,-112.167,-0.026,,,,,
 tfb_link_signoff_2,tfb_link whole signoff run on the RTL of 6d95fcf (SIGNOFF PASS),signoff,0.055,,0.085,,0,423370,,
+top_crossings_1,tfb_top crossings and levels on top_eco_9 with the partition pins listed (pass but the crossings pending row),signoff,,,,,,,,
+top_eco_10,tfb_top second ECO round with its antenna and final stages (flow of 433dda0; final report on nominal extraction),final,-0.802,-60.860,0.023,11,0,,,
+top_sta_4,tfb_top flat timing of both netlists on top_signoff_6 (func slow setup; fast hold),sta,-1.336,-153.772,0.023,,,,,
+top_eco_trial_1,tfb_top trial third ECO round with partition-pin and SRAM-input buffers (own STA at sign-off's RC scaling),trial,-1.037,-95.42,0.063,,0,,,
+link_trial_1,tfb_link trial with output buffers at drive 8 (partition final report),trial,0.504,0.000,0.065,,0,,,
+link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
+top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
+top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,

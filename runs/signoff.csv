@@ -18,16 +18,16 @@ tfb_link,wire_length_um,1.07743e+06
 tfb_top,bench_cycles,42365
 tfb_top,bench_out_burst_rate_pct,100
 tfb_top,bench_words_lost,0
-tfb_top,cell_area_um2,1.30428e+06
+tfb_top,cell_area_um2,1.32267e+06
 tfb_top,core_area_um2,7.526e+06
 tfb_top,die_area_um2,7.73897e+06
-tfb_top,excepted_endpoints,9952
+tfb_top,excepted_endpoints,9957
 tfb_top,exceptions,11
-tfb_top,hold_slack_ns,-2.16537
+tfb_top,hold_slack_ns,0.052762
 tfb_top,max_delays_ns,8.68
 tfb_top,period_ns,8.68
-tfb_top,power_mw,175.849
-tfb_top,setup_slack_ns,-14.7597
-tfb_top,synth_cells,51502
-tfb_top,timed_endpoints,43374
-tfb_top,wire_length_um,7.42806e+06
+tfb_top,power_mw,176.714
+tfb_top,setup_slack_ns,-0.991379
+tfb_top,synth_cells,51583
+tfb_top,timed_endpoints,43490
+tfb_top,wire_length_um,7.37554e+06
