@@ -149,8 +149,9 @@ figures come from `tfb_link_rebuild` (flow of commit 981ecba, whose later change
 unchanged); `top_place_7` and `top_signoff_4` belong to the previous build on the RTL of a06b390 (run record
 top_closure).
 
-CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 0393b36 in 13 minutes beside the top's
-sign-off run.
+CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 86f139f in 10 minutes with the machine
+otherwise idle, and on commit 0393b36 in 13 minutes beside the top's sign-off run; the commit after 86f139f changes
+only this sentence.
 
 ## Building and testing
 
