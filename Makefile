@@ -76,7 +76,8 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 
 # PLACEMENT, SCAN CHAINS AND TIMING REPAIR
 build/$(1)/3_place.stamp: build/$(1)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl $$($(1)_SCRIPTS)
+	@$(STAMP) $$@ build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl \
+	    $$(wildcard flow/$(1)/place_*.tcl) $$($(1)_SCRIPTS)
 
 build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 	$$($(1)_ENV) STAGE_INPUT=build/$(1)/2_floorplan.odb STAGE_OUTPUT=$$@.new \

@@ -31,3 +31,9 @@ ir_drop_pct = 1.0                  # the partition's share of the 3% per rail; t
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# OUTLINE
+# Set at RTL freeze by 62% utilization of the placed cell area (384,384 um2): 840.96 x 752.22 um.
+[[goal]]
+figure = "die_area_um2"
+max = 632590

@@ -45,6 +45,15 @@ proc read_constraints {} {
     puts "sdc: end"
 }
 
+# A block can add its own steps to a stage in flow/BLOCK/NAME.tcl.
+proc source_hook {name} {
+    set hook flow/$::block/$name.tcl
+    if {[file exists $hook]} {
+        puts "hook: $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
 proc save_stage {output} {
     write_db $output.tmp
     file rename -force $output.tmp $output

@@ -12,6 +12,7 @@ if {[info exists scan_enable]} {
     unset_case_analysis [get_ports $scan_enable]
 }
 buffer_ports
+source_hook place_pre
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
 estimate_parasitics -placement
 
@@ -26,6 +27,7 @@ repair_design
 if {[info exists scan_enable]} {
     read_constraints
 }
+source_hook place_repaired
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0
