@@ -76,7 +76,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
 
 # PLACEMENT, SCAN CHAINS AND TIMING REPAIR
 build/$(1)/3_place.stamp: build/$(1)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl \
+	@$(STAMP) $$@ build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/scan/stitch.tcl flow/lib/synchronizers.tcl \
 	    $$(wildcard flow/$(1)/place_*.tcl) $$($(1)_SCRIPTS)
 
 build/$(1)/3_place.odb: build/$(1)/3_place.stamp
@@ -162,11 +162,13 @@ $(eval $(call block_flow,tfb_link))
 check-placed:
 	CHECK_BLOCK=tfb_link CHECK_LAYOUT=build/tfb_link/3_place.odb $(OPENROAD) scripts/check_placed.tcl
 
-# A pin moved to the east edge must fail the check.
+# A pin moved to the east edge, and an output buffer far from its pin, must fail the check.
 check-placed-fails:
 	mkdir -p build/ci
 	! CHECK_BLOCK=tfb_link CHECK_LAYOUT=tests/cases/tfb_link_east_pin.def $(OPENROAD) scripts/check_placed.tcl > build/ci/check_placed_fails.log 2>&1
 	grep 'FAIL pins: .*on the east edge' build/ci/check_placed_fails.log
+	! CHECK_BLOCK=tfb_link CHECK_LAYOUT=tests/cases/tfb_link_far_port_buffer.def $(OPENROAD) scripts/check_placed.tcl > build/ci/check_placed_port_fails.log 2>&1
+	grep 'FAIL ports: .*wr_last buffer .* um from its pin' build/ci/check_placed_port_fails.log
 
 # CI
 # The top's early check needs only the partition's ports and arcs, so CI takes its views from the placed partition

@@ -411,8 +411,8 @@ Regions
      - width from the macro rows and their gaps, height from the stack (Budgets, Die), core margin 17.5 um. The first
        plan's 3,500 x 1,950 um did not route (Measured)
    * - partition
-     - 840.96 x 790.02 um
-     - 407,700 um2 of cells at 62% (Budgets), 1,752 sites by 209 rows, fixed at RTL freeze
+     - 840.96 x 752.22 um
+     - 62% of the placed cell area at RTL freeze (RTL freeze, below), 1,752 sites by 199 rows
    * - channels between partitions
      - 30 um
      - plain channels with no cells, the limit of the hand-off sheet
@@ -585,10 +585,10 @@ Cells and area, partition
      - about 407,700
 
 Every flop of the kit has a reset pin, and with synchronous resets each one is tied, so the count as placed is the
-synthesized count (about 12,500) plus 4,500 ties (review finding R6). At 62% the cells need 657,600 um2. The outline
-is 1,752 sites of 0.48 um by 209 rows of 3.78 um, 840.96 x 790.02 um. Its core, one row and ten sites in from each
-edge, is 831.36 x 782.46 um, where the cells fill 62.7%. The outline is set again from the count as placed at RTL
-freeze. Choosing the depth from the synthesized count would have picked 24 and an outline of about 840 x 865 um,
+synthesized count (about 12,500) plus 4,500 ties (review finding R6). At 62% the cells need 657,600 um2, which gave
+the first outline of 1,752 sites of 0.48 um by 209 rows of 3.78 um, 840.96 x 790.02 um. The outline was set again
+from the area as placed at RTL freeze (RTL freeze, below): 199 rows, 840.96 x 752.22 um, with its core one row and
+ten sites in from each edge. Choosing the depth from the synthesized count would have picked 24 and an outline of about 840 x 865 um,
 which the die height below cannot take.
 
 Of the 4,500 flops, the FIFO holds 1,056 at depth 16 and the beat buffer 2,048.
@@ -772,7 +772,8 @@ Where the runs moved the plan:
   tree 169 to 197 gcells still overflowed, nearly all horizontally in one strip of the control band where the
   partitions' write data cross (runs, top_floorplan). With the control band at 419.6 um and the die
   3,708.96 x 2,086.56 um, global routing after the clock tree ends without overflow (runs, top_closure).
-- The partition ends at 65.1% utilization in its 840.96 x 790.02 um outline (run tfb_link_rebuild).
+- The partition ended at 65.1% utilization in its first outline of 840.96 x 790.02 um (run tfb_link_rebuild), and
+  is now built in the outline of 840.96 x 752.22 um that the RTL freeze set.
 
 RTL freeze
 ~~~~~~~~~~
@@ -787,4 +788,4 @@ through the design review like any change of the architecture.
 The partition's outline at 62% utilization comes from its placed cell area, 384,384 um2 in the place stage of run
 tfb_link_rebuild. That needs a core of 619,975 um2, which over the 831.36 um core width is 197 rows of 3.78 um
 (744.66 um, 62.1%). With the margins of 4.80 um at the sides and 3.78 um at the top and bottom the outline is
-840.96 x 752.22 um, a die area of 632,587 um2, against 664,375 um2 now.
+840.96 x 752.22 um, a die area of 632,587 um2, against 664,375 um2 before, and the partition is now built in it.

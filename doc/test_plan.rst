@@ -124,8 +124,10 @@ Checks in CI
    * - model tests
      - the reference model's tests under tests/
    * - placed design
-     - our own check of utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers against
-       the specification
+     - our own check of utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers and the
+       partition's port band (each band port's buffer within 25 um of its pin and its flop within 100 um) against
+       the specification, seen to fail on a pin on the east edge and on an output buffer 450 um from its pin
+       (``make check-placed-fails``)
 
 The Murphi models run outside CI with ``make model``, and the whole build and sign-off of both levels with ``make
 signoff``.

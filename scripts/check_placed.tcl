@@ -135,6 +135,130 @@ foreach bterm [$chip getBTerms] {
 verdict pins [expr {[llength $misplaced] == 0}] \
     [expr {[llength $misplaced] ? [join [lsort -unique $misplaced] ", "] : "[llength [$chip getBTerms]] ports on their edges"}]
 
+# PORT BAND
+# Every port of the band leaves or enters through a buffer of its stated drive under its pin, and the flop that
+# launches an output, or a flop that an input reaches through buffers alone, stands within the band's distance.
+# Synchronizer stages are not counted.
+proc pin_distance {bterm inst} {
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set dx [expr {abs(([$pin xMin] + [$pin xMax]) - ([$box xMin] + [$box xMax])) / 2.0}]
+    set dy [expr {abs(([$pin yMin] + [$pin yMax]) - ([$box yMin] + [$box yMax])) / 2.0}]
+    return [expr {($dx + $dy) / $::micron}]
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# Flops on a net, and behind the buffers that it drives.
+proc net_flops {net} {
+    set flops {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal]} {
+            continue
+        }
+        if {[is_flop $inst]} {
+            lappend flops $inst
+        } elseif {[is_buffer $inst]} {
+            lappend flops {*}[net_flops [[$inst findITerm X] getNet]]
+        }
+    }
+    return $flops
+}
+
+source flow/lib/synchronizers.tcl
+
+set far {}
+set band_ports 0
+set band_buffer_worst 0.0
+set band_flop_worst 0.0
+if {![info exists port_buffers]} {
+    lappend far "no port buffers are set for $block"
+} else {
+    foreach bterm [$chip getBTerms] {
+        set name [$bterm getName]
+        set drive ""
+        foreach {pattern master} $port_buffers {
+            if {[string match $pattern $name]} {
+                set drive $master
+                break
+            }
+        }
+        if {$drive eq ""} {
+            continue
+        }
+        incr band_ports
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            lappend far "$name on no net"
+            continue
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set buffer [net_driver $net]
+        } else {
+            set loads [lmap term [$net getITerms] {$term getInst}]
+            set buffer [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+        }
+        if {$buffer eq "" || ![is_buffer $buffer]} {
+            lappend far "$name has no port buffer"
+            continue
+        }
+        if {[[$buffer getMaster] getName] ne $drive} {
+            lappend far "$name through [[$buffer getMaster] getName], not $drive"
+        }
+        set distance [pin_distance $bterm $buffer]
+        set band_buffer_worst [expr {max($band_buffer_worst, $distance)}]
+        if {$distance > $target_port_buffer_distance} {
+            lappend far [format "%s buffer %.1f um from its pin" $name $distance]
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set launch [net_driver [[$buffer findITerm A] getNet]]
+            while {$launch ne "" && [is_buffer $launch]} {
+                set launch [net_driver [[$launch findITerm A] getNet]]
+            }
+            if {$launch eq "" || ![is_flop $launch]} {
+                lappend far "$name is not launched by a flop"
+                continue
+            }
+            set flops [list $launch]
+        } else {
+            set flops [net_flops [[$buffer findITerm X] getNet]]
+            if {[llength $flops] > $port_first_flop_limit} {
+                set flops {}
+            }
+        }
+        foreach flop $flops {
+            if {[synchronizer_stage $flop]} {
+                continue
+            }
+            set distance [pin_distance $bterm $flop]
+            set band_flop_worst [expr {max($band_flop_worst, $distance)}]
+            if {$distance > $target_port_flop_distance} {
+                lappend far [format "%s flop %s %.1f um from its pin" $name [$flop getName] $distance]
+            }
+        }
+    }
+}
+verdict ports [expr {[llength $far] == 0 && $band_ports > 0}] [format \
+    "%d band ports, buffers within %.1f um (limit %.0f), flops within %.1f um (limit %.0f)%s" $band_ports \
+    $band_buffer_worst $target_port_buffer_distance $band_flop_worst $target_port_flop_distance \
+    [expr {[llength $far] ? ", [join [lrange $far 0 9] {, }][expr {[llength $far] > 10 ? " and [expr {[llength $far] - 10}] more" : ""}]" : ""}]]
+
 # ROUTING LAYERS
 set limits [open signoff/$block.limits.toml]
 set text [read $limits]

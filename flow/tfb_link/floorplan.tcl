@@ -1,4 +1,8 @@
 # OUTLINE
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_margins margin_x margin_y
+set core_area [list [expr {$die_left + $margin_x}] [expr {$die_bottom + $margin_y}] \
+    [expr {$die_right - $margin_x}] [expr {$die_top - $margin_y}]]
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 
 # Tracks on the cells' own grid, 0.48 um across and 0.42 um up, on every signal layer.

@@ -1,7 +1,8 @@
 # OUTLINE
-# Rows are 3.78 um high and sites 0.48 um wide; the die is 1,752 sites by 209 rows.
-set die_area {0 0 840.96 790.02}
-set core_area {4.80 3.78 836.16 786.24}
+# 62% of the placed cell area of 384,384 um2 at RTL freeze, with the width of the pin plan: 1,752 sites of 0.48 um
+# by 199 rows of 3.78 um. The core leaves ten sites and one row at each edge.
+set die_area {0 0 840.96 752.22}
+set core_margins {4.80 3.78}
 
 # LAYERS
 set signal_layers Metal2-Metal4
@@ -10,6 +11,30 @@ set supply_pin_layer Metal5
 
 # PLACEMENT
 set place_density 0.70
+
+# PORT BAND
+# Output buffers are sized for the top's load: the control bits of the write port and the orbit and flags, which fan
+# out to seven loads in the top, get drive 8, and the data bits and events, with one to three loads, drive 4.
+# flow/tfb_link/place_pre.tcl places them under their pins and the launch flops below them, the flop rows filled to
+# 80% so that a flop can be resized in place.
+set port_buffers {
+    wr_req       sg13g2_buf_8
+    wr_last      sg13g2_buf_8
+    wr_frame_end sg13g2_buf_8
+    wr_words*    sg13g2_buf_8
+    wr_orbit*    sg13g2_buf_8
+    wr_flags*    sg13g2_buf_8
+    wr_data*     sg13g2_buf_4
+    stat_lock    sg13g2_buf_4
+    evt_*        sg13g2_buf_4
+    wr_gnt          sg13g2_buf_4
+    cfg_enable      sg13g2_buf_4
+    core_rst_sync_n sg13g2_buf_4
+}
+set port_buffer_rows 4
+set port_flop_rows 20
+set port_flop_fill 0.80
+set port_first_flop_limit 8
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # SCAN
