@@ -132,8 +132,7 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/lib/stream.py
 # LAYOUT PICTURE
 doc/images/$(1).png: build/$(1)/6_final.gds scripts/layout_picture.py
 	mkdir -p doc/images
-	klayout -zz -r scripts/layout_picture.py -rd gds=build/$(1)/6_final.gds -rd layers=$(PLATFORM)/sg13g2.lyp \
-	    -rd output=$$@ -rd width=640 -rd height=600
+	klayout -zz -r scripts/layout_picture.py -rd gds=build/$(1)/6_final.gds -rd output=$$@ -rd width=800
 
 # VIEWS
 # One openroad session for each corner, because a second corner loaded would give every view its clock-to-output.

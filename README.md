@@ -9,9 +9,11 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the routed top after its two timing ECO rounds and their antenna rounds (run `top_eco_10`), drawn from
-its GDS by scripts/layout_picture.py: the four partitions along the south edge, the control band above them, the
-three SRAM rows (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
+The picture is the placement of the routed top after its two timing ECO rounds and their antenna rounds (run
+`top_eco_10`), drawn from its GDS by scripts/layout_picture.py. The four partitions (framed) stand along the south
+edge with the control band above them, then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps,
+and the output band at the north edge. Registers are dark blue, buffers and inverters green and other logic light
+blue. Wires and the power grid are left out.
 
 ## Status
 
