@@ -15,8 +15,9 @@ cover these. They run from ``flow/sta.mk``, and each has a bad input that must m
      - Runs
      - Files
    * - ``make gray-report``
-     - delay and spread of every Gray pointer bus, on the partition's layout, at slow and fast
-     - ``scripts/gray_report.tcl``
+     - delay and spread of every Gray pointer bus and of the FIFO reset handshake, and the delay of the FIFO read
+       data, in each of ``u_link0`` to ``u_link3``, flat, at slow and fast
+     - ``scripts/gray_report.tcl``, ``scripts/flat_design.tcl``
    * - ``make flat-timing``
      - setup and hold of the flat design in ``func`` and ``shift``, at slow and fast
      - ``scripts/flat_timing.tcl``, ``scripts/flat_design.tcl``
@@ -55,6 +56,9 @@ The figures are the specification's (Crossings, and Timing and Clock trees under
      - ``gray-report``
    * - Gray bus, spread between its bits
      - 1.0 ns
+     - ``gray-report``
+   * - FIFO read data, entry to read register
+     - 8.68 ns
      - ``gray-report``
    * - ``core_clk`` skew, every flop and macro of both levels
      - 0.8 ns
@@ -100,19 +104,48 @@ Each report names the files that it read. Reports and logs go to ``build/sta`` (
 Gray-bus report
 ---------------
 
-The report finds the buses by query. A bus is the set of indexed first stages (``stage1[i]``) of one synchronizer
-instance, so it finds the write pointer (rx to core), the read pointer (core to rx) and the two bits of the FIFO
-reset handshake each way, which the SDC bounds like the pointers. It reads the partition's database with its own
-SDC in ``func``, one corner a session, with the extracted SPEF of a final database or else the placement estimate
-from the platform's layer RC.
+The report reads the flat design of ``scripts/flat_design.tcl`` in ``func``, one corner a session, so that each of
+``u_link0`` to ``u_link3`` is timed with both levels' netlists and parasitics and both clock trees, in its place in
+the top. The crossing bounds that it measures are the ones that the flat design adds for each copy.
 
-For each bit it takes the bounded path from the other clock's flop (the SDC's ``set_max_delay
--ignore_clock_latency``). The datapath delay is the arrival at D, counted from the launching clock pin, with the
-SDC's 5% late derate. The spread is taken on the arrival at D counted from the clock source, so the launching
-flops' own clock skew is part of it. A bit without a bounded path fails.
+A bus is the set of indexed first stages (``stage1[i]``) of one synchronizer instance. Four are expected in every
+copy, and any other indexed first stage is reported as a bus too:
 
-The four copies share one layout and the paths lie wholly inside it, so one report covers ``u_link0`` to ``u_link3``.
-Until the partition has a tree the launching flops are clocked ideally, and the spread is that of the datapaths alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Bus
+     - Synchronizer
+     - Clocks
+   * - write pointer
+     - ``u_fifo_read.u_write_sync``
+     - ``rx_clk<i>`` to ``core_clk``
+   * - read pointer
+     - ``u_fifo_write.u_read_sync``
+     - ``core_clk`` to ``rx_clk<i>``
+   * - reset handshake to ``core_clk``
+     - ``u_fifo_read.u_reset_half.u_sync``
+     - ``rx_clk<i>`` to ``core_clk``
+   * - reset handshake to ``rx_clk``
+     - ``u_fifo_write.u_reset_half.u_sync``
+     - ``core_clk`` to ``rx_clk<i>``
+
+The two handshake bits (request and cleared) cross in one synchronizer under the pointers' bound, so they are judged
+against the pointers' limits, although they change at most once per reset.
+
+For each bit the report takes the bounded path from the other clock's flop (the ``set_max_delay
+-ignore_clock_latency`` of the flat design). Its delay is the datapath from the launching clock pin to D, with the
+constraints' 5% late derate. Its relative arrival is the launching flop's clock arrival plus that delay, less the
+capturing flop's clock arrival, which is when the bit reaches D against the edge that samples it. The spread of a bus
+is the range of its bits' relative arrivals, so the skew of both trees counts. The FIFO read data are the
+``core_clk`` register inputs that the FIFO entries reach, each judged by its worst bounded path from an entry.
+
+Each copy gets one table for each bus and one for the FIFO read data, each closing with its worst bit, and each
+corner ends with a summary and one ``PASS`` or ``FAIL`` line. A bus that is not found, a bit without a bounded path
+from the other clock, a first stage on the wrong clock, a missing FIFO read and fewer than 20 complete sections all
+fail, as does a level without its clock tree. The make target joins both corners into ``build/sta/gray_report.txt``
+(``GRAY_REPORT``), the report of the hand-off, and fails when either corner's verdict is missing from it.
 
 Flat timing
 -----------
@@ -195,9 +228,9 @@ target expects the failure and the line that names it.
      - Bad input
      - Expected line
    * - ``gray-report-fails``
-     - the first stage of write pointer bit 2 is moved to the far corner of the partition
-       (``tests/cases/gray_detour.tcl``), so its wire crosses the partition
-     - ``FAIL gray slow: u_fifo_read.u_write_sync: ... spread``
+     - two delay cells ahead of the first stage of write pointer bit 2 in the partition netlist
+       (``tests/cases/gray_detour.tcl``), read flat without the partition's parasitics
+     - ``FAIL gray slow: ... u_link0 write pointer worst bit 2: delay ...`` under 4.0 ns with the spread over 1.0 ns
    * - ``flat-timing-fails``
      - twelve delay cells ahead of ``u_link2/wr_gnt`` in the top (``tests/cases/flat_detour.tcl``), a path that the
        partition's Liberty hides
@@ -297,3 +330,29 @@ Runs on the routed levels
 - Current density: the first run left 3,043 rows of the top unmatched (the via metal and via reach above were
   missing), and failed. With both (run ``top_em_2``) it passes: tfb_top at 0.936 of the DC limit, tfb_link at 0.143,
   no row unmatched; ``em-check-fails`` still fails on both bad inputs.
+
+``make gray-report`` read flat on the netlists and sign-off extractions of ``tfb_link_signoff_2`` and
+``top_signoff_6`` (run ``top_gray_1``, excerpt in runs/top_gray_report.txt) passes at slow and fast, 20 sections a
+corner, about two minutes a corner on four threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, worst of the four copies
+     - Slow
+     - Fast
+   * - Gray bus, longest delay
+     - 0.753 ns (write pointer bit 4)
+     - 0.306 ns (write pointer bit 4)
+   * - Gray bus, widest spread
+     - 0.219 ns (write pointer)
+     - 0.089 ns (write pointer)
+   * - FIFO read data, longest delay
+     - 1.615 ns (``word_data[57]``)
+     - 0.598 ns (``word_data[57]``)
+
+The crossings lie wholly inside the partition, so the four copies have the same delays. They differ only in the
+top's clock arrival at each copy (``core_clk`` at the write pointer's first stages from 4.276 ns in ``u_link0`` to
+4.417 ns in ``u_link3`` at slow), which moves every bit of a bus alike and changes no spread by more than 1 ps.
+``gray-report-fails`` fails as expected, with write pointer bit 2 at 1.724 ns and a spread of 1.239 ns in every copy.

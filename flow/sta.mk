@@ -55,31 +55,40 @@ sta-checks:
 sta-checks-fails: gray-report-fails flat-timing-fails clock-report-fails link-inputs-fails em-check-fails
 
 # GRAY-BUS REPORT
-# One session for each corner, on the partition's layout, which all four copies share. Extracted parasitics are used
-# with the final database, and placement estimates before that.
-gray_spef = $(if $(filter %/6_final.odb,$(LINK_ODB)),$(call level_spef,tfb_link,$(LINK_ODB),$(LINK_SIGNOFF),$(1)))
+# One flat session for each corner, with both levels' netlists and parasitics as the flat checks read them, so that
+# each of u_link0 to u_link3 is timed in its place in the top. The corners' reports together are the Gray-bus report
+# of the hand-off, which must end each corner with its verdict.
+GRAY_REPORT := $(STA_DIR)/gray_report.txt
 
-gray_run = GRAY_CORNER=$(1) GRAY_ODB=$(2) GRAY_SPEF=$(3) GRAY_TREE=$(if $(call has_tree,$(2)),1,0) \
-    GRAY_REPORT=$(4) $(OPENROAD) scripts/gray_report.tcl > $(4:.txt=.log) 2>&1
+gray_run = $(call flat_env,$(1),func) $(3) GRAY_REPORT=$(2) $(STA) scripts/gray_report.tcl > $(2:.txt=.log) 2>&1
 
-gray-report:
-	@test -n "$(LINK_ODB)" || { echo "gray: no database of tfb_link"; exit 1; }
+gray-report: sta-views
 	mkdir -p $(STA_DIR)/gray
+	rm -f $(GRAY_REPORT) $(foreach corner,$(STA_CORNERS),$(STA_DIR)/gray/gray_$(corner).txt)
 	status=0; \
 	$(foreach corner,$(STA_CORNERS),\
-	    $(call gray_run,$(corner),$(LINK_ODB),$(call gray_spef,$(corner)),$(STA_DIR)/gray/gray_$(corner).txt) || status=1; \
+	    $(call gray_run,$(corner),$(STA_DIR)/gray/gray_$(corner).txt) || status=1; \
 	    grep -h '^PASS\|^FAIL' $(STA_DIR)/gray/gray_$(corner).txt || { tail -5 $(STA_DIR)/gray/gray_$(corner).log; status=1; };) \
-	cat $(foreach corner,$(STA_CORNERS),$(STA_DIR)/gray/gray_$(corner).txt) > $(STA_DIR)/gray/gray_report.txt || status=1; \
+	cat $(foreach corner,$(STA_CORNERS),$(STA_DIR)/gray/gray_$(corner).txt) > $(GRAY_REPORT) || status=1; \
+	for corner in $(STA_CORNERS); do \
+	    grep -q "^PASS gray $$corner: \|^FAIL gray $$corner: " $(GRAY_REPORT) || \
+	        { echo "FAIL gray: no verdict for corner $$corner in $(GRAY_REPORT)"; status=1; }; \
+	done; \
+	echo "gray: report $(GRAY_REPORT)"; \
 	exit $$status
 
-# Write pointer bit 2 detoured across the partition must break the spread.
-gray-report-fails:
+# Two delay cells ahead of the first stage of write pointer bit 2, in the partition's netlist, must break the spread
+# of that bus in every copy while its delay stays within the bound.
+gray-report-fails: sta-views
 	@test -n "$(LINK_ODB)" || { echo "gray: no database of tfb_link"; exit 1; }
-	mkdir -p $(STA_DIR)/cases
+	mkdir -p $(STA_DIR)/cases/gray_detour
 	DETOUR_INPUT=$(LINK_ODB) DETOUR_OUTPUT=$(STA_DIR)/cases/tfb_link_gray_detour.odb \
 	    $(OPENROAD) tests/cases/gray_detour.tcl > $(STA_DIR)/cases/gray_detour.log 2>&1
-	! $(call gray_run,slow,$(STA_DIR)/cases/tfb_link_gray_detour.odb,,$(STA_DIR)/cases/gray_detour.txt)
-	grep 'FAIL gray slow: u_fifo_read.u_write_sync: .*spread' $(STA_DIR)/cases/gray_detour.txt
+	LEVEL=tfb_link LEVEL_ODB=$(STA_DIR)/cases/tfb_link_gray_detour.odb VIEW_DIR=$(STA_DIR)/cases/gray_detour \
+	    $(OPENROAD) scripts/level_views.tcl >> $(STA_DIR)/cases/gray_detour.log 2>&1
+	! $(call gray_run,slow,$(STA_DIR)/cases/gray_detour_report.txt,LINK_NETLIST=$(STA_DIR)/cases/gray_detour/tfb_link.v LINK_SPEF=)
+	grep 'FAIL gray slow: .*u_link0 write pointer worst bit 2: delay [0-3]\.[0-9]* ns (limit 4.0), spread 1\.[0-9]* ns' \
+	    $(STA_DIR)/cases/gray_detour_report.txt
 
 # FLAT TIMING
 flat-timing: sta-views

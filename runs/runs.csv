@@ -111,3 +111,4 @@ link_trial_1,tfb_link trial with output buffers at drive 8 (partition final repo
 link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
 top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,
+top_gray_1,tfb_top Gray-bus report read flat on the netlists and parasitics of tfb_link_signoff_2 and top_signoff_6 (20 sections a corner; slow longest 0.753 ns spread 0.219 ns FIFO read 1.615 ns; fast 0.306 0.089 0.598 ns; PASS),check,,,,,,,,

@@ -126,6 +126,7 @@ proc launching {pins registers} {
     return [keep_named [get_fanin -to $pins -startpoints_only -only_cells -flat] [names_of $registers]]
 }
 
+set crossings {}
 if {$mode eq "func"} {
     set all_core [all_registers -clock core_clk]
     foreach link $links {
@@ -167,6 +168,10 @@ if {$mode eq "func"} {
         set fifo_entries [launching $fifo_reads $rx_registers]
         set_max_delay 8.68 -ignore_clock_latency -from $fifo_entries -to $fifo_reads
         set_false_path -hold -from $fifo_entries -to $fifo_reads
+
+        # Kept for the Gray-bus report
+        dict set crossings $inst [dict create rx_registers $rx_registers core_registers $core_registers \
+            stages $stages fifo_reads $fifo_reads fifo_entries $fifo_entries]
     }
 }
 

@@ -44,7 +44,8 @@ previous build (`top_eco_5`, `top_signoff_4`, RTL of a06b390) is kept in the run
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.055 / +0.085 ns | `tfb_link_signoff_2` |
 | partition DRC, LVS, antennas, routing | clean | clean | same |
 | rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.255 / 1.416 ns (slow, worst of the four) | `make clock-report`, flat, on the signed-off partition and the top of `top_signoff_6` (run `top_sta_4`) |
-| Gray pointer buses, delay / bit spread | 4.0 / 1.0 ns | 0.753 / 0.220 ns (slow), 0.306 / 0.090 ns (fast) | `make gray-report` on `tfb_link_rebuild` with signoff's parasitics (excerpt in runs/tfb_link_gray_report.txt); passes again in `top_sta_4` |
+| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.753 / 0.219 ns (slow), 0.306 / 0.089 ns (fast) | `make gray-report`, flat, on the netlists and sign-off parasitics of `tfb_link_signoff_2` and `top_signoff_6` (run `top_gray_1`, excerpt in runs/top_gray_report.txt) |
+| FIFO read data to its core_clk capture | 8.68 ns | 1.615 ns (slow), 0.598 ns (fast) | same run |
 | link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs`, flat, on the routed partition and the routed top (run `top_sta_4`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
