@@ -167,6 +167,17 @@ check-placed-fails:
 	! CHECK_BLOCK=tfb_link CHECK_LAYOUT=tests/cases/tfb_link_east_pin.def $(OPENROAD) scripts/check_placed.tcl > build/ci/check_placed_fails.log 2>&1
 	grep 'FAIL pins: .*on the east edge' build/ci/check_placed_fails.log
 
+# UNIT COUNT
+# The top's cells by module, from synthesis with the hierarchy kept (doc/specification.rst, Revised cell budget).
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p build/tfb_top/unit
+	BLOCK=tfb_top RTL="$(tfb_top_RTL)" LIB_SLOW=$(CELL_LIB_SLOW) MACRO_LIBS="$(tfb_top_MACRO_SLOW)" \
+	    DONT_USE="$(DONT_USE)" PERIOD_PS=$(tfb_top_PERIOD_PS) ABC_DRIVER=sg13g2_buf_4 ABC_LOAD=6.0 \
+	    UNIT_DIR=build/tfb_top/unit yosys -c scripts/unit_cells.tcl > build/tfb_top/unit/unit_cells.log 2>&1 || \
+	    { tail -20 build/tfb_top/unit/unit_cells.log; exit 1; }
+	cat build/tfb_top/unit/unit_cells.txt
+
 # CI
 # The top's early check needs only the partition's ports and arcs, so CI takes its views from the placed partition
 # instead of routing it first.

@@ -151,5 +151,32 @@ specification and the `Interface <interface.rst>`__ note now carry every fix.
      - every bench run that reads pages (the transport data are checked against the reference model), setup at
        the slow corner of the routed top once it is rebuilt from this RTL
 
+Closure review
+--------------
+
+A later review read the routed design's runs and reports and gave findings C1 to C7, each with the run that is to
+close it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
+       59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
+       the function.
+     - medium
+     - Each unit counted with the hierarchy kept and set against the plan (Specification, Cells by unit). Most of
+       the logic is wide multiplexers, which the plan counted as a few gates a flop. The slot base's 192-way table
+       became a division by 3, and the AXI slave's address and data registers lost their reset: 941 logic cells
+       fewer in the two modules, 565 in the flat netlist (28,414).
+     - ``make unit-cells`` (runs top_units_1, top_units_2), the flat synthesis top_synth_count, and bench, mutants
+       and coverage on the changed RTL (top_count_1)
+
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

@@ -670,10 +670,240 @@ by stage:
      - 74,489
 
 The counts leave out the 12 SRAMs and the four partitions. The flops are within 6% of the plan; the logic is four
-times it. The top is synthesized flat, so the count is not broken down by unit here; the plan's "other cells" was
-an estimate and not counted from the units. The revised budget replaces the 15,000 of the hand-off sheet for the
-top's own cells: about 29,000 logic cells and 9,950 flops after synthesis, 60,000 cells as placed with unshared
-ties and 74,500 after the clock stage. The die holds them at the placement density of 0.60 (Die, below).
+times it. The plan's "other cells" was an estimate and not counted from the units, and the next section counts them
+unit by unit. The revised budget replaces the 15,000 of the hand-off sheet for the top's own cells: about 29,000
+logic cells and 9,950 flops after synthesis, 60,000 cells as placed with unshared ties and 74,500 after the clock
+stage. The die holds them at the placement density of 0.60 (Die, below).
+
+Cells by unit, top
+~~~~~~~~~~~~~~~~~~
+
+``make unit-cells`` (``scripts/unit_cells.tcl``) synthesizes the top with the settings of ``flow/synth.tcl`` but
+keeps the hierarchy, and counts each module's own cells times its instances. The table is its output for the RTL
+after the changes below (run top_units_2). Logic includes inverters. Ties are one per flop, one per constant SRAM
+pin and one per constant that crosses a module port. The area is the kit's cell area of flops, logic, ties and
+buffers. The buffers are the feed-throughs that the hierarchy adds (117, against 2 in the flat netlist) and are left
+out of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 10 10 10 12
+
+   * - Unit
+     - Inst.
+     - Flops planned
+     - Flops
+     - Logic
+     - Ties
+     - Area um2
+   * - write steering
+     - 3
+     - 0
+     - 0
+     - 6,912
+     - 0
+     - 49,326
+   * - descriptor queues
+     - 4
+     - 3,648
+     - 2,960
+     - 6,528
+     - 2,960
+     - 224,446
+   * - output stage
+     - 1
+     - 2,064
+     - 2,845
+     - 5,487
+     - 2,845
+     - 208,784
+   * - register bank
+     - 1
+     -
+     - 769
+     - 4,659
+     - 774
+     - 81,670
+   * - merger
+     - 1
+     -
+     - 546
+     - 3,724
+     - 618
+     - 63,046
+   * - free-page list
+     - 1
+     -
+     - 318
+     - 2,096
+     - 318
+     - 36,103
+   * - read path
+     - 1
+     -
+     - 483
+     - 1,945
+     - 483
+     - 44,046
+   * - write ports
+     - 4
+     -
+     - 244
+     - 1,304
+     - 244
+     - 25,944
+   * - read issue
+     - 1
+     -
+     - 151
+     - 549
+     - 151
+     - 13,223
+   * - bank-group arbiters
+     - 3
+     -
+     - 57
+     - 420
+     - 57
+     - 6,554
+   * - AXI4-Lite slave
+     - 1
+     -
+     - 86
+     - 189
+     - 88
+     - 6,672
+   * - core glue (rollback, discard events)
+     - 1
+     -
+     - 8
+     - 126
+     - 8
+     - 1,667
+   * - slot base
+     - 2
+     -
+     - 0
+     - 122
+     - 0
+     - 1,081
+   * - allocator
+     - 1
+     -
+     - 4
+     - 44
+     - 4
+     - 595
+   * - page groups (macro registers)
+     - 3
+     - 1,600
+     - 1,569
+     - 18
+     - 1,569
+     - 88,414
+   * - SRAM wrappers
+     - 12
+     -
+     - 0
+     - 12
+     - 2,484
+     - 18,115
+   * - clock gates
+     - 203
+     -
+     -
+     -
+     -
+     - 6,261
+   * - resets, clock muxes, top
+     - 5
+     -
+     - 13
+     - 22
+     - 29
+     - 1,074
+   * - total
+     -
+     - about 9,400
+     - 10,053
+     - 34,157
+     - 12,632
+     - 877,024
+
+The plan put about 2,100 flops in the control units together (rows without a planned figure) and about 7,000 other
+cells in the whole top, with no split by unit. Those units hold 2,679 flops. With the hierarchy kept, nothing is
+optimized across a module's ports, so the total is 20% above the flat count of the same RTL, 28,414 logic cells
+(run top_synth_count). Before the changes below it was 35,109 logic cells (run top_units_1) against 28,979 flat.
+ABC's result for a module moves by a few tenths of a percent between runs of the same RTL (the register bank gave
+4,670 and 4,659 logic cells).
+
+What the logic of each unit does:
+
+- Write steering selects, for each group, the granted partition's 256-bit beat with a one-hot 4:1 select per bit.
+  It is mapped as nine two-input cells and inverters per bit, 2,304 cells a group.
+- The descriptor queues hold 32 page entries of 8 bits and 8 frame-end entries of 56 bits per link in gated flops.
+  Their logic is the read muxes of the head and tail page (32:1, 8 bits each) and of the head frame end (8:1,
+  58 bits), the pointers, the full flags and the timer-wrap counts of each entry.
+- The output stage holds the 8-entry output FIFO, the two-entry next-beat queue of review finding R3 and the output
+  register, all 257 bits wide. Its logic is the FIFO's 8:1 read mux, the fill select and the head select in front of
+  the output register.
+- The register bank increments, clears and resets 45 counters of 16 bits and reads the map through a 64:1 mux for
+  the counters and a case for the rest.
+- The merger runs the timer, compares the orbits of every pair of queue heads and each head's age with the
+  timeout, picks and matches the orbit, forms the header fields and walks the chosen frames' pages.
+- The free-page list decodes three release ports into the 192-bit bitmap, finds the lowest free page in two stages
+  and keeps the candidate, the staged page and the free count.
+- The read path carries the read tags, the 192-bit header register and the lane selects, and its logic is the 3:1
+  group mux and header select in front of the 256-bit transport register.
+- A write port classifies its link's request, steps the page's slots, grants, and counts the open frame's pages and
+  words for overflow and rollback.
+- The read issue queues four page reads, steps each through its slots and counts the output credits.
+- An arbiter gives the read priority, serves the writers round-robin and registers the grant and row.
+- The AXI4-Lite slave runs the five channels and the handshake with the register bank.
+- The core glue picks one link's rollback at a time and counts out the discard events.
+- The slot base turns a page number into its first slot's row and group, a division by 3.
+- The allocator chooses the link that takes the staged page.
+- The page groups hold the macro input and output registers, with only the enable logic beside them. The SRAM
+  wrappers hold one tie for each of the 207 constant macro pins.
+
+Most of the difference from the plan is in the wide multiplexers, where the plan counted a few gates for each flop.
+Write steering, the descriptor queues, the output stage and the read path, whose logic is mostly such
+multiplexers, take 20,872 of the 34,157 logic cells. The flow's mapping builds them from two-input cells and
+inverters, so a logic cell is smaller than the plan's 11.2 um2 (8.7 um2 on average in the flat netlist).
+
+Logic that served no function was removed with this table as the reason (run top_units_2 against top_units_1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Unit
+     - Change
+     - Logic cells
+   * - slot base
+     - The first row and group came from a 192-way compare table. A division and remainder by 3 give the same
+       values for every page (0 to 191).
+     - 986 to 122
+   * - AXI4-Lite slave
+     - The write address, data and strobe, the read address and the read data lose their reset. Each is read only
+       while its full flag, request or ``s_axi_rvalid`` is set, and each of those flags is reset.
+     - 266 to 189
+
+In the flat synthesis of the top (``make tfb_top-synth``, run top_synth_count) the logic went from 28,979 to
+28,414 cells and the top's cells after synthesis from 51,583 to 51,018, with 831,491 um2 against 838,025 um2. The
+flat netlist saves less than the two modules alone, because synthesis had already shrunk part of the table there.
+The flops (9,947) and ties (12,454) are unchanged, since every flop of the kit keeps its reset pin.
+
+We also tried two changes that the table did not support, and kept the RTL as it was:
+
+- The merger computes the orbit difference of each ordered pair of heads. Taking the sign of one order from the
+  other's difference left the merger alone at 4,887 cells against 4,893, since synthesis already shares them.
+- Without its reset, the register bank's read data register grew the bank by 227 logic cells at the same area.
+
+The rest serves the function. Counters, status, control and every flag reset because the Interface note gives their
+values after reset. The next-beat queue is the fix of review finding R3, and the four lane-select copies are that of
+T1. Nearly every data register already has no reset. The register bank's read data and the arbiters' link select
+keep theirs, 44 flops in all.
 
 Die
 ~~~

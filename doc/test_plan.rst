@@ -201,9 +201,6 @@ here with the reason why no test can see them, or why none does yet.
        at once (the 137 of the Interface note, section Overflow, plus its candidate and staged page), so page 170
        is never taken
    * - top
-     - the slot base of page 175 has row 498 instead of 466
-     - unreachable, for the same reason
-   * - top
      - link 0's packer loses a frame end that has to wait (``pending`` stuck at 0)
      - unreachable. A frame end waits only for a full beat buffer, and link 0's never fills. The top withholds
        ``wr_gnt`` for long only while it rolls back a link's open frame or a frame whose end was lost, one page per
@@ -284,10 +281,15 @@ lock,design,bench,mutants`` and ``--only coverage`` on each configuration. The p
 
 While ``+test=stall_long`` fails, the mutant check stops before its first mutant. We ran ``signoff run ... --only
 design,bench,mutants`` on both configurations from a copy of the repository whose bench differs only in link 3's
-empty frame, which closes 4 us later so that its frame end meets no waiting one. All runs pass there. The top keeps
-the six survivors listed above (28 of 30, 16 of 20), and the partition keeps three, all in its reset synchronizer and
-handshake (27 of 30, 20 of 20). Both packer mutants of the waiting frame end are caught in that copy. In the bench as
-it stands, each adds its own errors to the listed miss of that run.
+empty frame, which closes 4 us later so that its frame end meets no waiting one. All runs pass there. The top kept
+six survivors (28 of 30, 16 of 20), the five listed above and the slot base's row of page 175, and the partition
+keeps three, all in its reset synchronizer and handshake (27 of 30, 20 of 20). Both packer mutants of the waiting
+frame end are caught in that copy. In the bench as it stands, each adds its own errors to the listed miss of that
+run.
+
+The slot base is now a division by 3 (Specification, Cells by unit), so its unreachable mutant of page 175 is no
+longer drawn. The run on that RTL (top_count_1) catches 29 of 30 and 18 of 20, with the free list's page 170 and
+link 1's two reset mutants of the list above as the survivors, and covers 99.81% of lines and 99.75% of branches.
 
 The one place the top's runs never reach is the descriptor queue's count of time-stamp wraps, because the stamp
 wraps once every 65,536 units of 8 core cycles (4.55 ms), far beyond any run.

@@ -145,19 +145,15 @@ module tfb_axi_slave (
         end
     end
 
+    // Address, data and strobe are read only while their full flag is set, so they have no reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            write_address <= '0;
-        end else if (address_take) begin
+        if (address_take) begin
             write_address <= s_axi_awaddr[11:2];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            write_data   <= '0;
-            write_strobe <= '0;
-        end else if (data_take) begin
+        if (data_take) begin
             write_data   <= s_axi_wdata[15:0];
             write_strobe <= s_axi_wstrb[1:0];
         end
@@ -208,20 +204,23 @@ module tfb_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_address <= '0;
-        end else if (read_take) begin
+        if (read_take) begin
             read_address <= s_axi_araddr[11:2];
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            s_axi_rdata <= '0;
             s_axi_rresp <= RESP_OKAY;
         end else if (read_done) begin
-            s_axi_rdata <= read_data;
             s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+        end
+    end
+
+    // Read data matter only with rvalid.
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            s_axi_rdata <= read_data;
         end
     end
 

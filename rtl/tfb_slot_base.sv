@@ -9,16 +9,8 @@ module tfb_slot_base (
     logic [1:0] remainder;
 
     // page = 3q + r, so slot 8 page = 3 (8q + 8r div 3) + 8r mod 3
-    always_comb begin
-        quotient = '0;
-        remainder = '0;
-        for (int n = 0; n < 192; n++) begin
-            if (page == 8'(n)) begin
-                quotient = 6'(n / 3);
-                remainder = 2'(n % 3);
-            end
-        end
-    end
+    assign quotient = 6'(page / 8'd3);
+    assign remainder = 2'(page % 8'd3);
 
     always_comb begin
         case (remainder)

@@ -111,3 +111,7 @@ link_trial_1,tfb_link trial with output buffers at drive 8 (partition final repo
 link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
 top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,
+top_units_1,tfb_top cells by module with the hierarchy kept (make unit-cells) on the RTL of 6d95fcf: 35109 logic cells,synth,,,,,,884822,58114,12632
+top_units_2,tfb_top cells by module with the hierarchy kept after the slot base and AXI slave changes: 34157 logic cells,synth,,,,,,877024,57162,12632
+top_synth_count,tfb_top flat synthesis after the slot base and AXI slave changes: 28414 logic cells (28979 before),synth,,,,,,831491,51018,12454
+top_count_1,tfb_top RTL with the slot base and AXI slave changes: design/bench/mutants/coverage pass (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
