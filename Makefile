@@ -154,6 +154,7 @@ $(eval $(call block_flow,tfb_link))
 -include flow/tfb_top/top.mk
 -include flow/checks.mk
 -include flow/sta.mk
+-include flow/handoff.mk
 -include model/model.mk
 
 # CHECKS

@@ -178,6 +178,7 @@ check. Other targets:
 | `make model`, `make model-faults` | the Murphi models of the page protocol and the buffer pipeline, and their planted faults |
 | `make scan-flush`, `make xprop` | scan shift through every chain, four-state reset simulation |
 | `make sta-checks` | Gray-bus report, flat timing, clock report, link-input check, EM check |
+| `make handoff` | views, netlists, SPEF, SDC and reports of both levels for chip integration, in `build/handoff` |
 
 `build/` holds every generated file; it may be a link to a cache folder.
 
