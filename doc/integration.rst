@@ -1,146 +1,433 @@
 Integration notes
 =================
 
-Annatto-TFB is handed to chip integration as one hard block, ``tfb_top``, which contains four copies of the hard
-partition ``tfb_link``. The deserializer macros sit to its south and the uplink transmitter to its north. The planned
-sizes, pins and timing budgets are in the `Specification <specification.rst>`__, and what the ports and registers do
-is in the `Interface <interface.rst>`__ note.
+Annatto-TFB is handed to chip integration as one hard block, ``tfb_top``, of 3,708.96 x 2,086.56 um. It contains the
+four copies ``u_link0`` to ``u_link3`` of the hard partition ``tfb_link`` and the 12 SRAMs of the page buffer. The
+deserializer macros sit to its south and the uplink transmitter to its north. What the ports and registers do is in
+the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification
+<specification.rst>`__.
 
-Views
------
+The block is not signed off. The partition passes its whole sign-off run (``tfb_link_signoff_2``), and the top's
+whole run ends SIGNOFF OPEN (``top_signoff_6``). The hand-off is made from the best routed database of each level,
+and every check that is not met is listed at the end of this note.
 
-``make views`` builds every view of both levels from the routed databases. None of them is committed.
+Hand-off
+--------
+
+``make handoff`` writes the hand-off into ``build/handoff``. It builds through every stage of both levels first, so a
+fresh checkout runs the whole flow. ``make handoff HANDOFF_AS_FOUND=1`` takes the final databases in ``build/`` as
+they are. None of the files is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 44
+   :widths: 30 70
 
-   * - View
-     - ``tfb_top``
-     - ``tfb_link``
-     - Note
-   * - GDS
-     - yes
-     - yes
-     - the top's GDS contains the partitions
-   * - LEF
-     - yes
-     - yes
-     - abstract with pins and obstructions
-   * - Liberty
-     - yes
-     - yes
-     - one file per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
-   * - netlist
-     - yes
-     - yes
-     - Verilog after routing, scan included
-   * - SPEF
-     - yes
-     - yes
-     - one per corner, with max RC at the slow corner and min RC at the fast one
-   * - SDC
-     - yes
-     - yes
-     - one per mode, ``func`` and ``shift``
-   * - clock-tree reports
-     - yes
-     - yes
-     - insertion and skew of every clock at every corner
-   * - Gray-bus report
-     -
-     - yes
-     - delay and bit-to-bit spread of every Gray pointer bus
+   * - Files
+     - Content
+   * - ``tfb_top/tfb_top.gds``
+     - the block's layout, with the partitions' and the SRAMs' layouts merged in
+   * - ``tfb_top/tfb_top.lef``
+     - abstract: pins, supply straps and an obstruction over every layer from Metal1 to TopMetal2
+   * - ``tfb_top/tfb_top_<mode>_<corner>.lib``
+     - timing model of the block, one for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``)
+   * - ``tfb_top/tfb_top.v``
+     - netlist of the top after routing and both ECO rounds, scan included, the partitions as instances of
+       ``tfb_link``, fill and decap cells left out
+   * - ``tfb_top/tfb_top_<corner>.spef``
+     - parasitics of the top at each corner
+   * - ``tfb_top/tfb_top_<mode>.sdc``
+     - constraints of each mode, as sign-off reads them
+   * - ``tfb_link/*``
+     - the same views of the partition: GDS, LEF, one Liberty per corner, netlist, SPEF per corner, SDC per mode
+   * - ``reports/clock_tree_<corner>.txt``
+     - clock-tree report of every clock at ``slow`` and ``fast``, across both levels (``make clock-report``)
+   * - ``reports/gray_<corner>.txt``
+     - delay and bit spread of every Gray pointer bus of the partition at ``slow`` and ``fast`` (``make gray-report``)
+   * - ``manifest.txt``
+     - every file with its size, digest, the step and run that made it and the commit, then the sign-off run that
+       judged each level's final database and the verdict line of each report
 
-The partition's views are needed only to rebuild or re-time the top. A chip-level timing run of the block reads the
-top's Liberty, which times the partitions by their own Liberty. Paths that cross the partition boundary are checked
-flat by our own script before hand-off.
+The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (the SRAM's fast Liberty is
+characterized at -55 C).
 
-The partition's Liberty serves both modes. It is written one corner a session from the partition's SDC without the
-driving cell on its clock ports and without the case analysis on ``scan_mode`` and ``scan_en``, so that each pin has
-its arcs against ``core_clk`` or ``rx_clk`` and against ``scan_clk``. A timing run that reads it stops, in each mode,
-the other mode's clocks at the partition's clock pins, as ``sdc/tfb_top_func.sdc`` and ``sdc/tfb_top_shift.sdc`` do
-with ``set_sense -type clock -stop_propagation``.
+Where each file comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- GDS, netlist and SPEF are the final stage's. Once sign-off has extracted a level, its netlist and its extraction of
+  each corner are handed off, as our own timing checks read them (``flow/sta.mk``). Before that the flow's single
+  nominal extraction stands for every corner. The manifest names which one was used. Sign-off's extraction is taken
+  only from the sign-off run whose layout is the very database of the hand-off, and ``make handoff`` stops
+  otherwise (``make handoff-fails`` shows it).
+- The top's LEF and Liberty are written by ``flow/lib/views.tcl`` from the top's final database, one OpenROAD session
+  for each mode and corner. Each session reads the corner's SPEF and the partition's Liberty of the same corner.
+- The partition's LEF and Liberty are the views that the top was built and signed off with
+  (``make top-link-views``). They are written one corner a session from the partition's final database and the
+  flow's extraction, scaled to sign-off's capacitance at ``slow`` (1.12) and ``fast`` (0.88).
+- Every Liberty is written from an SDC without a driving cell on the clock ports, because ``write_timing_model``
+  would count that cell into every arc.
+- The SDC of each mode is written by ``write_sdc`` after the slow corner's SPEF, with every query of our constraints
+  resolved to names, so it reads without the sign-off helper that the source constraints in ``sdc/`` load.
+
+How a timing run reads the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Chip-level timing with the block as a cell.** Read ``tfb_top_<mode>_<corner>.lib`` for the mode of the run. Its
+  arcs count from the block's clock pins and include the block's clock trees, the partitions' trees among them. The
+  chip's own SDC constrains the chip. The block's SDC is not read in this run.
+- **Timing of the block itself, or flat timing of the chip.** Read the kit's standard-cell Liberty, the SRAM's Liberty
+  and ``tfb_link_<corner>.lib`` of one corner, then ``tfb_top.v``, ``tfb_top_<corner>.spef`` and
+  ``tfb_top_<mode>.sdc``. The partitions are then timed by their Liberty. For a flat run, read ``tfb_link.v`` and
+  ``tfb_link_<corner>.spef`` for each of the four instances instead, as ``make flat-timing`` does.
+- Each mode's SDC stops the other mode's clocks at the partitions' clock pins, since the partition's Liberty carries
+  arcs for both modes.
+
+Read that way, the hand-off of run ``handoff_1`` gives the top's sign-off figures at the slow corner in ``func`` (setup
+-0.991 ns, TNS -93.11 ns, hold +0.179 ns, as in ``top_signoff_6``) with the cell Liberty that sign-off reads, the copy
+in ``$FLOW_HOME/platforms/ihp-sg13g2/lib`` (revision 0.1.3), and ``shift`` setup +24.32 ns as well. With the kit's
+Liberty in ``$PDK_ROOT`` (revision 0.1.4), which the flow and the timing views use, the same run reads -1.158 ns and TNS
+-118.6 ns in ``func``. The timing views are therefore not characterized with the cell Liberty that sign-off reads.
 
 Pins
 ----
 
-The pins by edge and their order are in the specification (Floorplan, Pins). For the chip they mean:
+Every signal pin is on the block's edge. The positions are pin centres in um from the block's lower left corner, from
+the abstract of run ``handoff_1``.
 
-- The link groups lie on the south edge in deserializer order, link 0 at the west, each directly under its partition.
-  Link i must come from deserializer i, since each partition has its own clock tree and input timing.
-- ``out_data`` leaves the north edge in 64-bit lanes, bits 63:0 at the west, with ``out_valid``, ``out_last`` and
-  ``out_ready`` in the middle.
-- Clocks, resets and the AXI4-Lite port are on the east edge, and the test ports on the west edge.
+.. list-table:: South edge, Metal2, positions along x
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Link
+     - Pins, west to east
+     - From
+     - To
+   * - 0
+     - ``rx_header0[1:0]``, ``rx_clk0``, ``rx_rst_n0``, ``rx_data0[63:0]``
+     - 499.68
+     - 596.16
+   * - 1
+     - the same for link 1
+     - 1,370.40
+     - 1,466.88
+   * - 2
+     - the same for link 2
+     - 2,241.12
+     - 2,337.60
+   * - 3
+     - the same for link 3
+     - 3,111.84
+     - 3,208.32
+
+Each group lies directly under its partition, on a 1.44 um pitch with bit 0 at the west. Link i must come from
+deserializer i.
+
+.. list-table:: North edge, Metal4, positions along x
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - From
+     - To
+   * - ``out_data[63:0]``, bit 0 at the west
+     - 96.48
+     - 868.80
+   * - ``out_data[127:64]``
+     - 1,010.88
+     - 1,783.20
+   * - ``out_valid``, ``out_last``, ``out_ready``
+     - 1,844.64
+     - 1,864.32
+   * - ``out_data[191:128]``
+     - 1,925.76
+     - 2,698.08
+   * - ``out_data[255:192]``
+     - 2,840.16
+     - 3,612.48
+
+Lane k of ``out_data`` leaves above SRAM column k, on a 12.26 um pitch.
+
+.. list-table:: East edge, Metal3, positions along y
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins, south to north
+     - From
+     - To
+   * - AXI write channels: ``s_axi_awaddr``, ``awprot``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
+       ``wdata``, ``wready``, ``wstrb``, ``wvalid``
+     - 904.68
+     - 1,022.70
+   * - ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``
+     - 1,027.74
+     - 1,039.92
+   * - AXI read channels: ``s_axi_araddr``, ``arprot``, ``arready``, ``arvalid``, ``rdata``, ``rready``, ``rresp``,
+       ``rvalid``
+     - 1,044.96
+     - 1,162.56
+
+``core_clk`` is at y = 1,031.94 and ``axi_clk`` at y = 1,035.72, in the middle of the edge where the control band and
+the clock trunk begin.
+
+.. list-table:: West edge, Metal3, positions along y
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins, south to north
+     - From
+     - To
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 915.18
+     - 919.80
+   * - ``scan_in[0]`` to ``scan_in[47]``
+     - 922.32
+     - 1,036.14
+   * - ``scan_out[0]`` to ``scan_out[47]``
+     - 1,038.66
+     - 1,152.48
+
+The partition has its ``rx_*`` pins on its south edge and every other pin on its north edge, all on Metal2. Only the
+top's floorplan uses them.
 
 Clocks
 ------
 
-- ``core_clk`` and ``axi_clk`` come from the clock generator. ``axi_clk`` is ``core_clk`` divided by 2 and must rise
-  together with a ``core_clk`` rising edge at our pins, because paths between the two are timed both ways as one
-  tree. Any skew between the two pins adds to the setup and hold of those paths, so the chip must give us its
-  figure.
-- ``rx_clk<i>`` comes from deserializer i with its data. It is asynchronous to every other clock and may be up to
-  100 ppm from nominal.
-- ``scan_clk`` is used in ``shift`` only.
-- The budgets of the north and east pins count from the mean arrival of ``core_clk`` (or ``axi_clk``) at our port
-  registers. The clock-tree reports give that insertion, which the chip's tree must match at the receiver and the
-  AXI master. The link inputs count from ``rx_clk<i>`` at our pin.
+Insertion is the arrival at the registers, midway between early and late, from the block's pin, as the clock-tree
+reports of run ``handoff_1`` give it. Those reports match run ``top_sta_4``.
 
-Periods and uncertainties are in the specification (Clocks and modes), and the port budgets in its Budgets section.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 25 25
+
+   * - Clock
+     - Pin
+     - Source on the chip
+     - Insertion, slow
+     - Insertion, fast
+   * - ``core_clk``
+     - east
+     - clock generator, 115.2 MHz
+     - 3.336 to 4.855 ns, mean 4.027 ns, late arrival up to 5.127 ns (SRAMs 3.336 to 3.668 ns)
+     - 1.341 to 2.036 ns, mean 1.622 ns, late arrival up to 2.160 ns
+   * - ``axi_clk``
+     - east
+     - clock generator, ``core_clk`` divided by 2
+     - 4.123 to 4.144 ns
+     - 1.716 to 1.729 ns
+   * - ``rx_clk<i>``
+     - south
+     - deserializer i, 100 MHz recovered clock
+     - mean 1.445 to 1.449 ns in the four partitions, 0.19 ns of it to the partition pin
+     - mean 0.587 to 0.589 ns, 0.07 ns of it to the partition pin
+   * - ``scan_clk``
+     - west
+     - the chip's test clock, 25 MHz, ``shift`` only
+     - 3.42 to 5.01 ns in ``shift`` (clock-tree path of the Liberty)
+     - 1.45 to 2.17 ns in ``shift``
+
+- ``axi_clk`` must rise with a ``core_clk`` rising edge at our pins, because paths between the two are timed both ways
+  without a clock group. Any skew between the two pins at the chip adds to the setup and hold of those paths.
+- ``rx_clk<i>`` is asynchronous to every other clock and may be 100 ppm fast. Its data are timed against the clock at
+  our pin, so the chip must keep ``rx_clk<i>`` and its data matched up to our pins.
+- The Liberty of each mode gives each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path``. For
+  ``rx_clk<i>`` these hold only the top's wire to the partition (about 1.5 ps), because the partitions are cells of the
+  model. Their trees are inside the arcs.
+- The clock ports were timed with a ``sg13g2_buf_4`` driving them. The chip's clock driver must give a slew no worse
+  than that buffer's into about 0.06 pF (``core_clk`` and ``axi_clk``) or 0.14 pF (``rx_clk<i>``).
+
+Port timing
+-----------
+
+Port delays count from a reference point inside the block. For the north and east edges it is the clock pin of the
+register whose clock arrival is nearest the mean arrival of its clock, chosen on the slow corner's extraction. The
+external delay is thus measured from the clock as our registers see it, so the chip's tree must clock the stream's
+receiver and the AXI master in step with our registers, that is with the insertion above. The link inputs count from
+``rx_clk<i>`` at our pin.
+
+.. list-table:: Mode ``func``
+   :header-rows: 1
+   :widths: 26 14 20 40
+
+   * - Ports
+     - Delay max / min
+     - Clock
+     - Reference
+   * - ``rx_data<i>``, ``rx_header<i>`` in
+     - 4.5 / 1.0 ns
+     - ``rx_clk<i>``
+     - the block's pin ``rx_clk<i>``
+   * - ``out_data``, ``out_valid``, ``out_last`` out
+     - 4.3 / -0.3 ns
+     - ``core_clk``
+     - ``u_core.g_link[2].u_descriptor_queue.g_page_entry[8].stored[4]$_DFF_P_/CLK``
+   * - ``out_ready`` in
+     - 4.6 / 0.0 ns
+     - ``core_clk``
+     - the same register
+   * - ``s_axi_*`` in and out
+     - 7.0 / 0.0 ns
+     - ``axi_clk``
+     - ``u_axi_slave.write_data[15]$_SDFFE_PN0P_/CLK``
+   * - ``core_rst_n``, ``axi_rst_n`` in
+     - 4.34 / 0.0 ns
+     - ``core_clk``
+     - the clock's edge at its source, with an 8.68 ns bound to the first synchronizer stage
+   * - ``rx_rst_n<i>`` in
+     - 5.0 / 0.0 ns
+     - ``rx_clk<i>``
+     - the clock's edge at its source, with an 8.68 ns bound to the partition pin
+   * - ``scan_in``, ``scan_out``
+     - half a period / 0.0 ns
+     - the clock of the chain's flops
+     - as for that clock
+
+In ``shift`` every input but the clocks and the two mode pins has 10.0 / 0.0 ns against ``scan_clk``, and so has every
+output. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF in both modes. The written SDC holds each of
+these with its reference pin by name, and the partition's SDC does the same with its own registers
+(``u_beat_buffer.entries[1891]$_DFF_P_/CLK`` for ``core_clk`` and ``entries[285]$_DFF_P_/CLK`` for ``rx_clk``).
 
 Resets
 ------
 
 - Each of ``core_rst_n``, ``axi_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` may be asserted alone, at any time and for
-  any length. Each is asynchronous and active low and has its own synchronizer inside.
-- A pulse of one cycle is enough, because every synchronized reset is stretched inside the block.
-- All flops reset synchronously, so the clocks must run during a reset. At power-up every reset is held low until
-  all clocks run.
-- A link whose ``rx_clk`` stops delivers no frames and is reported late. After a core reset its FIFO stays in the
-  reset handshake until the clock runs again, and the other links are not held up.
-- While a reset is asserted, the ports behind it accept no transfer, as the Interface note describes (Resets of one
-  domain).
+  any length, and no release order is required. Each is asynchronous and active low and has a synchronizer of its
+  own.
+- Every flop resets synchronously and the synchronizers have no reset, so the clocks must run during a reset. At
+  power-up every reset is held low until every clock runs.
+- A synchronized reset acts at the earliest 4 edges of its clock after the input falls, and is stretched so that a
+  one-cycle pulse is enough. ``core_rst_n`` is stretched to 5 core cycles, which covers 4 cycles of the slowest
+  ``rx_clk``.
+- The core side leaves reset at the 8th ``core_clk`` edge after ``core_rst_n`` rises, the AXI slave at the 8th
+  ``axi_clk`` edge after ``axi_rst_n`` rises, and a link's rx side at the 7th ``rx_clk<i>`` edge after
+  ``rx_rst_n<i>`` rises. Each link FIFO then leaves reset by its handshake, without help from the chip.
+- While a reset is asserted the ports behind it accept no transfer. ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` stay low until both the axi_clk and the core_clk logic are out of reset, so the AXI master needs
+  only to wait for ready. An access in progress when ``axi_rst_n`` is asserted is lost, so the master is reset with
+  the slave.
+- A link whose ``rx_clk`` stops delivers no frames and is reported late. The other links are not held up.
 
 Scan
 ----
 
-The block has two modes, ``func`` and ``shift``, set by ``scan_mode`` and ``scan_en`` as in the specification
-(Clocks and modes). It has 48 chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. Chains 8i to 8i+7 run through
-``u_link<i>`` and chains 32 to 47 through the top's own flops. The chain lengths are in the specification (Scan). The
-chains are stitched by location in the flow, so their order is the one in the routed netlist.
+The block has two timed modes, ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). With ``scan_mode`` 1
+and ``scan_en`` 0 every flop captures its functional input on ``scan_clk``, which is the capture state of a scan test
+and is not timed. In ``shift`` every flop runs on ``scan_clk`` through its domain's clock mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Chains
+     - Level
+     - Domain in ``func``
+     - Flops per chain
+   * - 8i and 8i+1
+     - ``u_link<i>``
+     - ``rx_clk<i>``
+     - 452 and 453
+   * - 8i+2 to 8i+7
+     - ``u_link<i>``
+     - ``core_clk``
+     - 560 or 561
+   * - 32 to 46
+     - ``tfb_top``
+     - ``core_clk``
+     - 657 or 658
+   * - 47
+     - ``tfb_top``
+     - ``axi_clk``
+     - 86
+
+The chains are stitched by location after placement, so their order is the one in the routed netlists, and their
+lengths are those of ``build/tfb_link/scan_chains.txt`` and ``build/tfb_top/scan_chains.txt``. A full load takes 658
+shifts, 26.3 us at 25 MHz. Run ``top_scan_flush_3`` shifted patterns through all 48 chains of the final netlists
+without a failure.
 
 Power
 -----
 
-- The block has one supply net, ``VDD``, and one ground, ``VSS``. The macros' ``VDDARRAY`` is joined to ``VDD``
-  inside.
-- Its supply pins are the TopMetal2 straps of its mesh. The mesh covers TopMetal1 and TopMetal2 over the whole block,
-  so chip signals are not routed across it.
-- The static drop of 3% per rail is counted from our supply pins and shared out between the two levels inside
-  (specification, Power). The drop of the chip's grid up to our pins is outside this share.
+- The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAMs' ``VDDARRAY`` is joined to ``VDD`` inside.
+- The supply pins are the TopMetal2 straps of the block's mesh, 29 for ``VDD`` and 29 for ``VSS``, each 4 um wide and
+  running the whole width of the block, one every 75.6 um for each net. The mesh covers TopMetal1 and TopMetal2 over
+  the whole block, so no chip signal can cross it.
+- Sign-off takes the supply at the west and east ends of these straps (``[power] sources`` in
+  ``signoff/tfb_top.toml``, 58 points for each net, from ``scripts/power_sources.tcl``). The chip's ring or straps
+  must therefore meet every strap at both edges.
+- The specification's static drop of 3% per rail is shared between the levels, since their drops add. The top has
+  2.0%, from its supply pins to the partition pins and to its own cells. Each partition has 1.0%, from its Metal5
+  pins. The chip's own drop up to our pins is outside this 3%.
 
-Partition placed four times
----------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
 
-``tfb_link`` is hardened once and placed as ``u_link0`` to ``u_link3`` with the same GDS, LEF and Liberty. No
-instance overrides a parameter, so ``FIFO_DEPTH`` is the default in the RTL for all four. The top's views already
-contain the four copies, and chip integration places only ``tfb_top``.
+   * - Level
+     - Share
+     - Static drop
+     - Run
+   * - ``tfb_top``
+     - 2.0%
+     - 0.687% (8.2 mV)
+     - ``top_signoff_6``
+   * - ``tfb_link``
+     - 1.0%
+     - 0.044% (0.53 mV), with every Metal5 pin fed, so a lower bound
+     - ``tfb_link_signoff_2``
 
-out_ready
----------
+Both drops come from the power of the bench's workload, 176.7 mW for the top with its partitions and 16.7 mW for one
+partition. Current density against the technology LEF's DC limits is 0.916 of the limit at the top and 0.143 in
+the partition (``make em-check``, run ``top_sta_4``).
 
-The output stream is a valid and ready handshake in which a beat is taken at the edge where ``out_valid`` and
-``out_ready`` are both high.
+What is not signed off
+----------------------
 
-- ``out_data``, ``out_valid`` and ``out_last`` come from flops. While ``out_valid`` is high they change only right
-  after an edge where the beat was taken. None of them depends on ``out_ready`` within a cycle.
-- ``out_ready`` may change in any cycle and need not wait for ``out_valid``.
-- ``out_ready`` decides the next beat in the same cycle, so it enters the block late and its path inside is the
-  tightest of the block. The receiver must drive it from a flop and meet its arrival budget of the specification
-  (Budgets, Timing).
-- While ``out_ready`` stays low the block keeps taking link data, and links whose frames overflow are dropped whole
-  from their timeframes.
+The design is signed off when one whole run gives SIGNOFF PASS at both levels and our own checks pass. That has not
+happened. These checks miss or were not done, each with the run that shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Check
+     - Figure
+     - Run
+   * - top setup, ``func``, slow corner
+     - -0.991 ns over 163 endpoints (TNS -93.11 ns), all from ``u_link3/wr_last``, whose output buffer in the partition
+       is a ``buf_1`` far from its pin. Flat timing of both levels reads -1.336 ns
+     - ``top_signoff_6``, ``top_sta_4``
+   * - top slew and capacitance
+     - 26 pins over the slew limit at slow (23 are SRAM data inputs of group 1, worst 0.851 ns against 0.595 ns), 4 at
+       typical, 2 at fast, and 2 fanout buffers over their capacitance limit, in both modes
+     - ``top_signoff_6``
+   * - ``core_clk`` skew and insertion across both levels
+     - 1.519 ns and 5.127 ns at slow against 0.8 ns and 5.1 ns (met at fast with 0.695 ns and 2.160 ns)
+     - ``top_sta_4``, ``handoff_1``
+   * - top placement against its 5% target
+     - -0.717 ns at slow with ideal clocks
+     - ``top_place_10``
+   * - partition utilization
+     - 65.1% in the 840.96 x 790.02 um outline against 62%, which gives 840.96 x 752.22 um
+     - ``tfb_link_rebuild``
+   * - crossings between the top's registers and the partitions' pins
+     - listed under scheme ``other`` in ``func``, since one view serves both modes. Sign-off takes them on their reason
+       and does not verify them
+     - ``top_signoff_6``
+   * - four-state reset simulation
+     - runs on the RTL flattened by Yosys. On the mapped netlists gate-level X pessimism leaves outputs unknown
+     - own check
+   * - metal density
+     - not checked by sign-off's DRC decks
+     - ``top_signoff_6``
+   * - timing views against flat timing
+     - the top's Liberty was not compared with flat timing of its netlist, and the views use the kit's cell Liberty
+       0.1.4 where sign-off reads 0.1.3
+     - ``handoff_1``
+   * - typical corner in the reports
+     - the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only
+     - ``handoff_1``
+
+The first two rows are on the pending list (``signoff/pending``). The partition's output buffers at drive 8 met the
+top's setup at slow by 0.022 ns in a trial (``link_trial_1``), with one hold miss of 0.133 ns at fast at a partition
+scan input, and are not in the flow yet. Every other check of both sign-off runs passes.
 
 Names that must not change
 --------------------------
@@ -160,19 +447,21 @@ Rebuilding
 ----------
 
 The repository builds from its own checkout with the installed tools and the IHP SG13G2 PDK. Build products go under
-build/.
+``build/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - Target
      - Builds
+   * - ``make handoff``
+     - every stage of both levels, then the hand-off above in ``build/handoff``. ``HANDOFF_RUN``, ``tfb_top_RUN`` and
+       ``tfb_link_RUN`` name the runs in the manifest, and ``TOP_SIGNOFF`` and ``LINK_SIGNOFF`` name the sign-off
+       folders whose extraction is taken
    * - ``make signoff``
      - both levels from a clean checkout to GDS, the partition first, then the sign-off command and our own scripts
-       on each level. It takes hours.
-   * - ``make views``
-     - the hand-off views above from the routed databases
+       on each level. It takes hours
    * - ``make ci``
      - the checks that run on every landing, in about 20 minutes (see the `Test plan <test_plan.rst>`__)
    * - ``make model``

@@ -45,8 +45,10 @@ handoff: $(HANDOFF_FILES) handoff-reports
 	$(PYTHON) flow/lib/manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) $(if $(HANDOFF_AS_FOUND),--as-found) \
 	    --signoff $(LINK_SIGNOFF) --signoff $(TOP_SIGNOFF) \
 	    $(foreach level,tfb_link tfb_top,$(if $($(level)_RUN),--level-run $(level)=$($(level)_RUN)) \
-	        --copy $(level)/$(level).gds=build/$(level)/6_final.gds --copy $(level)/$(level).v=$(call handoff_netlist,$(level)) \
-	        $(foreach corner,$(HANDOFF_CORNERS),--copy $(level)/$(level)_$(corner).spef=$(call handoff_spef,$(level),$(corner)))) \
+	        --copy $(level)/$(level).gds=build/$(level)/6_final.gds \
+	        --copy $(level)/$(level).v=$(call handoff_netlist,$(level)) \
+	        $(foreach corner,$(HANDOFF_CORNERS),\
+	            --copy $(level)/$(level)_$(corner).spef=$(call handoff_spef,$(level),$(corner)))) \
 	    $(foreach file,tfb_link.lef $(notdir $(HANDOFF_LINK_LIBS)),--copy tfb_link/$(file)=$(TOP_LINK_VIEWS)/$(file)) \
 	    --made "*.sdc=flow/lib/views.tcl, write_sdc after the slow corner's extraction" \
 	    --made "tfb_top/tfb_top.lef=flow/lib/views.tcl, functional mode at slow" \

@@ -111,3 +111,4 @@ link_trial_1,tfb_link trial with output buffers at drive 8 (partition final repo
 link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
 top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,
+handoff_1,tfb_top and tfb_link hand-off of top_eco_10 and tfb_link_rebuild (make handoff as found; own STA of the hand-off files in func at slow with the platform cell Liberty),handoff,-0.991,-93.107,0.179,,,,,

@@ -133,7 +133,8 @@ def main():
         digest = sha256(database)
         judged = judged_by(database, digest, runs)
         verdicts = ", ".join(f"{entry['folder']} (SIGNOFF {entry['verdict']}, {entry['date']})" for entry in judged)
-        print(f"  {database}  sha256 {digest[:12]}  made {stamp(database)}  {verdicts or 'judged by no sign-off run given'}")
+        verdicts = verdicts or "judged by no sign-off run given"
+        print(f"  {database}  sha256 {digest[:12]}  made {stamp(database)}  {verdicts}")
     print()
 
     # REPORTS

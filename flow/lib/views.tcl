@@ -49,7 +49,12 @@ if {[info exists ::env(VIEW_SDC)]} {
         foreach port [all_inputs -no_clocks] {
             dict set data_inputs [get_full_name $port] 1
         }
-        set ports [lmap port [lindex $args end] {expr {[dict exists $data_inputs [get_full_name $port]] ? $port : [continue]}}]
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[dict exists $data_inputs [get_full_name $port]]} {
+                lappend ports $port
+            }
+        }
         if {[llength $ports]} {
             set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
         }

@@ -1,0 +1,99 @@
+Hand-off views
+==============
+
+``make handoff`` writes the hand-off of both levels into ``build/handoff`` (Integration notes, Hand-off). Run
+``handoff_1`` took the final databases as found (``HANDOFF_AS_FOUND=1``): the top of ``top_eco_10`` with sign-off's
+extraction and netlist of ``top_signoff_6``, and the partition of ``tfb_link_rebuild`` with those of
+``tfb_link_signoff_2``. It ran at commit ac965b3 with two threads and took 12 min 10 s. The six Liberty sessions of the
+top took about 6 minutes and the two reports about 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Size
+   * - ``tfb_top``: GDS, LEF, netlist
+     - 118.0 MB, 120 kB, 10.7 MB
+   * - ``tfb_top``: Liberty, 2 modes x 3 corners
+     - 567 kB each
+   * - ``tfb_top``: SPEF, 3 corners
+     - 86.5 MB each
+   * - ``tfb_top``: SDC ``func``, ``shift``
+     - 305 kB, 1.93 MB
+   * - ``tfb_link``: GDS, LEF, netlist
+     - 20.8 MB, 62 kB, 2.6 MB
+   * - ``tfb_link``: Liberty and SPEF, 3 corners
+     - 686 kB and 19.1 MB each
+   * - ``tfb_link``: SDC ``func``, ``shift``
+     - 220 kB, 394 kB
+   * - clock-tree and Gray-bus reports, ``slow`` and ``fast``
+     - 2.5 to 5.6 kB each
+
+The reports are the same, line for line below their headers, as those of ``top_sta_4``: ``FAIL clocks slow:
+core_clk skew 1.519 ns; core_clk insertion 5.127 ns``, and a pass at fast and of every Gray bus.
+
+Stale sign-off folder
+---------------------
+
+The first attempt (``handoff_0``) read the top's extraction from ``build/signoff/tfb_top``, the folder that
+``make signoff`` writes, which held a sign-off run of an earlier layout::
+
+   handoff: build/signoff/tfb_top extracted another database than build/tfb_top/6_final.odb
+
+The top's views would have been written on the parasitics of another layout. The hand-off now compares sign-off's layout
+with the final database and stops on a difference (``make handoff-fails`` points the top at the partition's sign-off
+folder). ``handoff_1`` names ``TOP_SIGNOFF=build/signoff/top_signoff_6``.
+
+Order of constraints and parasitics
+-----------------------------------
+
+``flow/lib/views.tcl`` now also writes the SDC, and sign-off reads the SPEF before the SDC, so that the reference
+registers of the port delays are chosen on the extracted clock arrival. Read in that order for the timing view, the
+partition's output arcs came out 0.09 ns slow at every load (``evt_crc`` 2.125 ns at 1 fF against 2.034 ns). A check
+in OpenSTA showed why: once the SPEF is read first, a later ``set_load`` is not seen, so the SDC's 20 fF stayed on each
+output net under the loads that ``write_timing_model`` steps through::
+
+   SPEF, SDC, set_load 0.001:  0.142    0.896    0.714    2.613 ^ output72/X (sg13g2_buf_1)
+   SDC, SPEF, set_load 0.001:  0.123    0.777    0.637    2.536 ^ output72/X (sg13g2_buf_1)
+
+The timing views keep the old order (SDC, then SPEF) and the written SDC takes sign-off's. The partition's Liberty
+from the script is the same, byte for byte, as before the change.
+
+Clock drivers
+-------------
+
+The top's SDC drives every input through ``sg13g2_buf_4``, its clock ports too, and ``set_drive 0`` on a port does not
+take a driving cell away: the partition's Liberty with it was the same as with the driver, whose arcs differ by up to
+0.21 ns from those without it. ``flow/lib/views.tcl`` therefore gives a driving cell only to the inputs that are not
+clock sources while it reads the SDC for a timing view.
+
+Timing of the hand-off files
+----------------------------
+
+The hand-off was read back in OpenSTA as a timing run of the block would read it: the cell, SRAM and partition
+Liberty of the slow corner, ``tfb_top.v``, ``tfb_top_slow.spef`` and ``tfb_top_<mode>.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell Liberty
+     - ``func`` setup, TNS, hold
+     - ``shift`` setup
+   * - the flow platform's (revision 0.1.3), as sign-off reads it
+     - -0.991 ns, -93.107 ns, +0.179 ns
+     - +24.322 ns
+   * - the kit's in ``$PDK_ROOT`` (revision 0.1.4)
+     - -1.158 ns, -118.641 ns, +0.138 ns
+     -
+
+With the platform's Liberty the written SDC, netlist and SPEF give sign-off's figures of ``top_signoff_6``. The source
+SDC in ``sdc/`` gives -1.158 ns with the kit's Liberty as well, so the difference is the cell Liberty alone. The flow
+and every timing view read the kit's revision, sign-off the platform's. The worst path (``u_link3/wr_last`` into the
+descriptor queue of link 3) arrives 0.146 ns later with the newer revision.
+
+What was not checked
+--------------------
+
+- The top's Liberty was not compared with flat timing of its netlist.
+- The typical corner has views and SPEF, but the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only.
+- The run took the databases as found, so the manifest names no commit for the files copied from them.
