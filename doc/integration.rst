@@ -421,8 +421,13 @@ happened. These checks miss or were not done, each with the run that shows it:
      - the top's Liberty was not compared with flat timing of its netlist, and the views use the kit's cell Liberty
        0.1.4 where sign-off reads 0.1.3
      - ``handoff_1``
-   * - typical corner in the reports
-     - the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only
+   * - typical corner and ``scan_clk`` in the reports
+     - the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only, and the clock-tree report leaves out
+       ``scan_clk``
+     - ``handoff_1``
+   * - reference registers of the port delays
+     - chosen once at slow with the kit's cell Liberty. Sign-off chooses again at each corner with its own, and its
+       ``core_clk`` register differs from ours at every corner
      - ``handoff_1``
 
 The first two rows are on the pending list (``signoff/pending``). The partition's output buffers at drive 8 met the

@@ -4,8 +4,9 @@ Hand-off views
 ``make handoff`` writes the hand-off of both levels into ``build/handoff`` (Integration notes, Hand-off). Run
 ``handoff_1`` took the final databases as found (``HANDOFF_AS_FOUND=1``): the top of ``top_eco_10`` with sign-off's
 extraction and netlist of ``top_signoff_6``, and the partition of ``tfb_link_rebuild`` with those of
-``tfb_link_signoff_2``. It ran at commit ac965b3 with two threads and took 12 min 10 s. The six Liberty sessions of the
-top took about 6 minutes and the two reports about 4.
+``tfb_link_signoff_2``. It ran at commit 8110925 with two threads and took 11 min 22 s. The six Liberty sessions of the
+top took about 6 minutes and the two reports about 4. An earlier run of the same files at commit ac965b3, before long
+lines were wrapped, gave the same digest for every file.
 
 .. list-table::
    :header-rows: 1
@@ -95,5 +96,9 @@ What was not checked
 --------------------
 
 - The top's Liberty was not compared with flat timing of its netlist.
-- The typical corner has views and SPEF, but the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only.
+- The typical corner has views and SPEF, but the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only, and
+  the clock-tree report leaves out ``scan_clk``.
+- Sign-off chooses the reference register of the port delays again at each corner, and with its own cell Liberty.
+  Its ``core_clk`` register at slow (in ``u_core.g_group[1]``) is not the one of our SDC, and at typical and fast it
+  takes others again. The SDC of the hand-off keeps the slow corner's choice for every corner.
 - The run took the databases as found, so the manifest names no commit for the files copied from them.
