@@ -116,3 +116,4 @@ top_units_1,tfb_top cells by module with the hierarchy kept (make unit-cells) on
 top_units_2,tfb_top cells by module with the hierarchy kept after the slot base and AXI slave changes: 34157 logic cells,synth,,,,,,877024,57162,12632
 top_synth_count,tfb_top flat synthesis after the slot base and AXI slave changes: 28414 logic cells (28979 before),synth,,,,,,831491,51018,12454
 top_count_1,tfb_top RTL with the slot base and AXI slave changes: design/bench/mutants/coverage pass (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
+handoff_1,tfb_top and tfb_link hand-off of top_eco_10 and tfb_link_rebuild (make handoff as found; own STA of the hand-off files in func at slow with the platform cell Liberty),handoff,-0.991,-93.107,0.179,,,,,
