@@ -16,19 +16,20 @@ The page write port and the status outputs leave the partition from flops, and t
 top's flops. The plan keeps a flop and an output buffer near each output pin, so that the partition needs little of the
 period there, while the top has to carry ``wr_*`` up to about 3.1 mm to its write steering and through a 4:1 mux into
 the macro input register (the specification, Budgets). We therefore give most of the period to the top on the outputs.
-The partition's placement keeps that plan by script (``flow/tfb_link/place_pre.tcl``). Before global placement,
-each output's buffer is sized for the top's load and placed under its pin in the four rows below the north edge, and
-the flop that launches the output stands in the rows below them, in the order of the pins along x. The control
-outputs of the write port and ``wr_orbit`` and ``wr_flags``, which fan out to seven loads in the top, get drive 8,
-and the data bits and events, with one to three loads, drive 4. The input buffers of ``wr_gnt``, ``cfg_enable`` and
+The partition's placement keeps that plan by script (``flow/tfb_link/place_pre.tcl``). Before global placement, each
+output's buffer is sized for the top's load and placed under its pin in the four rows below the north edge, and the
+flop that launches the output stands in the rows below them, in the order of the pins along x. The control outputs
+of the write port and ``wr_orbit`` and ``wr_flags``, which fan out to seven loads in the top, get drive 8, and the
+data bits and events, with one to three loads, drive 4. The input buffers of ``wr_gnt``, ``cfg_enable`` and
 ``core_rst_sync_n`` stand at their pins, and an input's first flops join the band when they are eight or fewer. The
-output flops of ``wr_gnt``'s page writer are those of the write port, so its enable tree stays in the band. Two kinds
-of cells stay out of the band: the second stage of the lock synchronizer behind ``stat_lock``, which stays beside its
-first stage, and the scan outputs, whose buffers the scan stitch places at each chain's last flop. All of these cells
-are FIRM, and the output buffers dont-touch. Before this, placement left the drive-1 buffers of ``buffer_ports`` away from
-their pins (299 of 304 more than 100 um, ``wr_last``'s 787 um with 0.2 pF of route inside the partition), and the
-top missed setup behind ``u_link3/wr_last`` (run record top_closure, Whole sign-off run of the second ECO round). Our
-placed-design check bounds the distance from each pin to its buffer at 25 um and to its flop at 100 um.
+output flops of ``wr_gnt``'s page writer are those of the write port, so its enable tree stays in the band. Two
+kinds of cells stay out of the band: the second stage of the lock synchronizer behind ``stat_lock``, which stays
+beside its first stage, and the scan outputs, whose buffers the scan stitch places at each chain's last flop. All of
+these cells are FIRM, and the output buffers dont-touch. Before this, placement left the drive-1 buffers of
+``buffer_ports`` away from their pins (299 of 304 more than 100 um, ``wr_last``'s 787 um with 0.2 pF of route inside
+the partition), and the top missed setup behind ``u_link3/wr_last`` (run record top_closure, Whole sign-off run of
+the second ECO round). Our placed-design check bounds the distance from each pin to its buffer at 25 um and to its
+flop at 100 um.
 
 On the inputs
 the partition needs the larger share, because ``wr_gnt`` enables about 300 output flops and ``core_rst_sync_n`` reaches

@@ -166,6 +166,24 @@ close it.
      - Severity
      - Fix
      - Covered by
+   * - C1
+     - The partition was 840.96 x 790.02 um (664,375 um2), while 62% of its placed cell area of 384,384 um2 gives
+       840.96 x 752.22 um (632,587 um2).
+     - high
+     - The partition is built in 840.96 x 752.22 um, 199 rows with the same width and pin plan along x, the core
+       derived from the margins by the floorplan script; the top's floorplan follows its abstract (Specification,
+       RTL freeze).
+     - the partition's whole sign-off run with the die-area goal (tfb_link_signoff_3), and its utilization from the
+       placed-design check
+   * - C2
+     - 299 of the partition's 304 output buffers stood more than 100 um from their pins. ``wr_last`` left through a
+       buf_1 driving 0.2 pF, and the top missed setup by 0.991 ns over 163 endpoints behind it (top_signoff_6).
+     - high
+     - Output buffers sized for the top's load, placed by query under their pins, launch flops in the rows below,
+       the control inputs' buffers at their pins, all FIRM (Budgets, Port budgets). The placed-design check bounds
+       the distances at 25 um and 100 um.
+     - the placed-design check (``make check-placed``, and ``make check-placed-fails`` on a buffer 450 um from its
+       pin), the partition's output delays at slow in tfb_link_signoff_3, and the top's setup at slow
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served

@@ -16,7 +16,7 @@ report_stage 5_global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
