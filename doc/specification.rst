@@ -730,21 +730,32 @@ Clock trees
 ~~~~~~~~~~~
 
 - ``core_clk`` has an insertion of at most 5.1 ns at any flop or macro and a skew of at most 0.8 ns across both
-  levels. A placed and repeated trunk on Metal4 and Metal5 runs from the east pin to the middle of the control band
-  and is then balanced east and west, which gives about 3.5 ns at the far partition's flops. The flow's default
-  buffer spacing would reach about 5 ns.
-- The 0.8 ns skew is shared out. The macros are clocked about 0.4 ns ahead of their registers, which helps their hold
-  and the read path, and the other 0.4 ns covers the spread of every flop in both levels, the match at the partition
-  pins included.
+  levels. The top's tree is built by script from the placed database (``flow/tfb_top/clock.tcl``), and the tree
+  builder buffers only scan_clk. Every top register is the same number of cells from the clock mux:
+
+  - A repeated trunk runs from the east pin to the clock mux in the middle of the control band.
+  - From the mux, one trunk runs to the middle of each band of the top's own cells, the control band counted as
+    three bands of 140 um. Each has three buffers and 963 um of wire, the shorter ones with a detour in the control
+    band.
+  - Each band tap splits in two along its band, three times, into eight columns of 459 um, with mirror-image
+    branches.
+  - Below each column tap come two levels of branch buffers and then a group: a clock gate, or a pair buffer in its
+    place for free registers, a group buffer, and leaf buffers of at most 8 registers. A group holds at most 64
+    registers within 200 um, so a gate with more, or with registers in more than one column or band, is cloned.
+- The 0.8 ns skew is shared out. The macros take core_clk from their column tap through two branch buffers and a
+  leaf buffer, two cells fewer than a register, which clocks them about 0.3 ns ahead of their registers for their
+  hold and the read path. The other 0.5 ns covers the spread of every flop in both levels.
+- The partitions take core_clk from the end of the east trunk, ahead of the mux, through an H of their own whose
+  four legs are alike. The clock stage reads the partition's insertion from its timing view (midway between its min
+  and max clock tree paths at slow) and puts delay buffers at the H's root, or behind both muxes, until the
+  partitions' flops meet the mean of the top's flops.
 - ``rx_clk<i>`` has a skew of at most 0.5 ns and an insertion of at most 2.7 ns from the partition pin. We plan
   1.8 ns, the value that the link-input budget above assumes.
-- ``axi_clk`` is balanced with core_clk, because paths between them are timed both ways.
+- ``axi_clk`` has as many cells from its mux as core_clk, and delay buffers behind its mux meet the mean of the
+  core_clk flops, because paths between them are timed both ways.
 - ``scan_clk`` reaches the top's flops through the clock muxes and the core_clk and axi_clk trees, and each
   partition at its ``scan_clk`` pin. The partitions' branches are delayed to the mean arrival at the top's flops,
   from which the scan ports' budgets count.
-- A clock gate whose registers lie in more than one band between SRAM rows, or spread over more than 600 um, is
-  cloned once for each quarter of the width and each band that its registers occupy, so that no gated tree crosses
-  a macro row.
 
 Models
 ------

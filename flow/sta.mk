@@ -22,11 +22,15 @@ FLAT_TREE ?= $(if $(call has_tree,$(LINK_ODB)),$(if $(call has_tree,$(TOP_ODB)),
 # NETLISTS AND PARASITICS
 # A level is read from sign-off's netlist and parasitics once sign-off has extracted it, from the flow's final netlist
 # and parasitics (one nominal extraction for both corners) once it is routed, and before that from a netlist written
-# from its database, without parasitics. The netlist always comes with its SPEF, so that the names match.
+# from its database, with the clock stage's estimates or without parasitics. The netlist always comes with its SPEF,
+# so that the names match.
 signoff_spef = $(wildcard $(2)/parasitics/$(SIGNOFF_CORNER_$(1)).spef)
 flow_final = $(if $(filter build/$(1)/6_final.odb,$(2)),$(wildcard build/$(1)/6_final.v),)
 level_netlist = $(if $(call signoff_spef,slow,$(3)),$(3)/layout/final.v,$(or $(call flow_final,$(1),$(2)),$(STA_DIR)/views/$(1).v))
-level_spef = $(or $(call signoff_spef,$(4),$(3)),$(if $(call flow_final,$(1),$(2)),$(wildcard build/$(1)/6_final.spef)))
+level_spef = $(or $(call signoff_spef,$(4),$(3)),$(if $(call flow_final,$(1),$(2)),$(wildcard build/$(1)/6_final.spef)),$(call tree_spef,$(1),$(2),$(4)))
+
+# The clock tree stage writes its placement estimates of each corner, which stand in for a SPEF until routing.
+tree_spef = $(if $(filter build/$(1)/4_cts.odb,$(2)),$(wildcard build/$(1)/4_cts_$(3).spef))
 
 LINK_NETLIST ?= $(call level_netlist,tfb_link,$(LINK_ODB),$(LINK_SIGNOFF))
 TOP_NETLIST ?= $(call level_netlist,tfb_top,$(TOP_ODB),$(TOP_SIGNOFF))

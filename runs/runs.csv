@@ -111,3 +111,7 @@ link_trial_1,tfb_link trial with output buffers at drive 8 (partition final repo
 link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
 top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,
+top_cts_12,tfb_top designed core_clk tree on top_place_10 (bands and columns by query; 12 cells below the mux; estimates at sign-off's RC corners),cts,0.122,0.000,0.087,,,5753518,73757,
+top_clock_1,tfb_top flat clock report of top_cts_11 with its placement estimates (core_clk skew 1.121 ns slow FAIL; 0.631 ns fast),sta,,,,,,,,
+top_cts_13,tfb_top top_cts_12 with the clock stage's nets apart from their buffers' names (same tree),cts,0.122,0.000,0.087,,,5753518,73757,
+top_clock_2,tfb_top flat clock report of top_cts_13 with its placement estimates (core_clk skew 0.497 ns slow; 0.251 ns fast; PASS),sta,,,,,,,,

@@ -32,3 +32,6 @@ check_constraints
 check_supplies
 report_stage 4_cts
 save_stage $::env(STAGE_OUTPUT)
+
+# The placement estimates of each corner as SPEF (4_cts_slow.spef, 4_cts_fast.spef), for the flat checks on the tree
+estimate_parasitics -placement -spef_file $build_dir/4_cts.spef

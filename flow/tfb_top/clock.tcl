@@ -1,7 +1,7 @@
 set chip [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# LOCATIONS AND BUFFERS
+# LOCATIONS AND NETS
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
@@ -16,13 +16,32 @@ proc pin_location {iterm} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc signal_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The net that drives a pin.
+proc driving_net {pin} {
+    return [[[ord::get_db_block] findITerm $pin] getNet]
+}
+
 # Inserts a buffer in front of the loads and returns the net that it drives. insert_buffer appends a number to the
-# names that it is given.
+# names that it is given. The net's name ends in _net, since a netlist can't hold a wire and an instance of one name
+# and the SPEF reader then misses the net's pins.
 proc buffer_loads {net loads cell name x y} {
     set load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}]
     set net_option [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
     set buffer [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $load_pins -location [list $x $y] \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_net]
     set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -30,10 +49,6 @@ proc buffer_loads {net loads cell name x y} {
         }
     }
     error "clock: buffer $name has no output net"
-}
-
-proc signal_loads {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
 # A chain of equally spaced buffers from (x1, y1) to (x2, y2), the last one at the far end. Returns the net behind it.
@@ -47,273 +62,248 @@ proc buffer_chain {net loads cell name count x1 y1 x2 y2} {
     return $net
 }
 
-# ARRIVALS
-# Insertion delay of a partition clock pin at the slow corner, the middle of its view's clock tree paths.
-proc view_insertion {{clock_pin core_clk}} {
-    foreach lib [regexp -all -inline {\S+} $::env(MACRO_LIBS_SLOW)] {
-        if {![string match *tfb_link* [file tail $lib]]} {
-            continue
-        }
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set pattern [string cat {pin\("} $clock_pin {"\) \{}]
-        append pattern {.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
-        append pattern {.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
-        if {[regexp $pattern $text -> early late]} {
-            return [expr {($early + $late) / 2}]
-        }
-    }
-    return ""
-}
-
-# Clock arrivals in ns at the slow corner.
-proc arrival {pin} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
-    return [expr {1e9 * [dict get $times core_clk slow]}]
-}
-
-# The arrival of one clock at a pin, in ns at the slow corner; an error where the clock does not reach the pin.
-proc clock_arrival_at {pin clock} {
-    sta::worst_slack_cmd max
-    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
-    if {![dict exists $times $clock slow]} {
-        error "clock: $clock does not reach $pin"
-    }
-    return [expr {1e9 * [dict get $times $clock slow]}]
-}
-
-proc register_mean {clock} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    return [expr {1e9 * [dict get $means slow]}]
-}
-
-# Puts count buffers in a row in front of the pin, the first one offset from it by (dx, dy) um.
-set delay_stages 0
-proc delay_pin {pin count dx dy} {
-    set iterm [[ord::get_db_block] findITerm $pin]
-    lassign [pin_location $iterm] x y
-    set step [expr {$dy < 0 ? -3.78 : 3.78}]
-    for {set stage 0} {$stage < $count} {incr stage} {
-        buffer_loads [$iterm getNet] [list $iterm] $::clock_delay_buffer clock_delay_[incr ::delay_stages] \
-            [expr {$x + $dx}] [expr {$y + $dy + $step * $stage}]
-    }
-}
-
-# Rounds down, so that a branch lands at most half a stage past its target. The next round adds what is missing.
-proc stages_for {gap} {
-    if {$gap < 0.5 * $::clock_delay_step} {
-        return 0
-    }
-    return [expr {max(1, int($gap / $::clock_delay_step))}]
-}
-
-proc register_arrivals {clock} {
-    set found {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-        dict set found [sta::sta_to_db_inst [$pin instance]] [expr {1e9 * [dict get $corners slow]}]
-    }
-    return $found
-}
-
-# The registers below a clock net, through buffers and clock gates.
-proc registers_below {net arrivals} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[dict exists $arrivals $inst]} {
-                lappend found $inst
-                continue
-            }
-            if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc trim_tree {clock window} {
+# TREE CELLS
+# A clock cell at (x, y) um whose input joins the net input and whose output drives a new clock net NAME_net. The
+# loads are moved onto that net afterwards.
+proc clock_cell {master name x y input} {
     set chip [ord::get_db_block]
-    sta::worst_slack_cmd max
-    set arrivals [register_arrivals $clock]
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    set removed 0
-    set gained [dict create]
-    set padding {}
-    foreach inst [$chip getInsts] {
-        if {[string match delaybuf_* [$inst getName]]} {
-            set early [arrival [[$inst findITerm A] getName]]
-            lappend padding [list $inst $early [expr {[arrival [[$inst findITerm X] getName]] - $early}]]
+    set inst [odb::dbInst_create $chip [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $chip ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
         }
     }
-    foreach entry [lsort -real -index 1 $padding] {
-        lassign $entry inst early delay
-        set input [$inst findITerm A]
-        set output [$inst findITerm X]
-        set below [registers_below [$output getNet] $arrivals]
-        if {![llength $below]} {
-            continue
-        }
-        set times [lmap reg $below {
-            expr {[dict get $arrivals $reg] - ([dict exists $gained $reg] ? [dict get $gained $reg] : 0)}
-        }]
-        if {[tcl::mathfunc::min {*}$times] - $delay < $mean - $window} {
-            continue
-        }
-        set upstream [$input getNet]
-        set loads [signal_loads [$output getNet]]
-        if {[llength [signal_loads $upstream]] - 1 + [llength $loads] > $::clock_cluster_size} {
-            continue
-        }
-        set downstream [$output getNet]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $upstream
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $downstream
-        foreach reg $below {
-            dict set gained $reg [expr {([dict exists $gained $reg] ? [dict get $gained $reg] : 0) + $delay}]
-        }
-        incr removed
+    place_cell $inst $x $y
+    return $net
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation [expr {round($x * $::micron)}] [expr {round($y * $::micron)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc move_loads {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
     }
-    puts [format "clock: %d delay buffers taken out of the %s tree, mean %.3f ns" $removed $clock $mean]
 }
 
-# The net that drives a pin.
-proc driving_net {pin} {
-    return [[[ord::get_db_block] findITerm $pin] getNet]
+# Buffers in series on the net, one at each site. Returns the net behind the last one.
+proc clock_chain {net name sites} {
+    set stage 0
+    foreach site $sites {
+        set net [clock_cell $::clock_trunk_buffer ${name}_[incr stage] {*}$site $net]
+    }
+    return $net
 }
 
-# THE CONTROL BAND
-# Both trunks end in the middle of the control band, half way between the partitions' north edge and the G0 row.
-set link_top 0
-set macro_bottom [[$chip getDieArea] yMax]
-set links {}
-set srams {}
+proc centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [pin_location $pin] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# Splits pins into count groups of equal size by cutting across the longer side of their box, again and again.
+proc split_pins {pins count} {
+    if {$count <= 1 || [llength $pins] <= 1} {
+        return [list $pins]
+    }
+    set located [lmap pin $pins {list $pin {*}[pin_location $pin]}]
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap entry [lsort -real -index $axis $located] {lindex $entry 0}]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * $first / double($count)))}]
+    return [concat [split_pins [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_pins [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Splits pins into parts of at most size pins each, and splits a part again while its box is more than span um
+# across (width plus height).
+proc compact_parts {pins size span} {
+    set parts {}
+    foreach part [split_pins $pins [expr {int(ceil([llength $pins] / double($size)))}]] {
+        set xs [lmap pin $part {lindex [pin_location $pin] 0}]
+        set ys [lmap pin $part {lindex [pin_location $pin] 1}]
+        if {[llength $part] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+            foreach half [split_pins $part 2] {
+                lappend parts {*}[compact_parts $half $size $span]
+            }
+        } else {
+            lappend parts $part
+        }
+    }
+    return $parts
+}
+
+# BANDS
+# The top's own cells sit in bands across the die between the partitions and the macro rows: a band is a gap of at
+# least 50 um between the y extents of the blocks. Each sink belongs to the nearest band, and a cell of the tree that
+# would fall in a macro row moves to the nearest band edge, outside the macros' 10 um halos.
+set blocks {}
 foreach inst [$chip getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] eq "tfb_link"} {
-        set link_top [expr {max($link_top, [[$inst getBBox] yMax])}]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocks [list [microns [$box yMin]] [microns [$box yMax]]]
+    }
+}
+set core [$chip getCoreArea]
+set core_left [microns [$core xMin]]
+set core_width [microns [$core dx]]
+set centre_x [expr {$core_left + $core_width / 2}]
+set bands {}
+set edge [microns [$core yMin]]
+foreach block [concat [lsort -real -index 0 $blocks] [list [list [microns [$core yMax]] {}]]] {
+    lassign $block bottom top
+    if {$bottom - $edge >= 50.0} {
+        lappend bands [list $edge $bottom]
+    }
+    if {$top ne "" && $top > $edge} {
+        set edge $top
+    }
+}
+
+# A band taller than clock_layer_height is cut into layers of equal height, each a band of the tree, so that the
+# branches below every column tap reach about as far as in the lowest band.
+set layers {}
+foreach band $bands {
+    lassign $band bottom top
+    set count [expr {int(ceil(($top - $bottom) / $clock_layer_height))}]
+    for {set layer 0} {$layer < $count} {incr layer} {
+        lappend layers [list [expr {$bottom + ($top - $bottom) * $layer / $count}] \
+            [expr {$bottom + ($top - $bottom) * ($layer + 1) / $count}]]
+    }
+}
+set bands $layers
+set band_margin 12.0
+foreach band $bands {
+    puts [format "clock: band from y = %.1f to %.1f um" {*}$band]
+}
+
+proc band_of {y} {
+    set best 0
+    set distance ""
+    set index 0
+    foreach band $::bands {
+        lassign $band bottom top
+        set gap [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0.0)}]
+        if {$distance eq "" || $gap < $distance} {
+            set best $index
+            set distance $gap
+        }
+        incr index
+    }
+    return $best
+}
+
+proc band_middle {band} {
+    return [expr {([lindex $::bands $band 0] + [lindex $::bands $band 1]) / 2}]
+}
+
+proc in_band {y} {
+    lassign [lindex $::bands [band_of $y]] bottom top
+    return [expr {min(max($y, $bottom + $::band_margin), $top - $::band_margin)}]
+}
+
+# BRANCH SITES
+# Buffer sites of a branch from (x1, y1) to (x2, y2): count buffers and length um of wire, the last buffer at the far
+# end. A branch shorter than length first runs out along y1, away from its end, and back, with a buffer at the turn,
+# so that every branch of one level has the same wire. The buffers share out over the way out and the way back in
+# proportion to their lengths, and the way back runs along x and then along y at equal steps.
+proc branch_sites {x1 y1 x2 y2 count length} {
+    set direct [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set detour [expr {($length - $direct) / 2}]
+    set sites {}
+    if {$detour > 1.0} {
+        set side [expr {$x2 > $x1 ? -1 : 1}]
+        if {$x1 + $side * $detour < $::core_left || $x1 + $side * $detour > $::core_left + $::core_width} {
+            set side [expr {-$side}]
+        }
+        set out [expr {max(1, min($count - 1, int(round($count * $detour / $length))))}]
+        for {set stage 1} {$stage <= $out} {incr stage} {
+            lappend sites [list [expr {$x1 + $side * $detour * $stage / $out}] [in_band $y1]]
+        }
+        set x1 [expr {$x1 + $side * $detour}]
+        incr count -$out
+    }
+    set run_x [expr {abs($x2 - $x1)}]
+    set run [expr {$run_x + abs($y2 - $y1)}]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set along [expr {$run * $stage / double($count)}]
+        if {$along <= $run_x} {
+            set x [expr {$x1 + ($x2 > $x1 ? $along : -$along)}]
+            set y $y1
+        } else {
+            set x $x2
+            set y [expr {$y1 + ($y2 > $y1 ? 1 : -1) * ($along - $run_x)}]
+        }
+        lappend sites [list $x [in_band $y]]
+    }
+    return $sites
+}
+
+proc stages {length} {
+    return [expr {max(1, int(ceil($length / $::trunk_spacing - 0.01)))}]
+}
+
+# MUXES AND SINKS
+# The muxes sit in the middle of the band that the east pins face. Everything below the core_clk mux comes off its
+# output, which then drives only the band trunks.
+lassign [port_location core_clk] core_x core_y
+set root_band [band_of $core_y]
+set root_y [band_middle $root_band]
+place_inst -name u_core_clock_mux.u_mux -location [list $centre_x [expr {$root_y + 3.78}]] -status PLACED
+place_inst -name u_axi_clock_mux.u_mux -location [list $centre_x [expr {$root_y - 3.78}]] -status PLACED
+set core_muxed [driving_net u_core_clock_mux.u_mux/X]
+set axi_muxed [driving_net u_axi_clock_mux.u_mux/X]
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gates {}
+set srams {}
+set free {}
+foreach pin [signal_loads $core_muxed] {
+    set inst [$pin getInst]
+    if {[$inst getMaster] eq $gate_master} {
+        lappend gates $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend srams $pin
+    } else {
+        lappend free $pin
+    }
+}
+set links {}
+foreach inst [$chip getInsts] {
+    if {[[$inst getMaster] getName] eq "tfb_link"} {
         regexp {u_link(\d)} [$inst getName] -> index
         dict set links $index [$inst findITerm core_clk]
-    } elseif {[$master isBlock]} {
-        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
-        lappend srams [$inst findITerm A_CLK]
     }
 }
-lassign [port_location core_clk] core_x core_y
-set centre_x [expr {[microns [[$chip getDieArea] xMax]] / 2}]
-set band_y [microns [expr {($link_top + $macro_bottom) / 2}]]
+puts "clock: [llength $free] free registers, [llength $gates] clock gates, [llength $srams] SRAMs on core_clk"
 
-# CLOCK MUXES
-place_inst -name u_core_clock_mux.u_mux -location [list $centre_x [expr {$band_y + 3.78}]] -status PLACED
-place_inst -name u_axi_clock_mux.u_mux -location [list $centre_x [expr {$band_y - 3.78}]] -status PLACED
-
-# The partitions and the SRAMs are taken off core_clk while the tree builder runs, and get their own branches
-# afterwards: its latency balancing would put them at the arrival of the top's registers, and both must be earlier.
-set core_net [[$chip findBTerm core_clk] getNet]
-foreach pin [dict values $links] {
-    $pin disconnect
-}
-foreach pin $srams {
-    $pin disconnect
-}
-
-# CLOCK GATES
-# A gate whose registers spread over more than 600 um, such as an output FIFO entry across all four lanes, or lie on
-# both sides of an SRAM row, is cloned once for each part of the die that its registers occupy: a quarter of the
-# width within one band between SRAM rows. Every clone takes the same enable, and each one sits among its own
-# registers, so no gated tree spans the die or crosses a macro row. With parts in thirds of the height, one clone
-# took registers of the G1/G2 channel and of the output band, and its leaf buffers, legalized beside the G2 row,
-# stood up to 540 um from their registers (run top_cts_5).
-set die_width [microns [[$chip getDieArea] xMax]]
-set die_height [microns [[$chip getDieArea] yMax]]
-set macro_tops [lsort -unique -real [lmap pin $srams {microns [[[$pin getInst] getBBox] yMax]}]]
-proc band_of {y} {
-    set band 0
-    foreach top $::macro_tops {
-        if {$y > $top} {
-            incr band
-        }
-    }
-    return $band
-}
-set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set clones 0
-foreach gate [$chip getInsts] {
-    if {[$gate getMaster] ne $gate_master} {
-        continue
-    }
-    set gated [[$gate findITerm GCLK] getNet]
-    set parts {}
-    set xs {}
-    set ys {}
-    set bands {}
-    foreach sink [signal_loads $gated] {
-        lassign [pin_location $sink] x y
-        lappend xs $x
-        lappend ys $y
-        set band [band_of $y]
-        dict set bands $band 1
-        dict lappend parts [list [expr {int(4 * $x / $die_width)}] $band] $sink
-    }
-    if {[dict size $parts] < 2 || ([dict size $bands] < 2 && max([tcl::mathfunc::max {*}$xs] -
-            [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) < 600)} {
-        continue
-    }
-    set part_index 0
-    dict for {part sinks} $parts {
-        set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [pin_location $sink] 0}]] / [llength $sinks]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [pin_location $sink] 1}]] / [llength $sinks]}]
-        if {$part_index == 0} {
-            set clone $gate
-        } else {
-            set clone [odb::dbInst_create $chip $gate_master [$gate getName]_part$part_index]
-            foreach pin {CLK GATE SCE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $chip [$gated getName]_part$part_index]
-            $net setSigType CLOCK
-            [$clone findITerm GCLK] connect $net
-            foreach sink $sinks {
-                $sink disconnect
-                $sink connect $net
-            }
-            incr clones
-        }
-        $clone setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-        $clone setPlacementStatus PLACED
-        incr part_index
-    }
-}
-puts "clock: $clones clock gate clones"
-
-# TRUNKS
-# core_clk and axi_clk run side by side from the east pins to the muxes, through the same number of repeaters 400 um
-# apart. The tree builder's own spacing would put about four times as many buffers on this length.
-set trunk_stages [expr {int(ceil(($core_x - $centre_x) / $trunk_spacing))}]
-set core_trunk [buffer_chain $core_net [signal_loads $core_net] $clock_trunk_buffer core_clk_trunk $trunk_stages \
-    [expr {$core_x - 20}] $core_y $centre_x $band_y]
+# EAST TRUNKS
+# core_clk and axi_clk run side by side from the east pins to the muxes, through the same number of repeaters.
+set trunk_stages [stages [expr {$core_x - $centre_x}]]
+set core_trunk [buffer_chain [[$chip findBTerm core_clk] getNet] [signal_loads [[$chip findBTerm core_clk] getNet]] \
+    $clock_trunk_buffer core_clk_trunk $trunk_stages [expr {$core_x - 20}] $core_y $centre_x $root_y]
 lassign [port_location axi_clk] axi_x axi_y
 set axi_net [[$chip findBTerm axi_clk] getNet]
 buffer_chain $axi_net [signal_loads $axi_net] $clock_trunk_buffer axi_clk_trunk $trunk_stages \
-    [expr {$axi_x - 20}] $axi_y $centre_x [expr {$band_y - 7.56}]
-puts [format "clock: trunks of %d stages from x = %.1f to %.1f um at y = %.1f um" \
-    $trunk_stages $core_x $centre_x $band_y]
+    [expr {$axi_x - 20}] $axi_y $centre_x [expr {$root_y - 7.56}]
+puts [format "clock: east trunks of %d stages from x = %.1f to %.1f um at y = %.1f um" \
+    $trunk_stages $core_x $centre_x $root_y]
 
 # PORT REPEATERS
 # Global placement puts a port's buffer beside its far end when that is a partition pin, so the port drives the
@@ -329,14 +319,6 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
-}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 proc buffer_pin {inst direction} {
     foreach iterm [$inst getITerms] {
@@ -403,195 +385,380 @@ foreach bterm [$chip getBTerms] {
 }
 puts "clock: $repeated ports with repeaters"
 
-# TREES
-# Below each mux and each clock gate, and scan_clk to the muxes and the partitions. Leaf clusters take 8 sinks, the
-# kit's fanout limit.
-estimate_parasitics -placement
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size \
-    -distance_between_buffers $clock_buffer_distance \
-    -apply_ndr none \
-    -repair_clock_nets
+# COLUMNS
+# Each band is cut into columns of equal width, as many as halving takes to make a column no wider than the trunk
+# spacing. A group is at most clock_group_size registers behind one clock gate, or free registers, in one column of
+# one band, no more than clock_group_span across. A gate whose registers lie in more than one column or band, or
+# that has more of them or spreads them wider, is cloned once for each group.
+proc column_of {x columns} {
+    return [expr {min($columns - 1, max(0, int(($x - $::core_left) / ($::core_width / $columns))))}]
+}
 
-# TREE TRIM
-# The tree builder balances the gated branches against the free ones by padding with chains of delay buffers
-# (delaybuf_*), and some branches come out well after the rest. Such a buffer is taken out where every register
-# below it stays within the spread of the mean once its delay is gone.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-trim_tree core_clk $clock_trim_window
+proc region_sinks {pins columns} {
+    set regions {}
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        dict lappend regions [list [band_of $y] [column_of $x $columns]] $pin
+    }
+    return $regions
+}
 
-# FANOUT
-# For a gated net of a few dozen registers the tree builder puts one root buffer in front of them all: 18 roots drove
-# 32 registers each against the kit's fanout limit of 8 (run top_signoff_3). Such a buffer's sinks are split by
-# place into groups of at most 8, each behind a buffer of its own at the group's centre. The trim above destroyed
-# cells, so the parasitics are estimated again first (EST-0104 otherwise).
-estimate_parasitics -placement
-set split 0
-foreach inst [$chip getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
-        continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"} {
-        continue
-    }
-    set net [$output getNet]
-    set sinks [signal_loads $net]
-    if {[llength $sinks] <= $clock_cluster_size} {
-        continue
-    }
-    # Sorted along the longer side of their box and cut into equal runs.
-    set located [lmap sink $sinks {list $sink {*}[pin_location $sink]}]
-    set xs [lmap entry $located {lindex $entry 1}]
-    set ys [lmap entry $located {lindex $entry 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set located [lsort -real -index $axis $located]
-    set groups [expr {int(ceil([llength $located] / double($clock_cluster_size)))}]
-    set size [expr {int(ceil([llength $located] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $located [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        if {![llength $members]} {
-            continue
+set columns 1
+while {$core_width / $columns > $trunk_spacing} {
+    set columns [expr {2 * $columns}]
+}
+set levels [expr {int(round(log($columns) / log(2)))}]
+puts "clock: $columns columns in each band"
+
+# GROUPS
+# A group is driven by a clock gate or, for free registers, by a buffer of the size clock_pair_buffer that stands in
+# for the gate, and then a buffer beside it, whose leaf buffers each take at most clock_cluster_size registers. So
+# every register is four cells below its column's branch buffer.
+set groups {}
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set first 1
+    dict for {region pins} [region_sinks [signal_loads $gated] $columns] {
+        foreach part [compact_parts $pins $clock_group_size $clock_group_span] {
+            if {$first} {
+                set driver $gate
+                set net $gated
+                set first 0
+            } else {
+                set driver [odb::dbInst_create $chip $gate_master [$gate getName]_part[incr clones]]
+                foreach input {CLK GATE SCE} {
+                    [$driver findITerm $input] connect [[$gate findITerm $input] getNet]
+                }
+                set net [odb::dbNet_create $chip [$gated getName]_part$clones]
+                $net setSigType CLOCK
+                [$driver findITerm GCLK] connect $net
+            }
+            place_cell $driver {*}[centroid $part]
+            dict lappend groups $region [list [$driver findITerm CLK] $net $part]
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
-        buffer_loads $net [lmap entry $members {lindex $entry 0}] $clock_trunk_buffer clock_split_[incr split] $x $y
     }
 }
-puts "clock: $split buffers split clock nets over the fanout limit"
-
-# PARTITION BRANCHES
-# Each partition's core_clk pin gets a chain of its own from the end of the trunk, west or east along the band and
-# then down to the pin. The four chains have the same number of stages, so that they arrive together.
-set core_trunk [driving_net u_core_clock_mux.u_mux/A0]
-foreach pin [dict values $links] {
-    $pin connect $core_trunk
+set pairs 0
+dict for {region pins} [region_sinks $free $columns] {
+    foreach part [compact_parts $pins $clock_group_size $clock_group_span] {
+        lassign [centroid $part] x y
+        set name clock_pair_[incr pairs]
+        set net [clock_cell $clock_pair_buffer $name $x $y $core_muxed]
+        dict lappend groups $region [list [[$chip findInst $name] findITerm A] $net $part]
+    }
 }
-estimate_parasitics -placement
-dict for {index pin} $links {
-    lassign [pin_location $pin] pin_x pin_y
-    set net [buffer_loads $core_trunk [list $pin] $clock_trunk_buffer link${index}_clock_0 $centre_x $band_y]
-    buffer_chain $net [list $pin] $clock_trunk_buffer link${index}_clock $link_branch_stages \
-        $centre_x $band_y $pin_x [expr {$pin_y + 10}]
-}
+puts "clock: $clones clock gate clones, $pairs groups of free registers"
 
-# SRAM BRANCHES
-# Each SRAM hangs on the register tree at the nearest clock buffer whose output arrives about 0.6 ns before the
-# top's registers, through a buffer beside its clock pin. The balance below then sets it 0.4 ns ahead.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set top [register_mean core_clk]
+set leaves 0
+set group_buffers 0
+dict for {region entries} $groups {
+    foreach entry $entries {
+        lassign $entry input net part
+        lassign [centroid $part] x y
+        set group_net [clock_cell $clock_trunk_buffer clock_group_[incr group_buffers] $x [expr {$y + 3.78}] $net]
+        foreach cluster [split_pins $part [expr {int(ceil([llength $part] / double($clock_cluster_size)))}]] {
+            lassign [centroid $cluster] x y
+            move_loads $cluster [clock_cell $clock_leaf_buffer clock_leaf_[incr leaves] $x $y $group_net]
+        }
+    }
+}
+puts "clock: $group_buffers group buffers, $leaves leaf buffers"
+
+# BAND TRUNKS
+# From the core_clk mux to the middle of each band, with the same number of buffers and the same wire on each.
+set trunk_length 0.0
+foreach band [lsearch -all $bands *] {
+    set trunk_length [expr {max($trunk_length, abs([band_middle $band] - $root_y))}]
+}
+set band_stages [expr {max(2, [stages $trunk_length])}]
 set taps {}
-foreach inst [$chip getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
+foreach band [lsearch -all $bands *] {
+    set sites [branch_sites $centre_x $root_y $centre_x [band_middle $band] $band_stages $trunk_length]
+    dict set taps $band $centre_x [clock_chain $core_muxed clock_band${band}_trunk $sites]
+}
+puts [format "clock: band trunks of %d stages and %.1f um" $band_stages $trunk_length]
+
+# BAND SPLITS
+# Each band tap splits in two along the middle of its band, and each half again, until there is one tap in the
+# middle of each column. The two branches of a split are mirror images.
+set split_length 0.0
+set split_stages 0
+for {set level 1} {$level <= $levels} {incr level} {
+    set offset [expr {$core_width / (2 ** ($level + 1))}]
+    set count [stages $offset]
+    set split_length [expr {$split_length + $offset}]
+    incr split_stages $count
+    set next {}
+    dict for {band row} $taps {
+        set y [band_middle $band]
+        dict for {x net} $row {
+            foreach side {-1 1} {
+                set to [expr {$x + $side * $offset}]
+                set name clock_band${band}_split${level}_[column_of $to [expr {2 ** $level}]]
+                dict set next $band $to [clock_chain $net $name [branch_sites $x $y $to $y $count $offset]]
+            }
+        }
     }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"
-            || [llength [signal_loads [$output getNet]]] >= $clock_cluster_size} {
-        continue
+    set taps $next
+}
+puts "clock: $levels band splits of $split_stages stages"
+
+# COLUMN BRANCHES
+# Below each column tap, the same number of levels of branch buffers in every column, as many as the fullest column
+# needs for a fanout of 8 with room for two SRAM branches at the tap. A level splits its groups into as many parts as
+# spreads them evenly over the levels left, each part behind a branch buffer at its middle. An SRAM gets as many
+# branch buffers and then only a leaf buffer beside its pin, two cells fewer than a register (gate or pair, group
+# buffer), so the macros take core_clk about two cells ahead of the registers, for the hold of their data inputs and
+# the setup of the registers that they drive.
+proc column_tap {region} {
+    lassign $region band column
+    set x [expr {$::core_left + ($column + 0.5) * $::core_width / $::columns}]
+    foreach {tap_x net} [dict get $::taps $band] {
+        if {abs($tap_x - $x) < 1.0} {
+            return $net
+        }
     }
-    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$output getName]] vertices] 0] rise 1]
-    if {![dict exists $times core_clk slow]} {
-        continue
+    error "clock: no tap for column $column of band $band"
+}
+
+proc branch_parts {count depth} {
+    return [expr {max(1, int(ceil(pow($count / double($::clock_cluster_size), 1.0 / $depth))))}]
+}
+
+proc build_branches {net inputs depth} {
+    if {$depth == 0} {
+        move_loads $inputs $net
+        return
     }
-    set time [expr {1e9 * [dict get $times core_clk slow]}]
-    if {$time > $top - 0.9 && $time < $top - 0.6} {
-        lappend taps [list $output {*}[pin_location $output]]
+    foreach part [split_pins $inputs [branch_parts [llength $inputs] $depth]] {
+        lassign [centroid $part] x y
+        build_branches [clock_cell $::clock_trunk_buffer clock_branch_[incr ::branches] $x [in_band $y] $net] \
+            $part [expr {$depth - 1}]
     }
 }
-puts "clock: [llength $taps] clock buffers can take an SRAM"
+
+set largest [tcl::mathfunc::max {*}[lmap entries [dict values $groups] {llength $entries}]]
+set branch_levels 1
+while {[branch_parts $largest $branch_levels] > $clock_cluster_size - 2} {
+    incr branch_levels
+}
+set branches 0
+dict for {region entries} $groups {
+    build_branches [column_tap $region] [lmap entry $entries {lindex $entry 0}] $branch_levels
+}
 set sram_count 0
-if {![llength $taps]} {
-    error "clock: no clock buffer arrives early enough for the SRAMs"
-}
 foreach pin $srams {
     lassign [pin_location $pin] x y
-    set best ""
-    foreach tap $taps {
-        lassign $tap output tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $output $distance]
+    set region [list [band_of $y] [column_of $x $columns]]
+    set y [in_band $y]
+    set net [column_tap $region]
+    incr sram_count
+    for {set level 1} {$level <= $branch_levels} {incr level} {
+        set net [clock_cell $clock_trunk_buffer clock_sram${sram_count}_branch_$level $x $y $net]
+    }
+    move_loads [list $pin] [clock_cell $clock_leaf_buffer clock_sram${sram_count}_leaf $x $y $net]
+}
+puts "clock: $branches branch buffers in $branch_levels levels, $sram_count SRAM branches"
+foreach net [$chip getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [signal_loads $net]] > $clock_cluster_size} {
+        error "clock: [$net getName] drives [llength [signal_loads $net]] loads"
+    }
+}
+set left [lmap pin [signal_loads $core_muxed] {expr {[string match clock_band* [[$pin getInst] getName]] ? [continue] : $pin}}]
+if {[llength $left]} {
+    error "clock: [llength $left] loads left on the core_clk mux output"
+}
+
+# AXI_CLK
+# The axi_clk registers are one more column: a branch from the axi_clk mux with as many buffers and as much wire as
+# from the core_clk mux to a column tap, then branch, pair, group and leaf buffers as in a column of core_clk.
+set axi_registers [signal_loads $axi_muxed]
+lassign [centroid $axi_registers] x y
+set sites [branch_sites $centre_x [expr {$root_y - 7.56}] $x [in_band $y] [expr {$band_stages + $split_stages}] \
+    [expr {$trunk_length + $split_length}]]
+set axi_tap [clock_chain $axi_muxed axi_clk_branch $sites]
+set axi_groups {}
+foreach part [compact_parts $axi_registers $clock_group_size $clock_group_span] {
+    lassign [centroid $part] x y
+    set name clock_pair_[incr pairs]
+    set net [clock_cell $clock_pair_buffer $name $x $y $axi_tap]
+    lappend axi_groups [list [[$chip findInst $name] findITerm A] $net $part]
+}
+foreach entry $axi_groups {
+    lassign $entry input net part
+    lassign [centroid $part] x y
+    set group_net [clock_cell $clock_trunk_buffer clock_group_[incr group_buffers] $x [expr {$y + 3.78}] $net]
+    foreach cluster [split_pins $part [expr {int(ceil([llength $part] / double($clock_cluster_size)))}]] {
+        lassign [centroid $cluster] x y
+        move_loads $cluster [clock_cell $clock_leaf_buffer clock_leaf_[incr leaves] $x $y $group_net]
+    }
+}
+build_branches $axi_tap [lmap entry $axi_groups {lindex $entry 0}] $branch_levels
+puts "clock: axi_clk branch of [llength $sites] stages to [llength $axi_registers] registers"
+
+# PARTITION BRANCHES
+# The partitions take core_clk at the end of the east trunk, ahead of the mux. Their branch is an H of its own, along
+# the bottom of the band above them: a root midway between the outer clock pins, a split midway between each pair,
+# and a leg to each pin. The pins are evenly spaced, so the four legs are alike.
+proc link_tree {net pins name y} {
+    set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    if {[llength $pins] == 1} {
+        return [list $net]
+    }
+    set sorted [lmap entry [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_location $pin] 0]}]] {
+        lindex $entry 0
+    }]
+    set half [expr {[llength $sorted] / 2}]
+    set result {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set part_xs [lmap pin $part {lindex [pin_location $pin] 0}]
+        set to [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2}]
+        set suffix [expr {$to < $x ? "west" : "east"}]
+        set branch [clock_chain $net ${name}_$suffix [branch_sites $x $y $to $y [stages [expr {abs($to - $x)}]] \
+            [expr {abs($to - $x)}]]]
+        lappend result {*}[link_tree $branch $part ${name}_$suffix $y]
+    }
+    return $result
+}
+
+set link_pins [lmap index [lsort [dict keys $links]] {dict get $links $index}]
+set link_y [in_band [expr {[tcl::mathfunc::max {*}[lmap pin $link_pins {lindex [pin_location $pin] 1}]] + 1.0}]]
+set link_xs [lmap pin $link_pins {lindex [pin_location $pin] 0}]
+set link_x [expr {([tcl::mathfunc::min {*}$link_xs] + [tcl::mathfunc::max {*}$link_xs]) / 2}]
+foreach pin $link_pins {
+    $pin disconnect
+}
+set root_length [expr {abs($link_x - $centre_x) + abs($root_y - $link_y)}]
+set link_root [clock_chain $core_trunk link_clock_root \
+    [branch_sites $centre_x $root_y $link_x $link_y [stages $root_length] $root_length]]
+set link_nets [link_tree $link_root $link_pins link_clock $link_y]
+foreach pin [lsort -real -index 1 [lmap pin $link_pins {list $pin [lindex [pin_location $pin] 0]}]] net $link_nets {
+    [lindex $pin 0] connect $net
+}
+puts "clock: partition branches from x = [format %.1f $link_x] um"
+
+# ARRIVALS
+# Clock arrivals in ns at the slow corner.
+proc arrival {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+    return [expr {1e9 * [dict get $times core_clk slow]}]
+}
+
+# The arrival of one clock at a pin, in ns at the slow corner; an error where the clock does not reach the pin.
+proc clock_arrival_at {pin clock} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+    if {![dict exists $times $clock slow]} {
+        error "clock: $clock does not reach $pin"
+    }
+    return [expr {1e9 * [dict get $times $clock slow]}]
+}
+
+proc register_mean {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {1e9 * [dict get $means slow]}]
+}
+
+# Insertion delay of a partition clock pin at the slow corner, midway between its view's min and max clock tree paths.
+proc view_insertion {{clock_pin core_clk}} {
+    foreach lib [regexp -all -inline {\S+} $::env(MACRO_LIBS_SLOW)] {
+        if {![string match *tfb_link* [file tail $lib]]} {
+            continue
+        }
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set pattern [string cat {pin\("} $clock_pin {"\) \{}]
+        append pattern {.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
+        append pattern {.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
+        if {[regexp $pattern $text -> early late]} {
+            return [expr {($early + $late) / 2}]
         }
     }
-    set output [lindex $best 0]
-    set box [[$pin getInst] getBBox]
-    set dy [expr {$y < [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? -14.0 : 14.0}]
-    set buffer [odb::dbInst_create $chip [[ord::get_db] findMaster $clock_trunk_buffer] sram_clock_[incr sram_count]]
-    set net [odb::dbNet_create $chip sram_clock_$sram_count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$output getNet]
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {round($x * $micron)}] [expr {round(($y + $dy) * $micron)}]
-    $buffer setPlacementStatus PLACED
-    dict set sram_offsets [$pin getName] $dy
+    error "clock: the partition view has no clock tree path for $clock_pin"
 }
 
-# BALANCE
-# Branches that arrive early are delayed with buffers in front of their pins, at the slow corner. A partition counts
-# with its own insertion delay, and the SRAMs are clocked ahead of the top's registers for the hold of their data
-# inputs and the setup of their output registers. If a partition is late, the top's own tree is delayed instead.
+# Puts count buffers in a row in front of the pin, the first one offset from it by (dx, dy) um.
+set delay_stages 0
+proc delay_pin {pin count dx dy} {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    lassign [pin_location $iterm] x y
+    set step [expr {$dy < 0 ? -3.78 : 3.78}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        buffer_loads [$iterm getNet] [list $iterm] $::clock_delay_buffer clock_delay_[incr ::delay_stages] \
+            [expr {$x + $dx}] [expr {$y + $dy + $step * $stage}]
+    }
+}
+
+# Puts count buffers behind a mux, in front of everything that it drives, so that scan_clk passes them too.
+set match_stages 0
+proc delay_behind {mux count} {
+    set net [driving_net $mux/X]
+    lassign [pin_location [[ord::get_db_block] findITerm $mux/X]] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [buffer_loads $net [signal_loads $net] $::clock_delay_buffer clock_match_[incr ::match_stages] \
+            [expr {$x + 3.0 * ($stage + 1)}] $y]
+    }
+}
+
+# Rounds down, so that a branch lands at most half a stage past its target. The next round adds what is missing.
+proc stages_for {gap} {
+    if {$gap < 0.5 * $::clock_delay_step} {
+        return 0
+    }
+    return [expr {max(1, int($gap / $::clock_delay_step))}]
+}
+
+# PARTITION MATCH
+# A partition's registers take core_clk at its pin arrival plus the insertion that its view gives. Delay buffers go
+# in front of the partition root, or behind both muxes, until the partitions' registers meet the mean of the top's
+# core_clk registers. axi_clk is matched to core_clk behind its own mux.
+set_propagated_clock [all_clocks]
 set link_insertion [view_insertion]
-if {$link_insertion eq ""} {
-    set link_insertion $link_clock_insertion
-    puts "clock: the partition view has no clock tree path, so its insertion is taken as $link_insertion ns"
-}
-set sram_lead 0.4
-
+puts [format "clock: partition view insertion %.3f ns at slow" $link_insertion]
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set top [register_mean core_clk]
     set axi [register_mean axi_clk]
-    set latest $top
-    dict for {index link} $links {
-        set link_arrival($index) [expr {[arrival u_link$index/core_clk] + $link_insertion}]
-        set latest [expr {max($latest, $link_arrival($index))}]
-    }
+    set link_times [lmap pin $link_pins {expr {[arrival [$pin getName]] + $link_insertion}}]
+    set link [expr {[tcl::mathop::+ {*}$link_times] / [llength $link_times]}]
     puts [format "clock: round %d, core_clk registers %.3f ns, axi_clk %.3f, partitions %s" $round $top $axi \
-        [join [lmap index [dict keys $links] {format %.3f $link_arrival($index)}] " "]]
-
-    # The top's own tree goes later if a partition is late.
+        [join [lmap time $link_times {format %.3f $time}] " "]]
     set changed 0
-    set count [stages_for [expr {$latest - $top}]]
-    if {$count} {
-        delay_pin u_core_clock_mux.u_mux/A0 $count 0 -3.78
-        continue
-    }
-    set count [stages_for [expr {$top - $axi}]]
-    if {$count} {
-        delay_pin u_axi_clock_mux.u_mux/A0 $count 0 3.78
+    if {[set count [stages_for [expr {$top - $link}]]]} {
+        delay_pin link_clock_root_1/A $count 0 -3.78
         set changed 1
-    }
-    dict for {index link} $links {
-        set count [stages_for [expr {$top - $link_arrival($index)}]]
-        if {$count} {
-            delay_pin u_link$index/core_clk $count 0 10
-            set changed 1
-        }
-    }
-    dict for {pin dy} $sram_offsets {
-        set sram [arrival $pin]
-        set count [stages_for [expr {$top - $sram_lead - $sram}]]
-        if {$count} {
-            delay_pin $pin $count 0 $dy
-            set changed 1
-        }
+    } elseif {[set count [stages_for [expr {$link - $top}]]]} {
+        delay_behind u_core_clock_mux.u_mux $count
+        delay_behind u_axi_clock_mux.u_mux $count
+        set changed 1
+    } elseif {[set count [stages_for [expr {$top - $axi}]]]} {
+        delay_behind u_axi_clock_mux.u_mux $count
+        set changed 1
     }
     if {!$changed} {
         break
     }
 }
-dict for {pin dy} $sram_offsets {
-    puts [format "clock: %s at %.3f ns" $pin [arrival $pin]]
+foreach pin $srams {
+    puts [format "clock: %s at %.3f ns" [$pin getName] [arrival [$pin getName]]]
 }
+
+# SCAN CLOCK TREE
+# scan_clk reaches the two muxes and the partitions' scan_clk pins. The tree builder buffers that net alone.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -clk_nets scan_clk \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
 
 # SCAN CLOCK TO THE PARTITIONS
 # In shift the top's registers take scan_clk through the clock mux and the core_clk tree below it, while each
@@ -635,7 +802,7 @@ create_ndr -name clock_trunk \
     -width {Metal1 0.16 Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 1.64 TopMetal2 2.0} \
     -spacing {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.0}
 foreach net [$chip getNets] {
-    if {[regexp {^(core_clk_trunk|axi_clk_trunk|link\d_clock)} [$net getName]]} {
+    if {[regexp {^(core_clk_trunk|axi_clk_trunk|axi_clk_branch|clock_band|link_clock)} [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }

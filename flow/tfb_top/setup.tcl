@@ -23,26 +23,35 @@ set scan_chains {
 }
 
 # CLOCK TREE
-# The trunks from the east pins and the branches to the partitions are placed by flow/tfb_top/clock.tcl, with their
-# repeaters 400 um apart. The tree builder then works below the clock muxes and the clock gates, where the kit's
-# fanout limit of 8 sets the leaf clusters.
+# flow/tfb_top/clock.tcl builds core_clk and axi_clk by script. Trunks run from the east pins to the muxes, and from
+# the core_clk mux to the middle of every band, with repeaters at most trunk_spacing apart: a buf_8 drives 460 um of
+# Metal4 and Metal5 and the next buffer with about 0.1 ns of slew at slow. A band taller than clock_layer_height
+# counts as several, so that the branches below a column tap reach about as far in each. Each band splits in two,
+# again and again, into columns no wider than trunk_spacing. Below a column tap come branch buffers, then a group:
+# a clock gate, or a pair buffer in place of one for free registers, a group buffer and leaf buffers of at most
+# clock_cluster_size registers, the kit's fanout limit. A group of clock_group_size registers fills eight leaves, and
+# clock_group_span keeps a leaf's wires short. Of the kit's cells a buf_1 comes nearest to the gate's delay into one
+# buffer at slow (0.16 against 0.19 ns).
 set clock_trunk_buffer sg13g2_buf_8
-set trunk_spacing 400.0
-set link_branch_stages 3
-set clock_layers Metal4-Metal5
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_8
+set trunk_spacing 460.0
+set clock_leaf_buffer sg13g2_buf_8
+set clock_pair_buffer sg13g2_buf_1
+set clock_group_size 64
+set clock_group_span 200.0
+set clock_layer_height 150.0
 set clock_cluster_size 8
-set clock_buffer_distance 400
-set clock_delay_buffer sg13g2_buf_2
-set clock_delay_step 0.13
-set clock_trim_window 0.35
+set clock_layers Metal4-Metal5
 set setup_margin 0.10
 set hold_margin 0.10
 
-# Insertion delay of the partition's core_clk at the slow corner, from its clock tree run, for views that lack the
-# clock tree path.
-set link_clock_insertion 1.99
+# The partitions are matched to the top's registers, and axi_clk to core_clk, with buffers of clock_delay_step each.
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.13
+
+# scan_clk is buffered by the tree builder.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_8
+set clock_buffer_distance 400
 
 # ROUTING
 # Metal2 and Metal4 carry the lanes north through the gaps between the macros, so Metal2 keeps half its tracks.
