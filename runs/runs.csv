@@ -117,3 +117,7 @@ top_units_2,tfb_top cells by module with the hierarchy kept after the slot base 
 top_synth_count,tfb_top flat synthesis after the slot base and AXI slave changes: 28414 logic cells (28979 before),synth,,,,,,831491,51018,12454
 top_count_1,tfb_top RTL with the slot base and AXI slave changes: design/bench/mutants/coverage pass (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
 handoff_1,tfb_top and tfb_link hand-off of top_eco_10 and tfb_link_rebuild (make handoff as found; own STA of the hand-off files in func at slow with the platform cell Liberty),handoff,-0.991,-93.107,0.179,,,,,
+top_cts_12,tfb_top designed core_clk tree on top_place_10 (bands and columns by query; 12 cells below the mux; estimates at sign-off's RC corners),cts,0.122,0.000,0.087,,,5753518,73757,
+top_clock_1,tfb_top flat clock report of top_cts_11 with its placement estimates (core_clk skew 1.121 ns slow FAIL; 0.631 ns fast),sta,,,,,,,,
+top_cts_13,tfb_top top_cts_12 with the clock stage's nets apart from their buffers' names (same tree),cts,0.122,0.000,0.087,,,5753518,73757,
+top_clock_2,tfb_top flat clock report of top_cts_13 with its placement estimates (core_clk skew 0.497 ns slow; 0.251 ns fast; PASS),sta,,,,,,,,
