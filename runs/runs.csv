@@ -111,3 +111,11 @@ link_trial_1,tfb_link trial with output buffers at drive 8 (partition final repo
 link_trial_1_top,tfb_top database of top_signoff_6 timed with the views of link_trial_1 (own STA; func slow setup; fast hold),trial,0.022,0.000,-0.133,,,,,
 top_scan_flush_3,tfb_top scan flush of the final netlists of top_eco_10 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_signoff_6,tfb_top whole signoff run with --record on top_eco_10 (SIGNOFF OPEN: slack electrical pending; DRC LVS pass),signoff,-0.991,-93.11,0.053,,0,1322667,77138,
+top_repair_1,tfb_top repair of the global placement of top_place_10 with sg13g2_buf_1 left out (ideal clocks),place,0.024,0.000,,,,,,
+top_place_11,tfb_top write-port register file with buf_1 left out and repair margins of 20% (ideal clocks),place,0.038,0.000,-0.708,,,,61202,12438
+top_place_11,tfb_top quick global route of top_place_11 without repair,groute,-1.409,-50.354,,,,,,
+top_place_12,tfb_top pin buffers and scan buffers at the SRAM write data (ideal clocks),place,0.012,0.000,,,,,61446,12438
+top_place_12,tfb_top quick global route of top_place_12 without repair,groute,-0.955,-63.942,,0,,,,
+top_place_13,tfb_top SRAM output registers beside A_DOUT (ideal clocks),place,0.021,0.000,-0.707,,,5590618,61501,12438
+top_place_13,tfb_top quick global route of top_place_13 without repair,groute,-1.601,-31.708,,15,,,,
+top_place_10,tfb_top quick global route of top_place_10 without repair,groute,-1.903,-61.553,,0,,,,

@@ -217,3 +217,131 @@ Not checked
   up to 3.4 mm. They passed in ``top_place_3`` but depend on the partition keeping its scan pins close to its chains.
 - The early check (``signoff run signoff/tfb_top.toml --early``) passed on the database of ``top_place_3`` and on the
   synthesized netlist, with SIGNOFF PARTIAL.
+
+Write ports, SRAM data registers and repair buffers
+---------------------------------------------------
+
+Three findings of the closure review of the routed design concern the top's placement (C3 write-port routes, C4 SRAM
+data-input slew, C7 placement setup). We judged every change at placement and on a quick global route of a copy of
+the placed database without repair (10 congestion iterations, nets over 500 pins left out), with the partition's views
+of ``top_place_10`` and 4 threads. Timing is at the slow corner with ideal clocks and sign-off's RC scaling.
+
+Cause of the placement miss (C7). The free list's release register of ``top_place_10`` takes the descriptor queue's
+tail page (``page_tail - 1`` and a 32-entry mux) through three fanout trees of ``sg13g2_buf_1``, each stage with
+eight loads taking 0.4 to 0.6 ns::
+
+     4    0.056    0.359    0.403    1.129 ^ fanout3709/X (sg13g2_buf_1)
+     7    0.067    0.428    0.516    1.645 ^ fanout3703/X (sg13g2_buf_1)
+     8    0.058    0.370    0.488    2.133 ^ fanout3702/X (sg13g2_buf_1)
+
+``repair_design`` buffers fanout and slew with the weakest buffer of the library. With ``sg13g2_buf_1`` left out
+(``top_repair_1``, the same global placement, repair and timing repair otherwise unchanged) the trees came out of
+buf_2 and up, and setup went from -0.711 to +0.024 ns. The RTL's structure is not the cause, so it stays as it is.
+Every stage of the top now leaves buf_1 out (``flow/tfb_top/setup.tcl``).
+
+Changes (``flow/tfb_top/place_pre.tcl``, ``flow/tfb_top/place_repaired.tcl``):
+
+- Each partition's write port is found from the fanout of its control pins (``wr_*`` without ``wr_data``). The 427
+  registers reached from that partition alone, the grant register included, are laid out as a register file right
+  above the pins and held during global placement. Each row holds one clock net (one descriptor entry behind its gate),
+  in the order of the pins that feed it, and every other row is left to the logic.
+- Every control pin gets a buf_4 of its own on the three rows right above it, and two rows over each partition's north
+  pins hold no cells.
+- Each SRAM's write-data registers stand beside their ``A_DIN`` pins and its output registers beside their ``A_DOUT``
+  pins, on the four rows outside the halo on the pin edge (the G1 and G2 registers in the channel).
+- Write-data registers whose next scan flop stands over 40 um away drive their chain through a buf_2 (158 of 768).
+- The 40 write-port nets over the fanout limit lose the repair's buffers and get a tree by location (91 buffers).
+- Placement repair keeps 20% below the slew and capacitance limits, and so does the repair on the global routes
+  (``flow/tfb_top/global_route.tcl``). ``flow/lib/place.tcl`` takes the margins from ``place_repair_margins``, which the
+  partition leaves unset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS / TNS (ns)
+     - Quick global route, setup WNS / TNS (ns)
+     - ``wr_*`` routes, sum / longest (um)
+   * - top_place_10
+     - before
+     - -0.717 / -2.702
+     - -1.903 / -61.55
+     - 53,971 / 1,008
+   * - top_place_11
+     - register file (columns by net name), buf_1 left out, margins, trees
+     - +0.038 / 0.000
+     - -1.409 / -50.35
+     - 35,143 / 454
+   * - top_place_12
+     - pin buffers, columns in pin order, scan buffers
+     - +0.012 / 0.000
+     - -0.955 / -63.94
+     - 4,709 / 79
+   * - top_place_13
+     - output registers beside ``A_DOUT``
+     - +0.021 / 0.000
+     - -1.601 / -31.71
+     - 4,536 / 65
+
+Before and after, ``top_place_10`` against ``top_place_13``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_place_10
+     - top_place_13
+   * - hold at slow (SRAM data inputs, left to the clock stage)
+     - -0.698 ns
+     - -0.707 ns
+   * - ``u_link3/wr_last`` on the global routes
+     - 79 um (pins 61 um apart)
+     - 50 um to its buffer
+   * - worst ``A_DIN`` slew at placement, G0 / G1 / G2
+     - 0.579 / 0.279 / 0.564 ns
+     - 0.206 / 0.196 / 0.192 ns
+   * - worst ``A_DIN`` slew on the global routes (pins over 0.595 ns)
+     - 0.609 (1) / 0.965 (20) / 1.590 (1) ns
+     - 0.221 / 0.210 / 0.212 ns (none)
+   * - standard cells
+     - 59,976
+     - 61,485
+   * - buf_1 / buf_2 / buf_4 / buf_8 / buf_16
+     - 6,897 / 141 / 454 / 919 / 0
+     - 2 / 7,220 / 263 / 1,415 / 1,020
+   * - design area
+     - 5,521,146 um2 (73%)
+     - 5,590,618 um2 (74%)
+   * - legalization after repair, mean / largest move
+     - 5.1 / 210.7 um
+     - 5.9 / 229.8 um
+   * - global routes, overflow / wire length
+     - 0 / 7,520,680 um
+     - 15 on Metal5 / 8,319,744 um
+
+In ``top_place_11`` three G2 data inputs read up to 1.207 ns on the global routes: stitching by location had hung
+the next scan flop, on the far side of the macro, on their registers. ``top_place_12`` had one ``A_DOUT`` pin at
+0.092 pF against its limit of 0.064 pF, whose output register global placement had put away from the macro, so
+``top_place_13`` places the output registers by their pins too. That costs 4% of wire length, since the read data
+now leave from the macro edges, and the quick global route ends with 15 overflow on Metal5. Its worst path,
+link 2's ``page_valid`` into the group 0 arbiter's ``write_row`` (-1.601 ns), has a drive-1 register on 0.180 pF and
+an a22oi_1 on 0.102 pF, which the stage's own repair resizes. The largest legalization moves are the repair's
+``wire`` buffers (buf_8) that it puts on long northbound wires over the G0 and G1 rows, as in ``top_place_10``.
+
+Global placement with the write ports in fences (``dbRegion``) diverged before we took the register file instead::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+ECO step. ``flow/tfb_top/eco.tcl`` now puts a buf_8 beside each SRAM input over 0.40 ns of slew at slow, outside the
+halo on its pin edge, and keeps those buffers out of the timing repair. We ran the step alone on a copy of the routed
+database of ``top_eco_10`` (``5_5_antenna``) with its own extraction at sign-off's RC scaling (``top_eco_step_1``).
+Before it, 23 SRAM inputs were over 0.595 ns (worst 0.851 ns, as at sign-off). It buffered 113 inputs, and then none
+read over 0.595 ns. The new nets had no extraction, so that figure is an estimate. The router did not run.
+
+Not run:
+
+- The clock, global-route and routing stages on these placements, and sign-off.
+- The repair margins on the global routes of ``flow/tfb_top/global_route.tcl`` (the stage takes an hour at 8 threads).
+- The partition's rebuilt outline and views. Every object is found by query, but the arrays, buffers and register
+  rows were placed only on the floorplan of ``top_place_10``.

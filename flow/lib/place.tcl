@@ -23,7 +23,12 @@ if {[info exists scan_chains]} {
 }
 
 # REPAIR AND LEGALIZE
-repair_design
+# A block may give the repair margins below its slew and capacitance limits in place_repair_margins.
+if {[info exists place_repair_margins]} {
+    repair_design {*}$place_repair_margins
+} else {
+    repair_design
+}
 if {[info exists scan_enable]} {
     read_constraints
 }

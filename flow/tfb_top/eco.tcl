@@ -296,6 +296,45 @@ foreach net [$chip getNets] {
 }
 puts "eco: $weak weak drivers with a buf_8 beside them"
 
+# SRAM INPUTS OVER THE SLEW THRESHOLD
+# Sign-off holds an SRAM input to 0.595 ns of slew at slow. After the second round 23 data inputs of group 1 were over,
+# up to 0.851 ns, at the ends of long routes (run top_signoff_6). An SRAM input over sram_slew_threshold at slow gets
+# a buf_8 of its own, at its pin's x and just outside the macro's halo on its pin edge. A trial with 0.5 ns left 2 of
+# 62 buffered data inputs over the limit once the changed nets were routed (top_eco_trial_1), so the threshold
+# keeps a third of the limit for routes that come out longer than their estimates. The buffers are kept out of the
+# timing repair below, which would otherwise take off those that no setup path needs.
+set sram_slew_threshold 0.40
+set sram_halo 10.0
+set sram_buffers {}
+sta::worst_slack_cmd max
+foreach macro [$chip getInsts] {
+    if {![[$macro getMaster] isBlock] || [$macro findITerm {A_DIN[0]}] eq "NULL"} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "" || [get_property $pin slew_max] <= $sram_slew_threshold} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set outward [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? -1 : 1}]
+        set edge [expr {$outward < 0 ? [$box yMin] : [$box yMax]}]
+        set y [expr {$edge / double($micron) + $outward * ($sram_halo + 2.0)}]
+        set name sram_input_buffer_[expr {[llength $sram_buffers] + 1}]
+        insert_buffer -load_pins [list [$iterm getName]] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {$x / double($micron)}] $y] -buffer_name $name -net_name sram_input_net
+        lappend sram_buffers $name
+    }
+}
+if {[llength $sram_buffers]} {
+    set_dont_touch [get_cells $sram_buffers]
+}
+puts "eco: [llength $sram_buffers] SRAM inputs over $sram_slew_threshold ns of slew at slow with a buf_8 beside them"
+
 # REPAIR
 # As on the global routes (flow/tfb_top/global_route.tcl): scan_mode and scan_en are buffered with their case
 # analysis lifted, and the repair keeps 60% below the slew limit and 20% below the capacitance limits.
@@ -305,6 +344,9 @@ read_constraints
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+if {[llength $sram_buffers]} {
+    unset_dont_touch [get_cells $sram_buffers]
+}
 
 # PLACEMENT OF NEW CELLS
 # Old cells are locked while the new ones are legalized, then released again.

@@ -43,11 +43,12 @@ report_stage 5_1_global_route
 # the registers that feed them, and 1,547 endpoints missed hold. Repair in incremental mode reroutes after every
 # buffer and had not finished its first pass after 10 minutes, so the repair works on the parasitics of these routes
 # and the whole design is routed again afterwards.
-# scan_mode and scan_en are buffered with their case analysis lifted, as in the clock stage. The margins on slew and
-# capacitance are kept in the clock stage: here, with the global routes' parasitics, repair_design with them had
-# added 1,275 buffers in 24 minutes and was stopped (run top_route_11).
+# scan_mode and scan_en are buffered with their case analysis lifted, as in the clock stage. The repair keeps
+# route_slew_margin and route_cap_margin below the limits: sign-off found fanout buffers 9% and 16% over their
+# capacitance limits, on nets that the global routes had left within them (run top_signoff_6). The clock stage's 60%
+# on slew had added 1,275 buffers in 24 minutes here and was stopped (run top_route_11).
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 read_constraints
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0

@@ -8,7 +8,18 @@ set supply_pin_layer TopMetal2
 # top_cts_8), and the longer wires took the read mux into the transport registers from -0.878 ns to -2.084 ns of
 # setup after repair on the global routes (runs top_route_9 and top_route_12).
 set place_density 0.60
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Design repair buffers with the lowest drive of the library, so with sg13g2_buf_1 at hand it built fanout trees of
+# buf_1, each stage with eight loads taking 0.4 to 0.6 ns at slow. Three such trees in a row put the descriptor
+# queue's page tail 0.717 ns short of the free list's release register (run top_place_10). Without buf_1 the same
+# repair builds them of buf_2 and up, and the placed top met setup (run top_repair_1). Every stage of the top leaves
+# buf_1 out, so that later repairs do not build such trees either.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+
+# Placement repair keeps 20% below the slew and capacitance limits. Sign-off found two fanout buffers 9% and 16% over
+# their capacitance limits and the SRAM data inputs of group 1 up to 43% over their slew limit (run top_signoff_6),
+# on routes that came out longer than their estimates.
+set place_repair_margins {-slew_margin 20 -cap_margin 20}
 
 # SCAN
 # Chains 0 to 31 are inside the partitions. The top's core_clk flops fill chains 32 to 46 and its axi_clk flops
@@ -49,6 +60,8 @@ set link_clock_insertion 1.99
 set route_adjustments {Metal2 0.50 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set route_iterations 30
 set route_hold_margin 0.05
+set route_slew_margin 20
+set route_cap_margin 20
 # Diodes from the global routes with a 30% margin on the ratio.
 set antenna_margin 30
 set antenna_diode sg13g2_antennanp
