@@ -121,3 +121,11 @@ top_cts_12,tfb_top designed core_clk tree on top_place_10 (bands and columns by 
 top_clock_1,tfb_top flat clock report of top_cts_11 with its placement estimates (core_clk skew 1.121 ns slow FAIL; 0.631 ns fast),sta,,,,,,,,
 top_cts_13,tfb_top top_cts_12 with the clock stage's nets apart from their buffers' names (same tree),cts,0.122,0.000,0.087,,,5753518,73757,
 top_clock_2,tfb_top flat clock report of top_cts_13 with its placement estimates (core_clk skew 0.497 ns slow; 0.251 ns fast; PASS),sta,,,,,,,,
+top_repair_1,tfb_top repair of the global placement of top_place_10 with sg13g2_buf_1 left out (ideal clocks),place,0.024,0.000,,,,,,
+top_place_11,tfb_top write-port register file with buf_1 left out and repair margins of 20% (ideal clocks),place,0.038,0.000,-0.708,,,,61202,12438
+top_place_11,tfb_top quick global route of top_place_11 without repair,groute,-1.409,-50.354,,,,,,
+top_place_12,tfb_top pin buffers and scan buffers at the SRAM write data (ideal clocks),place,0.012,0.000,,,,,61446,12438
+top_place_12,tfb_top quick global route of top_place_12 without repair,groute,-0.955,-63.942,,0,,,,
+top_place_13,tfb_top SRAM output registers beside A_DOUT (ideal clocks),place,0.021,0.000,-0.707,,,5590618,61501,12438
+top_place_13,tfb_top quick global route of top_place_13 without repair,groute,-1.601,-31.708,,15,,,,
+top_place_10,tfb_top quick global route of top_place_10 without repair,groute,-1.903,-61.553,,0,,,,
