@@ -129,3 +129,12 @@ top_place_12,tfb_top quick global route of top_place_12 without repair,groute,-0
 top_place_13,tfb_top SRAM output registers beside A_DOUT (ideal clocks),place,0.021,0.000,-0.707,,,5590618,61501,12438
 top_place_13,tfb_top quick global route of top_place_13 without repair,groute,-1.601,-31.708,,15,,,,
 top_place_10,tfb_top quick global route of top_place_10 without repair,groute,-1.903,-61.553,,0,,,,
+tfb_link_outline_1,tfb_link in 840.96 x 752.22 um with the port band (RTL of 6d95fcf),place,0.037,0.000,0.047,,,386964,,
+tfb_link_outline_1,tfb_link in 840.96 x 752.22 um with the port band,cts,-0.413,-1.622,0.093,,,,,
+tfb_link_outline_1,tfb_link in 840.96 x 752.22 um with the port band,route,0.198,0.000,0.038,0,0,,,
+tfb_link_outline_1,tfb_link in 840.96 x 752.22 um with the port band,final,0.637,0.000,0.085,,0,,,
+tfb_link_signoff_3,tfb_link whole signoff run on tfb_link_outline_1 (SIGNOFF FAIL: electrical; goals pass),signoff,0.309,,0.025,,0,425105,,
+tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,place,0.025,0.000,0.091,,,387095,,
+tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,cts,-0.409,-1.603,0.093,,,423497,,
+tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,route,0.188,0.000,0.040,0,0,425591,,
+tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,final,0.548,0.000,0.086,,0,425591,19289,

@@ -24,8 +24,3 @@ foreach bterm [$chip getBTerms] {
 }
 global_connect
 
-# SLEW AND CAPACITANCE MARGIN
-# The kit's slew limit of 2.5 ns lets a drive-1 gate feed a 500 um net into a band flop, and an antenna diode added
-# at routing then takes it over the limit. A second pass repairs to 80% of each limit.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20

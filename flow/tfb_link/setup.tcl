@@ -12,6 +12,11 @@ set supply_pin_layer Metal5
 # PLACEMENT
 set place_density 0.70
 
+# The kit's slew limit of 2.5 ns let a drive-1 gate feed 500 um into a band flop, and an antenna diode added at
+# routing then took it over the limit (run tfb_link_signoff_3). Design repair keeps 20% below the slew and
+# capacitance limits in placement and on the global routes.
+set place_repair_margins {-slew_margin 20 -cap_margin 20}
+
 # PORT BAND
 # Output buffers are sized for the top's load: the control bits of the write port and the orbit and flags, which fan
 # out to seven loads in the top, get drive 8, and the data bits and events, with one to three loads, drive 4.
