@@ -734,21 +734,23 @@ Clock trees
   builder buffers only scan_clk. Every top register is the same number of cells from the clock mux:
 
   - A repeated trunk runs from the east pin to the clock mux in the middle of the control band.
-  - From the mux, one trunk runs to the middle of each band of the top's own cells, the control band counted as
-    three bands of 140 um. Each has three buffers and 963 um of wire, the shorter ones with a detour in the control
-    band.
+  - From the mux, one trunk runs to the middle of each band of the top's own cells, the 420 um control band
+    counted as three bands of 140 um. Each has the same buffers and wire (three and 963 um on this floorplan), the
+    shorter ones with a detour in the control band.
   - Each band tap splits in two along its band, three times, into eight columns of 459 um, with mirror-image
     branches.
   - Below each column tap come two levels of branch buffers and then a group: a clock gate, or a pair buffer in its
     place for free registers, a group buffer, and leaf buffers of at most 8 registers. A group holds at most 64
     registers within 200 um, so a gate with more, or with registers in more than one column or band, is cloned.
 - The 0.8 ns skew is shared out. The macros take core_clk from their column tap through two branch buffers and a
-  leaf buffer, two cells fewer than a register, which clocks them about 0.3 ns ahead of their registers for their
-  hold and the read path. The other 0.5 ns covers the spread of every flop in both levels.
+  leaf buffer, two cells fewer than a register, which clocks them 0.3 to 0.4 ns ahead of their registers for their
+  hold and the read path. The other 0.4 to 0.5 ns covers the spread of every flop in both levels.
 - The partitions take core_clk from the end of the east trunk, ahead of the mux, through an H of their own whose
-  four legs are alike. The clock stage reads the partition's insertion from its timing view (midway between its min
-  and max clock tree paths at slow) and puts delay buffers at the H's root, or behind both muxes, until the
-  partitions' flops meet the mean of the top's flops.
+  four legs are alike. It runs along the top layer of the control band, clear of the crowded strip where the
+  partitions' write buses leave them, and drops to each pin. The clock stage reads the partition's insertion from
+  its timing view (midway between its min and max clock tree paths at slow) and puts delay buffers at the H's root,
+  or behind both muxes, until the partitions' flops meet the mean of the top's flops. Clock wires are estimated
+  with the values of Metal4 and Metal5, their routing layers, so that the match holds on the routes.
 - ``rx_clk<i>`` has a skew of at most 0.5 ns and an insertion of at most 2.7 ns from the partition pin. We plan
   1.8 ns, the value that the link-input budget above assumes.
 - ``axi_clk`` has as many cells from its mux as core_clk, and delay buffers behind its mux meet the mean of the

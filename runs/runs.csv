@@ -115,3 +115,8 @@ top_cts_12,tfb_top designed core_clk tree on top_place_10 (bands and columns by 
 top_clock_1,tfb_top flat clock report of top_cts_11 with its placement estimates (core_clk skew 1.121 ns slow FAIL; 0.631 ns fast),sta,,,,,,,,
 top_cts_13,tfb_top top_cts_12 with the clock stage's nets apart from their buffers' names (same tree),cts,0.122,0.000,0.087,,,5753518,73757,
 top_clock_2,tfb_top flat clock report of top_cts_13 with its placement estimates (core_clk skew 0.497 ns slow; 0.251 ns fast; PASS),sta,,,,,,,,
+top_cts_14,tfb_top designed tree with clock wires estimated on Metal4 and Metal5 and the partition H along the top of the control band,cts,0.075,0.000,0.089,,,5750695,73582,
+top_clock_3,tfb_top flat clock report of top_cts_14 with its placement estimates (core_clk skew 0.488 ns slow; 0.269 ns fast; PASS),sta,,,,,,,,
+top_groute_trial_1,tfb_top first global routes of top_cts_11 without repair; flat clock report core_clk skew 1.383 ns slow 0.858 fast (FAIL),groute,-0.839,,-0.331,,,,,
+top_groute_trial_2,tfb_top first global routes of top_cts_13 without repair; flat clock report core_clk skew 1.037 ns slow 0.530 fast (FAIL at slow),groute,-0.886,,-0.016,,,,,
+top_groute_trial_3,tfb_top first global routes of top_cts_14 without repair; flat clock report core_clk skew 0.815 ns slow 0.373 fast (FAIL at slow),groute,-1.004,,-0.045,,,,,

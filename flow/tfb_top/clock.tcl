@@ -179,12 +179,14 @@ foreach block [concat [lsort -real -index 0 $blocks] [list [list [microns [$core
 # A band taller than clock_layer_height is cut into layers of equal height, each a band of the tree, so that the
 # branches below every column tap reach about as far as in the lowest band.
 set layers {}
+set band_tops {}
 foreach band $bands {
     lassign $band bottom top
     set count [expr {int(ceil(($top - $bottom) / $clock_layer_height))}]
     for {set layer 0} {$layer < $count} {incr layer} {
         lappend layers [list [expr {$bottom + ($top - $bottom) * $layer / $count}] \
             [expr {$bottom + ($top - $bottom) * ($layer + 1) / $count}]]
+        lappend band_tops [expr {$bottom + ($top - $bottom) * ($count - 0.5) / $count}]
     }
 }
 set bands $layers
@@ -598,9 +600,12 @@ build_branches $axi_tap [lmap entry $axi_groups {lindex $entry 0}] $branch_level
 puts "clock: axi_clk branch of [llength $sites] stages to [llength $axi_registers] registers"
 
 # PARTITION BRANCHES
-# The partitions take core_clk at the end of the east trunk, ahead of the mux. Their branch is an H of its own, along
-# the bottom of the band above them: a root midway between the outer clock pins, a split midway between each pair,
-# and a leg to each pin. The pins are evenly spaced, so the four legs are alike.
+# The partitions take core_clk at the end of the east trunk, ahead of the mux. Their branch is an H of its own: a
+# root midway between the outer clock pins, a split midway between each pair, and a leg to each pin. The pins are
+# evenly spaced, so the four legs are alike. The H runs along the top layer of the band above the partitions, since
+# the strip right above their north edge, where their write buses leave them, is the top's most crowded: on the
+# first global routes of top_cts_13 the H's east half, there, took twice the wire of its west half and reached
+# u_link2 and u_link3 0.21 ns after u_link0 and u_link1.
 proc link_tree {net pins name y} {
     set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -616,15 +621,19 @@ proc link_tree {net pins name y} {
         set part_xs [lmap pin $part {lindex [pin_location $pin] 0}]
         set to [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2}]
         set suffix [expr {$to < $x ? "west" : "east"}]
-        set branch [clock_chain $net ${name}_$suffix [branch_sites $x $y $to $y [stages [expr {abs($to - $x)}]] \
-            [expr {abs($to - $x)}]]]
+        set to_y $y
+        if {[llength $part] == 1} {
+            set to_y [in_band [lindex [pin_location [lindex $part 0]] 1]]
+        }
+        set length [expr {abs($to - $x) + abs($to_y - $y)}]
+        set branch [clock_chain $net ${name}_$suffix [branch_sites $x $y $to $to_y [stages $length] $length]]
         lappend result {*}[link_tree $branch $part ${name}_$suffix $y]
     }
     return $result
 }
 
 set link_pins [lmap index [lsort [dict keys $links]] {dict get $links $index}]
-set link_y [in_band [expr {[tcl::mathfunc::max {*}[lmap pin $link_pins {lindex [pin_location $pin] 1}]] + 1.0}]]
+set link_y [lindex $band_tops [band_of [tcl::mathfunc::max {*}[lmap pin $link_pins {lindex [pin_location $pin] 1}]]]]
 set link_xs [lmap pin $link_pins {lindex [pin_location $pin] 0}]
 set link_x [expr {([tcl::mathfunc::min {*}$link_xs] + [tcl::mathfunc::max {*}$link_xs]) / 2}]
 foreach pin $link_pins {

@@ -66,7 +66,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # PARASITIC ESTIMATES
 # Sign-off times the slow corner with the extracted capacitance scaled by 1.12 and the fast corner by 0.88, and its
 # vias have 20 ohm where the platform's estimates give 2 (run top_rc_1). Every stage of the top estimates with the
-# same scaling after it loads its input.
+# same scaling after it loads its input. Clock nets route on Metal4 and Metal5 (clock_layers) and take those layers'
+# values: with the platform's 2.49 ohm/um the top's core_clk registers read 4.02 ns at slow on placement estimates
+# and 3.32 ns on the first global routes (top_cts_13), and the partitions, matched on the estimates, came 0.2 to
+# 0.4 ns late.
 rename load_stage load_stage_nominal
 proc load_stage {input} {
     load_stage_nominal $input
@@ -84,6 +87,6 @@ proc load_stage {input} {
             set_layer_rc -via $via -resistance 20.0E-3 -corner $corner
         }
         set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] -corner $corner
-        set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] -corner $corner
+        set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
     }
 }
