@@ -138,3 +138,8 @@ tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,place
 tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,cts,-0.409,-1.603,0.093,,,423497,,
 tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,route,0.188,0.000,0.040,0,0,425591,,
 tfb_link_outline_2,tfb_link with scan input buffers and 20% repair margins,final,0.548,0.000,0.086,,0,425591,19289,
+top_cts_14,tfb_top designed tree with clock wires estimated on Metal4 and Metal5 and the partition H along the top of the control band,cts,0.075,0.000,0.089,,,5750695,73582,
+top_clock_3,tfb_top flat clock report of top_cts_14 with its placement estimates (core_clk skew 0.488 ns slow; 0.269 ns fast; PASS),sta,,,,,,,,
+top_groute_trial_1,tfb_top first global routes of top_cts_11 without repair; flat clock report core_clk skew 1.383 ns slow 0.858 fast (FAIL),groute,-0.839,,-0.331,,,,,
+top_groute_trial_2,tfb_top first global routes of top_cts_13 without repair; flat clock report core_clk skew 1.037 ns slow 0.530 fast (FAIL at slow),groute,-0.886,,-0.016,,,,,
+top_groute_trial_3,tfb_top first global routes of top_cts_14 without repair; flat clock report core_clk skew 0.815 ns slow 0.373 fast (FAIL at slow),groute,-1.004,,-0.045,,,,,
