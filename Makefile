@@ -167,6 +167,34 @@ check-placed-fails:
 	! CHECK_BLOCK=tfb_link CHECK_LAYOUT=tests/cases/tfb_link_east_pin.def $(OPENROAD) scripts/check_placed.tcl > build/ci/check_placed_fails.log 2>&1
 	grep 'FAIL pins: .*on the east edge' build/ci/check_placed_fails.log
 
+# BENCH ON A BAD INPUT
+# The top without the rollback of an overflowed frame's queued pages must fail the drop checks of the workload run,
+# and only after its full-rate part. Those pages stay queued, so the link's next frame sends the dropped frame's
+# words, and they never return to the free list.
+BENCH_FAILS_DIR ?= build/checks/bench_drop_fails
+BENCH_RTL := $(shell flow/lib/design_files.py designs/tfb_top.json)
+BENCH_TB := tb/tfb_tb_pkg.sv tb/tfb_link_source.sv tb/tfb_tb.sv
+
+.PHONY: bench-drop-fails
+bench-drop-fails:
+	rm -rf $(BENCH_FAILS_DIR)
+	mkdir -p $(BENCH_FAILS_DIR)
+	cp -r rtl $(BENCH_FAILS_DIR)/rtl
+	patch -s -p1 -d $(BENCH_FAILS_DIR) < tests/cases/bench_drop_no_rollback.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) --top-module tfb_tb -o bench \
+	    --Mdir $(BENCH_FAILS_DIR)/obj $(SRAM_MODELS) $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	    $(addprefix $(BENCH_FAILS_DIR)/,$(BENCH_RTL)) $(BENCH_TB) > $(BENCH_FAILS_DIR)/build.log 2>&1 || \
+	    { grep -m20 Error $(BENCH_FAILS_DIR)/build.log; exit 1; }
+	timeout $(CHECK_TIMEOUT) $(BENCH_FAILS_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=8.68 \
+	    > $(BENCH_FAILS_DIR)/sim.log 2>&1 || { tail -20 $(BENCH_FAILS_DIR)/sim.log; exit 1; }
+	grep -qx 'BENCH FAIL workload: [0-9]* errors' $(BENCH_FAILS_DIR)/sim.log
+	grep -qx 'FIGURE words_lost 0' $(BENCH_FAILS_DIR)/sim.log
+	! sed '/^FIGURE full_rate_end_ns/q' $(BENCH_FAILS_DIR)/sim.log | grep -q '^ERROR'
+	grep -q 'drop: .*which this timeframe does not carry' $(BENCH_FAILS_DIR)/sim.log
+	grep -q 'drop: .*pages free after the stalls' $(BENCH_FAILS_DIR)/sim.log
+	grep -m8 -e 'drop: ' -e '^DROPS' $(BENCH_FAILS_DIR)/sim.log
+
 # CI
 # The top's early check needs only the partition's ports and arcs, so CI takes its views from the placed partition
 # instead of routing it first.

@@ -154,7 +154,8 @@ These names are used by the sign-off limits, the flow scripts and the bench, and
 - every top port, with its prefix ``rx_``, ``out_``, ``s_axi_`` or ``scan_``, and the partition prefixes ``rx_``,
   ``wr_``, ``cfg_``, ``stat_``, ``evt_`` and ``scan_``
 - the tokens ``group<g>`` and ``lane<k>`` in the macro instance paths, by which the floorplan finds the macros
-- the bench figures ``words_lost`` and ``out_burst_rate_pct``
+- the bench figures ``words_lost`` and ``out_burst_rate_pct``, and ``full_rate_end_ns``, which ends the power
+  window of both configurations
 
 Rebuilding
 ----------

@@ -11,8 +11,9 @@ Bench runs
 
 Every run drives the four links from the bench with their own rx clock, phase and offset, checks every beat and every
 timeframe header against the specification, and checks at every cycle that ``out_data``, ``out_valid`` and
-``out_last`` hold while ``out_valid`` is high and ``out_ready`` low. A run ends with ``BENCH PASS`` only when all its
-checks passed, and a watchdog ends a run that hangs. The twelve runs together take under 40 s.
+``out_last`` hold while ``out_valid`` is high and ``out_ready`` low. Every run also makes the drop checks below. A run
+ends with ``BENCH PASS`` only when all its checks passed, and a watchdog ends a run that hangs. The twelve runs
+together take under 40 s (16 s in the bench check of the run in Results).
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +23,12 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
      - Checks
      - Covers
    * - ``+test=workload``
-     - 40,000 core cycles at full rate with ``out_ready`` high, rx clocks at independent phases and offsets up to
-       100 ppm. Prints ``FIGURE words_lost`` (goal 0) and ``FIGURE out_burst_rate_pct`` (goal 100, beats on every
-       cycle from a timeframe's header to its last beat). Gives the activity for power.
-     - R1
+     - 40,000 core cycles at full rate with ``out_ready`` high, then the two stalls of the Drop checks below. The
+       full-rate part prints ``FIGURE words_lost`` (goal 0, words of the frames closed in that part that were not
+       sent) and ``FIGURE out_burst_rate_pct`` (goal 100, beats on every cycle from a timeframe's header to its last
+       beat), and no link may be dropped in it. It ends at ``FIGURE full_rate_end_ns``, and only that part gives the
+       activity for power.
+     - R1, R3
    * - ``+test=stall_long``
      - long ``out_ready`` stalls with traffic running. Whole links are dropped as overflowed, every beat sent is
        correct, no beat is lost or repeated, traffic recovers, and the free-page count is back to 192 at the end.
@@ -83,6 +86,152 @@ checks passed, and a watchdog ends a run that hangs. The twelve runs together ta
        four links locked after 150.
      -
 
+Link clocks
+~~~~~~~~~~~
+
+Every run drives ``core_clk`` at 8.68 ns and ``axi_clk`` at 17.36 ns, rising together, and each ``rx_clk<i>`` from a
+generator of its own. The four offsets lie within the 100 ppm of the specification (Clocks and modes) and the first
+edges are spread over the rx period. Each run prints them at its start as ``CLOCK`` lines, and each link's heartbeat
+interval, first heartbeat and fill as ``LINK`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Offset
+     - Period
+     - First rising edge
+     - First heartbeat in ``+test=workload``
+   * - ``rx_clk0``
+     - -100 ppm
+     - 10.001000 ns
+     - 1.3 ns
+     - block 200
+   * - ``rx_clk1``
+     - -30 ppm
+     - 10.000300 ns
+     - 3.9 ns
+     - block 253
+   * - ``rx_clk2``
+     - +40 ppm
+     - 9.999600 ns
+     - 6.2 ns
+     - block 307
+   * - ``rx_clk3``
+     - +100 ppm
+     - 9.999000 ns
+     - 8.6 ns
+     - block 361
+
+Links 0 and 3 lie 200 ppm apart, so over the 514 us of ``+test=workload`` their edges slip past each other by about
+100 ns, ten rx periods. Each rx clock moves 1.32 ns against ``core_clk`` in every rx period, so the Gray pointers are
+sampled at every phase within a few cycles.
+
+Drop checks
+~~~~~~~~~~~
+
+The second part of ``+test=workload`` stalls ``out_ready`` twice, with heartbeats every 4 us as before. Each stall
+lasts 20 us. A link at full rate fills its 32 page entries in about 10 us (13 pages a frame at 3.1 pages/us), so it
+overflows, while a link at 20% fill (about 3 pages a frame) does not. A link closes at most six frames in a stall, so
+its 8 frame-end entries never run out and no frame end is lost. After each stall the links run at 50% fill for 30 us,
+so that the top catches up.
+
+- First stall: links 0 and 1 at full rate, links 2 and 3 at 20% fill. Links 0 and 1 must overflow, and every frame
+  of links 2 and 3 must be sent.
+- Second stall: all four links at full rate, and every link must overflow.
+
+From the start of a stall until 30 us after its end, a frame of a link that may overflow is either sent or dropped as
+overflowed. Every other frame must be sent. Then the links stop at one orbit, the output drains and the registers are
+read.
+
+The drop checks below are made in every run, and each failure prints ``ERROR ... drop:`` with its cause. The payload
+words are random 64-bit values, so the bench finds the frame of every payload word that it sees on the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Fails when
+   * - dropped link absent
+     - a payload word on the pins belongs to a frame that its timeframe does not carry: a frame of a link that the
+       header marks late, missing or overflowed, or any frame other than the present one of its link
+   * - no partial frame
+     - at the end of a timeframe, a present frame has not had every one of its payload words sent exactly once
+   * - nothing of a dropped frame
+     - at the end of the run, a frame that was never sent has had any payload word sent
+   * - free list
+     - ``STATUS`` shows other than 188 free pages (192 less one prefetched page per link) after the stalls and the
+       drain, in ``+test=workload``
+   * - overflow reached
+     - in ``+test=workload``, link 0 or 1 is overflowed in no timeframe of the first stall, or any link in none of
+       the second
+   * - no other drop
+     - in ``+test=workload``, a link is late or missing after the full-rate part, where no frame end is lost
+   * - other links whole
+     - in ``+test=workload``, no timeframe that marks a link dropped carries another link's frame whole. In the first
+       stall links 2 and 3 must be sent, so a drop of either fails as a lost frame as well.
+
+The checks that every run makes as well still hold here: each beat against the expected one, the header masks, flags
+and word counts, and at the end the ``OVERFLOW<i>`` and ``DISCARDED<i>`` counters against the overflowed and
+discarded frames that the bench counted.
+
+``make bench-drop-fails`` shows the drop checks failing on a bad input. It copies the RTL, applies
+tests/cases/bench_drop_no_rollback.patch, which leaves out the rollback of an overflowed frame's queued pages in the
+top's write port, and runs ``+test=workload`` on that copy with Verilator and the kit's cell and SRAM models. The
+full-rate part must pass with no error, and the run must then fail with a dropped frame's words sent in a later
+timeframe and with pages missing from the free list at the end.
+
+Results
+~~~~~~~
+
+The figures below are from the ``+test=workload`` log of the bench check in ``signoff run signoff/tfb_top.toml
+--only lock,design,bench,mutants,coverage`` on this revision, where all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - ``bench_words_lost``, full-rate part
+     - 0
+   * - ``bench_out_burst_rate_pct``, full-rate part
+     - 100
+   * - full-rate part
+     - 42,365 core cycles up to 367,724 ns, 87 timeframes, 137,720 words checked, no link dropped
+   * - first stall, timeframes with the link overflowed
+     - links 0 and 1 in 4 each, links 2 and 3 in none
+   * - second stall, timeframes with the link overflowed
+     - 4 for each link
+   * - timeframes with a link dropped
+     - 8. In the 4 of the first stall, links 2 and 3 are sent whole beside links 0 and 1
+   * - frames dropped
+     - 24, with 8,973 payload words, none of which was sent
+   * - late or missing links after the full-rate part
+     - none
+   * - free pages
+     - 94 and 75 about 1.5 us before the end of each stall, 188 after the drain
+   * - whole run
+     - 59,217 core cycles (514 us), 120 timeframes, 160,444 words checked
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off command's gatesim check runs the bench on the synthesized netlist and on the final netlist of each
+level, from three random starts and from all ones. It takes every run of the bench list in the level's design file
+(``designs/tfb_top.json``, ``designs/tfb_link.json``), and it has no setting that picks runs, so ``+test=workload``
+with its stalls is among them at both levels. At the top the partitions stand as their RTL. At the partition level
+the partition's netlist stands in the top's RTL, in all four places. The random starts change the link data and the
+packet lengths, and the drop checks hold for any of them. On the RTL we ran ``+test=workload`` from seeds 1 to 7,
+and every one passed with the same overflow counts.
+
+On this revision the gatesim check passed 24 of 24 items at each level, twelve runs on each of the two netlists,
+every one from all four starts. At the top it read the synthesized netlist and final database that the whole run
+``top_signoff_6`` judged, and at the partition those of the partition's last whole run. Every start of
+``+test=workload`` passed with 24 frames dropped in the stalls, none of their words sent, and 188 free pages at the
+end.
+
 Each counterexample that a Murphi model finds becomes a case in one of these runs. Where the timing of the links
 leaves an outcome open (a frame closing within a few cycles of the timeout), the bench accepts exactly the outcomes
 that the specification allows.
@@ -90,13 +239,9 @@ that the specification allows.
 Misses
 ~~~~~~
 
-``+test=stall_long`` fails on the present RTL and stays in as a miss. While the top rolls back the lost frames,
-link 3's frame of 42 words overflows in its beat buffer and its frame end waits for room. Link 3's next heartbeat
-closes an empty frame 340 ns later, while that frame end still waits. The packer holds only one waiting frame end and
-loses the second, so the top never sees the empty frame. The timeframe of its orbit marks link 3 late, and
-``DISCARDED3`` reads 4 where the bench counts 5. The Interface note requires the partition to send every frame end
-(Page write port), and only the top may lose one, when its frame-end entries are full, counting it as an overflow
-and a discard (Overflow). While this run fails, the mutant check has no passing run to start from.
+No run fails on the present RTL. ``+test=stall_long`` failed while the packer held a single waiting frame end: link
+3 closed an empty frame 340 ns after a frame end that still waited for room in its beat buffer, and the second one
+was lost. The packer now holds four, and the run passes.
 
 The specification does not say whether a frame end that finds the beat buffer full keeps the words of its last beat
 or drops them with the overflow flag. The RTL keeps them, and the bench accepts both for link 2's second short frame
@@ -282,12 +427,11 @@ lock,design,bench,mutants`` and ``--only coverage`` on each configuration. The p
      - 98.97%, 97.85%
      - 100%, 100%
 
-While ``+test=stall_long`` fails, the mutant check stops before its first mutant. We ran ``signoff run ... --only
-design,bench,mutants`` on both configurations from a copy of the repository whose bench differs only in link 3's
-empty frame, which closes 4 us later so that its frame end meets no waiting one. All runs pass there. The top keeps
-the six survivors listed above (28 of 30, 16 of 20), and the partition keeps three, all in its reset synchronizer and
-handshake (27 of 30, 20 of 20). Both packer mutants of the waiting frame end are caught in that copy. In the bench as
-it stands, each adds its own errors to the listed miss of that run.
+With the stalls and drop checks of ``+test=workload`` in place, ``signoff run signoff/tfb_top.toml --only
+lock,design,bench,mutants,coverage`` on this revision passes every run, catches 28 of 30 and 18 of 20 mutants and
+reaches 99.81% of lines and 99.75% of branches, as it did before. It leaves four survivors: the free list's clear
+mask, the slot base's quotient, and link 1's reset stretch and ``cleared`` bit. The partition's mutants were not
+drawn again.
 
 The one place the top's runs never reach is the descriptor queue's count of time-stamp wraps, because the stamp
 wraps once every 65,536 units of 8 core cycles (4.55 ms), far beyond any run.

@@ -1,5 +1,6 @@
 name,figure,value
-tfb_link,bench_cycles,42365
+tfb_link,bench_cycles,59217
+tfb_link,bench_full_rate_end_ns,367724
 tfb_link,bench_out_burst_rate_pct,100
 tfb_link,bench_words_lost,0
 tfb_link,cell_area_um2,423693
@@ -15,7 +16,8 @@ tfb_link,setup_slack_ns,0.007434
 tfb_link,synth_cells,15068
 tfb_link,timed_endpoints,17736
 tfb_link,wire_length_um,1.07743e+06
-tfb_top,bench_cycles,42365
+tfb_top,bench_cycles,59217
+tfb_top,bench_full_rate_end_ns,367724
 tfb_top,bench_out_burst_rate_pct,100
 tfb_top,bench_words_lost,0
 tfb_top,cell_area_um2,1.32267e+06

@@ -93,5 +93,7 @@ stage = "layout"
 reason = "every flop becomes its scan twin at the floorplan, and the chains are stitched after global placement"
 
 # POWER
+# The workload run stalls out_ready after its full-rate part, and only that part gives the activity.
 [power]
 workload = "test=workload"
+to_ns = "full_rate_end_ns"

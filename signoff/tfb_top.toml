@@ -100,8 +100,10 @@ reason = "the top's flops become scan flops and are stitched into chains 32 to 4
 # POWER
 # The chip's supply reaches the block where its TopMetal2 straps and ring end at the east and west edges, so the
 # drop is taken from those ends. The lists are printed by scripts/power_sources.tcl from the top's floorplan.
+# The workload run stalls out_ready after its full-rate part, and only that part gives the activity.
 [power]
 workload = "test=workload"
+to_ns = "full_rate_end_ns"
 sources.VDD = [["TopMetal2", 6.3, 4.9], ["TopMetal2", 6.3, 70.3], ["TopMetal2", 6.3, 145.9],
     ["TopMetal2", 6.3, 221.5], ["TopMetal2", 6.3, 297.1], ["TopMetal2", 6.3, 372.7], ["TopMetal2", 6.3, 448.3],
     ["TopMetal2", 6.3, 523.9], ["TopMetal2", 6.3, 599.5], ["TopMetal2", 6.3, 675.1], ["TopMetal2", 6.3, 750.7],

@@ -30,6 +30,7 @@ module tfb_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    $display("CLOCK core_clk: period %0.3f ns, axi_clk: period %0.3f ns", core_period, 2.0 * core_period);
     forever begin
       #(core_period / 2.0);
       core_clk = 1;
@@ -49,6 +50,9 @@ module tfb_tb;
     rx_phase[1] = 3.9;
     rx_phase[2] = 6.2;
     rx_phase[3] = 8.6;
+    for (int i = 0; i < 4; i++)
+      $display("CLOCK rx_clk%0d: period %0.6f ns (%0.1f ppm from 100 MHz), first rising edge at %0.1f ns", i,
+               rx_period[i], (10.0 / rx_period[i] - 1.0) * 1.0e6, rx_phase[i]);
   end
 
   for (genvar i = 0; i < 4; i++) begin : gen_rx_clock
@@ -399,6 +403,8 @@ module tfb_tb;
     heartbeat_offset[2] = offset2;
     heartbeat_offset[3] = offset3;
     for (int i = 0; i < 4; i++) begin
+      $display("LINK %0d: heartbeat every %0d blocks, the first %0d blocks after the start, %0d%% fill", i,
+               interval, heartbeat_offset[i] + 200, fill);
       board.links[i].fill_pct = fill;
       board.links[i].length_min = length_min;
       board.links[i].length_max = length_max;
@@ -487,6 +493,7 @@ module tfb_tb;
   endtask
 
   // WORKLOAD RUN
+  // The part with out_ready high gives the throughput figures and, up to full_rate_end_ns, the activity for power.
   task automatic run_workload();
     realtime stop_time;
     int lost;
@@ -507,8 +514,106 @@ module tfb_tb;
       $display("FIGURE out_burst_rate_pct %0.3f", $floor(rate * 1000.0) / 1000.0);
     if (board.timeframes_total < 80)
       fail($sformatf("workload: only %0d timeframes", board.timeframes_total));
+    if (board.drop_timeframes != 0)
+      drop_fail($sformatf("%0d timeframes with a link dropped while out_ready was high", board.drop_timeframes), 1);
     board.final_check(stop_time);
     check_registers();
+    $display("FIGURE full_rate_end_ns %0.0f", $realtime);
+    $display("WORKLOAD full rate: %0d cycles, %0d timeframes, %0d words checked, %0d words lost", cycle,
+             board.timeframes_total, board.words_checked, lost);
+    stall_drops();
+  endtask
+
+  // STALLS AFTER THE WORKLOAD
+  // At full rate a link fills its 32 page entries in about 10 us. Each stall lasts 20 us, so a link at full rate
+  // overflows, while one at 20% fill (about 3 pages a frame) does not, and no link closes more than its 8 frame-end
+  // entries hold. Frames of a link that may overflow can be sent or dropped, and those of the others must be sent.
+  task automatic drop_stall(input logic [3:0] overflowing, input real length_ns, output int free_pages);
+    logic [31:0] data;
+    realtime start;
+    for (int i = 0; i < 4; i++)
+      if (overflowing[i]) begin
+        board.links[i].mark_open_any();
+        board.links[i].default_fate = FATE_ANY;
+      end
+    start = $realtime;
+    ready_mode = 1;
+    #(length_ns - 1500.0);
+    read_reg(REG_STATUS, data);
+    free_pages = data[23:16];
+    #(start + length_ns - $realtime);
+    ready_mode = 0;
+    set_fill(50);
+    #(30000.0);
+    for (int i = 0; i < 4; i++)
+      board.links[i].default_fate = FATE_DELIVER;
+  endtask
+
+  task automatic stall_drops();
+    realtime stop_time;
+    logic [31:0] data;
+    int free_pages[2];
+    int overflowed_before[4];
+    int overflowed_first[4];
+    int late_before;
+    int missing_before;
+    int timeframes_before;
+    int frames;
+    int words;
+    int seen;
+
+    // links 2 and 3 at 20% fill
+    for (int i = 0; i < 4; i++) begin
+      board.links[i].running = 1;
+      board.links[i].countdown = heartbeat_offset[i] + 100;
+      board.links[i].fill_pct = i < 2 ? 100 : 20;
+      overflowed_before[i] = board.overflowed[i];
+    end
+    late_before = board.drops_late;
+    missing_before = board.drops_missing;
+    timeframes_before = board.timeframes_total;
+    wait_slots(3, 2);
+
+    // first stall, links 0 and 1 overflow
+    wait_quiet(1000.0);
+    drop_stall(4'b0011, 20000.0, free_pages[0]);
+    for (int i = 0; i < 4; i++) begin
+      overflowed_first[i] = board.overflowed[i] - overflowed_before[i];
+      if (i < 2 && overflowed_first[i] == 0)
+        drop_fail($sformatf("link %0d never overflowed in a stall of 20 us at full rate", i), 1);
+    end
+
+    // second stall, every link at full rate
+    set_fill(100);
+    wait_slots(0, 2);
+    wait_quiet(1000.0);
+    drop_stall(4'b1111, 20000.0, free_pages[1]);
+    for (int i = 0; i < 4; i++)
+      if (board.overflowed[i] - overflowed_before[i] - overflowed_first[i] == 0)
+        drop_fail($sformatf("link %0d never overflowed in a stall of 20 us at full rate", i), 1);
+    wait_slots(0, 2);
+
+    stop_links();
+    stop_time = $realtime;
+    wait_idle_output(1200, 40000);
+    board.final_check(stop_time);
+    if (board.drops_late != late_before || board.drops_missing != missing_before)
+      drop_fail($sformatf("%0d late and %0d missing links, but no frame end was lost",
+                          board.drops_late - late_before, board.drops_missing - missing_before), 1);
+    if (board.frames_beside_drop == 0)
+      drop_fail("no frame was sent whole in a timeframe with a link dropped", 1);
+    read_reg(REG_STATUS, data);
+    if (data[23:16] != FREE_IDLE)
+      drop_fail($sformatf("%0d pages free after the stalls, expected %0d", data[23:16], FREE_IDLE), 1);
+    check_registers();
+    board.dropped_frames(frames, words, seen);
+    $display("STALLS: %0d and %0d pages free near the end of each stall, %0d timeframes after them", free_pages[0],
+             free_pages[1], board.timeframes_total - timeframes_before);
+    for (int i = 0; i < 4; i++)
+      $display("STALLS: link %0d overflowed in %0d timeframes of the first stall and %0d of the second", i,
+               overflowed_first[i], board.overflowed[i] - overflowed_before[i] - overflowed_first[i]);
+    $display("STALLS: %0d frames dropped with %0d payload words, %0d of those words sent, %0d pages free at the end",
+             frames, words, seen, data[23:16]);
   endtask
 
   // STALL LONG RUN
@@ -1365,6 +1470,9 @@ module tfb_tb;
 
   task automatic report();
     $display("FIGURE cycles %0d", cycle);
+    $display("DROPS %s: %0d timeframes with a link dropped (%0d overflowed, %0d late, %0d missing), %s", test_name,
+             board.drop_timeframes, board.drops_overflowed, board.drops_late, board.drops_missing,
+             $sformatf("%0d frames sent whole beside them, %0d drop errors", board.frames_beside_drop, drop_errors));
     $display("RUN %s: %0d timeframes, %0d words checked, %0d overflowed links, %0d errors", test_name,
              board.timeframes_total, board.words_checked, board.overflow_reports_total, error_count);
     if (error_count == 0)
@@ -1379,7 +1487,7 @@ module tfb_tb;
       test_name = "workload";
     board = new();
     case (test_name)
-      "workload": limit_ns = 420000.0;
+      "workload": limit_ns = 640000.0;
       "heartbeat": limit_ns = 200000.0;
       "stall_long": limit_ns = 440000.0;
       default: limit_ns = 120000.0;

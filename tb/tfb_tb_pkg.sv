@@ -31,11 +31,24 @@ package tfb_tb_pkg;
   typedef enum int {LINK_ABSENT, LINK_PRESENT, LINK_LATE, LINK_MISSING, LINK_OVERFLOWED} status_t;
 
   int error_count = 0;
+  int drop_errors = 0;
+  int drop_shown = 0;
 
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 40)
       $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Drop checks count with the other errors but print within a limit of their own, which the checks at the end of
+  // a run pass.
+  function automatic void drop_fail(string message, bit at_end = 0);
+    error_count++;
+    drop_errors++;
+    if (drop_shown < 20 || at_end) begin
+      drop_shown++;
+      $display("ERROR at %0.1f ns: drop: %s", $realtime, message);
+    end
   endfunction
 
   function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [63:0] word);
@@ -73,6 +86,9 @@ package tfb_tb_pkg;
     bit reported_overflow;
     bit expect_overflow;
     fate_t fate;
+    int data_words;              // payload words, each random and so found again on the output
+    int words_seen;              // payload words found on the output
+    bit misplaced;               // a word found outside the frame's own timeframe
 
     function new(int link_index, int serial_number, logic [31:0] frame_orbit, realtime now, fate_t default_fate);
       link = link_index;
@@ -86,8 +102,14 @@ package tfb_tb_pkg;
       reported_overflow = 0;
       expect_overflow = 0;
       fate = default_fate;
+      data_words = 0;
+      words_seen = 0;
+      misplaced = 0;
     endfunction
   endclass
+
+  // frame of every payload word sent
+  tfb_frame word_owner[logic [63:0]];
 
   // LINK SOURCE AND PARSER MODEL
   class tfb_link_model;
@@ -536,6 +558,8 @@ package tfb_tb_pkg;
           return;
         if (packet_open) begin
           open_frame.words.push_back(payload);
+          open_frame.data_words++;
+          word_owner[payload] = open_frame;
           packet_check = crc32_step(packet_check, payload);
           packet_seen++;
         end else begin
@@ -676,6 +700,15 @@ package tfb_tb_pkg;
     int overflow_reports_total;
     bit verbose;
 
+    // drop checks
+    tfb_frame sent[4];           // frame of each present link in the timeframe on the pins
+    status_t sent_status[4];
+    int drop_timeframes;         // timeframes that mark an enabled link late, missing or overflowed
+    int drops_overflowed;
+    int drops_late;
+    int drops_missing;
+    int frames_beside_drop;      // present frames found whole in those timeframes
+
     function new();
       for (int i = 0; i < 4; i++) begin
         links[i] = new(i);
@@ -696,6 +729,15 @@ package tfb_tb_pkg;
       words_checked = 0;
       overflow_reports_total = 0;
       verbose = 0;
+      for (int i = 0; i < 4; i++) begin
+        sent[i] = null;
+        sent_status[i] = LINK_ABSENT;
+      end
+      drop_timeframes = 0;
+      drops_overflowed = 0;
+      drops_late = 0;
+      drops_missing = 0;
+      frames_beside_drop = 0;
       clear_tallies();
     endfunction
 
@@ -809,6 +851,7 @@ package tfb_tb_pkg;
         link_flags = beat[64 + 32 * i + 16 +: 7];
         if (beat[64 + 32 * i + 23 +: 9] != 0)
           fail($sformatf("header link %0d reserved bits set", i));
+        sent[i] = null;
         status = LINK_ABSENT;
         if (mask_present[i])
           status = LINK_PRESENT;
@@ -827,6 +870,7 @@ package tfb_tb_pkg;
           fail($sformatf("orbit %h disabled link %0d in a mask", orbit, i));
         if (mask_uncertain[i] && marks == 0)
           mask_uncertain[i] = 0;
+        sent_status[i] = status;
 
         if (expected_status.exists({orbit, 2'(i)})) begin
           if (expected_status[{orbit, 2'(i)}] != status)
@@ -857,6 +901,7 @@ package tfb_tb_pkg;
                 fail($sformatf("orbit %h link %0d %0d words, expected %0d", orbit, i, link_words,
                                frame.words.size()));
               frame.delivered = 1;
+              sent[i] = frame;
               for (int w = 0; w < frame.words.size(); w++)
                 words.push_back(frame.words[w]);
               while (words.size() % 4 != 0)
@@ -866,6 +911,7 @@ package tfb_tb_pkg;
           LINK_OVERFLOWED: begin
             overflowed[i]++;
             overflow_reports_total++;
+            drops_overflowed++;
             frame = find_frame(i, orbit);
             if (frame == null) begin
               fail($sformatf("orbit %h link %0d overflowed, no such frame was sent", orbit, i));
@@ -878,9 +924,13 @@ package tfb_tb_pkg;
               frame.reported_overflow = 1;
             end
           end
-          LINK_LATE: late[i]++;
+          LINK_LATE: begin
+            late[i]++;
+            drops_late++;
+          end
           LINK_MISSING: begin
             missing[i]++;
+            drops_missing++;
             if (!newer_frame_closed(i, orbit))
               fail($sformatf("orbit %h link %0d missing, but no newer frame closed", orbit, i));
           end
@@ -897,8 +947,57 @@ package tfb_tb_pkg;
       if (beats_left == 0) begin
         burst_beats += 1;
         burst_cycles += 1;
+        timeframe_done();
       end else begin
         in_timeframe = 1;
+      end
+    endfunction
+
+    // A payload word on the pins must belong to a frame that the timeframe carries.
+    function void check_word(logic [63:0] word);
+      tfb_frame frame;
+      if (!word_owner.exists(word))
+        return;
+      frame = word_owner[word];
+      frame.words_seen++;
+      if (sent[frame.link] == frame)
+        return;
+      if (frame.misplaced) begin
+        error_count++;
+        drop_errors++;
+        return;
+      end
+      frame.misplaced = 1;
+      if (frame.orbit[15:0] == last_orbit && sent_status[frame.link] != LINK_PRESENT)
+        drop_fail($sformatf("orbit %h marks link %0d %s, but a word of its frame %h is sent", last_orbit,
+                            frame.link, sent_status[frame.link].name(), frame.orbit));
+      else
+        drop_fail($sformatf("orbit %h: a word of link %0d's frame %h (number %0d) is sent, which this timeframe %s",
+                            last_orbit, frame.link, frame.orbit, frame.serial, "does not carry"));
+    endfunction
+
+    // Every present frame must be whole once its timeframe has ended.
+    function void timeframe_done();
+      bit dropped;
+      int whole;
+      dropped = 0;
+      whole = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (sent_status[i] == LINK_LATE || sent_status[i] == LINK_MISSING || sent_status[i] == LINK_OVERFLOWED)
+          dropped = 1;
+        if (sent[i] != null) begin
+          if (sent[i].words_seen != sent[i].data_words)
+            drop_fail($sformatf("orbit %h link %0d present, %0d of its %0d payload words sent", last_orbit, i,
+                                sent[i].words_seen, sent[i].data_words));
+          else
+            whole++;
+        end
+        sent[i] = null;
+        sent_status[i] = LINK_ABSENT;
+      end
+      if (dropped) begin
+        drop_timeframes++;
+        frames_beside_drop += whole;
       end
     endfunction
 
@@ -910,6 +1009,7 @@ package tfb_tb_pkg;
       end
       expected = expected_beats.pop_front();
       for (int k = 0; k < 4; k++) begin
+        check_word(beat[64 * k +: 64]);
         words_checked++;
         if (beat[64 * k +: 64] != expected[64 * k +: 64])
           words_corrupted++;
@@ -922,6 +1022,7 @@ package tfb_tb_pkg;
         in_timeframe = 0;
         burst_beats += beats_left + 1;
         burst_cycles += cycle - header_cycle + 1;
+        timeframe_done();
       end
     endfunction
 
@@ -954,6 +1055,9 @@ package tfb_tb_pkg;
           if (frame.fate == FATE_OVERFLOW && !frame.reported_overflow)
             fail($sformatf("link %0d frame %h (%0d words) never reported overflowed", i, frame.orbit,
                            frame.words.size()));
+          if (!frame.delivered && frame.words_seen != 0)
+            drop_fail($sformatf("link %0d frame %h was never sent, but %0d of its payload words were", i,
+                                frame.orbit, frame.words_seen), 1);
         end
       foreach (expected_status[key])
         fail($sformatf("orbit %h link %0d: expected %s, timeframe never seen", key[17:2], key[1:0],
@@ -971,6 +1075,20 @@ package tfb_tb_pkg;
           count++;
       end
       return count;
+    endfunction
+
+    // closed frames never sent, their payload words, and those of them found on the output
+    function void dropped_frames(output int frames, output int words, output int seen);
+      frames = 0;
+      words = 0;
+      seen = 0;
+      for (int i = 0; i < 4; i++)
+        foreach (links[i].frames[k])
+          if (links[i].frames[k].closed && !links[i].frames[k].delivered) begin
+            frames++;
+            words += links[i].frames[k].data_words;
+            seen += links[i].frames[k].words_seen;
+          end
     endfunction
 
     function int overflows(int link);

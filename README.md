@@ -46,6 +46,7 @@ previous build (`top_eco_5`, `top_signoff_4`, RTL of a06b390) is kept in the run
 | link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs`, flat, on the routed partition and the routed top (run `top_sta_4`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload` (figure bench_words_lost) |
 | output burst rate inside a timeframe | 100% | 100% | bench `+test=workload` (figure bench_out_burst_rate_pct) |
+| drops of whole links with ready stalled | clean | 24 overflowed links in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan, Drop checks) |
 | partition cells as placed (R6) | about 17,000 | 17,292 at FIFO_DEPTH 10 (19,292 routed) | `tfb_link_rebuild` |
 | partition utilization | 62% | 65.1% in the 840.96 x 790.02 um outline; 62% gives 840.96 x 752.22 um | `tfb_link_rebuild` (Specification, RTL freeze) |
 | top's own cells as placed | 15,000 planned (26,000 with ties); revised to 60,000 as placed (Specification, Revised cell budget) | 59,715 (12,441 ties); 59,976 on the RTL of 6d95fcf (12,454 ties) | `top_place_7`; `top_place_10` |
