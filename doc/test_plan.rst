@@ -427,9 +427,10 @@ lock,design,bench,mutants`` and ``--only coverage`` on each configuration. The p
      - 100%, 100%
 
 The slot base is now a division by 3 (Specification, Cells by unit), so its unreachable mutant of page 175 is no
-longer drawn. With that RTL and the stalls and drop checks of ``+test=workload``, ``signoff run
-signoff/tfb_top.toml --only lock,design,bench,mutants,coverage`` passes every run (run top_function_1). MUTANTS_LINE
-The partition's mutants were not drawn again.
+longer drawn. With that RTL and the stalls and drop checks of ``+test=workload``, ``signoff run signoff/tfb_top.toml
+--only lock,design,bench,mutants,coverage`` passes every run (run top_function_1). It catches 29 of 30 and 18 of 20
+mutants, and leaves three survivors, the free list's clear mask and link 1's reset stretch and ``cleared`` bit, each
+listed above. The partition's mutants were not drawn again.
 
 The one place the top's runs never reach is the descriptor queue's count of time-stamp wraps, because the stamp
 wraps once every 65,536 units of 8 core cycles (4.55 ms), far beyond any run.

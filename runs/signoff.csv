@@ -1,21 +1,20 @@
 name,figure,value
-tfb_link,bench_cycles,59217
-tfb_link,bench_full_rate_end_ns,367724
+tfb_link,bench_cycles,42365
 tfb_link,bench_out_burst_rate_pct,100
 tfb_link,bench_words_lost,0
-tfb_link,cell_area_um2,425105
+tfb_link,cell_area_um2,425591
 tfb_link,core_area_um2,619081
 tfb_link,die_area_um2,632587
 tfb_link,excepted_endpoints,245
 tfb_link,exceptions,16
-tfb_link,hold_slack_ns,0.02463
+tfb_link,hold_slack_ns,0.031162
 tfb_link,max_delays_ns,12.68
 tfb_link,period_ns,8.68
-tfb_link,power_mw,17.0152
-tfb_link,setup_slack_ns,0.308553
+tfb_link,power_mw,17.0164
+tfb_link,setup_slack_ns,0.267798
 tfb_link,synth_cells,15068
 tfb_link,timed_endpoints,17736
-tfb_link,wire_length_um,1.00929e+06
+tfb_link,wire_length_um,1.00983e+06
 tfb_top,bench_cycles,59217
 tfb_top,bench_full_rate_end_ns,367724
 tfb_top,bench_out_burst_rate_pct,100
