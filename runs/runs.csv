@@ -119,3 +119,7 @@ top_place_12,tfb_top quick global route of top_place_12 without repair,groute,-0
 top_place_13,tfb_top SRAM output registers beside A_DOUT (ideal clocks),place,0.021,0.000,-0.707,,,5590618,61501,12438
 top_place_13,tfb_top quick global route of top_place_13 without repair,groute,-1.601,-31.708,,15,,,,
 top_place_10,tfb_top quick global route of top_place_10 without repair,groute,-1.903,-61.553,,0,,,,
+top_cts_12,tfb_top clock stage on top_place_13 (clock.tcl of ec96274; 4 threads),cts,-3.659,-18.174,0.087,,,5811254,,
+top_place_14,tfb_top G1/G2 channel held to 80% density in global placement (ideal clocks),place,0.019,0.000,-0.707,,,5589533,61433,12438
+top_place_14,tfb_top quick global route of top_place_14 without repair,groute,-1.215,-18.855,,0,,,,
+top_cts_13,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,

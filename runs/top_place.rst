@@ -251,6 +251,7 @@ Changes (``flow/tfb_top/place_pre.tcl``, ``flow/tfb_top/place_repaired.tcl``):
   pins, on the four rows outside the halo on the pin edge (the G1 and G2 registers in the channel).
 - Write-data registers whose next scan flop stands over 40 um away drive their chain through a buf_2 (158 of 768).
 - The 40 write-port nets over the fanout limit lose the repair's buffers and get a tree by location (91 buffers).
+- Global placement holds the G1/G2 channel to 80% density with a partial blockage, which goes before legalization.
 - Placement repair keeps 20% below the slew and capacitance limits, and so does the repair on the global routes
   (``flow/tfb_top/global_route.tcl``). ``flow/lib/place.tcl`` takes the margins from ``place_repair_margins``, which the
   partition leaves unset.
@@ -283,51 +284,73 @@ Changes (``flow/tfb_top/place_pre.tcl``, ``flow/tfb_top/place_repaired.tcl``):
      - +0.021 / 0.000
      - -1.601 / -31.71
      - 4,536 / 65
+   * - top_place_14
+     - G1/G2 channel held to 80% in global placement
+     - +0.019 / 0.000
+     - -1.215 / -18.86
+     - 4,651 / 72
 
-Before and after, ``top_place_10`` against ``top_place_13``:
+Before and after, ``top_place_10`` against ``top_place_14``:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - top_place_10
-     - top_place_13
+     - top_place_14
    * - hold at slow (SRAM data inputs, left to the clock stage)
      - -0.698 ns
      - -0.707 ns
    * - ``u_link3/wr_last`` on the global routes
      - 79 um (pins 61 um apart)
-     - 50 um to its buffer
+     - 29 um to its buffer
    * - worst ``A_DIN`` slew at placement, G0 / G1 / G2
      - 0.579 / 0.279 / 0.564 ns
-     - 0.206 / 0.196 / 0.192 ns
+     - 0.206 / 0.196 / 0.194 ns
    * - worst ``A_DIN`` slew on the global routes (pins over 0.595 ns)
      - 0.609 (1) / 0.965 (20) / 1.590 (1) ns
-     - 0.221 / 0.210 / 0.212 ns (none)
+     - 0.221 / 0.212 / 0.213 ns (none)
    * - standard cells
      - 59,976
-     - 61,485
+     - 61,417
    * - buf_1 / buf_2 / buf_4 / buf_8 / buf_16
      - 6,897 / 141 / 454 / 919 / 0
-     - 2 / 7,220 / 263 / 1,415 / 1,020
+     - 2 / 7,168 / 263 / 1,409 / 1,010
    * - design area
      - 5,521,146 um2 (73%)
-     - 5,590,618 um2 (74%)
+     - 5,589,533 um2 (74%)
    * - legalization after repair, mean / largest move
      - 5.1 / 210.7 um
-     - 5.9 / 229.8 um
+     - 6.6 / 229.2 um
    * - global routes, overflow / wire length
      - 0 / 7,520,680 um
-     - 15 on Metal5 / 8,319,744 um
+     - 0 / 7,958,476 um
 
 In ``top_place_11`` three G2 data inputs read up to 1.207 ns on the global routes: stitching by location had hung
 the next scan flop, on the far side of the macro, on their registers. ``top_place_12`` had one ``A_DOUT`` pin at
 0.092 pF against its limit of 0.064 pF, whose output register global placement had put away from the macro, so
-``top_place_13`` places the output registers by their pins too. That costs 4% of wire length, since the read data
-now leave from the macro edges, and the quick global route ends with 15 overflow on Metal5. Its worst path,
-link 2's ``page_valid`` into the group 0 arbiter's ``write_row`` (-1.601 ns), has a drive-1 register on 0.180 pF and
-an a22oi_1 on 0.102 pF, which the stage's own repair resizes. The largest legalization moves are the repair's
-``wire`` buffers (buf_8) that it puts on long northbound wires over the G0 and G1 rows, as in ``top_place_10``.
+``top_place_13`` places the output registers by their pins too. Its quick global route ended with 15 overflow on
+Metal5, and its worst path, link 2's ``page_valid`` into the group 0 arbiter's ``write_row`` (-1.601 ns), has a
+drive-1 register on 0.180 pF and an a22oi_1 on 0.102 pF. The largest legalization moves are the repair's ``wire``
+buffers (buf_8) that it puts on long northbound wires over the G0 and G1 rows, as in ``top_place_10``.
+
+The clock stage on ``top_place_13`` (``top_cts_12``, the committed ``flow/tfb_top/clock.tcl``) ended at -3.659 ns of
+setup at slow (TNS -18.17 ns), against +0.111 ns in ``top_cts_11``. The G1/G2 channel held 78% of its full-width row
+area at placement (63% in ``top_place_10``), since it now holds the G1 and G2 write-data registers as well, and 92%
+after the tree. Legalization after hold repair then moved cells by 15.3 um on average and up to 296 um (HPWL +18%),
+and took the timeframe header's logic (``header_load`` to ``header_data[46]``, 22 stages) out of the channel into the
+output band, each stage on about 0.07 pF::
+
+     1    0.078    0.451    0.666    5.938 v _58655_/Y (sg13g2_nand2_2)
+                                    -3.659   slack (VIOLATED)
+
+``top_place_14`` holds the channel to 80% density in global placement with a partial blockage, which is removed before
+legalization: with it in place the first legalization had not ended after 6 minutes. Its clock stage (``top_cts_13``)
+ended at -1.593 ns of setup at slow (TNS -8.34 ns) and hold +0.059 ns at fast, on the same header registers. Hold repair
+found 3,652 endpoints, first the SRAM data inputs (-0.718 ns at ``A_DIN[24]``), and inserted 4,952 hold buffers, which
+legalization spread by 10.8 um on average and up to 291 um (HPWL +13%). With each write-data register beside its pin,
+the hold that the SRAMs need, clocked ahead of their registers, now comes from buffers alone. core_clk reaches the
+registers at 3.845 to 4.898 ns at slow (spread 1.054 ns, against 0.913 ns in ``top_cts_11``).
 
 Global placement with the write ports in fences (``dbRegion``) diverged before we took the register file instead::
 
@@ -339,9 +362,12 @@ database of ``top_eco_10`` (``5_5_antenna``) with its own extraction at sign-off
 Before it, 23 SRAM inputs were over 0.595 ns (worst 0.851 ns, as at sign-off). It buffered 113 inputs, and then none
 read over 0.595 ns. The new nets had no extraction, so that figure is an estimate. The router did not run.
 
-Not run:
+Open:
 
-- The clock, global-route and routing stages on these placements, and sign-off.
+- The clock stage on these placements misses setup (``top_cts_13``), where ``top_cts_11`` met it. The hold at the SRAM
+  data inputs and the room for its buffers next to the macros need a decision: more height for the G1/G2 channel,
+  delay cells in place of buffers, or less clock advance on the SRAMs' write side.
+- The global-route and routing stages on these placements, and sign-off, were not run.
 - The repair margins on the global routes of ``flow/tfb_top/global_route.tcl`` (the stage takes an hour at 8 threads).
 - The partition's rebuilt outline and views. Every object is found by query, but the arrays, buffers and register
   rows were placed only on the floorplan of ``top_place_10``.

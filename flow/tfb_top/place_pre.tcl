@@ -338,3 +338,52 @@ foreach macro [$chip getInsts] {
 }
 puts "place: [llength $::sram_data_registers] SRAM write-data and [llength $::sram_output_registers] output registers\
     beside their pins"
+
+# CHANNELS BETWEEN FACING SRAMS
+# Where two macro rows face each other with their data pins, the channel between them holds both rows' data
+# registers on four rows each, and global placement filled the rest up to 78%, the registers' rows to about 90%. The
+# clock stage's buffers took it to 92%, and its legalization then moved cells up to 296 um, the timeframe header's
+# logic out into the output band (trial top_cts_12). A partial blockage holds global placement in the channel to
+# channel_density percent. The legalizer slowed to a crawl with it, so it goes after the repair
+# (flow/tfb_top/place_repaired.tcl).
+set channel_density 80
+set facing {}
+foreach macro [$chip getInsts] {
+    if {![[$macro getMaster] isBlock] || [$macro findITerm {A_DIN[0]}] eq "NULL"} {
+        continue
+    }
+    lassign [box_microns [$macro getBBox]] left bottom right top
+    lassign [box_microns [[$macro findITerm {A_DIN[0]}] getBBox]] pin_left pin_bottom pin_right pin_top
+    lappend facing [list $left $right [expr {abs($pin_top - $top) < abs($pin_bottom - $bottom) ? "up" : "down"}] \
+        $bottom $top]
+}
+set channels {}
+foreach lower $facing {
+    lassign $lower lower_left lower_right lower_side lower_bottom lower_top
+    if {$lower_side ne "up"} {
+        continue
+    }
+    set nearest ""
+    foreach upper $facing {
+        lassign $upper upper_left upper_right upper_side upper_bottom upper_top
+        set overlap [expr {$upper_left < $lower_right && $upper_right > $lower_left}]
+        if {$upper_side eq "down" && $upper_bottom > $lower_top && $overlap
+                && ($nearest eq "" || $upper_bottom < $nearest)} {
+            set nearest $upper_bottom
+        }
+    }
+    if {$nearest ne "" && [list $lower_top $nearest] ni $channels} {
+        lappend channels [list $lower_top $nearest]
+    }
+}
+lassign [box_microns [$chip getCoreArea]] core_left core_bottom core_right core_top
+set ::channel_blockages {}
+foreach channel $channels {
+    lassign $channel bottom top
+    set blockage [odb::dbBlockage_create $chip {*}[lmap value [list $core_left $bottom $core_right $top] {
+        expr {round($value * $micron)}
+    }]]
+    $blockage setMaxDensity $channel_density
+    lappend ::channel_blockages $blockage
+    puts [format "place: channel from %.1f to %.1f um held to %d%% density" $bottom $top $channel_density]
+}

@@ -3,9 +3,13 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # HELD REGISTERS
 # The write-port registers and buffers and the SRAM data registers of flow/tfb_top/place_pre.tcl were held in place
-# for global placement. From here on the legalizer may move them.
+# for global placement, and the channels' partial blockages served it alone. From here on the legalizer may move
+# every cell.
 foreach name [concat $::write_port_registers $::sram_data_registers $::sram_output_registers] {
     [$chip findInst $name] setPlacementStatus PLACED
+}
+foreach blockage $::channel_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # BUFFER TREES OF THE WRITE-PORT ENABLES
