@@ -143,3 +143,7 @@ top_clock_3,tfb_top flat clock report of top_cts_14 with its placement estimates
 top_groute_trial_1,tfb_top first global routes of top_cts_11 without repair; flat clock report core_clk skew 1.383 ns slow 0.858 fast (FAIL),groute,-0.839,,-0.331,,,,,
 top_groute_trial_2,tfb_top first global routes of top_cts_13 without repair; flat clock report core_clk skew 1.037 ns slow 0.530 fast (FAIL at slow),groute,-0.886,,-0.016,,,,,
 top_groute_trial_3,tfb_top first global routes of top_cts_14 without repair; flat clock report core_clk skew 0.815 ns slow 0.373 fast (FAIL at slow),groute,-1.004,,-0.045,,,,,
+top_cts_12,tfb_top clock stage on top_place_13 (clock.tcl of ec96274; 4 threads),cts,-3.659,-18.174,0.087,,,5811254,,
+top_place_14,tfb_top G1/G2 channel held to 80% density in global placement (ideal clocks),place,0.019,0.000,-0.707,,,5589533,61433,12438
+top_place_14,tfb_top quick global route of top_place_14 without repair,groute,-1.215,-18.855,,0,,,,
+top_cts_13,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,
