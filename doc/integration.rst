@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Annatto-TFB is handed to chip integration as one hard block, ``tfb_top``, of 3,708.96 x 2,086.56 um. It contains the
+Annatto-TFB is handed to chip integration as one hard block, ``tfb_top``, of 3,708.96 x 2,048.76 um. It contains the
 four copies ``u_link0`` to ``u_link3`` of the hard partition ``tfb_link`` and the 12 SRAMs of the page buffer. The
 deserializer macros sit to its south and the uplink transmitter to its north. What the ports and registers do is in
 the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification

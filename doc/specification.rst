@@ -407,7 +407,7 @@ Regions
      - Size (planned)
      - Reason
    * - die
-     - 3,708.96 x 2,086.56 um
+     - 3,708.96 x 2,048.76 um
      - width from the macro rows and their gaps, height from the stack (Budgets, Die), core margin 17.5 um. The first
        plan's 3,500 x 1,950 um did not route (Measured)
    * - partition
@@ -908,10 +908,11 @@ keep theirs, 44 flops in all.
 Die
 ~~~
 
-- The die is 3,708.96 x 2,086.56 um, with core margins of 17.5 um. The first plan below was 3,500 x 1,950 um.
+- The die is 3,708.96 x 2,048.76 um, with core margins of 17.5 um, and was 2,086.56 um high with the partition's
+  first outline. The first plan below was 3,500 x 1,950 um.
 - Four macros of 784.48 um and five gaps of 72.4 um made up the first plan's die width. Four partitions of 840.96 um with three
   channels of just under 30 um take 3,453 um of the core width, and a partition may grow to 843 um.
-- From south to north the stack is 790 um of partitions, 260 um of control band with the G0 halo, G0, 10 um, G1,
+- From south to north the stack is 752 um of partitions (790 um in the first outline), 260 um of control band with the G0 halo, G0, 10 um, G1,
   100 um of channel with both halos, G2 and 130 um of output band with the G2 halo. With three macro rows of
   191.34 um that is 1,864 um, and the 51 um left of the core height go to the control band and the output band.
   The 75 um that a depth-24 partition would add does not fit.
