@@ -184,6 +184,33 @@ close it.
        the distances at 25 um and 100 um.
      - the placed-design check (``make check-placed``, and ``make check-placed-fails`` on a buffer 450 um from its
        pin), the partition's output delays at slow in tfb_link_signoff_3, and the top's setup at slow
+   * - C3
+     - The top's route from ``u_link3/wr_last`` ran about 500 um for pins 60 to 80 um apart, into 163 endpoints of
+       the descriptor queue.
+     - medium
+     - Each partition's write-port and descriptor-queue registers placed by query as a register file just above its
+       north pins, a buf_4 on each control pin, and the enables over the fanout limit buffered by location (runs,
+       top_place, Write ports, SRAM data registers and repair buffers).
+     - a quick global route of the placed top (top_place_14: the 132 ``wr_*`` routes 4,651 um in all, 72 um at
+       most), then the top's setup at slow after global and detailed routing of the rebuilt top, not yet run
+   * - C4
+     - 23 ``A_DIN`` pins of group 1 at 0.851 ns against 0.595 ns at slow, at the end of long routes, and two fanout
+       buffers over their capacitance limit (top_signoff_6).
+     - high
+     - Write-data and output registers placed beside each macro's pins, G1's and G2's in their channel; repair to
+       80% of the slew and capacitance limits at placement and on the global routes; buf_1 left out of repair; a
+       buf_8 beside each SRAM input over 0.40 ns in the ECO.
+     - the quick global route of top_place_14 (worst ``A_DIN`` 0.213 ns), then sign-off's electrical check in both
+       modes at the three corners on the rebuilt top, not yet run
+   * - C5
+     - The top's own flops took core_clk at 3.544 to 4.855 ns at slow, and the skew across both levels was
+       1.519 ns with 5.127 ns of insertion against 0.8 and 5.1 ns (top_sta_4).
+     - high
+     - A designed tree in place of the tree builder and its trim: equal trunks to the bands found by query, the same
+       number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
+       insertion (Specification, Clock trees). The own-script misses stand in signoff/pending.
+     - the clock report at the clock stage (top_clock_3, 0.488 ns at slow on the earlier placement), then on the
+       routed top, not yet run
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
@@ -195,6 +222,13 @@ close it.
        fewer in the two modules, 565 in the flat netlist (28,414).
      - ``make unit-cells`` (runs top_units_1, top_units_2), the flat synthesis top_synth_count, and bench, mutants
        and coverage on the changed RTL (top_count_1)
+   * - C7
+     - The placed top missed setup by 0.717 ns at slow with ideal clocks, in the free list, behind fanout trees of
+       buf_1 (top_place_10).
+     - low
+     - Design repair builds its trees from the weakest buffer of the library, so every top stage leaves buf_1 out;
+       the RTL is unchanged.
+     - the placement reports of top_repair_1 (+0.024 ns) and top_place_14 (+0.019 ns)
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

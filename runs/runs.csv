@@ -143,7 +143,13 @@ top_clock_3,tfb_top flat clock report of top_cts_14 with its placement estimates
 top_groute_trial_1,tfb_top first global routes of top_cts_11 without repair; flat clock report core_clk skew 1.383 ns slow 0.858 fast (FAIL),groute,-0.839,,-0.331,,,,,
 top_groute_trial_2,tfb_top first global routes of top_cts_13 without repair; flat clock report core_clk skew 1.037 ns slow 0.530 fast (FAIL at slow),groute,-0.886,,-0.016,,,,,
 top_groute_trial_3,tfb_top first global routes of top_cts_14 without repair; flat clock report core_clk skew 0.815 ns slow 0.373 fast (FAIL at slow),groute,-1.004,,-0.045,,,,,
-top_cts_12,tfb_top clock stage on top_place_13 (clock.tcl of ec96274; 4 threads),cts,-3.659,-18.174,0.087,,,5811254,,
+top_cts_p13,tfb_top clock stage on top_place_13 (clock.tcl of ec96274; 4 threads),cts,-3.659,-18.174,0.087,,,5811254,,
 top_place_14,tfb_top G1/G2 channel held to 80% density in global placement (ideal clocks),place,0.019,0.000,-0.707,,,5589533,61433,12438
 top_place_14,tfb_top quick global route of top_place_14 without repair,groute,-1.215,-18.855,,0,,,,
-top_cts_13,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,
+top_cts_p14,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,
+top_place_base,tfb_top on the new partition views and the RTL of C6 with the top flow of 454ee1b (ideal clocks; stopped in the global routes),place,-0.389,-1.123,-0.694,,,,,
+top_place_15,tfb_top merged placement hooks (8691385) and designed tree on the 752.22 um partition (ideal clocks),place,-0.570,-0.570,-0.708,,,,,
+top_cts_15,tfb_top designed tree (621a591) on top_place_15 (1969 hold buffers; RSZ-0062),cts,-0.636,-5.140,-0.068,,,,,
+top_clock_4,tfb_top flat clock report of top_cts_15 with its estimates (core_clk skew 1.068 ns slow FAIL; top flops 3.580 to 4.383 ns),sta,,,,,,,,
+top_route_19,tfb_top global routes of top_cts_15 (stopped: the clock stage was not good enough to route),groute,,,,,,,,
+top_place_16,tfb_top placement hooks with the channel limit (14fd435) on the 752.22 um partition (ideal clocks),place,-0.227,-0.227,-0.707,,,5426052,60167,

@@ -334,7 +334,7 @@ Metal5, and its worst path, link 2's ``page_valid`` into the group 0 arbiter's `
 drive-1 register on 0.180 pF and an a22oi_1 on 0.102 pF. The largest legalization moves are the repair's ``wire``
 buffers (buf_8) that it puts on long northbound wires over the G0 and G1 rows, as in ``top_place_10``.
 
-The clock stage on ``top_place_13`` (``top_cts_12``, the committed ``flow/tfb_top/clock.tcl``) ended at -3.659 ns of
+The clock stage on ``top_place_13`` (``top_cts_p13``, the committed ``flow/tfb_top/clock.tcl``) ended at -3.659 ns of
 setup at slow (TNS -18.17 ns), against +0.111 ns in ``top_cts_11``. The G1/G2 channel held 78% of its full-width row
 area at placement (63% in ``top_place_10``), since it now holds the G1 and G2 write-data registers as well, and 92%
 after the tree. Legalization after hold repair then moved cells by 15.3 um on average and up to 296 um (HPWL +18%),
@@ -364,7 +364,7 @@ read over 0.595 ns. The new nets had no extraction, so that figure is an estimat
 
 Open:
 
-- The clock stage on these placements misses setup (``top_cts_13``), where ``top_cts_11`` met it. The hold at the SRAM
+- The clock stage on these placements misses setup (``top_cts_p14``), where ``top_cts_11`` met it. The hold at the SRAM
   data inputs and the room for its buffers next to the macros need a decision: more height for the G1/G2 channel,
   delay cells in place of buffers, or less clock advance on the SRAMs' write side.
 - The global-route and routing stages on these placements, and sign-off, were not run.
