@@ -345,7 +345,7 @@ output band, each stage on about 0.07 pF::
                                     -3.659   slack (VIOLATED)
 
 ``top_place_14`` holds the channel to 80% density in global placement with a partial blockage, which is removed before
-legalization: with it in place the first legalization had not ended after 6 minutes. Its clock stage (``top_cts_13``)
+legalization: with it in place the first legalization had not ended after 6 minutes. Its clock stage (``top_cts_p14``)
 ended at -1.593 ns of setup at slow (TNS -8.34 ns) and hold +0.059 ns at fast, on the same header registers. Hold repair
 found 3,652 endpoints, first the SRAM data inputs (-0.718 ns at ``A_DIN[24]``), and inserted 4,952 hold buffers, which
 legalization spread by 10.8 um on average and up to 291 um (HPWL +13%). With each write-data register beside its pin,
