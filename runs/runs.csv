@@ -153,3 +153,6 @@ top_cts_15,tfb_top designed tree (621a591) on top_place_15 (1969 hold buffers; R
 top_clock_4,tfb_top flat clock report of top_cts_15 with its estimates (core_clk skew 1.068 ns slow FAIL; top flops 3.580 to 4.383 ns),sta,,,,,,,,
 top_route_19,tfb_top global routes of top_cts_15 (stopped: the clock stage was not good enough to route),groute,,,,,,,,
 top_place_16,tfb_top placement hooks with the channel limit (14fd435) on the 752.22 um partition (ideal clocks),place,-0.227,-0.227,-0.707,,,5426052,60167,
+tfb_link_signoff_4,tfb_link whole signoff run on tfb_link_outline_2 with the bench of 6d95fcf (SIGNOFF PASS; die area 632587 um2),signoff,0.268,,0.031,,0,425590,,
+tfb_link_signoff_5,tfb_link whole signoff run on tfb_link_outline_2 with the four-clock bench and power window of this build (SIGNOFF PASS),signoff,0.268,,0.031,,0,425590,,
+top_function_1,tfb_top signoff --only lock design bench mutants coverage on the RTL of C6 and the four-clock bench (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,

@@ -1,5 +1,6 @@
 name,figure,value
-tfb_link,bench_cycles,42365
+tfb_link,bench_cycles,59217
+tfb_link,bench_full_rate_end_ns,367724
 tfb_link,bench_out_burst_rate_pct,100
 tfb_link,bench_words_lost,0
 tfb_link,cell_area_um2,425591
