@@ -7,9 +7,12 @@ deserializer macros sit to its south and the uplink transmitter to its north. Wh
 the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification
 <specification.rst>`__.
 
-The block is not signed off. The partition passes its whole sign-off run (``tfb_link_signoff_2``), and the top's
-whole run ends SIGNOFF OPEN (``top_signoff_6``). The hand-off is made from the best routed database of each level,
-and every check that is not met is listed at the end of this note.
+The block is not signed off. The partition, rebuilt in its 62% outline of 840.96 x 752.22 um, passes its whole
+sign-off run (``tfb_link_signoff_5``). The top is being rebuilt on that partition and is placed but not routed, so
+the last routed top and its whole run (``top_signoff_6``, SIGNOFF OPEN) are of the previous build, made on the
+partition's first outline of 840.96 x 790.02 um. The hand-off is made from the best routed database of each level,
+and every check that is not met is listed at the end of this note. Until the top is routed again, the partition's
+views in a hand-off do not fit the top's abstract.
 
 Hand-off
 --------
@@ -370,11 +373,11 @@ Power
      - ``top_signoff_6``
    * - ``tfb_link``
      - 1.0%
-     - 0.044% (0.53 mV), with every Metal5 pin fed, so a lower bound
-     - ``tfb_link_signoff_2``
+     - 0.051% (0.61 mV), with every Metal5 pin fed, so a lower bound
+     - ``tfb_link_signoff_5``
 
-Both drops come from the power of the bench's workload, 176.7 mW for the top with its partitions and 16.7 mW for one
-partition. Current density against the technology LEF's DC limits is 0.916 of the limit at the top and 0.143 in
+Both drops come from the power of the bench's workload, 176.7 mW for the top with its partitions
+(``top_signoff_6``) and 17.0 mW for one partition (``tfb_link_signoff_5``). Current density against the technology LEF's DC limits is 0.916 of the limit at the top and 0.143 in
 the partition (``make em-check``, run ``top_sta_4``).
 
 What is not signed off
@@ -391,8 +394,8 @@ happened. These checks miss or were not done, each with the run that shows it:
      - Figure
      - Run
    * - top setup, ``func``, slow corner
-     - -0.991 ns over 163 endpoints (TNS -93.11 ns), all from ``u_link3/wr_last``, whose output buffer in the partition
-       is a ``buf_1`` far from its pin. Flat timing of both levels reads -1.336 ns
+     - -0.991 ns over 163 endpoints (TNS -93.11 ns), all from ``u_link3/wr_last``, whose output buffer in the
+       partition's first build was a ``buf_1`` far from its pin. Flat timing of both levels reads -1.336 ns
      - ``top_signoff_6``, ``top_sta_4``
    * - top slew and capacitance
      - 26 pins over the slew limit at slow (23 are SRAM data inputs of group 1, worst 0.851 ns against 0.595 ns), 4 at
@@ -401,12 +404,10 @@ happened. These checks miss or were not done, each with the run that shows it:
    * - ``core_clk`` skew and insertion across both levels
      - 1.519 ns and 5.127 ns at slow against 0.8 ns and 5.1 ns (met at fast with 0.695 ns and 2.160 ns)
      - ``top_sta_4``, ``handoff_1``
-   * - top placement against its 5% target
-     - -0.717 ns at slow with ideal clocks
-     - ``top_place_10``
-   * - partition utilization
-     - 65.1% in the 840.96 x 790.02 um outline against 62%, which gives 840.96 x 752.22 um
-     - ``tfb_link_rebuild``
+   * - the top on the rebuilt partition
+     - placed within its 5% target (-0.227 ns at slow), but its clock stage reads core_clk skew 1.068 ns at slow
+       and it is not routed
+     - ``top_place_16``, ``top_cts_15``
    * - crossings between the top's registers and the partitions' pins
      - listed under scheme ``other`` in ``func``, since one view serves both modes. Sign-off takes them on their reason
        and does not verify them
