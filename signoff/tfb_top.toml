@@ -111,16 +111,16 @@ sources.VDD = [["TopMetal2", 6.3, 4.9], ["TopMetal2", 6.3, 70.3], ["TopMetal2", 
     ["TopMetal2", 6.3, 1128.7], ["TopMetal2", 6.3, 1204.3], ["TopMetal2", 6.3, 1279.9], ["TopMetal2", 6.3, 1355.5],
     ["TopMetal2", 6.3, 1431.1], ["TopMetal2", 6.3, 1506.7], ["TopMetal2", 6.3, 1582.3], ["TopMetal2", 6.3, 1657.9],
     ["TopMetal2", 6.3, 1733.5], ["TopMetal2", 6.3, 1809.1], ["TopMetal2", 6.3, 1884.7], ["TopMetal2", 6.3, 1960.3],
-    ["TopMetal2", 6.3, 2035.9], ["TopMetal2", 6.3, 2081.7], ["TopMetal2", 3702.7, 4.9], ["TopMetal2", 3702.7, 70.3],
-    ["TopMetal2", 3702.7, 145.9], ["TopMetal2", 3702.7, 221.5], ["TopMetal2", 3702.7, 297.1],
-    ["TopMetal2", 3702.7, 372.7], ["TopMetal2", 3702.7, 448.3], ["TopMetal2", 3702.7, 523.9],
-    ["TopMetal2", 3702.7, 599.5], ["TopMetal2", 3702.7, 675.1], ["TopMetal2", 3702.7, 750.7],
-    ["TopMetal2", 3702.7, 826.3], ["TopMetal2", 3702.7, 901.9], ["TopMetal2", 3702.7, 977.5],
-    ["TopMetal2", 3702.7, 1053.1], ["TopMetal2", 3702.7, 1128.7], ["TopMetal2", 3702.7, 1204.3],
-    ["TopMetal2", 3702.7, 1279.9], ["TopMetal2", 3702.7, 1355.5], ["TopMetal2", 3702.7, 1431.1],
-    ["TopMetal2", 3702.7, 1506.7], ["TopMetal2", 3702.7, 1582.3], ["TopMetal2", 3702.7, 1657.9],
-    ["TopMetal2", 3702.7, 1733.5], ["TopMetal2", 3702.7, 1809.1], ["TopMetal2", 3702.7, 1884.7],
-    ["TopMetal2", 3702.7, 1960.3], ["TopMetal2", 3702.7, 2035.9], ["TopMetal2", 3702.7, 2081.7]]
+    ["TopMetal2", 6.3, 2043.9], ["TopMetal2", 3702.7, 4.9], ["TopMetal2", 3702.7, 70.3], ["TopMetal2", 3702.7, 145.9],
+    ["TopMetal2", 3702.7, 221.5], ["TopMetal2", 3702.7, 297.1], ["TopMetal2", 3702.7, 372.7],
+    ["TopMetal2", 3702.7, 448.3], ["TopMetal2", 3702.7, 523.9], ["TopMetal2", 3702.7, 599.5],
+    ["TopMetal2", 3702.7, 675.1], ["TopMetal2", 3702.7, 750.7], ["TopMetal2", 3702.7, 826.3],
+    ["TopMetal2", 3702.7, 901.9], ["TopMetal2", 3702.7, 977.5], ["TopMetal2", 3702.7, 1053.1],
+    ["TopMetal2", 3702.7, 1128.7], ["TopMetal2", 3702.7, 1204.3], ["TopMetal2", 3702.7, 1279.9],
+    ["TopMetal2", 3702.7, 1355.5], ["TopMetal2", 3702.7, 1431.1], ["TopMetal2", 3702.7, 1506.7],
+    ["TopMetal2", 3702.7, 1582.3], ["TopMetal2", 3702.7, 1657.9], ["TopMetal2", 3702.7, 1733.5],
+    ["TopMetal2", 3702.7, 1809.1], ["TopMetal2", 3702.7, 1884.7], ["TopMetal2", 3702.7, 1960.3],
+    ["TopMetal2", 3702.7, 2043.9]]
 sources.VSS = [["TopMetal2", 6.3, 32.5], ["TopMetal2", 6.3, 108.1], ["TopMetal2", 6.3, 183.7],
     ["TopMetal2", 6.3, 259.3], ["TopMetal2", 6.3, 334.9], ["TopMetal2", 6.3, 410.5], ["TopMetal2", 6.3, 486.1],
     ["TopMetal2", 6.3, 561.7], ["TopMetal2", 6.3, 637.3], ["TopMetal2", 6.3, 712.9], ["TopMetal2", 6.3, 788.5],
@@ -128,8 +128,8 @@ sources.VSS = [["TopMetal2", 6.3, 32.5], ["TopMetal2", 6.3, 108.1], ["TopMetal2"
     ["TopMetal2", 6.3, 1166.5], ["TopMetal2", 6.3, 1242.1], ["TopMetal2", 6.3, 1317.7], ["TopMetal2", 6.3, 1393.3],
     ["TopMetal2", 6.3, 1468.9], ["TopMetal2", 6.3, 1544.5], ["TopMetal2", 6.3, 1620.1], ["TopMetal2", 6.3, 1695.7],
     ["TopMetal2", 6.3, 1771.3], ["TopMetal2", 6.3, 1846.9], ["TopMetal2", 6.3, 1922.5], ["TopMetal2", 6.3, 1998.1],
-    ["TopMetal2", 13.3, 11.9], ["TopMetal2", 13.3, 2074.7], ["TopMetal2", 3695.7, 11.9],
-    ["TopMetal2", 3695.7, 2074.7], ["TopMetal2", 3702.7, 32.5], ["TopMetal2", 3702.7, 108.1],
+    ["TopMetal2", 13.3, 11.9], ["TopMetal2", 13.3, 2036.9], ["TopMetal2", 3695.7, 11.9],
+    ["TopMetal2", 3695.7, 2036.9], ["TopMetal2", 3702.7, 32.5], ["TopMetal2", 3702.7, 108.1],
     ["TopMetal2", 3702.7, 183.7], ["TopMetal2", 3702.7, 259.3], ["TopMetal2", 3702.7, 334.9],
     ["TopMetal2", 3702.7, 410.5], ["TopMetal2", 3702.7, 486.1], ["TopMetal2", 3702.7, 561.7],
     ["TopMetal2", 3702.7, 637.3], ["TopMetal2", 3702.7, 712.9], ["TopMetal2", 3702.7, 788.5],
