@@ -68,3 +68,20 @@ their limits in placement and on the global routes, and puts a buffer at each sc
 
 The clock stage misses on the enables of the beat buffer's clock gates, where a nor4_1 drives 0.1 pF at 2.6 ns of
 slew. The clock stage has no design repair, and the repair on the global routes mends them.
+
+The partition's picture (doc/images/tfb_link.png, ``make tfb_link-picture``) is drawn from the GDS of
+``tfb_link_outline_2``. The port band is the strip of buffers under the north edge and the columns of flops below it.
+
+Second sign-off
+---------------
+
+``tfb_link_signoff_4`` passed all 28 checks on the second build with the bench of commit 6d95fcf, and
+``tfb_link_signoff_5`` again with the four-clock bench and the power window of this build::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS tfb_link: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup is +0.268 ns and hold +0.031 ns, the die area 632,587 um2 against the goal of 632,590 um2, power 17.02 mW on the
+workload and the static drop 0.051%. The mutants catch 27 of 30 and 20 of 20, and coverage is 100% of lines and
+branches.
