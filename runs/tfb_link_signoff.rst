@@ -130,7 +130,8 @@ between the second and third runs, and they stand in ``signoff/pending``. The fi
    * - DRC, router violations, antenna nets
      - 0, 0, 0
 
-``doc/images/tfb_link.png`` is drawn from this GDS by ``make tfb_link-picture``.
+``doc/images/tfb_link.png`` was drawn from this GDS by ``make tfb_link-picture``, and now shows the build in the
+62% outline (run record tfb_link_outline).
 
 What is open
 ------------
