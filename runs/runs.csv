@@ -156,3 +156,4 @@ top_place_16,tfb_top placement hooks with the channel limit (14fd435) on the 752
 tfb_link_signoff_4,tfb_link whole signoff run on tfb_link_outline_2 with the bench of 6d95fcf (SIGNOFF PASS; die area 632587 um2),signoff,0.268,,0.031,,0,425590,,
 tfb_link_signoff_5,tfb_link whole signoff run on tfb_link_outline_2 with the four-clock bench and power window of this build (SIGNOFF PASS),signoff,0.268,,0.031,,0,425590,,
 top_function_1,tfb_top signoff --only lock design bench mutants coverage on the RTL of C6 and the four-clock bench (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
+top_place_16,tfb_top quick global route of top_place_16 without repair (0 overflow; wr_* routes 132 at most 43 um; worst A_DIN slew 0.221 ns),groute,-1.806,-27.667,,0,,,,

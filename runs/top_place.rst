@@ -371,3 +371,13 @@ Open:
 - The repair margins on the global routes of ``flow/tfb_top/global_route.tcl`` (the stage takes an hour at 8 threads).
 - The partition's rebuilt outline and views. Every object is found by query, but the arrays, buffers and register
   rows were placed only on the floorplan of ``top_place_10``.
+
+On the partition's 62% outline
+------------------------------
+
+With the rebuilt partition (run record tfb_link_outline), the RTL of the cell-count changes and the hooks above, the
+top's die is 2,048.76 um high. Its placement (``top_place_16``) reads -0.227 ns of setup at slow with ideal clocks, on
+one endpoint (a descriptor queue's tail page into the free list's release register), within the 5% target. A quick
+global route of a copy without repair, with the settings used above, ends without overflow at 7,925,940 um of wire.
+The 132 ``wr_*`` routes from the partitions' control pins take 2,815 um in all and 43 um at most, and the worst
+``A_DIN`` slew is 0.221 ns, against 0.595 ns. Setup on those routes reads -1.806 ns (TNS -27.67 ns) before any repair.
