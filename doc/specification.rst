@@ -675,6 +675,10 @@ unit by unit. The revised budget replaces the 15,000 of the hand-off sheet for t
 logic cells and 9,950 flops after synthesis, 60,000 cells as placed with unshared ties and 74,500 after the clock
 stage. The die holds them at the placement density of 0.60 (Die, below).
 
+The table counts the build from the RTL of commit 6d95fcf (run top_place_10). With the changes of the next section
+the top has 28,414 logic cells and 51,018 cells after synthesis (run top_synth_count), and 60,167 as placed with the
+write ports and SRAM data registers placed by query and buf_1 left out of repair (run top_place_16).
+
 Cells by unit, top
 ~~~~~~~~~~~~~~~~~~
 
