@@ -147,3 +147,10 @@ top_cts_12,tfb_top clock stage on top_place_13 (clock.tcl of ec96274; 4 threads)
 top_place_14,tfb_top G1/G2 channel held to 80% density in global placement (ideal clocks),place,0.019,0.000,-0.707,,,5589533,61433,12438
 top_place_14,tfb_top quick global route of top_place_14 without repair,groute,-1.215,-18.855,,0,,,,
 top_cts_13,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,
+top_cts_16,tfb_top clock stage on top_place_16 (clock.tcl unchanged; 8 threads; 1914 hold cells),cts,-0.527,-6.787,0.094,,,5664672,73271,
+top_clock_4,tfb_top flat clock report of top_cts_16 with its placement estimates (core_clk skew 0.637 ns slow; 0.291 ns fast; PASS),sta,,,,,,,,
+top_place_17,tfb_top SRAM write-data registers drive their pins through a dlygate4sd3_1 beside them (ideal clocks),place,-0.733,-0.786,-0.480,,,5439073,60977,
+top_cts_17,tfb_top clock stage on top_place_17 with partitions matched by their latest flop (1203 hold cells; 768 delay cells placed),cts,-0.680,-10.838,0.094,,,5665298,73348,
+top_clock_5,tfb_top flat clock report of top_cts_17 with its placement estimates (core_clk skew 0.546 ns slow; 0.257 ns fast; PASS),sta,,,,,,,,
+top_cts_18,tfb_top top_cts_17 with SRAMs matched to the latest SRAM and gate enables buffered by location (1208 hold cells; 768 delay cells placed),cts,-0.186,-1.751,0.094,,,5663611,73317,
+top_clock_6,tfb_top flat clock report of top_cts_18 with its placement estimates (core_clk skew 0.448 ns slow; 0.237 ns fast; PASS),sta,,,,,,,,

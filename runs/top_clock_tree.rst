@@ -271,3 +271,154 @@ Open
   without a change of settings.
 - 1,100 gate clones load the gates' enable nets, and repair buffers them at this stage.
 - scan_clk is still buffered by the tree builder, and its balance to the partitions is as before.
+
+The tree on the merged placement
+--------------------------------
+
+We ran the clock stage on the merged flow's placement (``top_place_16``: the partition's 840.96 x 752.22 um outline,
+write-port register files, SRAM data registers beside their pins) with 8 threads, and read the flat clock report
+on the stage's estimates after each run. The tree itself held up. In ``top_cts_16``, with ``clock.tcl`` unchanged,
+the top's flops spread over 0.229 ns at slow and the column taps of all five bands lay within 0.07 ns. What set the
+skew was how the levels sat against each other:
+
+- The partitions, matched by their means, ended 0.12 ns after the top's latest flop. Their own flops spread over
+  0.33 ns against the top's 0.23, and the midway of their view's clock tree paths (1.665 ns) fell 0.065 ns short of
+  their flat mean (1.73 ns after the pin).
+- G0's SRAMs hang on the top layer of the control band and took core_clk 0.07 to 0.10 ns before those of G1 and G2
+  in the channel, so they were the earliest sinks.
+
+The lead's late output-stage flops of ``top_cts_15`` (up to 4.383 ns) did not come back on this placement (3.826 ns
+at most). The output FIFO's entries spread their 257 registers across the whole die width in the channel and the
+output band, so each entry's gate has about 70 clones, and the four output lanes' gates 15 to 18 each.
+
+Hold. Repair uses ``sg13g2_dlygate4sd3_1`` for hold. Of the 1,914 cells of ``top_cts_16``, 732 drove an SRAM data
+input and 249 an ``out_data`` port buffer, about 100 drove scan inputs, and the rest stood in chains ahead of these
+cells. At fast the SRAM
+inputs need 0.37 to 0.41 ns of hold, while the macro clock arrives only 0.1 ns ahead of its registers there and the
+5% derate beyond the column tap takes about as much again::
+
+    0.128    1.609 ^ u_core.g_group[1].u_memory.g_lane[1].macro_data_in[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    0.237    1.846 ^ hold13571/X (sg13g2_dlygate4sd3_1)
+    0.248    2.094 ^ sram_hold_delay1167/X (sg13g2_dlygate4sd3_1)
+   -0.157    1.410   clock reconvergence pessimism
+    0.373    1.783   library hold time
+             0.311   slack (MET)
+
+Setup. After repair, out_ready missed setup at the output lanes' gate clones (-0.527 ns). Their clones shared the
+gate's enable net, and repair buffered its 65 loads across the die by fanout alone, 3.3 ns from the pin to the
+farthest gate, where the specification's budget gives 3.6 ns to the enables and the gate's clock arrives about
+0.45 ns before its registers.
+
+Changes
+-------
+
+- ``flow/tfb_top/place_pre.tcl``: each SRAM write-data register drives its pin through a ``sg13g2_dlygate4sd3_1``
+  in the 5.68 um gap to its right in the same row, held with the registers during global placement
+  (``top_place_17``). Hold at placement went from -0.707 to -0.168 ns at slow with ideal clocks.
+- ``flow/tfb_top/clock.tcl``, partition match: the partitions' latest flop (pin arrival plus the view's max clock tree
+  path, 1.847 ns) is matched to the latest top flop instead of mean to mean. It put one delay stage behind both
+  muxes (``top_cts_17``).
+- ``flow/tfb_top/clock.tcl``, SRAM match: each SRAM gets delay buffers beside its leaf until it meets the latest SRAM,
+  one buf_2 for each of G0's four (``top_cts_18``).
+- ``flow/tfb_top/clock.tcl``, gate enables: each enable net of more than eight gates and clones gets a buffer tree by
+  location (groups of at most eight, buf_4 under buf_8), 16 nets and 109 buffers (``top_cts_18``).
+
+Results
+-------
+
+Flat clock report at the clock stage (stage estimates for the top, the partition's sign-off extraction), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Skew
+     - Insertion
+     - Top flops
+     - SRAMs
+     - Partition flops
+   * - top_cts_16
+     - slow
+     - 0.637
+     - 4.196
+     - 3.597 to 3.826
+     - 3.325 to 3.428
+     - 3.621 to 3.962
+   * - top_cts_17
+     - slow
+     - 0.546
+     - 4.181
+     - 3.646 to 3.934
+     - 3.403 to 3.508
+     - 3.616 to 3.949
+   * - top_cts_18
+     - slow
+     - 0.448
+     - 4.181
+     - 3.646 to 3.929
+     - 3.502 to 3.534
+     - 3.616 to 3.949
+   * - top_cts_16
+     - fast
+     - 0.291
+     - 1.775
+     - 1.484 to 1.564
+     - 1.378 to 1.400
+     - 1.546 to 1.669
+   * - top_cts_18
+     - fast
+     - 0.237
+     - 1.771
+     - 1.506 to 1.592
+     - 1.427 to 1.461
+     - 1.544 to 1.664
+
+The stage's own timing after repair (placement estimates at sign-off's RC corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup slow (ns)
+     - TNS slow (ns)
+     - Hold slow (ns)
+     - Hold fast (ns)
+     - Hold cells by repair
+     - Delay cells placed
+     - Cells
+     - Area (um2)
+   * - top_cts_16
+     - -0.527
+     - -6.787
+     - +0.304
+     - +0.094
+     - 1,914
+     - 0
+     - 73,271
+     - 5,664,672
+   * - top_cts_17
+     - -0.680
+     - -10.838
+     - +0.260
+     - +0.094
+     - 1,203
+     - 768
+     - 73,348
+     - 5,665,298
+   * - top_cts_18
+     - -0.186
+     - -1.751
+     - +0.258
+     - +0.094
+     - 1,208
+     - 768
+     - 73,317
+     - 5,663,611
+
+In ``top_cts_17`` repair still added a second delay cell at 755 of the 768 SRAM data inputs, since at fast one
+leaves them short of the stage's 0.10 ns hold margin (+0.07 ns in the path above without the repair's cell), and 252
+cells at the ``out_data`` port buffers. So the count at the SRAM inputs stays at two a pin: the delay cells of the
+placement take the first in the gaps beside the registers, and legalization after hold repair moved cells by at most
+147 um (198 um in ``top_cts_16``). ``top_cts_17`` was 0.15 ns worse in setup because the top moved 0.13 ns later
+against the out_ready budget. With the enable trees the worst slack at the lanes' gates rose by 0.49 ns.

@@ -452,6 +452,48 @@ dict for {region pins} [region_sinks $free $columns] {
 }
 puts "clock: $clones clock gate clones, $pairs groups of free registers"
 
+# GATE ENABLES
+# A gate's clones share its enable net, which repair_design then buffered for fanout alone: out_ready reached the
+# output lanes' 65 gate clones across the die through 3.3 ns of fanout and wire buffers and missed setup at them by
+# 0.527 ns (top_cts_16), where its budget allows 3.6 ns for the pin to the enables. Each enable net that feeds more
+# gates than clock_cluster_size gets a tree by location instead: the gates' enable pins are split in halves across
+# the longer side of their box until eight or fewer remain, a buf_4 stands at the middle of each group, and the
+# buffers are grouped the same way, under buf_8, up to the net. The net's other loads stay on it.
+set enable_nets [dict create]
+foreach inst [$chip getInsts] {
+    if {[$inst getMaster] eq $gate_master} {
+        set pin [$inst findITerm GATE]
+        if {[$pin getNet] ne "NULL"} {
+            dict lappend enable_nets [[$pin getNet] getName] $pin
+        }
+    }
+}
+set enable_buffers 0
+set enable_trees 0
+dict for {name pins} $enable_nets {
+    if {[llength $pins] <= $clock_cluster_size} {
+        continue
+    }
+    set net [$chip findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    incr enable_trees
+    set cell sg13g2_buf_4
+    while {[llength $pins] > $clock_cluster_size} {
+        set next {}
+        foreach part [split_pins $pins [expr {int(ceil([llength $pins] / double($clock_cluster_size)))}]] {
+            lassign [centroid $part] x y
+            set buffered [buffer_loads $net $part $cell gate_enable_buffer_[incr enable_buffers] $x $y]
+            lappend next [[[net_driver $buffered] getInst] findITerm A]
+        }
+        set pins $next
+        set cell sg13g2_buf_8
+    }
+}
+puts "clock: $enable_trees gate enables with $enable_buffers buffers by location"
+
 set leaves 0
 set group_buffers 0
 dict for {region entries} $groups {
@@ -671,8 +713,16 @@ proc register_mean {clock} {
     return [expr {1e9 * [dict get $means slow]}]
 }
 
-# Insertion delay of a partition clock pin at the slow corner, midway between its view's min and max clock tree paths.
-proc view_insertion {{clock_pin core_clk}} {
+proc register_latest {clock} {
+    set times [lmap entry [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]] {
+        dict get $entry slow
+    }]
+    return [expr {1e9 * [tcl::mathfunc::max {*}$times]}]
+}
+
+# Insertion delay of a partition clock pin at the slow corner, midway between its view's min and max clock tree paths,
+# or its max clock tree path alone with latest set.
+proc view_insertion {{clock_pin core_clk} {latest 0}} {
     foreach lib [regexp -all -inline {\S+} $::env(MACRO_LIBS_SLOW)] {
         if {![string match *tfb_link* [file tail $lib]]} {
             continue
@@ -684,7 +734,7 @@ proc view_insertion {{clock_pin core_clk}} {
         append pattern {.*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
         append pattern {.*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}
         if {[regexp $pattern $text -> early late]} {
-            return [expr {($early + $late) / 2}]
+            return [expr {$latest ? $late : ($early + $late) / 2}]
         }
     }
     error "clock: the partition view has no clock tree path for $clock_pin"
@@ -722,20 +772,23 @@ proc stages_for {gap} {
 }
 
 # PARTITION MATCH
-# A partition's registers take core_clk at its pin arrival plus the insertion that its view gives. Delay buffers go
-# in front of the partition root, or behind both muxes, until the partitions' registers meet the mean of the top's
-# core_clk registers. axi_clk is matched to core_clk behind its own mux.
+# A partition's latest register takes core_clk at its pin arrival plus the max clock tree path of its view. Delay
+# buffers go in front of the partition root, or behind both muxes, until that meets the latest of the top's core_clk
+# registers. Matched by their means (top_cts_16), the partitions' flops spread 0.33 ns against the top's 0.23 and
+# ended 0.12 ns after the top's latest, and their view's midway fell 0.065 ns short of their flat mean, which set the
+# skew. axi_clk is matched to the mean of core_clk behind its own mux.
 set_propagated_clock [all_clocks]
-set link_insertion [view_insertion]
-puts [format "clock: partition view insertion %.3f ns at slow" $link_insertion]
+set link_insertion [view_insertion core_clk 1]
+puts [format "clock: partition view max clock tree path %.3f ns at slow" $link_insertion]
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
-    set top [register_mean core_clk]
+    set top [register_latest core_clk]
+    set top_mean [register_mean core_clk]
     set axi [register_mean axi_clk]
     set link_times [lmap pin $link_pins {expr {[arrival [$pin getName]] + $link_insertion}}]
-    set link [expr {[tcl::mathop::+ {*}$link_times] / [llength $link_times]}]
-    puts [format "clock: round %d, core_clk registers %.3f ns, axi_clk %.3f, partitions %s" $round $top $axi \
-        [join [lmap time $link_times {format %.3f $time}] " "]]
+    set link [tcl::mathfunc::max {*}$link_times]
+    puts [format "clock: round %d, core_clk registers %.3f ns mean, %.3f latest, axi_clk %.3f, partitions latest %s" \
+        $round $top_mean $top $axi [join [lmap time $link_times {format %.3f $time}] " "]]
     set changed 0
     if {[set count [stages_for [expr {$top - $link}]]]} {
         delay_pin link_clock_root_1/A $count 0 -3.78
@@ -744,9 +797,33 @@ for {set round 1} {$round <= 6} {incr round} {
         delay_behind u_core_clock_mux.u_mux $count
         delay_behind u_axi_clock_mux.u_mux $count
         set changed 1
-    } elseif {[set count [stages_for [expr {$top - $axi}]]]} {
+    } elseif {[set count [stages_for [expr {$top_mean - $axi}]]]} {
         delay_behind u_axi_clock_mux.u_mux $count
         set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+# SRAM MATCH
+# G0's SRAMs hang on the control band's top layer and took core_clk 0.07 to 0.10 ns before those of G1 and G2 in the
+# channel, which set the skew's earliest sink (top_cts_17). Each SRAM gets delay buffers beside its leaf buffer until
+# it meets the latest SRAM. Their data inputs keep their hold from the delay cells of the placement and the repair.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set times [lmap pin $srams {arrival [$pin getName]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set changed 0
+    foreach pin $srams time $times {
+        if {[set count [stages_for [expr {$latest - $time}]]]} {
+            lassign [pin_location [net_driver [$pin getNet]]] x y
+            for {set stage 0} {$stage < $count} {incr stage} {
+                buffer_loads [$pin getNet] [list $pin] $clock_delay_buffer clock_delay_[incr delay_stages] \
+                    [expr {$x + 7.0 + 3.0 * $stage}] $y
+            }
+            set changed 1
+        }
     }
     if {!$changed} {
         break

@@ -281,8 +281,16 @@ foreach link $partitions {
 # are 11.24 um apart and a register is 16.8 um wide, so even and odd bits take alternate rows. G1 faces the channel
 # with its pins up and G2 faces it with its pins down, so both groups' registers stand in the channel, and G0's below
 # it in the control band. The registers are held during global placement and released after the repair.
+#
+# The macro's data inputs need about 1.05 ns of hold at slow, and a register beside its pin gives only its 0.34 ns
+# clock-to-output, so the clock stage's hold repair strung 1,914 delay cells, most of them onto these pins (run
+# top_cts_16). Each write-data register drives its pin through a delay cell (0.60 ns at slow, 0.26 at fast) in the
+# gap to its right, since registers in one row stand 22.48 um apart. At fast one such cell leaves the pins short of
+# the clock stage's hold margin, and its repair adds the second (top_cts_17).
+set hold_delay_cell sg13g2_dlygate4sd3_1
 set ::sram_data_registers {}
 set ::sram_output_registers {}
+set ::sram_hold_delays {}
 foreach macro [$chip getInsts] {
     if {![[$macro getMaster] isBlock] || [$macro findITerm {A_DIN[0]}] eq "NULL"} {
         continue
@@ -334,10 +342,22 @@ foreach macro [$chip getInsts] {
         $register setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
         $register setPlacementStatus FIRM
         lappend [expr {$kind eq "DIN" ? "::sram_data_registers" : "::sram_output_registers"}] [$register getName]
+
+        # Hold delay
+        if {$kind eq "DIN"} {
+            set delay_x [expr {$x + $width}]
+            set delay [insert_buffer -load_pins [list [sta::find_pin [$iterm getName]]] -buffer_cell $hold_delay_cell \
+                -location [list $delay_x $y] -buffer_name sram_hold_delay -net_name sram_hold_net]
+            set delay [$chip findInst [get_full_name $delay]]
+            $delay setOrient $orient
+            $delay setLocation [expr {round($delay_x * $micron)}] [expr {round($y * $micron)}]
+            $delay setPlacementStatus FIRM
+            lappend ::sram_hold_delays [$delay getName]
+        }
     }
 }
 puts "place: [llength $::sram_data_registers] SRAM write-data and [llength $::sram_output_registers] output registers\
-    beside their pins"
+    beside their pins, [llength $::sram_hold_delays] hold delay cells"
 
 # CHANNELS BETWEEN FACING SRAMS
 # Where two macro rows face each other with their data pins, the channel between them holds both rows' data

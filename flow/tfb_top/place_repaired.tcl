@@ -5,7 +5,7 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 # The write-port registers and buffers and the SRAM data registers of flow/tfb_top/place_pre.tcl were held in place
 # for global placement, and the channels' partial blockages served it alone. From here on the legalizer may move
 # every cell.
-foreach name [concat $::write_port_registers $::sram_data_registers $::sram_output_registers] {
+foreach name [concat $::write_port_registers $::sram_data_registers $::sram_output_registers $::sram_hold_delays] {
     [$chip findInst $name] setPlacementStatus PLACED
 }
 foreach blockage $::channel_blockages {
@@ -91,7 +91,8 @@ puts "place: $tree_nets write-port enables with $tree_buffers buffers by locatio
 # Scan stitching by location hangs the next flop of a chain on each write-data register, and that flop can stand on
 # the far side of the macro: the register's drive-1 output then took up to 1.2 ns of slew at the SRAM pin on the
 # global routes (run top_place_11). Where a scan load stands more than scan_load_reach from its register, the chain
-# gets a buffer of its own beside the register, so that the register drives only its SRAM pin and that buffer.
+# gets a buffer of its own beside the register, so that the register drives only its pin's hold delay and that
+# buffer.
 set scan_load_reach 40.0
 set scan_buffers 0
 foreach name $::sram_data_registers {
@@ -101,7 +102,8 @@ foreach name $::sram_data_registers {
     set others {}
     set far 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]
+                || [[$iterm getInst] getName] in $::sram_hold_delays} {
             continue
         }
         lappend others [$iterm getName]
