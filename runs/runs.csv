@@ -157,3 +157,11 @@ tfb_link_signoff_4,tfb_link whole signoff run on tfb_link_outline_2 with the ben
 tfb_link_signoff_5,tfb_link whole signoff run on tfb_link_outline_2 with the four-clock bench and power window of this build (SIGNOFF PASS),signoff,0.268,,0.031,,0,425590,,
 top_function_1,tfb_top signoff --only lock design bench mutants coverage on the RTL of C6 and the four-clock bench (bench 21 of 21; mutants 29 of 30 and 18 of 20; lines 99.81% branches 99.75%),rtl,,,,,,,,
 top_place_16,tfb_top quick global route of top_place_16 without repair (0 overflow; wr_* routes 132 at most 43 um; worst A_DIN slew 0.221 ns),groute,-1.806,-27.667,,0,,,,
+top_cts_13,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads; 4952 hold buffers),cts,-1.593,-8.336,0.059,,,5833394,,
+top_cts_16,tfb_top clock stage on top_place_16 (clock.tcl unchanged; 8 threads; 1914 hold cells),cts,-0.527,-6.787,0.094,,,5664672,73271,
+top_clock_4,tfb_top flat clock report of top_cts_16 with its placement estimates (core_clk skew 0.637 ns slow; 0.291 ns fast; PASS),sta,,,,,,,,
+top_place_17,tfb_top SRAM write-data registers drive their pins through a dlygate4sd3_1 beside them (ideal clocks),place,-0.733,-0.786,-0.480,,,5439073,60977,
+top_cts_17,tfb_top clock stage on top_place_17 with partitions matched by their latest flop (1203 hold cells; 768 delay cells placed),cts,-0.680,-10.838,0.094,,,5665298,73348,
+top_clock_5,tfb_top flat clock report of top_cts_17 with its placement estimates (core_clk skew 0.546 ns slow; 0.257 ns fast; PASS),sta,,,,,,,,
+top_cts_18,tfb_top top_cts_17 with SRAMs matched to the latest SRAM and gate enables buffered by location (1208 hold cells; 768 delay cells placed),cts,-0.186,-1.751,0.094,,,5663611,73317,
+top_clock_6,tfb_top flat clock report of top_cts_18 with its placement estimates (core_clk skew 0.448 ns slow; 0.237 ns fast; PASS),sta,,,,,,,,
