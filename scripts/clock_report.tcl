@@ -149,7 +149,8 @@ if {[llength $propagated]} {
     sta::redirect_file_append_begin $report
     puts ""
     report_clock_latency -clocks $propagated -digits 3
-    report_clock_skew -clocks $propagated -digits 3
+    # This timer's report_clock_skew reads an unset variable when -clocks is given, so it reports every clock.
+    report_clock_skew -digits 3
     sta::redirect_file_end
 }
 
