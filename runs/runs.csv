@@ -154,3 +154,4 @@ top_cts_17,tfb_top clock stage on top_place_17 with partitions matched by their 
 top_clock_5,tfb_top flat clock report of top_cts_17 with its placement estimates (core_clk skew 0.546 ns slow; 0.257 ns fast; PASS),sta,,,,,,,,
 top_cts_18,tfb_top top_cts_17 with SRAMs matched to the latest SRAM and gate enables buffered by location (1208 hold cells; 768 delay cells placed),cts,-0.186,-1.751,0.094,,,5663611,73317,
 top_clock_6,tfb_top flat clock report of top_cts_18 with its placement estimates (core_clk skew 0.448 ns slow; 0.237 ns fast; PASS),sta,,,,,,,,
+top_groute_trial_4,tfb_top first global routes of top_cts_18 without repair; GRT-0116 congestion after 30 iterations (overflow not reported; skew on the routes not measured),groute,,,,,,,,

@@ -258,8 +258,23 @@ layers of the control band arrive 0.2 to 0.4 ns after those of its top layer, th
 (2.49 to 2.87 ns at slow), though their buffers stand where they were placed: the global router takes the split
 chains there round the crowded middle and bottom of the control band, up to twice their length.
 
+Global route
+------------
+
+We routed a copy of the ``top_cts_18`` database globally as the routing stage starts, without repair (the scratch
+session of ``top_groute_trial_1`` to 3: the stage's layer adjustments with Metal4 and Metal5 at 0.05, 30 congestion
+iterations, 8 threads), to read the skew on the routes. It stopped after 21 minutes::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The log gives no overflow count, so we have neither the overflow nor the skew on the routes. We did not route
+``top_cts_16``, so we can't yet say whether the merged placement or this stage's changes brought the congestion.
+
 Open
 ----
+
+- The global routes of ``top_cts_18`` end congested (``top_groute_trial_4``). The next run routes with
+  ``-allow_congestion`` to read the overflow by layer and region, and the same for ``top_cts_16``.
 
 - Skew on the global routes of ``top_cts_14`` misses by 0.015 ns at slow. Next we would run the splits of every
   layer of the control band along its top layer, with an equal drop to each column tap, or route the clock nets
@@ -422,3 +437,35 @@ cells at the ``out_data`` port buffers. So the count at the SRAM inputs stays at
 placement take the first in the gaps beside the registers, and legalization after hold repair moved cells by at most
 147 um (198 um in ``top_cts_16``). ``top_cts_17`` was 0.15 ns worse in setup because the top moved 0.13 ns later
 against the out_ready budget. With the enable trees the worst slack at the lanes' gates rose by 0.49 ns.
+
+Global route
+------------
+
+We routed a copy of the ``top_cts_18`` database globally as the routing stage starts, without repair (the scratch
+session of ``top_groute_trial_1`` to 3: the stage's layer adjustments with Metal4 and Metal5 at 0.05, 30 congestion
+iterations, 8 threads), to read the skew on the routes. It stopped after 21 minutes::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The log gives no overflow count, so we have neither the overflow nor the skew on the routes. We did not route
+``top_cts_16``, so we can't yet say whether the merged placement or this stage's changes brought the congestion.
+
+Open
+----
+
+- The global routes of ``top_cts_18`` end congested (``top_groute_trial_4``). The next run routes with
+  ``-allow_congestion`` to read the overflow by layer and region, and the same for ``top_cts_16``.
+
+- Setup at the stage misses by 0.186 ns (TNS -1.75 ns, 23 endpoints), all on out_ready into the output lanes' gate
+  clones. The path takes 0.82 ns through the pin's buffer and repeaters, 0.23 ns of logic and 1.45 ns of wire and
+  rebuffer stages to lane 0's clones, which spread over 1 mm at the die's west end, and the gates' clock arrives
+  0.45 ns (nominal) before their registers'. The specification's out_ready budget (3.6 ns to the enables) counts
+  neither that lead nor the 5% derate on a 3.8 ns insertion. A repeated enable trunk to each lane, or a budget that
+  counts the gate's lead, is the next step.
+- Hold takes two delay cells at each SRAM data input (fast corner, 0.10 ns margin). Fewer would need the macros
+  further ahead of their registers, which the skew can't spare.
+- The flat report script stops on ``report_clock_skew`` (``can't read "clks"``) after it has written its verdicts, so
+  ``make clock-report`` exits 1 with both corners passing and writes no arrivals table.
+- The specification's clock-tree section still describes the partitions matched to the mean of the top's flops and
+  the macros 0.3 to 0.4 ns ahead of their registers. It needs the latest-flop match and the SRAM match (macros now
+  0.29 ns ahead of the flops' mean at slow).
