@@ -302,15 +302,14 @@ skew was how the levels sat against each other:
 - G0's SRAMs hang on the top layer of the control band and took core_clk 0.07 to 0.10 ns before those of G1 and G2
   in the channel, so they were the earliest sinks.
 
-The lead's late output-stage flops of ``top_cts_15`` (up to 4.383 ns) did not come back on this placement (3.826 ns
-at most). The output FIFO's entries spread their 257 registers across the whole die width in the channel and the
+The late output-stage flops of ``top_cts_15`` (up to 4.383 ns) did not come back on this placement (3.826 ns at
+most). The output FIFO's entries spread their 257 registers across the whole die width in the channel and the
 output band, so each entry's gate has about 70 clones, and the four output lanes' gates 15 to 18 each.
 
 Hold. Repair uses ``sg13g2_dlygate4sd3_1`` for hold. Of the 1,914 cells of ``top_cts_16``, 732 drove an SRAM data
-input and 249 an ``out_data`` port buffer, about 100 drove scan inputs, and the rest stood in chains ahead of these
-cells. At fast the SRAM
-inputs need 0.37 to 0.41 ns of hold, while the macro clock arrives only 0.1 ns ahead of its registers there and the
-5% derate beyond the column tap takes about as much again::
+input and 249 an ``out_data`` port buffer, about 100 drove scan inputs and logic, and the rest stood in chains ahead
+of these cells. At fast the SRAM inputs need 0.37 to 0.41 ns of hold, while the macro clock arrives only 0.1 ns
+ahead of its registers there and the 5% derate beyond the column tap takes about as much again::
 
     0.128    1.609 ^ u_core.g_group[1].u_memory.g_lane[1].macro_data_in[10]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
     0.237    1.846 ^ hold13571/X (sg13g2_dlygate4sd3_1)
