@@ -150,7 +150,7 @@ top_cts_p14,tfb_top clock stage on top_place_14 (clock.tcl of ec96274; 4 threads
 top_place_base,tfb_top on the new partition views and the RTL of C6 with the top flow of 454ee1b (ideal clocks; stopped in the global routes),place,-0.389,-1.123,-0.694,,,,,
 top_place_15,tfb_top merged placement hooks (8691385) and designed tree on the 752.22 um partition (ideal clocks),place,-0.570,-0.570,-0.708,,,,,
 top_cts_15,tfb_top designed tree (621a591) on top_place_15 (1969 hold buffers; RSZ-0062),cts,-0.636,-5.140,-0.068,,,,,
-top_clock_4,tfb_top flat clock report of top_cts_15 with its estimates (core_clk skew 1.068 ns slow FAIL; top flops 3.580 to 4.383 ns),sta,,,,,,,,
+top_clock_c15,tfb_top flat clock report of top_cts_15 with its estimates (core_clk skew 1.068 ns slow FAIL; top flops 3.580 to 4.383 ns),sta,,,,,,,,
 top_route_19,tfb_top global routes of top_cts_15 (stopped: the clock stage was not good enough to route),groute,,,,,,,,
 top_place_16,tfb_top placement hooks with the channel limit (14fd435) on the 752.22 um partition (ideal clocks),place,-0.227,-0.227,-0.707,,,5426052,60167,
 tfb_link_signoff_4,tfb_link whole signoff run on tfb_link_outline_2 with the bench of 6d95fcf (SIGNOFF PASS; die area 632587 um2),signoff,0.268,,0.031,,0,425590,,

@@ -52,7 +52,7 @@ over its slew limit (run record top_place).
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan, Drop checks), `top_function_1` |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.227 ns (one endpoint) | `top_place_16` |
-| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 1.068 / 4.633 ns at slow on estimates (fast passes); 0.488 ns with the same tree on the earlier placement | `make clock-report` on `top_cts_15` (`top_clock_4`); `top_clock_3` |
+| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 1.068 / 4.633 ns at slow on estimates (fast passes); 0.488 ns with the same tree on the earlier placement | `make clock-report` on `top_cts_15` (`top_clock_c15`); `top_clock_3` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
