@@ -978,13 +978,17 @@ Clock trees
     place for free registers, a group buffer, and leaf buffers of at most 8 registers. A group holds at most 64
     registers within 200 um, so a gate with more, or with registers in more than one column or band, is cloned.
 - The 0.8 ns skew is shared out. The macros take core_clk from their column tap through two branch buffers and a
-  leaf buffer, two cells fewer than a register, which clocks them 0.3 to 0.4 ns ahead of their registers for their
-  hold and the read path. The other 0.4 to 0.5 ns covers the spread of every flop in both levels.
+  leaf buffer, two cells fewer than a register, which clocks them about 0.3 ns ahead of their registers for the
+  read path. Buffers beside a macro's leaf bring every macro to the latest one. Each write-data register drives
+  its macro pin through a delay cell placed beside it, which with the hold repair meets the macro's input hold of
+  about 0.4 ns at fast. The other 0.4 to 0.5 ns covers the spread of every flop in both levels.
 - The partitions take core_clk from the end of the east trunk, ahead of the mux, through an H of their own whose
   four legs are alike. It runs along the top layer of the control band, clear of the crowded strip where the
   partitions' write buses leave them, and drops to each pin. The clock stage reads the partition's insertion from
   its timing view (midway between its min and max clock tree paths at slow) and puts delay buffers at the H's root,
-  or behind both muxes, until the partitions' flops meet the mean of the top's flops. Clock wires are estimated
+  or behind both muxes, until the partitions' latest flop (the pin's arrival plus the view's max clock tree path)
+  meets the latest of the top's flops. Matched by their means, the partitions' latest flops came 0.12 ns after the
+  top's and set the skew. Clock wires are estimated
   with the values of Metal4 and Metal5, their routing layers, so that the match holds on the routes.
 - ``rx_clk<i>`` has a skew of at most 0.5 ns and an insertion of at most 2.7 ns from the partition pin. We plan
   1.8 ns, the value that the link-input budget above assumes.
