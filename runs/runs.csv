@@ -166,3 +166,6 @@ top_clock_5,tfb_top flat clock report of top_cts_17 with its placement estimates
 top_cts_18,tfb_top top_cts_17 with SRAMs matched to the latest SRAM and gate enables buffered by location (1208 hold cells; 768 delay cells placed),cts,-0.186,-1.751,0.094,,,5663611,73317,
 top_clock_6,tfb_top flat clock report of top_cts_18 with its placement estimates (core_clk skew 0.448 ns slow; 0.237 ns fast; PASS),sta,,,,,,,,
 top_groute_trial_4,tfb_top first global routes of top_cts_18 without repair; GRT-0116 congestion after 30 iterations (overflow not reported; skew on the routes not measured),groute,,,,,,,,
+top_place_18,tfb_top placement of the merged flow at 487d1dc (same as top_place_17),place,-0.733,-0.786,-0.480,,,,,
+top_cts_19,tfb_top clock stage of the merged flow at 487d1dc on top_place_18 (same as top_cts_18),cts,-0.186,-1.751,0.094,,,5663611,73317,
+top_clock_7,tfb_top flat clock report of top_cts_19 with its estimates and the partition of tfb_link_signoff_5 (core_clk skew 0.448 ns slow; insertion 4.181 ns; PASS both corners),sta,,,,,,,,
