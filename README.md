@@ -22,12 +22,11 @@ blue. Wires and the power grid are left out.
 `signoff run` with the die-area goal (`tfb_link_signoff_5`, SIGNOFF PASS, 28 checks). The top `tfb_top` is being
 rebuilt from synthesis on that partition's views, with the RTL changes of the cell count by unit (design review C6),
 the write ports and SRAM data registers placed by query (C3, C4), buf_1 left out of repair (C7) and a designed
-core_clk tree (C5). This build has reached placement (`top_place_16`, setup -0.227 ns at slow with ideal clocks,
-within the 5% target); its clock stage (`top_cts_15`) is not yet good enough to route (core_clk skew 1.068 ns at
-slow against 0.8, setup -0.636 ns after repair), so it has not been routed. The routed top and its whole sign-off
-run are therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at
-slow behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose
-abstract the current partition no longer matches. Every miss is on the pending list (signoff/pending).
+core_clk tree (C5). This build has reached the clock stage (`top_cts_19`): core_clk skew 0.448 ns and insertion
+4.181 ns at slow across both levels on the stage's estimates (`top_clock_7`, both corners pass), setup -0.186 ns at
+slow after repair and hold +0.094 ns at fast. GLOBAL_ROUTE_STATUS The routed top and its whole sign-off run are
+therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow
+behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the current partition no longer matches. Every miss is on the pending list (signoff/pending).
 
 The partition's part of the top's setup miss is closed at its cause: `wr_last` now leaves through a buf_8 18 um
 from its pin (was a buf_1 787 um away with 0.2 pF of route), and the placed-design check bounds every band port's
@@ -51,8 +50,9 @@ over its slew limit (run record top_place).
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan, Drop checks), `top_function_1` |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
-| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.227 ns (one endpoint) | `top_place_16` |
-| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 1.068 / 4.633 ns at slow on estimates (fast passes); 0.488 ns with the same tree on the earlier placement | `make clock-report` on `top_cts_15` (`top_clock_c15`); `top_clock_3` |
+| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.733 ns on one path (TNS -0.786 ns), a descriptor queue's tail page into the free list; -0.227 ns before the SRAM delay cells | `top_place_18`; `top_place_16` |
+| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.448 / 4.181 ns at slow, 0.237 ns skew at fast, on the stage's estimates | `make clock-report` on `top_cts_19` (`top_clock_7`) |
+| top setup / hold after the clock stage | >= 0 ns | -0.186 ns at slow (23 endpoints, `out_ready` into the output lanes' clock gates) / +0.094 ns at fast | `top_cts_19` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -85,8 +85,10 @@ over its slew limit (run record top_place).
   b52c7ae), with bench, mutants and coverage run again on them (`top_function_1`).
 - The partition `tfb_link` in its 62% outline (design review C1) with its port band (C2): SIGNOFF PASS with the
   die-area goal (`tfb_link_signoff_5`).
-- The top's placement: within the 5% target (C7, `top_place_16`), and the write-port and SRAM routes of C3 and C4
-  short on a quick global route (run record top_place).
+- The top's placement: the cause of the 5% miss (buf_1 repair trees, C7) is fixed, and the write-port and SRAM
+  routes of C3 and C4 are short on a quick global route (run record top_place).
+- The top's designed core_clk tree (C5) meets skew and insertion at the clock stage at both corners
+  (`top_clock_7`).
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest
   (`handoff_1` on the previous build), and the integration notes (doc/integration.rst).
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
@@ -96,12 +98,11 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of this build is placed but not routed. Its clock stage (`top_cts_15`) reads core_clk skew 1.068 ns at
-  slow across both levels (the top's registers 3.580 to 4.383 ns, SRAMs 3.315 to 3.417 ns, partitions 3.61 to
-  3.95 ns), setup -0.636 ns after repair and 1,969 hold buffers, most of them at the SRAM data inputs, whose
-  registers now stand beside the pins. The same tree read 0.488 ns on the earlier placement and 0.815 ns on its
-  first global routes (run record top_clock_tree). Next: match the tree to the registers that now stand above the
-  partitions and beside the macros, meet the SRAMs' input hold with delay cells, then route, ECO and sign off.
+- The top of this build is not routed. GR_OPEN Its clock stage misses setup by 0.186 ns at
+  slow on `out_ready` into the output lanes' clock gates, whose clones spread over 1 mm, and its placement misses
+  the 5% target on one path (-0.733 ns, a descriptor queue's tail page into the free list), which the clock stage's
+  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). Next: route,
+  the two ECO rounds and the whole sign-off run.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
