@@ -381,3 +381,31 @@ one endpoint (a descriptor queue's tail page into the free list's release regist
 global route of a copy without repair, with the settings used above, ends without overflow at 7,925,940 um of wire.
 The 132 ``wr_*`` routes from the partitions' control pins take 2,815 um in all and 43 um at most, and the worst
 ``A_DIN`` slew is 0.221 ns, against 0.595 ns. Setup on those routes reads -1.806 ns (TNS -27.67 ns) before any repair.
+
+Merged flow through global routing
+----------------------------------
+
+The merged flow (commit 487d1dc: placement by query above, the designed tree of run record top_clock_tree, delay
+cells at the SRAM data inputs) placed the top in ``top_place_18`` and built its tree in ``top_cts_19``, which
+repeat the trials ``top_place_17`` and ``top_cts_18`` exactly. The clock stage reads core_clk skew 0.448 ns and
+insertion 4.181 ns at slow (``top_clock_7``), setup -0.186 ns and hold +0.094 ns. Its global routes
+(``top_route_20``, ``flow/tfb_top/global_route.tcl``) stopped after 30 extra iterations::
+
+    Metal2          392782        186264           47.42%             0 /  2 / 454
+    Metal3          698338        351511           50.34%             4 /  0 / 1161
+    Metal4          774293        232541           30.03%             2 /  2 / 561
+    Metal5          980234        381689           38.94%             4 /  0 / 302
+    Total          2845647       1152005           40.48%            10 /  4 / 2478
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every overflowing gcell lies between y = 1,400 and 1,850 um, over G1, the G1/G2 channel and G2, and 2,119 of the
+2,316 are gcells over a macro with no capacity on their layer. The nets with the most of them run from the channel
+north across G2 to the transport registers in the output band (the read data of G1 and G2 leave their output
+registers, which now stand beside ``A_DOUT`` in the channel), from the control band north across G0 and G1 to the
+G2 write-data registers, and the location-buffered enable trees of the output lanes' clock gates, which span the
+channel and G2. The placement picture of ``top_place_18`` (runs/top_place_18.png, ``make top-picture``) shows the
+channel filled from end to end. The quick global route of ``top_place_16``, before the tree, the delay cells and the
+hold repair, had no overflow; the clock stage adds about 13,000 cells, 1,523 of them delay and hold cells at the
+SRAM data inputs in the channel and beside G0. The next step is to take the read logic of G1 and G2 out of the
+channel (their output registers back towards the output band, where the transport registers are) and to route the
+gate-enable trees through the gaps between the macros, judged on the global routes before detailed routing.
