@@ -24,7 +24,8 @@ rebuilt from synthesis on that partition's views, with the RTL changes of the ce
 the write ports and SRAM data registers placed by query (C3, C4), buf_1 left out of repair (C7) and a designed
 core_clk tree (C5). This build has reached the clock stage (`top_cts_19`): core_clk skew 0.448 ns and insertion
 4.181 ns at slow across both levels on the stage's estimates (`top_clock_7`, both corners pass), setup -0.186 ns at
-slow after repair and hold +0.094 ns at fast. GLOBAL_ROUTE_STATUS The routed top and its whole sign-off run are
+slow after repair and hold +0.094 ns at fast. Its global routes (`top_route_20`) stopped with 2,478 overflow over G1,
+the G1/G2 channel and G2, so it has not been routed in detail. The routed top and its whole sign-off run are
 therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow
 behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the current partition no longer matches. Every miss is on the pending list (signoff/pending).
 
@@ -53,6 +54,7 @@ over its slew limit (run record top_place).
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.733 ns on one path (TNS -0.786 ns), a descriptor queue's tail page into the free list; -0.227 ns before the SRAM delay cells | `top_place_18`; `top_place_16` |
 | core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.448 / 4.181 ns at slow, 0.237 ns skew at fast, on the stage's estimates | `make clock-report` on `top_cts_19` (`top_clock_7`) |
 | top setup / hold after the clock stage | >= 0 ns | -0.186 ns at slow (23 endpoints, `out_ready` into the output lanes' clock gates) / +0.094 ns at fast | `top_cts_19` |
+| top global route overflow | 0 | 2,478 (GRT-0116), over G1, the G1/G2 channel and G2; 0 on the quick global route before the clock stage | `top_route_20`; `top_place_16` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -98,11 +100,16 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of this build is not routed. GR_OPEN Its clock stage misses setup by 0.186 ns at
+- The top of this build is not routed: its global routes (`top_route_20`) stop with 2,478 overflow, all over G1,
+  the G1/G2 channel and G2, mostly in gcells over the macros. The read data of G1 and G2, whose output registers now
+  stand beside `A_DOUT` in the channel, cross G2 to the transport registers, the G2 write data cross G0 and G1, and
+  the clock gates' enable trees span the channel; the quick global route before the clock stage had none (run record
+  top_place, Merged flow through global routing). Its clock stage misses setup by 0.186 ns at
   slow on `out_ready` into the output lanes' clock gates, whose clones spread over 1 mm, and its placement misses
   the 5% target on one path (-0.733 ns, a descriptor queue's tail page into the free list), which the clock stage's
-  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). Next: route,
-  the two ECO rounds and the whole sign-off run.
+  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). Next: take the
+  G1 and G2 read logic out of the channel and route the enable trees through the gaps, judged on the global routes,
+  then detailed routing, the two ECO rounds and the whole sign-off run.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
@@ -122,8 +129,10 @@ over its slew limit (run record top_place).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's
 figures come from `tfb_link_outline_2` and its whole run `tfb_link_signoff_5`, made with the flow, RTL and
-configuration of this commit. The top's placement and clock stage (`top_place_16`, `top_cts_15`) are runs of this
-build with the flow of commits 1532600 and 8b6fdaf; `top_function_1` ran on the RTL and bench of this commit. The rows
+configuration of this commit. The top's placement, clock stage and global routes (`top_place_18`, `top_cts_19`,
+`top_route_20`) are runs of this build with the flow of commit 487d1dc, unchanged since; `top_clock_7` is the clock
+report of this commit on `top_cts_19`; `top_place_16` and its quick global route ran with the flow of commit 1532600,
+before the SRAM delay cells; `top_function_1` ran on the RTL and bench of this commit. The rows
 marked as the previous build come from the top of `top_place_10` to `top_signoff_6` (RTL of 6d95fcf, partition of
 `tfb_link_rebuild` in its first outline) and its own checks `top_sta_4` and `top_scan_flush_3`, as recorded in the
 run record top_closure.
