@@ -406,6 +406,8 @@ G2 write-data registers, and the location-buffered enable trees of the output la
 channel and G2. The placement picture of ``top_place_18`` (runs/top_place_18.png, ``make top-picture``) shows the
 channel filled from end to end. The quick global route of ``top_place_16``, before the tree, the delay cells and the
 hold repair, had no overflow; the clock stage adds about 13,000 cells, 1,523 of them delay and hold cells at the
-SRAM data inputs in the channel and beside G0. The next step is to take the read logic of G1 and G2 out of the
+SRAM data inputs in the channel and beside G0. The SRAM's LEF obstructs Metal1 to Metal4 over the whole macro, so only
+Metal5, with the macro grid's 2 um straps every 30 um, crosses a macro row, and horizontal routes over G1 and G2 have
+that layer alone. The next step is to take the read logic of G1 and G2 out of the
 channel (their output registers back towards the output band, where the transport registers are) and to route the
 gate-enable trees through the gaps between the macros, judged on the global routes before detailed routing.
