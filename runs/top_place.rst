@@ -401,13 +401,13 @@ insertion 4.181 ns at slow (``top_clock_7``), setup -0.186 ns and hold +0.094 ns
 Every overflowing gcell lies between y = 1,400 and 1,850 um, over G1, the G1/G2 channel and G2, and 2,119 of the
 2,316 are gcells over a macro with no capacity on their layer. The nets with the most of them run from the channel
 north across G2 to the transport registers in the output band (the read data of G1 and G2 leave their output
-registers, which now stand beside ``A_DOUT`` in the channel), from the control band north across G0 and G1 to the
-G2 write-data registers, and the location-buffered enable trees of the output lanes' clock gates, which span the
+registers, which now stand beside ``A_DOUT`` in the channel), from the control band north across G0 and G1 to the G2
+write-data registers, and the location-buffered enable trees of the output lanes' clock gates, which span the
 channel and G2. The placement picture of ``top_place_18`` (runs/top_place_18.png, ``make top-picture``) shows the
 channel filled from end to end. The quick global route of ``top_place_16``, before the tree, the delay cells and the
 hold repair, had no overflow; the clock stage adds about 13,000 cells, 1,523 of them delay and hold cells at the
-SRAM data inputs in the channel and beside G0. The SRAM's LEF obstructs Metal1 to Metal4 over the whole macro, so only
-Metal5, with the macro grid's 2 um straps every 30 um, crosses a macro row, and horizontal routes over G1 and G2 have
-that layer alone. The next step is to take the read logic of G1 and G2 out of the
-channel (their output registers back towards the output band, where the transport registers are) and to route the
-gate-enable trees through the gaps between the macros, judged on the global routes before detailed routing.
+SRAM data inputs in the channel and beside G0. The SRAM's LEF obstructs Metal1 to Metal4 over the whole macro, so
+only Metal5, with the macro grid's 2 um straps every 30 um, crosses a macro row, and horizontal routes over G1 and
+G2 have that layer alone. The next step is to take the read logic of G1 and G2 out of the channel (their output
+registers back towards the output band, where the transport registers are) and to route the gate-enable trees
+through the gaps between the macros, judged on the global routes before detailed routing.
