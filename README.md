@@ -137,8 +137,8 @@ marked as the previous build come from the top of `top_place_10` to `top_signoff
 `tfb_link_rebuild` in its first outline) and its own checks `top_sta_4` and `top_scan_flush_3`, as recorded in the
 run record top_closure.
 
-CI (`bash .ci/run` on a clean clone with an empty home) passed on commit b820463 in 9 minutes 23 seconds, beside
-the top's clock-stage runs; later commits change documents, run records and signoff/pending.
+CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 4cc827a in 10 minutes 20 seconds; later
+commits change documents and run records only.
 
 ## Building and testing
 
