@@ -170,3 +170,6 @@ top_place_18,tfb_top placement of the merged flow at 487d1dc (same as top_place_
 top_cts_19,tfb_top clock stage of the merged flow at 487d1dc on top_place_18 (same as top_cts_18),cts,-0.186,-1.751,0.094,,,5663611,73317,
 top_clock_7,tfb_top flat clock report of top_cts_19 with its estimates and the partition of tfb_link_signoff_5 (core_clk skew 0.448 ns slow; insertion 4.181 ns; PASS both corners),sta,,,,,,,,
 top_route_20,tfb_top global routes of top_cts_19 (GRT-0116 after 30 extra iterations; overflow 2478 over G1 and the G1/G2 channel and G2),groute,,,,2478,,,,
+top_exp_1,tfb_top trial with the SRAM output registers left to global placement (own worktree; not in the flow),place,-0.803,-1.075,-0.486,,,,,
+top_exp_1,tfb_top trial clock stage,cts,-0.429,-11.566,0.093,,,5676566,73784,
+top_exp_1,tfb_top trial quick global route of its clock stage (10 iterations; 3 A_DOUT pins over capacitance),groute,-0.451,-6.328,,47,,,,

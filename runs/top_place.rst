@@ -411,3 +411,15 @@ only Metal5, with the macro grid's 2 um straps every 30 um, crosses a macro row,
 G2 have that layer alone. The next step is to take the read logic of G1 and G2 out of the channel (their output
 registers back towards the output band, where the transport registers are) and to route the gate-enable trees
 through the gaps between the macros, judged on the global routes before detailed routing.
+
+Trial ``top_exp_1`` (a worktree of its own, not in the flow) left the output registers free, so that global
+placement puts them and the read logic of G1 and G2 where their loads pull, and kept every other step. Its placement
+reads -0.803 ns at slow with ideal clocks, its clock stage -0.429 ns (TNS -11.57 ns) and +0.093 ns of hold at fast,
+and a quick global route of the clock stage's database (the settings above, 10 congestion iterations, Metal4 and
+Metal5 at 0.05) ends with 47 overflow (3 on Metal3, 44 on Metal5) and -0.451 ns of setup before repair. The same
+quick route of ``top_cts_19`` had not ended its second round after 25 minutes and was stopped, and its engineer's
+try on the same database stopped with GRT-0116. Three ``A_DOUT`` pins of G1 then read 0.092 pF against their limit
+of 0.064 pF, the reason the output registers were placed at the pins. The read logic in the channel is therefore the
+main cause of the congestion, and the next placement keeps each output register near its pin without pulling the
+read logic into the channel (a buffer on ``A_DOUT`` where the register stands away), judged again on the global
+routes.
