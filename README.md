@@ -107,9 +107,11 @@ over its slew limit (run record top_place).
   top_place, Merged flow through global routing). Its clock stage misses setup by 0.186 ns at
   slow on `out_ready` into the output lanes' clock gates, whose clones spread over 1 mm, and its placement misses
   the 5% target on one path (-0.733 ns, a descriptor queue's tail page into the free list), which the clock stage's
-  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). Next: take the
-  G1 and G2 read logic out of the channel and route the enable trees through the gaps, judged on the global routes,
-  then detailed routing, the two ECO rounds and the whole sign-off run.
+  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). With the output
+  registers left to global placement (trial `top_exp_1`) the quick global route of the clock stage ends with 47
+  overflow, but three `A_DOUT` pins of G1 go over their capacitance limit. Next: keep the output registers near
+  their pins without pulling the read logic into the channel, judged on the global routes, then detailed routing,
+  the two ECO rounds and the whole sign-off run.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
