@@ -412,7 +412,7 @@ G2 have that layer alone. The next step is to take the read logic of G1 and G2 o
 registers back towards the output band, where the transport registers are) and to route the gate-enable trees
 through the gaps between the macros, judged on the global routes before detailed routing.
 
-Trial ``top_exp_1`` (a worktree of its own, not in the flow) left the output registers free, so that global
+Trial ``top_exp_1`` (a checkout and build folder of its own, not in the flow) left the output registers free, so that global
 placement puts them and the read logic of G1 and G2 where their loads pull, and kept every other step. Its placement
 reads -0.803 ns at slow with ideal clocks, its clock stage -0.429 ns (TNS -11.57 ns) and +0.093 ns of hold at fast,
 and a quick global route of the clock stage's database (the settings above, 10 congestion iterations, Metal4 and

@@ -27,7 +27,7 @@ Runs
     PASS  coverage     3 of 3 items passed, 235 s
     PASS  mutants      2 of 2 items passed, 916 s
 
-Lock was not compared (N/A), since the worktree that ran it has no locked limits beside it.
+Lock was not compared (N/A), since the checkout that ran it had no locked limits beside it.
 
 Diagnosis
 ---------
