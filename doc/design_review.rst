@@ -197,7 +197,8 @@ close it.
      - 23 ``A_DIN`` pins of group 1 at 0.851 ns against 0.595 ns at slow, at the end of long routes, and two fanout
        buffers over their capacitance limit (top_signoff_6).
      - high
-     - Write-data and output registers placed beside each macro's pins, G1's and G2's in their channel; repair to
+     - Write-data registers and a buf_4 on each ``A_DOUT`` placed beside each macro's pins, G1's and G2's in their
+       channel (output registers beside ``A_DOUT`` congested the channel, top_route_20); repair to
        80% of the slew and capacitance limits at placement and on the global routes; buf_1 left out of repair; a
        buf_8 beside each SRAM input over 0.40 ns in the ECO.
      - the quick global route of top_place_14 (worst ``A_DIN`` 0.213 ns), then sign-off's electrical check in both

@@ -203,8 +203,8 @@ Read
    * - 2
      - macro clock edge
    * - 3
-     - macro output register, with no logic in front of it, and the lane selects of the group mux, one register set
-       per 64-bit lane
+     - macro output register, with only a buffer at the macro pin in front of it, and the lane selects of the group
+       mux, one register set per 64-bit lane
    * - 4
      - per-lane 3:1 group mux into the transport register
    * - 5
@@ -386,7 +386,7 @@ the read path needs no wiring across the die.
    | output band: group muxes, transport register, output FIFO,         |
    |              output register                                       |
    | gap [G2 L0] gap [G2 L1] gap [G2 L2] gap [G2 L3] gap    R0, pins S  |
-   | channel: input and output registers of G1 and G2, their steering   |
+   | channel: input registers and read buffers of G1 and G2, steering   |
    | gap [G1 L0] gap [G1 L1] gap [G1 L2] gap [G1 L3] gap    MX, pins N  |  east:
    | gap [G0 L0] gap [G0 L1] gap [G0 L2] gap [G0 L3] gap    R0, pins S  |  core_clk
    | control band: G0 registers, write steering, arbiter, allocator,    |  axi_clk
@@ -932,8 +932,10 @@ Timing
      - Budget (slow corner)
    * - macro read
      - 6.7 ns clock-to-output with 5% derate is 7.04 ns. With 0.26 ns uncertainty and about 0.2 ns setup, 1.18 ns
-       are left for wire and skew, and 1.58 ns with the macro clock 0.4 ns early. So the output register sits at the
-       macro pins. The pins also allow only 64 fF of load.
+       are left for wire and skew, and 1.58 ns with the macro clock 0.4 ns early. The pins also allow only 64 fF of
+       load. So each pin drives a buf_4 beside it, and the output register stands where its read logic pulls it,
+       within the time left: on the clock stage of ``top_cts_21`` the worst read path has 0.839 ns of slack at the
+       slow corner, with the register up to 811 um from its buffer.
    * - macro write hold
      - the data inputs need about 1.05 ns of hold at the slow corner (1.1 ns with a slow clock edge) and 0.41 ns at
        the fast one. With the macro clock 0.4 ns early, the input register's clock-to-output and wire must reach

@@ -173,3 +173,6 @@ top_route_20,tfb_top global routes of top_cts_19 (GRT-0116 after 30 extra iterat
 top_exp_1,tfb_top trial with the SRAM output registers left to global placement (own worktree; not in the flow),place,-0.803,-1.075,-0.486,,,,,
 top_exp_1,tfb_top trial clock stage,cts,-0.429,-11.566,0.093,,,5676566,73784,
 top_exp_1,tfb_top trial quick global route of its clock stage (10 iterations; 3 A_DOUT pins over capacitance),groute,-0.451,-6.328,,47,,,,
+top_place_21,tfb_top placement with a buf_4 on each SRAM A_DOUT and the output registers left to global placement,place,-0.280,-0.280,-0.491,,,5447699,61584,
+top_cts_21,tfb_top clock stage on top_place_21 (read paths +0.839 ns at worst),cts,-0.133,-2.808,0.094,,,5682938,74333,
+top_route_21,tfb_top global routes of top_cts_21 with repair and antenna diodes (0 overflow; worst out_ready into the output lanes' clock gates),groute,-1.065,-55.881,-0.009,0,,5688316,74868,

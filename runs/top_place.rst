@@ -423,3 +423,34 @@ of 0.064 pF, the reason the output registers were placed at the pins. The read l
 main cause of the congestion, and the next placement keeps each output register near its pin without pulling the
 read logic into the channel (a buffer on ``A_DOUT`` where the register stands away), judged again on the global
 routes.
+
+Read buffers at the SRAM outputs
+--------------------------------
+
+``flow/tfb_top/place_pre.tcl`` now puts a buf_4 on each ``A_DOUT`` pin, on the third row beside the pin (the G1 and
+G2 buffers in the channel), held during global placement, released after the repair and dont-touch so that no repair
+takes it out. The output registers and the read logic behind them are left to global placement, as in ``top_exp_1``,
+and the pin drives only the buffer's input. The placement (``top_place_21``, picture runs/top_place_21.png) reads
+-0.280 ns of setup at slow with ideal clocks on one endpoint (the free list's release register, as before), within
+the 5% target of 0.43 ns. Its clock stage (``top_cts_21``) reads setup -0.133 ns at slow on the output lanes' clock
+gates behind ``out_ready`` and hold +0.094 ns at fast. On that stage's estimates the 768 read paths have 0.839 ns of
+slack at worst, with the output register up to 811 um from its buffer (a query of the buffers' loads on the stage's
+database, run by hand and not part of the flow).
+
+The global routes of the flow's stage (``top_route_21``, ``flow/tfb_top/global_route.tcl``) end without
+overflow, where ``top_route_20`` stopped at 2,478::
+
+    Metal2          392782        180465           45.95%             0 /  0 /  0
+    Metal3          698338        320569           45.90%             0 /  0 /  0
+    Metal4          774293        212090           27.39%             0 /  0 /  0
+    Metal5          980234        355764           36.29%             0 /  0 /  0
+    Total          2845647       1068888           37.56%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 9283485 um
+
+The routes after the repair and the antenna diodes end without overflow as well (9,503,611 um). Setup on the global
+routes reads -2.059 ns before the repair (weak gates on long wires behind the output FIFO's read select) and
+-0.044 ns after it on the first routes' parasitics. Routed again, the stage ends at -1.065 ns (TNS -55.88 ns), on
+the output lanes' clock gates behind ``out_ready``: the repair had taken out one of the port's repeaters, and the
+``nor2b_2`` after the remaining one reads 1.100 ns at the end of 0.416 pF of route. The other misses are up to
+-0.343 ns (a write port's grant, the free list's bitmap, G2's row address). Hold reads -0.009 ns at fast. The
+timing ECO rounds on the routed database repair these on extracted parasitics.

@@ -275,12 +275,19 @@ foreach link $partitions {
 }
 
 # DATA REGISTERS OF THE SRAMS
-# Each A_DIN pin is driven straight from its write-data register, and each A_DOUT pin drives its output register
-# alone. Every such register stands right beside its pin on the rows next to the macro's pin edge, outside its halo:
-# the write-data registers on the two nearest rows, the output registers on the two after them. The macro's data pins
-# are 11.24 um apart and a register is 16.8 um wide, so even and odd bits take alternate rows. G1 faces the channel
-# with its pins up and G2 faces it with its pins down, so both groups' registers stand in the channel, and G0's below
-# it in the control band. The registers are held during global placement and released after the repair.
+# Each A_DIN pin is driven straight from its write-data register, and each A_DOUT pin drives a buffer of its own.
+# Both stand right beside the pin on the rows next to the macro's pin edge, outside its halo: the write-data
+# registers on the two nearest rows, the read buffers on the one after them. The macro's data pins are 11.24 um
+# apart and a register is 16.8 um wide, so even and odd bits of the write data take alternate rows. G1 faces the
+# channel with its pins up and G2 faces it with its pins down, so both groups' registers and buffers stand in the
+# channel, and G0's below it in the control band. They are held during global placement and released after the
+# repair.
+#
+# The output registers stood beside A_DOUT at first, and the read logic behind them followed them into the G1/G2
+# channel: the global routes of the clock stage then overflowed by 2,478 over G1, the channel and G2, where only
+# Metal5 crosses a macro (run top_route_20). Left to global placement, the registers and their logic moved towards
+# the output band and the overflow fell to 47, but three A_DOUT pins of G1 drove 0.092 pF against their 0.064 pF
+# limit (trial top_exp_1). A buf_4 at each pin now carries the read data to its register wherever that stands.
 #
 # The macro's data inputs need about 1.05 ns of hold at slow, and a register beside its pin gives only its 0.34 ns
 # clock-to-output, so the clock stage's hold repair strung 1,914 delay cells, most of them onto these pins (run
@@ -288,8 +295,34 @@ foreach link $partitions {
 # gap to its right, since registers in one row stand 22.48 um apart. At fast one such cell leaves the pins short of
 # the clock stage's hold margin, and its repair adds the second (top_cts_17).
 set hold_delay_cell sg13g2_dlygate4sd3_1
+
+# Row on the macro's pin side that holds a cell of the width at x: the index-th nearest (0 to 2) as distance, y and
+# orientation
+proc pin_side_rows {macro_bottom macro_top pin_bottom pin_top x width {index 2}} {
+    set above [expr {abs($pin_top - $macro_top) < abs($pin_bottom - $macro_bottom)}]
+    set candidates {}
+    foreach row $::rows {
+        lassign $row row_left row_bottom row_right row_top row_orient
+        if {$row_left > $x || $row_right < $x + $width} {
+            continue
+        }
+        if {$above && $row_bottom >= $macro_top} {
+            lappend candidates [list [expr {$row_bottom - $macro_top}] $row_bottom $row_orient]
+        } elseif {!$above && $row_top <= $macro_bottom} {
+            lappend candidates [list [expr {$macro_bottom - $row_top}] $row_bottom $row_orient]
+        }
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    if {[llength $candidates] < 3} {
+        error "place: no three rows beside the pin at x $x um"
+    }
+    return [lindex $candidates $index]
+}
+
 set ::sram_data_registers {}
-set ::sram_output_registers {}
+set read_buffer_cell sg13g2_buf_4
+set read_buffer_width [expr {[[[ord::get_db] findMaster $read_buffer_cell] getWidth] / double($micron)}]
+set ::sram_read_buffers {}
 set ::sram_hold_delays {}
 foreach macro [$chip getInsts] {
     if {![[$macro getMaster] isBlock] || [$macro findITerm {A_DIN[0]}] eq "NULL"} {
@@ -301,15 +334,23 @@ foreach macro [$chip getInsts] {
         if {![regexp {^A_(DIN|DOUT)\[(\d+)\]$} $pin_name -> kind bit] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        if {$kind eq "DIN"} {
-            set register [net_driver [$iterm getNet]]
-            set first_row 0
-        } else {
-            set register [lindex [lmap load [[$iterm getNet] getITerms] {
-                expr {[$load isInputSignal] ? $load : [continue]}
-            }] 0]
-            set first_row 2
+        if {$kind eq "DOUT"} {
+            lassign [box_microns [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
+            set x [snap_down [expr {($pin_left + $pin_right - $read_buffer_width) / 2}] $site_width]
+            lassign [pin_side_rows $macro_bottom $macro_top $pin_bottom $pin_top $x $read_buffer_width] \
+                distance y orient
+            set buffer [insert_buffer -load_pins [lmap load [[$iterm getNet] getITerms] {
+                expr {[$load isInputSignal] ? [$load getName] : [continue]}
+            }] -buffer_cell $read_buffer_cell -location [list $x $y] -buffer_name sram_read_buffer \
+                -net_name sram_read_net]
+            set buffer [$chip findInst [get_full_name $buffer]]
+            $buffer setOrient $orient
+            $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+            $buffer setPlacementStatus FIRM
+            lappend ::sram_read_buffers [$buffer getName]
+            continue
         }
+        set register [net_driver [$iterm getNet]]
         if {$register eq "" || ![is_register [$register getInst]]} {
             puts "place: [$iterm getName] has no register of its own"
             continue
@@ -319,44 +360,31 @@ foreach macro [$chip getInsts] {
         lassign [box_microns [$iterm getBBox]] pin_left pin_bottom pin_right pin_top
         set x [snap_down [expr {($pin_left + $pin_right - $width) / 2}] $site_width]
 
-        # Rows on the pin side that hold the register at this x, nearest first
-        set above [expr {abs($pin_top - $macro_top) < abs($pin_bottom - $macro_bottom)}]
-        set candidates {}
-        foreach row $rows {
-            lassign $row row_left row_bottom row_right row_top row_orient
-            if {$row_left > $x || $row_right < $x + $width} {
-                continue
-            }
-            if {$above && $row_bottom >= $macro_top} {
-                lappend candidates [list [expr {$row_bottom - $macro_top}] $row_bottom $row_orient]
-            } elseif {!$above && $row_top <= $macro_bottom} {
-                lappend candidates [list [expr {$macro_bottom - $row_top}] $row_bottom $row_orient]
-            }
-        }
-        set candidates [lsort -real -index 0 $candidates]
-        if {[llength $candidates] < 4} {
-            error "place: no four rows beside [$iterm getName]"
-        }
-        lassign [lindex $candidates [expr {$first_row + $bit % 2}]] distance y orient
+        lassign [pin_side_rows $macro_bottom $macro_top $pin_bottom $pin_top $x $width [expr {$bit % 2}]] \
+            distance y orient
         $register setOrient $orient
         $register setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
         $register setPlacementStatus FIRM
-        lappend [expr {$kind eq "DIN" ? "::sram_data_registers" : "::sram_output_registers"}] [$register getName]
+        lappend ::sram_data_registers [$register getName]
 
         # Hold delay
-        if {$kind eq "DIN"} {
-            set delay_x [expr {$x + $width}]
-            set delay [insert_buffer -load_pins [list [sta::find_pin [$iterm getName]]] -buffer_cell $hold_delay_cell \
-                -location [list $delay_x $y] -buffer_name sram_hold_delay -net_name sram_hold_net]
-            set delay [$chip findInst [get_full_name $delay]]
-            $delay setOrient $orient
-            $delay setLocation [expr {round($delay_x * $micron)}] [expr {round($y * $micron)}]
-            $delay setPlacementStatus FIRM
-            lappend ::sram_hold_delays [$delay getName]
-        }
+        set delay_x [expr {$x + $width}]
+        set delay [insert_buffer -load_pins [list [sta::find_pin [$iterm getName]]] -buffer_cell $hold_delay_cell \
+            -location [list $delay_x $y] -buffer_name sram_hold_delay -net_name sram_hold_net]
+        set delay [$chip findInst [get_full_name $delay]]
+        $delay setOrient $orient
+        $delay setLocation [expr {round($delay_x * $micron)}] [expr {round($y * $micron)}]
+        $delay setPlacementStatus FIRM
+        lappend ::sram_hold_delays [$delay getName]
     }
 }
-puts "place: [llength $::sram_data_registers] SRAM write-data and [llength $::sram_output_registers] output registers\
+# The read buffers are dont-touch, so that no repair removes one and leaves the pin with the long route again. A
+# dont-touch cell cannot be connected to the supplies, so they are connected first.
+global_connect
+foreach name $::sram_read_buffers {
+    [$chip findInst $name] setDoNotTouch 1
+}
+puts "place: [llength $::sram_data_registers] SRAM write-data registers and [llength $::sram_read_buffers] read buffers\
     beside their pins, [llength $::sram_hold_delays] hold delay cells"
 
 # CHANNELS BETWEEN FACING SRAMS
