@@ -176,3 +176,5 @@ top_exp_1,tfb_top trial quick global route of its clock stage (10 iterations; 3 
 top_place_21,tfb_top placement with a buf_4 on each SRAM A_DOUT and the output registers left to global placement,place,-0.280,-0.280,-0.491,,,5447699,61584,
 top_cts_21,tfb_top clock stage on top_place_21 (read paths +0.839 ns at worst),cts,-0.133,-2.808,0.094,,,5682938,74333,
 top_route_21,tfb_top global routes of top_cts_21 with repair and antenna diodes (0 overflow; worst out_ready into the output lanes' clock gates),groute,-1.065,-55.881,-0.009,0,,5688316,74868,
+top_place_22,tfb_top placement with the north outputs' buffers and registers under their pins,place,-0.392,-0.392,-0.482,,,5445428,61480,
+top_cts_22,tfb_top clock stage on top_place_22,cts,0.127,0.000,0.092,,,5656277,73367,

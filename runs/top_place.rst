@@ -454,3 +454,20 @@ the output lanes' clock gates behind ``out_ready``: the repair had taken out one
 ``nor2b_2`` after the remaining one reads 1.100 ns at the end of 0.416 pF of route. The other misses are up to
 -0.343 ns (a write port's grant, the free list's bitmap, G2's row address). Hold reads -0.009 ns at fast. The
 timing ECO rounds on the routed database repair these on extracted parasitics.
+
+Output ports
+------------
+
+On the global routes of ``top_route_21`` the worst path (-1.065 ns) ran from ``out_ready`` at the north pins down to
+a ``nor2b_2`` in the control band at y = 975 um and back up to the output lanes' clock gates in the output band and
+the channel: the gate enable is decoded from ``out_ready`` and the ``out_valid`` register, and global placement had
+put ``out_valid`` and ``out_last`` in the control band with the merger, and 23 ``out_data`` registers there and 67
+in the channel (own query of the global-route database). ``flow/tfb_top/place_pre.tcl`` now places each north
+output's port buffer under its pin and its register in the two rows below (even and odd pins alternating), held
+during global placement like the other placed cells, as the Specification's read path has it (the output register
+at the north pins).
+
+The placement of that flow (``top_place_22``, a build folder of its own on the same synthesis and floorplan) reads
+-0.392 ns at slow with ideal clocks, on the free list's release register as before, within the 5% target. Its clock
+stage (``top_cts_22``) meets setup at +0.127 ns at slow and hold at +0.092 ns at fast, where ``top_cts_21`` read
+-0.133 ns on the output lanes' clock gates; 73,367 cells.

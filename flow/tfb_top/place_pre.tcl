@@ -387,6 +387,60 @@ foreach name $::sram_read_buffers {
 puts "place: [llength $::sram_data_registers] SRAM write-data registers and [llength $::sram_read_buffers] read buffers\
     beside their pins, [llength $::sram_hold_delays] hold delay cells"
 
+# OUTPUT PORTS
+# Each north output (out_data, out_valid, out_last) leaves through its port buffer under the pin, and the register
+# that drives it stands in the two rows below, even and odd pins alternating, so that an output's delay is a
+# clock-to-output and one buffer. Left to global placement, out_valid and out_last stood in the control band with the
+# merger, 23 out_data registers as well, and the output lanes' clock-gate enables, decoded from out_ready and
+# out_valid, ran from the north pin down to the control band and back up (run record top_place, Output ports). The
+# buffers and registers are held during global placement and released after the repair.
+set ::output_port_cells {}
+lassign [box_microns [$chip getCoreArea]] core_left core_bottom core_right core_top
+set north_rows [lsort -real -decreasing -index 1 [lmap row $rows {
+    expr {[lindex $row 3] > $core_top - 4 * $row_height ? $row : [continue]}
+}]]
+set north_ports {}
+foreach bterm [$chip getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    lassign [box_microns [$bterm getBBox]] pin_left pin_bottom pin_right pin_top
+    if {$pin_top < $core_top} {
+        continue
+    }
+    lappend north_ports [list [expr {($pin_left + $pin_right) / 2}] $bterm]
+}
+set index 0
+foreach entry [lsort -real -index 0 $north_ports] {
+    lassign $entry pin_x bterm
+    set cells {}
+    set driver [net_driver [$bterm getNet]]
+    while {$driver ne "" && ![is_register [$driver getInst]] && [[$driver getInst] findITerm A] ne "NULL"} {
+        lappend cells [$driver getInst]
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![is_register [$driver getInst]] || [llength $cells] > 1} {
+        puts "place: output [$bterm getName] has no register behind one buffer"
+        continue
+    }
+    lappend cells [$driver getInst]
+    foreach cell $cells row_index [list 0 [expr {1 + $index % 2}]] {
+        if {$cell eq ""} {
+            continue
+        }
+        set width [expr {[[$cell getMaster] getWidth] / double($micron)}]
+        set x [snap_down [expr {$pin_x - $width / 2}] $site_width]
+        lassign [lindex $north_rows $row_index] row_left y row_right row_top orient
+        set x [expr {min(max($x, $row_left), $row_right - $width)}]
+        $cell setOrient $orient
+        $cell setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $cell setPlacementStatus FIRM
+        lappend ::output_port_cells [$cell getName]
+    }
+    incr index
+}
+puts "place: [llength $::output_port_cells] buffers and registers of $index north outputs under their pins"
+
 # CHANNELS BETWEEN FACING SRAMS
 # Where two macro rows face each other with their data pins, the channel between them holds both rows' data
 # registers on four rows each, and global placement filled the rest up to 78%, the registers' rows to about 90%. The
