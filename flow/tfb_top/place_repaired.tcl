@@ -2,8 +2,8 @@ set chip [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # HELD REGISTERS
-# The write-port registers and buffers, the SRAM data registers, delay cells and read buffers, and the output ports'
-# buffers and registers of flow/tfb_top/place_pre.tcl were held in place for global placement, and the channels' partial blockages served it
+# The write-port registers and buffers, the SRAM data registers, delay cells and read buffers of
+# flow/tfb_top/place_pre.tcl were held in place for global placement, and the channels' partial blockages served it
 # alone. From here on the legalizer may move every cell.
 foreach name [concat $::write_port_registers $::sram_data_registers $::sram_read_buffers $::sram_hold_delays \
         $::output_port_cells] {
