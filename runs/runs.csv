@@ -178,3 +178,5 @@ top_cts_21,tfb_top clock stage on top_place_21 (read paths +0.839 ns at worst),c
 top_route_21,tfb_top global routes of top_cts_21 with repair and antenna diodes (0 overflow; worst out_ready into the output lanes' clock gates),groute,-1.065,-55.881,-0.009,0,,5688316,74868,
 top_place_22,tfb_top placement with the north outputs' buffers and registers under their pins,place,-0.392,-0.392,-0.482,,,5445428,61480,
 top_cts_22,tfb_top clock stage on top_place_22,cts,0.127,0.000,0.092,,,5656277,73367,
+top_clock_8,tfb_top flat clock report of top_cts_22 with its estimates and the partition of tfb_link_outline_2 (core_clk skew 0.430 ns slow; insertion 4.147 ns; PASS both corners),sta,,,,,,,,
+top_route_22,tfb_top global routes of top_cts_22 with repair and antenna diodes (0 overflow),groute,-0.141,-1.536,-0.040,0,,5659672,73696,

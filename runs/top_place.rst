@@ -471,3 +471,15 @@ The placement of that flow (``top_place_22``, a build folder of its own on the s
 -0.392 ns at slow with ideal clocks, on the free list's release register as before, within the 5% target. Its clock
 stage (``top_cts_22``) meets setup at +0.127 ns at slow and hold at +0.092 ns at fast, where ``top_cts_21`` read
 -0.133 ns on the output lanes' clock gates; 73,367 cells.
+
+Its flat clock report (``top_clock_8``, ``make clock-report`` on the clock stage's database and estimates, with the
+partition's final netlist and extraction of ``tfb_link_outline_2``) passes at both corners: core_clk skew 0.430 ns
+and insertion 4.147 ns at slow across 23,333 flops and 12 macros, 0.266 ns and 1.795 ns at fast; rx_clk skew 0.170 ns
+and insertion 1.323 ns from the partition pin at slow.
+
+Its global routes (``top_route_22``, the flow's stage) end without overflow at 8,579,469 um (Metal2 43.0%, Metal3
+43.0%, Metal4 24.2%, Metal5 33.4% of capacity), and again without overflow after the repair (8,679,657 um). Setup
+reads -1.278 ns before the repair and -0.141 ns (TNS -1.54 ns) at the end of the stage, on the free list's bitmap and
+release registers; hold -0.040 ns at fast; 73,696 cells. ``top_route_21`` had ended at -1.065 ns. The database of
+this stage went on to detailed routing; the detailed routing of ``top_route_21``'s database was stopped in its first
+iterations, since its flow is superseded.
