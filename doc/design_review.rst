@@ -210,7 +210,7 @@ close it.
      - A designed tree in place of the tree builder and its trim: equal trunks to the bands found by query, the same
        number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
        insertion (Specification, Clock trees). The own-script misses stand in signoff/pending.
-     - the clock report at the clock stage (top_clock_7: 0.448 ns and 4.181 ns at slow, 0.237 ns at fast), then on
+     - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast), then on
        the routed top, not yet run
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
@@ -230,7 +230,8 @@ close it.
      - Design repair builds its trees from the weakest buffer of the library, so every top stage leaves buf_1 out;
        the RTL is unchanged.
      - the placement reports of top_repair_1 (+0.024 ns), top_place_14 (+0.019 ns) and top_place_16 (-0.227 ns);
-       top_place_18, with the SRAM delay cells, misses on one path (-0.733 ns), which stays open
+       top_place_18, with the SRAM delay cells, missed on one path (-0.733 ns); top_place_22, with the read
+       buffers and the north outputs under their pins, reads -0.392 ns
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

@@ -21,13 +21,22 @@ blue. Wires and the power grid are left out.
 62% of its placed cell area), with its output buffers and launch flops placed at the north pins, and passes its whole
 `signoff run` with the die-area goal (`tfb_link_signoff_5`, SIGNOFF PASS, 28 checks). The top `tfb_top` is being
 rebuilt from synthesis on that partition's views, with the RTL changes of the cell count by unit (design review C6),
-the write ports and SRAM data registers placed by query (C3, C4), buf_1 left out of repair (C7) and a designed
-core_clk tree (C5). This build has reached the clock stage (`top_cts_19`): core_clk skew 0.448 ns and insertion
-4.181 ns at slow across both levels on the stage's estimates (`top_clock_7`, both corners pass), setup -0.186 ns at
-slow after repair and hold +0.094 ns at fast. Its global routes (`top_route_20`) stopped with 2,478 overflow over G1,
-the G1/G2 channel and G2, so it has not been routed in detail. The routed top and its whole sign-off run are
+the write ports, SRAM data registers and read buffers and the north outputs placed by query (C3, C4), buf_1 left out
+of repair (C7) and a designed core_clk tree (C5). This build's placement meets the 5% target (-0.392 ns at slow,
+`top_place_22`), its clock stage meets setup and hold (+0.127 / +0.092 ns, `top_cts_22`) with core_clk skew 0.430 ns
+and insertion 4.147 ns at slow across both levels on the stage's estimates (`top_clock_8`, both corners pass), and its
+global routes end without overflow at setup -0.141 ns (`top_route_22`). Detailed routing, the ECO rounds and the
+whole sign-off run of this build have not run to the end yet. The routed top and its whole sign-off run are
 therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow
-behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the current partition no longer matches. Every miss is on the pending list (signoff/pending).
+behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the
+current partition no longer matches. Every miss is on the pending list (signoff/pending).
+
+The congestion of the first global routes of this build (`top_route_20`, 2,478 overflow over G1, the G1/G2 channel
+and G2) came from the SRAM output registers placed beside `A_DOUT` in the channel, which pulled the read logic in;
+each pin now drives a buf_4 beside it and the register stands where its logic pulls it. The clock-gate enables of
+the output lanes ran from `out_ready` at the north pins down to `out_valid` in the control band and back; the north
+outputs' registers now stand under their pins (run record top_place, Read buffers at the SRAM outputs; Output
+ports).
 
 The partition's part of the top's setup miss is closed at its cause: `wr_last` now leaves through a buf_8 18 um
 from its pin (was a buf_1 787 um away with 0.2 pF of route), and the placed-design check bounds every band port's
@@ -51,10 +60,10 @@ over its slew limit (run record top_place).
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan, Drop checks), `top_function_1` |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
-| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.733 ns on one path (TNS -0.786 ns), a descriptor queue's tail page into the free list; -0.227 ns before the SRAM delay cells | `top_place_18`; `top_place_16` |
-| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.448 / 4.181 ns at slow, 0.237 ns skew at fast, on the stage's estimates | `make clock-report` on `top_cts_19` (`top_clock_7`) |
-| top setup / hold after the clock stage | >= 0 ns | -0.186 ns at slow (23 endpoints, `out_ready` into the output lanes' clock gates) / +0.094 ns at fast | `top_cts_19` |
-| top global route overflow | 0 | 2,478 (GRT-0116), over G1, the G1/G2 channel and G2; 0 on the quick global route before the clock stage | `top_route_20`; `top_place_16` |
+| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.392 ns on one path, the free list's release register | `top_place_22` |
+| core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.430 / 4.147 ns at slow, 0.266 / 1.795 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_22` (`top_clock_8`) |
+| top setup / hold after the clock stage | >= 0 ns | +0.127 ns at slow / +0.092 ns at fast | `top_cts_22` |
+| top global route overflow; setup / hold on the global routes | 0; >= 0 ns | 0 (8.68 m of wire); -0.141 ns at slow (free list bitmap) / -0.040 ns at fast; 2,478 on the first build of this RTL | `top_route_22`; `top_route_20` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -87,10 +96,12 @@ over its slew limit (run record top_place).
   b52c7ae), with bench, mutants and coverage run again on them (`top_function_1`).
 - The partition `tfb_link` in its 62% outline (design review C1) with its port band (C2): SIGNOFF PASS with the
   die-area goal (`tfb_link_signoff_5`).
-- The top's placement: the cause of the 5% miss (buf_1 repair trees, C7) is fixed, and the write-port and SRAM
-  routes of C3 and C4 are short on a quick global route (run record top_place).
+- The top's placement: the 5% target at slow with ideal clocks (`top_place_22`, after the cause of the earlier miss,
+  buf_1 repair trees, was fixed, C7), and the write-port and SRAM routes of C3 and C4 short on a quick global route
+  (run record top_place).
 - The top's designed core_clk tree (C5) meets skew and insertion at the clock stage at both corners
-  (`top_clock_7`).
+  (`top_clock_8`), and the clock stage meets setup and hold (`top_cts_22`).
+- The top's global routes end without overflow (`top_route_22`).
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest
   (`handoff_1` on the previous build), and the integration notes (doc/integration.rst).
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
@@ -100,18 +111,10 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of this build is not routed: its global routes (`top_route_20`) stop with 2,478 overflow, all over G1,
-  the G1/G2 channel and G2, mostly in gcells over the macros. The read data of G1 and G2, whose output registers now
-  stand beside `A_DOUT` in the channel, cross G2 to the transport registers, the G2 write data cross G0 and G1, and
-  the clock gates' enable trees span the channel; the quick global route before the clock stage had none (run record
-  top_place, Merged flow through global routing). Its clock stage misses setup by 0.186 ns at
-  slow on `out_ready` into the output lanes' clock gates, whose clones spread over 1 mm, and its placement misses
-  the 5% target on one path (-0.733 ns, a descriptor queue's tail page into the free list), which the clock stage's
-  repair meets. The SRAM data inputs take two delay cells each for their hold at fast (1,523 cells). With the output
-  registers left to global placement (trial `top_exp_1`) the quick global route of the clock stage ends with 47
-  overflow, but three `A_DOUT` pins of G1 go over their capacitance limit. Next: keep the output registers near
-  their pins without pulling the read logic into the channel, judged on the global routes, then detailed routing,
-  the two ECO rounds and the whole sign-off run.
+- The top of this build is not yet routed in detail: detailed routing of `top_route_22` runs (about three hours
+  at 8 threads), then the two ECO rounds with their antenna rounds, the final stage and the whole sign-off run. Its
+  global routes read setup -0.141 ns at slow on the free list and hold -0.040 ns at fast, for the ECO rounds to
+  repair on extracted parasitics. The SRAM data inputs take two delay cells each for their hold at fast.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
@@ -131,57 +134,11 @@ over its slew limit (run record top_place).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's
 figures come from `tfb_link_outline_2` and its whole run `tfb_link_signoff_5`, made with the flow, RTL and
-configuration of this commit. The top's placement, clock stage and global routes (`top_place_18`, `top_cts_19`,
-`top_route_20`) are runs of this build with the flow of commit 487d1dc, unchanged since; `top_clock_7` is the clock
-report of this commit on `top_cts_19`; `top_place_16` and its quick global route ran with the flow of commit 1532600,
-before the SRAM delay cells; `top_function_1` ran on the RTL and bench of this commit. The rows
-marked as the previous build come from the top of `top_place_10` to `top_signoff_6` (RTL of 6d95fcf, partition of
-`tfb_link_rebuild` in its first outline) and its own checks `top_sta_4` and `top_scan_flush_3`, as recorded in the
-run record top_closure.
-
-CI (`bash .ci/run` on a clean clone with an empty home) passed on commit 4cc827a in 10 minutes 20 seconds; later
-commits change documents and run records only.
-
-## Building and testing
-
-The project needs these tools, as installed on the build machine:
-
-- `signoff`, the sign-off command, which judges every level (only `SIGNOFF PASS` is signed off)
-- OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout
-- the IHP SG13G2 PDK at `$PDK_ROOT` (`/opt/pdk`)
-- Python 3 with pytest, and rumur for `make model`
-
-The test command, which CI runs through `bash .ci/run`, is
-
-    make ci
-
-It runs `signoff run signoff/tfb_top.toml --only lock,design,bench,mutants,coverage`, the partition flow through global
-placement with its own checks, `signoff run --early` at both levels, the reference model's tests and the placed-design
-check. Other targets:
-
-| target | what it does |
-|---|---|
-| `make tfb_link-place`, `make top-place` | a level through placement (each stage is stamped by the content of its inputs) |
-| `make tfb_link-final`, `make top-final` | a level through routing to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, and the own checks |
-| `make model`, `make model-faults` | the Murphi models of the page protocol and the buffer pipeline, and their planted faults |
-| `make scan-flush`, `make xprop` | scan shift through every chain, four-state reset simulation |
-| `make sta-checks` | Gray-bus report, flat timing, clock report, link-input check, EM check |
-| `make handoff` | views, netlists, SPEF, SDC and reports of both levels for chip integration, in `build/handoff` |
-
-`build/` holds every generated file; it may be a link to a cache folder.
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; wrappers for the SRAM, clock gate, clock mux and synchronizers |
-| `tb/` | the self-checking testbench `tfb_tb` and its twelve runs |
-| `model/` | Python reference model and Murphi models |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists open items |
-| `sdc/` | constraints by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library, per-level setup, floorplan, power, clock and ECO scripts, scan insertion |
-| `scripts/` | own checks |
-| `doc/` | specification, interface, integration notes, budgets, models, test plan, design review |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | model tests and test inputs (`tests/cases/`) |
+configuration of this commit. The top's placement, clock stage, clock report and global routes (`top_place_22`,
+`top_cts_22`, `top_clock_8`, `top_route_22`) ran with the stage inputs of this commit (in a build folder of their
+own, copied into the build afterwards); `top_route_20` and `top_route_21` ran with the flows of commits 487d1dc and 4eda2f5; `top_place_16` and
+its quick global route ran with the flow of commit 1532600, before the SRAM delay cells; `top_function_1` ran on the
+RTL and bench of this commit. The rows marked as the previous build come from the top of `top_place_10` to
+`top_signoff_6` (RTL of 6d95fcf, partition of `tfb_link_rebuild` in its first outline) and its own checks
+`top_sta_4` and `top_scan_flush_3`, as recorded in the run record top_closure. CI (`bash .ci/run` on a clean
+clone with an empty HOME) passed on commit 4eda2f5 in 11 min 45 s.
