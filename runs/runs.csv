@@ -181,3 +181,4 @@ top_cts_22,tfb_top clock stage on top_place_22,cts,0.127,0.000,0.092,,,5656277,7
 top_clock_8,tfb_top flat clock report of top_cts_22 with its estimates and the partition of tfb_link_outline_2 (core_clk skew 0.430 ns slow; insertion 4.147 ns; PASS both corners),sta,,,,,,,,
 top_route_22,tfb_top global routes of top_cts_22 with repair and antenna diodes (0 overflow),groute,-0.141,-1.536,-0.040,0,,5659672,73696,
 top_route_22,tfb_top detailed routing of top_route_22 (0 violations after the passes and two antenna rounds; figures on global-route estimates),route,0.013,0.000,-0.319,,0,5660157,,
+top_clock_9,tfb_top flat clock report on the ECO stage's extraction of top_route_22 (core_clk skew 1.273 ns and insertion 5.417 ns at slow FAIL; 0.523 / 2.168 ns at fast),sta,,,,,,,,
