@@ -25,8 +25,11 @@ the write ports, SRAM data registers and read buffers and the north outputs plac
 of repair (C7) and a designed core_clk tree (C5). This build's placement meets the 5% target (-0.392 ns at slow,
 `top_place_22`), its clock stage meets setup and hold (+0.127 / +0.092 ns, `top_cts_22`) with core_clk skew 0.430 ns
 and insertion 4.147 ns at slow across both levels on the stage's estimates (`top_clock_8`, both corners pass), and its
-global routes end without overflow at setup -0.141 ns (`top_route_22`). Detailed routing, the ECO rounds and the
-whole sign-off run of this build have not run to the end yet. The routed top and its whole sign-off run are
+global routes end without overflow at setup -0.141 ns (`top_route_22`). It is routed in detail to 0 violations
+(`top_route_22`). On the extraction of the routed top, though, core_clk reads skew 1.273 ns and insertion 5.417 ns
+at slow (`top_clock_9`), since the tree was balanced on clock-net estimates of about half the extracted capacitance,
+and setup reads -2.026 ns before the first ECO round. The ECO rounds and the whole sign-off run of this build have
+not run to the end yet. The routed top and its whole sign-off run are
 therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow
 behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the
 current partition no longer matches. Every miss is on the pending list (signoff/pending).
@@ -64,6 +67,8 @@ over its slew limit (run record top_place).
 | core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.430 / 4.147 ns at slow, 0.266 / 1.795 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_22` (`top_clock_8`) |
 | top setup / hold after the clock stage | >= 0 ns | +0.127 ns at slow / +0.092 ns at fast | `top_cts_22` |
 | top global route overflow; setup / hold on the global routes | 0; >= 0 ns | 0 (8.68 m of wire); -0.141 ns at slow (free list bitmap) / -0.040 ns at fast; 2,478 on the first build of this RTL | `top_route_22`; `top_route_20` |
+| top detailed routing violations, this build | 0 | 0 after the passes and two antenna rounds (2 h 10 min at 8 threads) | `top_route_22` |
+| core_clk skew / insertion across both levels, routed top of this build | 0.8 / 5.1 ns | **1.273 / 5.417 ns at slow**, 0.523 / 2.168 ns at fast, on the ECO stage's extraction before the ECO | scripts/clock_report.tcl on `5_route` (`top_clock_9`) |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -111,15 +116,21 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of this build is not yet routed in detail: detailed routing of `top_route_22` runs (about three hours
-  at 8 threads), then the two ECO rounds with their antenna rounds, the final stage and the whole sign-off run. Its
-  global routes read setup -0.141 ns at slow on the free list and hold -0.040 ns at fast, for the ECO rounds to
-  repair on extracted parasitics. The SRAM data inputs take two delay cells each for their hold at fast.
+- The top of this build is routed (`top_route_22`); its two ECO rounds with their antenna rounds, the final stage
+  and the whole sign-off run have not run to the end. On the extraction before the first ECO round, setup reads
+  -2.026 ns at slow (a descriptor queue's tail page into the free list) and hold -0.426 ns at slow and -0.176 ns at
+  fast. The SRAM data inputs take two delay cells each for their hold at fast.
+- The routed top's core_clk tree misses skew and insertion at slow (1.273 and 5.417 ns against 0.8 and 5.1 ns,
+  `top_clock_9`). The designed tree was balanced on clock-net estimates that give its trunk, split and branch nets
+  0.10 to 0.16 fF/um, where the extraction gives 0.23 to 0.27 (run record top_closure, Clock tree on the
+  extraction). Next: estimate clock nets at the extracted value, strengthen the matching buffers behind the
+  core_clk mux, build the tree again and judge it on the extraction of its routed result.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
-- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.519 ns and
-  insertion 5.127 ns, and flat setup -1.336 ns, on the previous build (`top_sta_4`).
+- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.273 ns and
+  insertion 5.417 ns on this build's routed top (`top_clock_9`), and flat setup -1.336 ns on the previous build
+  (`top_sta_4`).
 - The hand-off views of `make handoff` come from the previous routed top, whose partition abstract is 790.02 um
   high; the current partition's views do not fit that top.
 - Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3), and the flow and the own timing
@@ -135,7 +146,7 @@ over its slew limit (run record top_place).
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's
 figures come from `tfb_link_outline_2` and its whole run `tfb_link_signoff_5`, made with the flow, RTL and
 configuration of this commit. The top's placement, clock stage, clock report and global routes (`top_place_22`,
-`top_cts_22`, `top_clock_8`, `top_route_22`) ran with the stage inputs of this commit (in a build folder of their
+`top_cts_22`, `top_clock_8`, `top_route_22`, `top_clock_9`) ran with the stage inputs of this commit (in a build folder of their
 own, copied into the build afterwards); `top_route_20` and `top_route_21` ran with the flows of commits 487d1dc and 4eda2f5; `top_place_16` and
 its quick global route ran with the flow of commit 1532600, before the SRAM delay cells; `top_function_1` ran on the
 RTL and bench of this commit. The rows marked as the previous build come from the top of `top_place_10` to
