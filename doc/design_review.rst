@@ -210,8 +210,8 @@ close it.
      - A designed tree in place of the tree builder and its trim: equal trunks to the bands found by query, the same
        number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
        insertion (Specification, Clock trees). The own-script misses stand in signoff/pending.
-     - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast), then on
-       the routed top, not yet run
+     - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast) and on
+       the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
