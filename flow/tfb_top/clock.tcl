@@ -752,13 +752,20 @@ proc delay_pin {pin count dx dy} {
     }
 }
 
-# Puts count buffers behind a mux, in front of everything that it drives, so that scan_clk passes them too.
+# Puts count buffers behind a mux, in front of everything that it drives, so that scan_clk passes them too. Each
+# call's buffers go in at the mux output, ahead of those of earlier calls, so the last buffer of the first call
+# drives the mux's loads from then on. That one is a trunk buffer: behind the core_clk mux a buf_2 drove every band
+# trunk from one pin, 0.33 pF with 0.71 ns of slew at slow on the extraction of the routed top (run top_clock_9).
 set match_stages 0
+set matched_muxes {}
 proc delay_behind {mux count} {
     set net [driving_net $mux/X]
     lassign [pin_location [[ord::get_db_block] findITerm $mux/X]] x y
+    set first [expr {$mux ni $::matched_muxes}]
+    lappend ::matched_muxes $mux
     for {set stage 0} {$stage < $count} {incr stage} {
-        set net [buffer_loads $net [signal_loads $net] $::clock_delay_buffer clock_match_[incr ::match_stages] \
+        set cell [expr {$first && $stage == $count - 1 ? $::clock_trunk_buffer : $::clock_delay_buffer}]
+        set net [buffer_loads $net [signal_loads $net] $cell clock_match_[incr ::match_stages] \
             [expr {$x + 3.0 * ($stage + 1)}] $y]
     }
 }

@@ -82,7 +82,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # same scaling after it loads its input. Clock nets route on Metal4 and Metal5 (clock_layers) and take those layers'
 # values: with the platform's 2.49 ohm/um the top's core_clk registers read 4.02 ns at slow on placement estimates
 # and 3.32 ns on the first global routes (top_cts_13), and the partitions, matched on the estimates, came 0.2 to
-# 0.4 ns late.
+# 0.4 ns late. Their capacitance is not those layers': on the extraction of the routed top of top_route_22 the
+# clock nets carried 0.23 to 0.27 fF/um of pin box at slow where the clock stage's estimate, with the two layers'
+# 0.166 and 0.086 fF/um, gave the trunks, splits and branches 0.10 to 0.16, and the tree balanced on that estimate
+# read skew 1.273 ns and insertion 5.417 ns at slow (run top_clock_9). Clock nets are estimated with the layers'
+# mean resistance and 0.22 fF/um at nominal, the middle of what the extraction gave the long nets; the leaf nets,
+# whose estimate was already near their extraction, come out about a third over it.
 rename load_stage load_stage_nominal
 proc load_stage {input} {
     load_stage_nominal $input
@@ -100,6 +105,6 @@ proc load_stage {input} {
             set_layer_rc -via $via -resistance 20.0E-3 -corner $corner
         }
         set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] -corner $corner
-        set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
+        set_wire_rc -clock -resistance 6.58E-04 -capacitance [expr {2.20E-04 * $scale}] -corner $corner
     }
 }
