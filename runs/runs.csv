@@ -182,3 +182,4 @@ top_clock_8,tfb_top flat clock report of top_cts_22 with its estimates and the p
 top_route_22,tfb_top global routes of top_cts_22 with repair and antenna diodes (0 overflow),groute,-0.141,-1.536,-0.040,0,,5659672,73696,
 top_route_22,tfb_top detailed routing of top_route_22 (0 violations after the passes and two antenna rounds; figures on global-route estimates),route,0.013,0.000,-0.319,,0,5660157,,
 top_clock_9,tfb_top flat clock report on the ECO stage's extraction of top_route_22 (core_clk skew 1.273 ns and insertion 5.417 ns at slow FAIL; 0.523 / 2.168 ns at fast),sta,,,,,,,,
+top_eco_11,tfb_top first ECO round on top_route_22 (extraction before it: setup -2.026 ns at slow; repair reached -0.104 ns on estimates; stopped in detailed routing with DRT-0206),eco,-2.026,-25.83,-0.426,,,,,

@@ -60,15 +60,9 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 set eco_hold_margin 0.05
 
-# Each net's pins, and each cell's master and place, are noted first. Buffer removal, cloning and pin swaps change
-# nets whose cells stay, so a net keeps its wires only if its pins and their cells are all unchanged; the first run
-# of this stage kept such wires and the router stopped on 36 broken nets (DRT-0206).
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
-    }]]
-}
+# Each net's pins (net_pins, flow/tfb_top/net_names.tcl), and each cell's master, are noted first. Buffer removal,
+# cloning and pin swaps change nets whose cells stay, so a net keeps its wires only if its pins and their cells are
+# all unchanged; the first run of this stage kept such wires and the router stopped on 36 broken nets (DRT-0206).
 set masters [dict create]
 foreach inst [$chip getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -82,8 +76,10 @@ foreach net [$chip getNets] {
 foreach name $shift_insts {
     dict unset masters $name
 }
+# The shift-mode session named its changed nets before rename_buffer_nets above, which may have renamed them.
 foreach name $shift_nets {
     dict unset pins_before $name
+    dict unset pins_before ${name}_net
 }
 
 proc signal_loads {net} {

@@ -21,11 +21,6 @@ remove_fillers
 set_dont_use $dont_use
 set chip [ord::get_db_block]
 
-proc pins_of {net} {
-    return [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-}
 set insts_before [dict create]
 foreach inst [$chip getInsts] {
     dict set insts_before [$inst getName] [[$inst getMaster] getName]
@@ -33,7 +28,7 @@ foreach inst [$chip getInsts] {
 set pins_before [dict create]
 foreach net [$chip getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins_before [$net getName] [pins_of $net]
+        dict set pins_before [$net getName] [net_pins $net]
     }
 }
 
@@ -58,7 +53,7 @@ foreach net [$chip getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pins_of $net]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         lappend changed_nets $name
     }
 }
