@@ -183,3 +183,8 @@ top_route_22,tfb_top global routes of top_cts_22 with repair and antenna diodes 
 top_route_22,tfb_top detailed routing of top_route_22 (0 violations after the passes and two antenna rounds; figures on global-route estimates),route,0.013,0.000,-0.319,,0,5660157,,
 top_clock_9,tfb_top flat clock report on the ECO stage's extraction of top_route_22 (core_clk skew 1.273 ns and insertion 5.417 ns at slow FAIL; 0.523 / 2.168 ns at fast),sta,,,,,,,,
 top_eco_11,tfb_top first ECO round on top_route_22 (extraction before it: setup -2.026 ns at slow; repair reached -0.104 ns on estimates; stopped in detailed routing with DRT-0206),eco,-2.026,-25.83,-0.426,,,,,
+tfb_link_signoff_6,tfb_link whole signoff run on the partition built again from its sources (SIGNOFF PASS; 29 checks),signoff,0.268,,0.031,,0,425591,19289,
+top_place_23,tfb_top placement of build 23 (repeats top_place_22),place,-0.392,-0.392,-0.482,,,5445428,61480,
+top_cts_23,tfb_top clock stage on top_place_23 with clock nets estimated at 0.22 fF/um,cts,0.111,0.000,0.089,,,5657195,73716,
+top_clock_10,tfb_top flat clock report of top_cts_23 with its estimates and the partition of tfb_link_signoff_6 (core_clk skew 0.408 ns slow; insertion 4.645 ns; PASS both corners),sta,,,,,,,,
+top_route_23,tfb_top global routes of top_cts_23 with repair and antenna diodes (0 overflow),groute,-0.287,-0.370,-0.078,0,,5660245,73757,
