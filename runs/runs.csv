@@ -188,3 +188,5 @@ top_place_23,tfb_top placement of build 23 (repeats top_place_22),place,-0.392,-
 top_cts_23,tfb_top clock stage on top_place_23 with clock nets estimated at 0.22 fF/um,cts,0.111,0.000,0.089,,,5657195,73716,
 top_clock_10,tfb_top flat clock report of top_cts_23 with its estimates and the partition of tfb_link_signoff_6 (core_clk skew 0.408 ns slow; insertion 4.645 ns; PASS both corners),sta,,,,,,,,
 top_route_23,tfb_top global routes of top_cts_23 with repair and antenna diodes (0 overflow),groute,-0.287,-0.370,-0.078,0,,5660245,73757,
+top_route_23,tfb_top detailed routing of top_route_23 (0 violations after the passes and two antenna rounds; figures on global-route estimates),route,0.041,0.000,-0.381,,0,,,
+top_eco_12,tfb_top first ECO round on top_route_23 (extraction before it: setup -1.946 ns at slow; stopped in detailed routing with DRT-0206 on s_axi_rdata[9]),eco,-1.946,-34.300,-0.256,,,,,
