@@ -211,7 +211,9 @@ close it.
        number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
        insertion (Specification, Clock trees). The own-script misses stand in signoff/pending.
      - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast) and on
-       the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open)
+       the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open); build 23 estimates clock
+       nets at the extraction's level (top_clock_10: 0.408 ns and 4.645 ns at slow on the estimates), its
+       extraction's report not yet run
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served

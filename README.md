@@ -17,22 +17,21 @@ blue. Wires and the power grid are left out.
 
 ## Status
 
-**Not signed off.** The partition `tfb_link` is rebuilt in the outline that the RTL freeze set (840.96 x 752.22 um,
-62% of its placed cell area), with its output buffers and launch flops placed at the north pins, and passes its whole
-`signoff run` with the die-area goal (`tfb_link_signoff_5`, SIGNOFF PASS, 28 checks). The top `tfb_top` is being
-rebuilt from synthesis on that partition's views, with the RTL changes of the cell count by unit (design review C6),
-the write ports, SRAM data registers and read buffers and the north outputs placed by query (C3, C4), buf_1 left out
-of repair (C7) and a designed core_clk tree (C5). This build's placement meets the 5% target (-0.392 ns at slow,
-`top_place_22`), its clock stage meets setup and hold (+0.127 / +0.092 ns, `top_cts_22`) with core_clk skew 0.430 ns
-and insertion 4.147 ns at slow across both levels on the stage's estimates (`top_clock_8`, both corners pass), and its
-global routes end without overflow at setup -0.141 ns (`top_route_22`). It is routed in detail to 0 violations
-(`top_route_22`). On the extraction of the routed top, though, core_clk reads skew 1.273 ns and insertion 5.417 ns
-at slow (`top_clock_9`), since the tree was balanced on clock-net estimates of about half the extracted capacitance,
-and setup reads -2.026 ns before the first ECO round. The ECO rounds and the whole sign-off run of this build have
-not run to the end yet. The routed top and its whole sign-off run are
-therefore still those of the previous build (`top_eco_10`, `top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow
-behind `u_link3/wr_last` and 26 slew pins at SRAM inputs), made on the partition's first outline, whose abstract the
-current partition no longer matches. Every miss is on the pending list (signoff/pending).
+**Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
+that the RTL freeze set (840.96 x 752.22 um), built again from its sources in the present build (`tfb_link_signoff_6`,
+SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` was built again from synthesis
+(build 23, flow of commit 5bf0853 with the ECO change of bc20043) with clock nets estimated at the level that the
+extraction of the previous build gave them: placement -0.392 ns at slow (`top_place_23`), clock stage +0.111 /
++0.089 ns with core_clk skew 0.408 ns and insertion 4.645 ns at slow on its estimates (`top_clock_10`), global routes
+without overflow (`top_route_23`) and detailed routing to 0 violations. Its first ECO round read setup -1.946 ns at
+slow on the extraction before repair and stopped in detailed routing with DRT-0206 on one port net,
+`s_axi_rdata[9]` (`top_eco_12`, cause open; the round of the previous build, `top_eco_11`, stopped the same way).
+The clock report on the extraction of this routed top has not run. The routed top and its whole sign-off run are
+therefore still those of the previous build on the partition's first outline (`top_eco_10`, `top_signoff_6`:
+SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM inputs); on the last
+extraction of a routed top of this RTL, core_clk read skew 1.273 ns and insertion 5.417 ns at slow (`top_clock_9`).
+Every miss is on the pending list (signoff/pending). Figures are those of the runs named, recorded up to commit
+bc20043 and the run records after it.
 
 The congestion of the first global routes of this build (`top_route_20`, 2,478 overflow over G1, the G1/G2 channel
 and G2) came from the SRAM output registers placed beside `A_DOUT` in the channel, which pulled the read logic in;
@@ -49,7 +48,7 @@ over its slew limit (run record top_place).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition of this build (`tfb_link_signoff_5`) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again in build 23 (`tfb_link_signoff_6`; 28 checks in `tfb_link_signoff_5`) |
 | partition outline and utilization | 62%, at most 632,590 um2 | 840.96 x 752.22 um (632,587 um2); 62.5% of the core placed | `tfb_link_signoff_5` (goals); `make check-placed` on `tfb_link_outline_2` |
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_5` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
@@ -65,6 +64,8 @@ over its slew limit (run record top_place).
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.392 ns on one path, the free list's release register | `top_place_22` |
 | core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.430 / 4.147 ns at slow, 0.266 / 1.795 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_22` (`top_clock_8`) |
+| core_clk skew / insertion across both levels, clock stage of build 23 (clock nets at 0.22 fF/um) | 0.8 / 5.1 ns | 0.408 / 4.645 ns at slow, 0.222 / 1.931 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_23` (`top_clock_10`) |
+| top first ECO round, build 23 | runs through | setup -1.946 ns at slow before repair; stopped in detailed routing with DRT-0206 on `s_axi_rdata[9]` | `top_eco_12` |
 | top setup / hold after the clock stage | >= 0 ns | +0.127 ns at slow / +0.092 ns at fast | `top_cts_22` |
 | top global route overflow; setup / hold on the global routes | 0; >= 0 ns | 0 (8.68 m of wire); -0.141 ns at slow (free list bitmap) / -0.040 ns at fast; 2,478 on the first build of this RTL | `top_route_22`; `top_route_20` |
 | top detailed routing violations, this build | 0 | 0 after the passes and two antenna rounds (2 h 10 min at 8 threads) | `top_route_22` |
@@ -116,20 +117,22 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of this build is routed (`top_route_22`); its two ECO rounds with their antenna rounds, the final stage
-  and the whole sign-off run have not run to the end. On the extraction before the first ECO round, setup reads
-  -2.026 ns at slow (a descriptor queue's tail page into the free list) and hold -0.426 ns at slow and -0.176 ns at
-  fast. The SRAM data inputs take two delay cells each for their hold at fast.
-- The routed top's core_clk tree misses skew and insertion at slow (1.273 and 5.417 ns against 0.8 and 5.1 ns,
-  `top_clock_9`). The designed tree was balanced on clock-net estimates that give its trunk, split and branch nets
-  0.10 to 0.16 fF/um, where the extraction gives 0.23 to 0.27 (run record top_closure, Clock tree on the
-  extraction). Next: estimate clock nets at the extracted value, strengthen the matching buffers behind the
-  core_clk mux, build the tree again and judge it on the extraction of its routed result.
+- The top of build 23 is routed to 0 violations (`top_route_23`); its first ECO round stops in detailed routing
+  with DRT-0206 on one port net, `s_axi_rdata[9]` (`top_eco_12`; `top_eco_11` on build 22 stopped the same way),
+  cause open. Before that round, setup reads -1.946 ns at slow and hold -0.256 ns at slow and -0.121 ns at fast on
+  its extraction. The second ECO round, the final stage and the whole sign-off run have not run on a routed top of
+  this RTL.
+- core_clk skew and insertion at slow on a routed top: 1.273 and 5.417 ns against 0.8 and 5.1 ns on build 22
+  (`top_clock_9`), whose tree was balanced on clock-net estimates of about half the extracted capacitance. Build 23
+  estimates clock nets at 0.22 fF/um and reads 0.408 / 4.645 ns on those estimates (`top_clock_10`); its report on
+  the extraction has not run. The core_clk mux (mux2_2) still drives its five trunk loads with 0.560 ns of slew at
+  slow on the estimates, since the trunk buffer that now ends a mux's matching chain only comes in when the
+  partitions need delay behind the mux.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
 - Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.273 ns and
-  insertion 5.417 ns on this build's routed top (`top_clock_9`), and flat setup -1.336 ns on the previous build
+  insertion 5.417 ns on build 22's routed top (`top_clock_9`), and flat setup -1.336 ns on the previous build
   (`top_sta_4`).
 - The hand-off views of `make handoff` come from the previous routed top, whose partition abstract is 790.02 um
   high; the current partition's views do not fit that top.
@@ -145,11 +148,11 @@ over its slew limit (run record top_place).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's
 figures come from `tfb_link_outline_2` and its whole run `tfb_link_signoff_5`, made with the flow, RTL and
-configuration of this commit. The top's placement, clock stage, clock report and global routes (`top_place_22`,
-`top_cts_22`, `top_clock_8`, `top_route_22`, `top_clock_9`) ran with the stage inputs of this commit (in a build folder of their
-own, copied into the build afterwards); `top_route_20` and `top_route_21` ran with the flows of commits 487d1dc and 4eda2f5; `top_place_16` and
+configuration of this commit; `tfb_link_signoff_6` repeats them on the partition built again in build 23. The
+runs of build 23 (`top_place_23` to `top_eco_12`) ran with the flow of commit bc20043. `top_place_22`, `top_cts_22`,
+`top_clock_8`, `top_route_22`, `top_clock_9` and `top_eco_11` ran with the flow before the clock estimate of commit 5bf0853; `top_route_20` and `top_route_21` ran with the flows of commits 487d1dc and 4eda2f5; `top_place_16` and
 its quick global route ran with the flow of commit 1532600, before the SRAM delay cells; `top_function_1` ran on the
 RTL and bench of this commit. The rows marked as the previous build come from the top of `top_place_10` to
 `top_signoff_6` (RTL of 6d95fcf, partition of `tfb_link_rebuild` in its first outline) and its own checks
 `top_sta_4` and `top_scan_flush_3`, as recorded in the run record top_closure. CI (`bash .ci/run` on a clean
-clone with an empty HOME) passed on commit 4eda2f5 in 11 min 45 s.
+clone with an empty HOME) passed on commit bc20043 in 11 min 13 s.
