@@ -404,15 +404,15 @@ global_route -congestion_report_file $build_dir/$eco_name.congestion.rpt -conges
     -allow_congestion -verbose
 
 # ROUTING
+# The nets routed again (with their count of ports) and the database before detailed routing are kept, so that a stop
+# of the router can be read, and the routing started again, without the repair before it (run top_eco_12 stopped in
+# detailed routing with DRT-0206 on a port net after an hour of the stage).
 filler_placement $fill_cells
-detailed_route \
-    -output_drc $build_dir/$eco_name.drc.rpt \
-    -verbose 1
+set out [open $build_dir/$eco_name.nets.txt w]
+foreach name [lsort [dict keys $nets]] {
+    puts $out "$name [llength [[dict get $nets $name] getBTerms]]"
+}
+close $out
+write_db $build_dir/${eco_name}_global.odb
 
-# The stage ends with the routed database. Antenna rounds follow in a stage of their own
-# (flow/tfb_top/antenna.tcl): on the rebuilt top the first of them stopped with DRT-0352 after an hour of this stage
-# (run top_eco_7), and the stage's routing was lost with its session.
-global_connect
-check_placement -verbose
-check_supplies
-save_stage $::env(STAGE_OUTPUT)
+source flow/tfb_top/eco_route.tcl

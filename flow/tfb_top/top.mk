@@ -67,7 +67,8 @@ build/tfb_top/5_route.spef: build/tfb_top/5_route_spef.stamp
 	mv $@.new $@
 
 build/tfb_top/5_2_eco.stamp: build/tfb_top/5_route.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_route.odb build/tfb_top/5_route.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_shift.tcl \
+	@$(STAMP) $@ build/tfb_top/5_route.odb build/tfb_top/5_route.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
+	    flow/tfb_top/eco_shift.tcl \
 	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_2_eco.odb: build/tfb_top/5_2_eco.stamp
@@ -102,7 +103,7 @@ build/tfb_top/5_3_antenna.spef: build/tfb_top/5_3_antenna_spef.stamp
 	mv $@.new $@
 
 build/tfb_top/5_4_eco.stamp: build/tfb_top/5_3_antenna.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_3_antenna.odb build/tfb_top/5_3_antenna.spef flow/tfb_top/eco.tcl \
+	@$(STAMP) $@ build/tfb_top/5_3_antenna.odb build/tfb_top/5_3_antenna.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
 	    flow/tfb_top/eco_shift.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc \
 	    $(tfb_top_SCRIPTS)
 
