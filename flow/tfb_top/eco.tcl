@@ -1,7 +1,8 @@
 # TIMING ECO ON THE ROUTED TOP
-# Repair on extracted parasitics of the routed database. Cells that were there stay where they are, so only the nets
-# of new, moved and resized cells lose their wires, and the router patches them in. Ahead of the repair come the
-# edits that the extracted timing of the routed top called for (run record top_closure, Timing ECO).
+# Repair on extracted parasitics of the routed database. Cells that were there stay where they are; the nets of new,
+# moved and resized cells get new global routes, and detailed routing then routes every signal net again from the
+# global routes (flow/tfb_top/eco_route.tcl). Ahead of the repair come the edits that the extracted timing of the
+# routed top called for (run record top_closure, Timing ECO).
 #
 # The stage runs twice. The first round (5_2_eco) starts from the routed database; the nets that it changes are
 # timed on placement estimates and routed afterwards, and on sign-off's extraction of its result a few of them came

@@ -11,6 +11,23 @@ if {![info exists eco_name]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# WHOLE ROUTING
+# The repair's nets were routed again among the kept wires of all others, and twice the router broke a net that had
+# kept its wires: in top_eco_11 (36 nets) and in top_eco_12, where s_axi_rdata[9] kept both its wires and its global
+# routes (the same 41 guides before and after the round's global routing, and absent from the round's list of nets
+# routed again), and the router stopped after ten passes with DRT-0206, one pin of that net not visited. The full
+# routing of the same top from its global routes ends without violations in about half an hour (top_route_24), so
+# every signal net of the round is routed afresh from the global routes of the round; the placement, and with it
+# every change of the repair, stays as it is.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr kept
+    }
+}
+puts "eco: wires of $kept more nets taken off, all routed again"
+
 detailed_route \
     -output_drc $build_dir/$eco_name.drc.rpt \
     -verbose 1
