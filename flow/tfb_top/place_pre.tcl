@@ -441,6 +441,72 @@ foreach entry [lsort -real -index 0 $north_ports] {
 }
 puts "place: [llength $::output_port_cells] buffers and registers of $index north outputs under their pins"
 
+# Outputs on the east and west edges (the register port's read side and responses, scan_out) leave the same way:
+# the port buffer at the row end beside its pin, and the register behind it beside the buffer where it drives
+# nothing else. Left to global placement, the port buffers of s_axi_rdata stood in the control band 2.2 mm from their
+# pins at x = 3,709 um, each driving the whole route as a buf_2; the first ECO round buffered those drivers on the
+# extraction and then stopped in detailed routing on one of these port nets (DRT-0206 on s_axi_rdata[9], run
+# top_eco_12). A pin takes the row that holds its y, and the cells of one row stand side by side inwards from the
+# core edge.
+set side_cells 0
+set side_outputs 0
+set row_fill [dict create]
+foreach name [lsort -dictionary [lmap bterm [$chip getBTerms] {$bterm getName}]] {
+    set bterm [$chip findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    lassign [box_microns [$bterm getBBox]] pin_left pin_bottom pin_right pin_top
+    if {$pin_left > $core_left && $pin_right < $core_right} {
+        continue
+    }
+    set east [expr {$pin_right >= $core_right}]
+    set pin_y [expr {($pin_bottom + $pin_top) / 2}]
+    set row ""
+    foreach candidate $rows {
+        lassign $candidate row_left row_bottom row_right row_top
+        if {$pin_y >= $row_bottom && $pin_y < $row_top
+                && ($east ? $row_right > $core_right - 1.0 : $row_left < $core_left + 1.0)} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} {
+        error "place: no row at the core edge beside output [$bterm getName]"
+    }
+    set buffer_term [net_driver [$bterm getNet]]
+    if {$buffer_term eq "" || [is_register [$buffer_term getInst]]
+            || [[$buffer_term getInst] findITerm A] eq "NULL"} {
+        puts "place: output [$bterm getName] has no port buffer"
+        continue
+    }
+    set cells [list [$buffer_term getInst]]
+    set register_net [[[$buffer_term getInst] findITerm A] getNet]
+    set register [net_driver $register_net]
+    if {$register ne "" && [is_register [$register getInst]] && [llength [$register_net getITerms]] == 2} {
+        lappend cells [$register getInst]
+    }
+    lassign $row row_left y row_right row_top orient
+    set key [list $row_left $y]
+    foreach cell $cells {
+        set width [expr {[[$cell getMaster] getWidth] / double($micron)}]
+        set used [expr {[dict exists $row_fill $key] ? [dict get $row_fill $key] : 0.0}]
+        if {$east} {
+            set x [snap_down [expr {$row_right - $used - $width}] $site_width]
+        } else {
+            set x [expr {$row_left + $used}]
+        }
+        dict set row_fill $key [expr {$used + $width}]
+        $cell setOrient $orient
+        $cell setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $cell setPlacementStatus FIRM
+        lappend ::output_port_cells [$cell getName]
+        incr side_cells
+    }
+    incr side_outputs
+}
+puts "place: $side_cells buffers and registers of $side_outputs east and west outputs beside their pins"
+
 # CHANNELS BETWEEN FACING SRAMS
 # Where two macro rows face each other with their data pins, the channel between them holds both rows' data
 # registers on four rows each, and global placement filled the rest up to 78%, the registers' rows to about 90%. The
