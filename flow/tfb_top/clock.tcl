@@ -778,6 +778,15 @@ proc stages_for {gap} {
     return [expr {max(1, int($gap / $::clock_delay_step))}]
 }
 
+# TRUNK BUFFERS BEHIND THE MUXES
+# Each mux drives one trunk buffer beside it from the start, and the matching below adds its delay stages ahead of
+# that buffer. Build 24's tree, whose matching put nothing behind the core_clk mux, had that mux (mux2_2) drive its
+# five band trunks itself: on the extraction 0.174 pF with 0.677 ns of slew and 0.624 ns of delay at slow, and the
+# first band buffers took 0.384 ns on that slew (run top_clock_11).
+foreach mux {u_core_clock_mux.u_mux u_axi_clock_mux.u_mux} {
+    delay_behind $mux 1
+}
+
 # PARTITION MATCH
 # A partition's latest register takes core_clk at its pin arrival plus the max clock tree path of its view. Delay
 # buffers go in front of the partition root, or behind both muxes, until that meets the latest of the top's core_clk
