@@ -81,7 +81,7 @@ build/tfb_top/5_2_eco.odb: build/tfb_top/5_2_eco.stamp
 
 # ANTENNA ROUNDS
 build/tfb_top/5_3_antenna.stamp: build/tfb_top/5_2_eco.odb FORCE
-	@$(STAMP) $@ build/tfb_top/5_2_eco.odb flow/tfb_top/antenna.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+	@$(STAMP) $@ build/tfb_top/5_2_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_3_antenna.odb: build/tfb_top/5_3_antenna.stamp
 	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_2_eco.odb STAGE_OUTPUT=$@.new \
@@ -117,7 +117,7 @@ build/tfb_top/5_4_eco.odb: build/tfb_top/5_4_eco.stamp
 	head -5 build/tfb_top/5_4_eco_before.timing.txt
 
 build/tfb_top/5_5_antenna.stamp: build/tfb_top/5_4_eco.odb FORCE
-	@$(STAMP) $@ build/tfb_top/5_4_eco.odb flow/tfb_top/antenna.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+	@$(STAMP) $@ build/tfb_top/5_4_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_5_antenna.odb: build/tfb_top/5_5_antenna.stamp
 	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_4_eco.odb ANTENNA_NAME=5_5_antenna STAGE_OUTPUT=$@.new \
