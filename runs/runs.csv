@@ -190,3 +190,20 @@ top_clock_10,tfb_top flat clock report of top_cts_23 with its estimates and the 
 top_route_23,tfb_top global routes of top_cts_23 with repair and antenna diodes (0 overflow),groute,-0.287,-0.370,-0.078,0,,5660245,73757,
 top_route_23,tfb_top detailed routing of top_route_23 (0 violations after the passes and two antenna rounds; figures on global-route estimates),route,0.041,0.000,-0.381,,0,,,
 top_eco_12,tfb_top first ECO round on top_route_23 (extraction before it: setup -1.946 ns at slow; stopped in detailed routing with DRT-0206 on s_axi_rdata[9]),eco,-1.946,-34.300,-0.256,,,,,
+tfb_link_signoff_7,tfb_link whole signoff run on the partition built again for build 24 (SIGNOFF PASS; 29 checks),signoff,0.268,,0.031,,0,425591,19289,
+top_place_24,tfb_top placement of build 24 (repeats top_place_23),place,-0.392,-0.392,-0.482,,,,,
+top_cts_24,tfb_top clock stage of build 24 (repeats top_cts_23),cts,0.111,0.000,0.089,,,,,
+top_route_24,tfb_top global routes of build 24 (repeats top_route_23; 0 overflow),groute,-0.287,-0.370,-0.078,0,,,,
+top_route_24,tfb_top detailed routing of build 24 (0 violations after two antenna rounds; figures on global-route estimates),route,0.041,0.000,-0.381,,0,,,
+top_clock_11,tfb_top flat clock report on the extraction of top_route_24 (core_clk skew 1.137 ns and insertion 5.315 ns at slow FAIL; 0.505 / 2.140 ns at fast),sta,,,,,,,,
+top_eco_13,tfb_top first ECO round on top_route_24 with kept wires (stopped by hand in detailed routing; its list of rerouted nets leaves out s_axi_rdata[9]),eco,-1.946,-34.300,-0.256,,,,,
+top_eco_14,tfb_top first ECO round on top_route_24 routing every net again (3 Metal5 shorts left; its first antenna round stopped with DRT-0206 on s_axi_rdata[9]),eco,-1.946,-34.300,-0.256,,3,,,
+top_cts_trial_mux,tfb_top trial clock stage on top_place_24 with a trunk buffer behind each clock mux (core_clk skew 0.542 ns and insertion 4.527 ns on estimates),cts,0.122,0.000,0.089,,,,,
+top_place_25,tfb_top placement of build 25 with the east and west port buffers beside their pins (own worktree; 6 threads),place,0.009,0.000,-0.503,,,,,
+top_cts_25,tfb_top clock stage of build 25,cts,0.135,0.000,0.088,,,,,
+top_route_25,tfb_top global routes of build 25 (0 overflow),groute,0.021,0.000,-0.049,0,,,,
+top_route_25,tfb_top detailed routing of build 25 (0 violations after three antenna rounds; figures on global-route estimates),route,-0.074,-0.139,-0.144,,0,,,
+top_eco_15,tfb_top first ECO round on top_route_25 routing every net again (extraction before it; 0 violations after detailed routing),eco,-1.456,-47.269,-0.123,,0,,,
+top_place_26,tfb_top placement of build 26 (flow of build 25 with the mux trunk buffers; 8 threads; repeats top_place_25),place,0.009,0.000,-0.503,,,,,
+top_cts_26,tfb_top clock stage of build 26 with a trunk buffer behind each clock mux,cts,0.137,0.000,0.090,,,,,
+top_route_26,tfb_top global routes of build 26 (0 overflow),groute,-0.460,-7.938,-0.082,0,,,,
