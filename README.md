@@ -18,20 +18,30 @@ blue. Wires and the power grid are left out.
 ## Status
 
 **Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
-that the RTL freeze set (840.96 x 752.22 um), built again from its sources in the present build (`tfb_link_signoff_6`,
-SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` was built again from synthesis
-(build 23, flow of commit 5bf0853 with the ECO change of bc20043) with clock nets estimated at the level that the
-extraction of the previous build gave them: placement -0.392 ns at slow (`top_place_23`), clock stage +0.111 /
-+0.089 ns with core_clk skew 0.408 ns and insertion 4.645 ns at slow on its estimates (`top_clock_10`), global routes
-without overflow (`top_route_23`) and detailed routing to 0 violations. Its first ECO round read setup -1.946 ns at
-slow on the extraction before repair and stopped in detailed routing with DRT-0206 on one port net,
-`s_axi_rdata[9]` (`top_eco_12`, cause open; the round of the previous build, `top_eco_11`, stopped the same way).
-The clock report on the extraction of this routed top has not run. The routed top and its whole sign-off run are
-therefore still those of the previous build on the partition's first outline (`top_eco_10`, `top_signoff_6`:
-SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM inputs); on the last
-extraction of a routed top of this RTL, core_clk read skew 1.273 ns and insertion 5.417 ns at slow (`top_clock_9`).
-Every miss is on the pending list (signoff/pending). Figures are those of the runs named, recorded up to commit
-bc20043 and the run records after it.
+that the RTL freeze set (840.96 x 752.22 um), built again from its sources in the present build folder
+(`tfb_link_signoff_7`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` has no routed
+and repaired layout of this RTL yet that sign-off could judge:
+
+- Build 24 (flow of commit 55e04ba) repeats build 23 through detailed routing (0 violations, `top_route_24`). On its
+  extraction the core_clk tree misses at slow: skew 1.137 ns and insertion 5.315 ns against 0.8 and 5.1 ns
+  (`top_clock_11`), behind the core_clk mux driving the band trunks itself and band 0's trunk nets coming out of
+  detailed routing at up to 1.8 times their estimated capacitance. Its ECO round stopped twice with DRT-0206 on the
+  port net `s_axi_rdata[9]`, a 2.2 mm route from a buf_2 port buffer in the control band to its east pin, once with
+  that net's wires kept (`top_eco_13`, as `top_eco_12` on build 23) and once after routing every net again, in the
+  antenna round that followed (`top_eco_14`).
+- Build 25 (commit 1ba069e in its own build folder, 6 threads) puts the port buffers of the east and west outputs
+  beside their pins. Placement +0.009 ns at slow (`top_place_25`), clock stage +0.135 / +0.088 ns, global routes
+  without overflow, detailed routing to 0 violations, and its first ECO round, which now routes every net again, to
+  0 violations with its antenna rounds (`top_eco_15`). On the extraction after that round setup reads -2.576 ns at
+  slow (TNS -379.0 ns), behind `page_valid` of link 2's write port driving 0.814 pF with 2.468 ns of slew into the
+  free list; hold passes (+0.076 / +0.048 ns). ECO_ROUND_2_STATE
+- Build 26 (commit edbadad, with a trunk buffer behind each clock mux) repeats build 25's placement and was routing
+  when these figures were recorded (`top_route_26`: global routes without overflow, -0.460 ns at slow).
+
+The last whole sign-off run of the top is therefore still that of the previous build on the partition's first
+outline (`top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM
+inputs). Every miss is on the pending list (signoff/pending). Figures are those of the runs named, recorded in
+runs/top_closure.rst and runs/runs.csv up to commit COMMIT_PLACEHOLDER.
 
 The congestion of the first global routes of this build (`top_route_20`, 2,478 overflow over G1, the G1/G2 channel
 and G2) came from the SRAM output registers placed beside `A_DOUT` in the channel, which pulled the read logic in;
@@ -48,7 +58,7 @@ over its slew limit (run record top_place).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again in build 23 (`tfb_link_signoff_6`; 28 checks in `tfb_link_signoff_5`) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again for build 24 (`tfb_link_signoff_7`, as `tfb_link_signoff_6`; 28 checks in `tfb_link_signoff_5`) |
 | partition outline and utilization | 62%, at most 632,590 um2 | 840.96 x 752.22 um (632,587 um2); 62.5% of the core placed | `tfb_link_signoff_5` (goals); `make check-placed` on `tfb_link_outline_2` |
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_5` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
@@ -62,14 +72,14 @@ over its slew limit (run record top_place).
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan, Drop checks), `top_function_1` |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
-| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | -0.392 ns on one path, the free list's release register | `top_place_22` |
+| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | +0.009 ns with the east port buffers at their pins; -0.392 ns before, on one path, the free list's release register | `top_place_25` (and `top_place_26`); `top_place_22` to `top_place_24` |
 | core_clk skew / insertion across both levels, clock stage of this build | 0.8 / 5.1 ns | 0.430 / 4.147 ns at slow, 0.266 / 1.795 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_22` (`top_clock_8`) |
 | core_clk skew / insertion across both levels, clock stage of build 23 (clock nets at 0.22 fF/um) | 0.8 / 5.1 ns | 0.408 / 4.645 ns at slow, 0.222 / 1.931 ns at fast, on the stage's estimates | `make clock-report` on `top_cts_23` (`top_clock_10`) |
-| top first ECO round, build 23 | runs through | setup -1.946 ns at slow before repair; stopped in detailed routing with DRT-0206 on `s_axi_rdata[9]` | `top_eco_12` |
+| top first ECO round | runs through | build 25: through detailed routing (0 violations) and its antenna rounds; setup -1.456 ns at slow before it, **-2.576 ns** on the extraction after it. Builds 23 and 24: stopped with DRT-0206 on `s_axi_rdata[9]` | `top_eco_15`; `top_eco_12` to `top_eco_14` |
 | top setup / hold after the clock stage | >= 0 ns | +0.127 ns at slow / +0.092 ns at fast | `top_cts_22` |
 | top global route overflow; setup / hold on the global routes | 0; >= 0 ns | 0 (8.68 m of wire); -0.141 ns at slow (free list bitmap) / -0.040 ns at fast; 2,478 on the first build of this RTL | `top_route_22`; `top_route_20` |
 | top detailed routing violations, this build | 0 | 0 after the passes and two antenna rounds (2 h 10 min at 8 threads) | `top_route_22` |
-| core_clk skew / insertion across both levels, routed top of this build | 0.8 / 5.1 ns | **1.273 / 5.417 ns at slow**, 0.523 / 2.168 ns at fast, on the ECO stage's extraction before the ECO | scripts/clock_report.tcl on `5_route` (`top_clock_9`) |
+| core_clk skew / insertion across both levels, routed top | 0.8 / 5.1 ns | **1.137 / 5.315 ns at slow**, 0.505 / 2.140 ns at fast, on the ECO stage's extraction before the ECO (build 24); 1.273 / 5.417 ns on build 22 | scripts/clock_report.tcl on `5_route` (`top_clock_11`; `top_clock_9`) |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -117,22 +127,21 @@ over its slew limit (run record top_place).
 
 ## Open
 
-- The top of build 23 is routed to 0 violations (`top_route_23`); its first ECO round stops in detailed routing
-  with DRT-0206 on one port net, `s_axi_rdata[9]` (`top_eco_12`; `top_eco_11` on build 22 stopped the same way),
-  cause open. Before that round, setup reads -1.946 ns at slow and hold -0.256 ns at slow and -0.121 ns at fast on
-  its extraction. The second ECO round, the final stage and the whole sign-off run have not run on a routed top of
-  this RTL.
-- core_clk skew and insertion at slow on a routed top: 1.273 and 5.417 ns against 0.8 and 5.1 ns on build 22
-  (`top_clock_9`), whose tree was balanced on clock-net estimates of about half the extracted capacitance. Build 23
-  estimates clock nets at 0.22 fF/um and reads 0.408 / 4.645 ns on those estimates (`top_clock_10`); its report on
-  the extraction has not run. The core_clk mux (mux2_2) still drives its five trunk loads with 0.560 ns of slew at
-  slow on the estimates, since the trunk buffer that now ends a mux's matching chain only comes in when the
-  partitions need delay behind the mux.
+- The top has no routed layout of this RTL through both ECO rounds and the final stage that sign-off could judge
+  (Status). The detailed router stopped with DRT-0206 on `s_axi_rdata[9]` in every ECO round of builds 22 to 24
+  (`top_eco_11` to `top_eco_14`), whether the net kept its wires or was routed afresh; the cause inside the router is
+  not known. Build 25 moves the port buffers to the pins and passes its first ECO round, but routing every net again
+  in an ECO round changes the routes of nets that the round did not repair: the extraction after it read -2.576 ns
+  at slow against -1.456 ns before it (`top_eco_15`).
+- core_clk skew and insertion at slow on the extraction of a routed top: 1.137 and 5.315 ns against 0.8 and 5.1 ns
+  (`top_clock_11`, build 24). The core_clk mux's own drive of the band trunks is fixed in the flow (commit edbadad,
+  in build 26); band 0's trunk nets, routed on Metal4 and Metal5 through the strip where the partitions' write data
+  cross, come out at up to 1.8 times their estimated capacitance, which no stage of the flow accounts for yet.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
-- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.273 ns and
-  insertion 5.417 ns on build 22's routed top (`top_clock_9`), and flat setup -1.336 ns on the previous build
+- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.137 ns and
+  insertion 5.315 ns on build 24's routed top (`top_clock_11`), and flat setup -1.336 ns on the previous build
   (`top_sta_4`).
 - The hand-off views of `make handoff` come from the previous routed top, whose partition abstract is 790.02 um
   high; the current partition's views do not fit that top.
@@ -148,11 +157,16 @@ over its slew limit (run record top_place).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's
 figures come from `tfb_link_outline_2` and its whole run `tfb_link_signoff_5`, made with the flow, RTL and
-configuration of this commit; `tfb_link_signoff_6` repeats them on the partition built again in build 23. The
-runs of build 23 (`top_place_23` to `top_eco_12`) ran with the flow of commit bc20043. `top_place_22`, `top_cts_22`,
+configuration of this commit; `tfb_link_signoff_6` and `tfb_link_signoff_7` repeat them on the partition built
+again in builds 23 and 24. Build 24 ran with the flow of commit 55e04ba through `top_eco_13`, `top_eco_14` with that
+of bfce068 and its antenna round with that of 0e5be84 (taken back after it). Build 25 ran in its own build folder with
+6 threads, with the flow of commit 02780f5 (port buffers at the pins, every net routed again in an ECO round) and
+the antenna change of 0e5be84, which found nothing to do there either. Build 26 runs with the flow of commit
+edbadad. `top_clock_11` and `top_cts_trial_mux` are own runs on build 24's databases, recorded in the run record
+top_closure with their commands. The runs of build 23 (`top_place_23` to `top_eco_12`) ran with the flow of commit bc20043. `top_place_22`, `top_cts_22`,
 `top_clock_8`, `top_route_22`, `top_clock_9` and `top_eco_11` ran with the flow before the clock estimate of commit 5bf0853; `top_route_20` and `top_route_21` ran with the flows of commits 487d1dc and 4eda2f5; `top_place_16` and
 its quick global route ran with the flow of commit 1532600, before the SRAM delay cells; `top_function_1` ran on the
 RTL and bench of this commit. The rows marked as the previous build come from the top of `top_place_10` to
 `top_signoff_6` (RTL of 6d95fcf, partition of `tfb_link_rebuild` in its first outline) and its own checks
 `top_sta_4` and `top_scan_flush_3`, as recorded in the run record top_closure. CI (`bash .ci/run` on a clean
-clone with an empty HOME) passed on commit bc20043 in 11 min 13 s.
+clone with an empty HOME) passed on commit ae5d455 in 8 min 6 s.
