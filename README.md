@@ -34,14 +34,14 @@ and repaired layout of this RTL yet that sign-off could judge:
   without overflow, detailed routing to 0 violations, and its first ECO round, which now routes every net again, to
   0 violations with its antenna rounds (`top_eco_15`). On the extraction after that round setup reads -2.576 ns at
   slow (TNS -379.0 ns), behind `page_valid` of link 2's write port driving 0.814 pF with 2.468 ns of slew into the
-  free list; hold passes (+0.076 / +0.048 ns). ECO_ROUND_2_STATE
+  free list; hold passes (+0.076 / +0.048 ns). Its second ECO round was in detailed routing when these figures were recorded.
 - Build 26 (commit edbadad, with a trunk buffer behind each clock mux) repeats build 25's placement and was routing
   when these figures were recorded (`top_route_26`: global routes without overflow, -0.460 ns at slow).
 
 The last whole sign-off run of the top is therefore still that of the previous build on the partition's first
 outline (`top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM
 inputs). Every miss is on the pending list (signoff/pending). Figures are those of the runs named, recorded in
-runs/top_closure.rst and runs/runs.csv up to commit COMMIT_PLACEHOLDER.
+runs/top_closure.rst and runs/runs.csv up to commit 653a411.
 
 The congestion of the first global routes of this build (`top_route_20`, 2,478 overflow over G1, the G1/G2 channel
 and G2) came from the SRAM output registers placed beside `A_DOUT` in the channel, which pulled the read logic in;
