@@ -207,3 +207,5 @@ top_eco_15,tfb_top first ECO round on top_route_25 routing every net again (extr
 top_place_26,tfb_top placement of build 26 (flow of build 25 with the mux trunk buffers; 8 threads; repeats top_place_25),place,0.009,0.000,-0.503,,,,,
 top_cts_26,tfb_top clock stage of build 26 with a trunk buffer behind each clock mux,cts,0.137,0.000,0.090,,,,,
 top_route_26,tfb_top global routes of build 26 (0 overflow),groute,-0.460,-7.938,-0.082,0,,,,
+top_route_26,tfb_top detailed routing of build 26 (0 violations after three antenna rounds; figures on global-route estimates),route,-0.133,-1.009,-0.322,,0,,,
+top_clock_12,tfb_top flat clock report on the extraction of top_route_26 (core_clk skew 1.047 ns FAIL and insertion 5.024 ns at slow; 0.464 / 2.057 ns at fast),sta,,,,,,,,

@@ -35,8 +35,10 @@ and repaired layout of this RTL yet that sign-off could judge:
   0 violations with its antenna rounds (`top_eco_15`). On the extraction after that round setup reads -2.576 ns at
   slow (TNS -379.0 ns), behind `page_valid` of link 2's write port driving 0.814 pF with 2.468 ns of slew into the
   free list; hold passes (+0.076 / +0.048 ns). Its second ECO round was in detailed routing when these figures were recorded.
-- Build 26 (commit edbadad, with a trunk buffer behind each clock mux) repeats build 25's placement and was routing
-  when these figures were recorded (`top_route_26`: global routes without overflow, -0.460 ns at slow).
+- Build 26 (commit edbadad, with a trunk buffer behind each clock mux) repeats build 25's placement and routes to
+  0 violations (`top_route_26`: global routes without overflow). On its extraction core_clk insertion meets its
+  limit, 5.024 ns at slow, and skew still misses, 1.047 ns (`top_clock_12`); setup reads -1.489 ns at slow before
+  its first ECO round, which was in detailed routing when these figures were recorded.
 
 The last whole sign-off run of the top is therefore still that of the previous build on the partition's first
 outline (`top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM
@@ -79,7 +81,7 @@ over its slew limit (run record top_place).
 | top setup / hold after the clock stage | >= 0 ns | +0.127 ns at slow / +0.092 ns at fast | `top_cts_22` |
 | top global route overflow; setup / hold on the global routes | 0; >= 0 ns | 0 (8.68 m of wire); -0.141 ns at slow (free list bitmap) / -0.040 ns at fast; 2,478 on the first build of this RTL | `top_route_22`; `top_route_20` |
 | top detailed routing violations, this build | 0 | 0 after the passes and two antenna rounds (2 h 10 min at 8 threads) | `top_route_22` |
-| core_clk skew / insertion across both levels, routed top | 0.8 / 5.1 ns | **1.137 / 5.315 ns at slow**, 0.505 / 2.140 ns at fast, on the ECO stage's extraction before the ECO (build 24); 1.273 / 5.417 ns on build 22 | scripts/clock_report.tcl on `5_route` (`top_clock_11`; `top_clock_9`) |
+| core_clk skew / insertion across both levels, routed top | 0.8 / 5.1 ns | **1.047** / 5.024 ns at slow, 0.464 / 2.057 ns at fast, on the ECO stage's extraction before the ECO (build 26); 1.137 / 5.315 ns on build 24, 1.273 / 5.417 ns on build 22 | scripts/clock_report.tcl on `5_route` (`top_clock_12`; `top_clock_11`, `top_clock_9`) |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
@@ -133,15 +135,16 @@ over its slew limit (run record top_place).
   not known. Build 25 moves the port buffers to the pins and passes its first ECO round, but routing every net again
   in an ECO round changes the routes of nets that the round did not repair: the extraction after it read -2.576 ns
   at slow against -1.456 ns before it (`top_eco_15`).
-- core_clk skew and insertion at slow on the extraction of a routed top: 1.137 and 5.315 ns against 0.8 and 5.1 ns
-  (`top_clock_11`, build 24). The core_clk mux's own drive of the band trunks is fixed in the flow (commit edbadad,
-  in build 26); band 0's trunk nets, routed on Metal4 and Metal5 through the strip where the partitions' write data
+- core_clk skew at slow on the extraction of a routed top: 1.047 ns against 0.8 ns (`top_clock_12`, build 26;
+  insertion 5.024 ns passes). Build 24 read 1.137 and 5.315 ns (`top_clock_11`); the core_clk mux's own drive of the
+  band trunks, fixed in commit edbadad, accounted for the insertion. The top's own flops still spread from 3.710 to
+  4.756 ns: band 0's trunk nets, routed on Metal4 and Metal5 through the strip where the partitions' write data
   cross, come out at up to 1.8 times their estimated capacitance, which no stage of the flow accounts for yet.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
-- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.137 ns and
-  insertion 5.315 ns on build 24's routed top (`top_clock_11`), and flat setup -1.336 ns on the previous build
+- Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.047 ns on
+  build 26's routed top (`top_clock_12`), and flat setup -1.336 ns on the previous build
   (`top_sta_4`).
 - The hand-off views of `make handoff` come from the previous routed top, whose partition abstract is 790.02 um
   high; the current partition's views do not fit that top.
