@@ -214,8 +214,9 @@ close it.
        the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open); build 23 estimates clock
        nets at the extraction's level (top_clock_10: 0.408 ns and 4.645 ns at slow on the estimates), and its
        extraction's report still misses (top_clock_11: 1.137 ns and 5.315 ns at slow, open), behind the core_clk
-       mux driving the band trunks itself (fixed in the flow, trial top_cts_trial_mux) and band 0's trunk nets
-       routed through the write-data strip at up to 1.8 times their estimated capacitance (not fixed)
+       mux driving the band trunks itself (fixed in the flow: insertion 5.024 ns on the extraction of build 26,
+       top_clock_12) and band 0's trunk nets routed through the write-data strip at up to 1.8 times their
+       estimated capacitance (not fixed: skew 1.047 ns in top_clock_12)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
