@@ -209,3 +209,7 @@ top_cts_26,tfb_top clock stage of build 26 with a trunk buffer behind each clock
 top_route_26,tfb_top global routes of build 26 (0 overflow),groute,-0.460,-7.938,-0.082,0,,,,
 top_route_26,tfb_top detailed routing of build 26 (0 violations after three antenna rounds; figures on global-route estimates),route,-0.133,-1.009,-0.322,,0,,,
 top_clock_12,tfb_top flat clock report on the extraction of top_route_26 (core_clk skew 1.047 ns FAIL and insertion 5.024 ns at slow; 0.464 / 2.057 ns at fast),sta,,,,,,,,
+top_eco_16,tfb_top second ECO round of build 25 (extraction before it; 0 violations after detailed routing and two antenna rounds),eco,-2.576,-379.009,0.048,,0,,,
+top_final_25,tfb_top final stage of build 25 (flow's nominal extraction; hold at fast),final,-0.392,-2.935,-0.018,,0,,,
+top_sta_5,tfb_top flat timing on build 25's final databases with the flow's nominal extraction (func setup -0.392 ns slow; func hold -0.017 ns and shift hold -0.008 ns fast),sta,-0.392,-2.935,-0.017,,,,,
+top_clock_13,tfb_top flat clock report on build 25's final databases (core_clk skew 0.950 ns FAIL and insertion 4.911 ns at slow; 0.495 / 2.195 ns at fast),sta,,,,,,,,

@@ -9,11 +9,11 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the placement of the routed top after its two timing ECO rounds and their antenna rounds (run
-`top_eco_10`), drawn from its GDS by scripts/layout_picture.py. The four partitions (framed) stand along the south
-edge with the control band above them, then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps,
-and the output band at the north edge. Registers are dark blue, buffers and inverters green and other logic light
-blue. Wires and the power grid are left out.
+The picture is the placement of the routed top of build 25 after its two timing ECO rounds and their antenna rounds
+(run `top_final_25`), drawn from its GDS by scripts/layout_picture.py (`make tfb_top-picture`). The four partitions
+(framed) stand along the south edge with the control band above them, then come the three SRAM rows in orange (G0,
+G1 mirrored, G2) with their gaps, and the output band at the north edge. Registers are dark blue, buffers and
+inverters green and other logic light blue. Wires and the power grid are left out.
 
 ## Status
 
@@ -34,7 +34,11 @@ and repaired layout of this RTL yet that sign-off could judge:
   without overflow, detailed routing to 0 violations, and its first ECO round, which now routes every net again, to
   0 violations with its antenna rounds (`top_eco_15`). On the extraction after that round setup reads -2.576 ns at
   slow (TNS -379.0 ns), behind `page_valid` of link 2's write port driving 0.814 pF with 2.468 ns of slew into the
-  free list; hold passes (+0.076 / +0.048 ns). Its second ECO round was in detailed routing when these figures were recorded.
+  free list; hold passes (+0.076 / +0.048 ns). Its second ECO round (`top_eco_16`) and its antenna rounds end at 0 violations, and the final stage reads setup
+  -0.392 ns at slow (TNS -2.94 ns, the same free-list paths) and hold -0.018 ns at fast on the flow's nominal
+  extraction (`top_final_25`). Flat across both levels on those databases: functional setup -0.392 ns at slow,
+  hold -0.017 ns (functional) and -0.008 ns (shift) at fast (`top_sta_5`); core_clk skew 0.950 ns and insertion
+  4.911 ns at slow, 0.495 / 2.195 ns at fast (`top_clock_13`). Sign-off has not run on this layout.
 - Build 26 (commit edbadad, with a trunk buffer behind each clock mux) repeats build 25's placement and routes to
   0 violations (`top_route_26`: global routes without overflow). On its extraction core_clk insertion meets its
   limit, 5.024 ns at slow, and skew still misses, 1.047 ns (`top_clock_12`); setup reads -1.489 ns at slow before
@@ -85,6 +89,8 @@ over its slew limit (run record top_place).
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1` |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
+| top setup / hold, flat across both levels, build 25's final layout (flow's nominal extraction) | >= 0 ns | **-0.392 ns** at slow (TNS -2.94 ns); hold **-0.017 ns** (functional) and **-0.008 ns** (shift) at fast | `make flat-timing` (`top_sta_5`) |
+| core_clk skew / insertion across both levels, build 25's final layout | 0.8 / 5.1 ns | **0.950** / 4.911 ns at slow, 0.495 / 2.195 ns at fast | `make clock-report` (`top_clock_13`) |
 | *previous build, routed top on the first partition outline:* | | | |
 | top detailed routing violations | 0 | 0 after each ECO round and its antenna rounds | `top_route_17`; `top_eco_9`, `top_eco_10` |
 | top LVS, DRC, routing, grid, parasitics, antenna, crossings | clean | clean (DRC 862 rules, 0 markers) | `top_signoff_6` |
@@ -144,8 +150,9 @@ over its slew limit (run record top_place).
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
 - Own-script misses, listed in signoff/pending under `clock-report` and `flat-timing`: core_clk skew 1.047 ns on
-  build 26's routed top (`top_clock_12`), and flat setup -1.336 ns on the previous build
-  (`top_sta_4`).
+  build 26's routed top before its ECO (`top_clock_12`) and 0.950 ns on build 25's final layout (`top_clock_13`), and
+  flat setup -0.392 ns at slow with hold -0.017 ns at fast on build 25's final layout (`top_sta_5`, the flow's
+  nominal extraction).
 - The hand-off views of `make handoff` come from the previous routed top, whose partition abstract is 790.02 um
   high; the current partition's views do not fit that top.
 - Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3), and the flow and the own timing
