@@ -47,7 +47,7 @@ and repaired layout of this RTL yet that sign-off could judge:
 The last whole sign-off run of the top is therefore still that of the previous build on the partition's first
 outline (`top_signoff_6`: SIGNOFF OPEN, setup -0.991 ns at slow behind `u_link3/wr_last` and 26 slew pins at SRAM
 inputs). Every miss is on the pending list (signoff/pending). Figures are those of the runs named, recorded in
-runs/top_closure.rst and runs/runs.csv up to commit 653a411.
+runs/top_closure.rst and runs/runs.csv up to commit e818a32.
 
 The congestion of the first global routes of this build (`top_route_20`, 2,478 overflow over G1, the G1/G2 channel
 and G2) came from the SRAM output registers placed beside `A_DOUT` in the channel, which pulled the read logic in;
@@ -146,6 +146,9 @@ over its slew limit (run record top_place).
   band trunks, fixed in commit edbadad, accounted for the insertion. The top's own flops still spread from 3.710 to
   4.756 ns: band 0's trunk nets, routed on Metal4 and Metal5 through the strip where the partitions' write data
   cross, come out at up to 1.8 times their estimated capacitance, which no stage of the flow accounts for yet.
+- Next for the top: the whole sign-off run on build 25's final layout (the first layout of this RTL through both ECO
+  rounds), and an ECO round that routes only what it changed without the router's DRT-0206 stop, so that the
+  rounds converge; build 26 (with the clock mux fix) was in its first ECO round when these figures were recorded.
 - Top sign-off: the last whole run (`top_signoff_6`, previous build) is SIGNOFF OPEN on slack (-0.991 ns at slow,
   behind `u_link3/wr_last`) and electrical (26 slew and 2 capacitance pins), both pending. Their causes are fixed in
   this build's partition and placement, which are not routed yet.
