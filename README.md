@@ -182,4 +182,4 @@ its quick global route ran with the flow of commit 1532600, before the SRAM dela
 RTL and bench of this commit. The rows marked as the previous build come from the top of `top_place_10` to
 `top_signoff_6` (RTL of 6d95fcf, partition of `tfb_link_rebuild` in its first outline) and its own checks
 `top_sta_4` and `top_scan_flush_3`, as recorded in the run record top_closure. CI (`bash .ci/run` on a clean
-clone with an empty HOME) passed on commit ae5d455 in 8 min 6 s.
+clone with an empty HOME) passed on commit 5dfe45c in 6 min 10 s.
