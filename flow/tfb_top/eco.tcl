@@ -223,7 +223,51 @@ if {[llength $chained]} {
 # Each corner reads its SPEF with sign-off's capacitance unit (flow/tfb_top/corner_spef.tcl).
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF)
+# The port delays' reference register is chosen when the SDC is read, so it is read again with the extraction
+# loaded, as sign-off reads it (flow/tfb_top/eco_shift.tcl).
+read_constraints
 report_stage ${eco_name}_before
+
+# OPEN ROUTES
+# On build 25's final layout the route of u_link2/wr_data[208] (net link_wr_data[720]) ended in a piece at its diode
+# partition_diode_2213 that touched no other piece of the net: the extraction left that pin out of the net's RC
+# network, and sign-off's parasitics check failed on it (run top_signoff_7), while the router counted no violation.
+# A net whose driver the timer finds partially annotated loses its wires here and is routed again with the changed
+# nets. The report's section of such drivers lists each driver on a line with one leading space, and its pins
+# outside the network on lines with two.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set open_nets {}
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set section partial
+    } elseif {[regexp {^Found } $line]} {
+        set section other
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
+        # A driver is a port or an instance pin.
+        set bterm [$chip findBTerm $driver]
+        if {$bterm ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            set pin [sta::find_pin $driver]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "eco: no pin or port $driver of a partially annotated net"
+            }
+            set sta_net [$pin net]
+            set net [expr {$sta_net eq "" || $sta_net eq "NULL" ? "NULL" : [sta::sta_to_db_net $sta_net]}]
+        }
+        if {$net eq "NULL"} {
+            error "eco: $driver drives a partially annotated net but is on no net"
+        }
+        lappend open_nets [$net getName]
+        puts "eco: $driver drives [$net getName], whose extraction reaches only some of its pins"
+    } elseif {$section eq "partial" && ![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
+        error "eco: unread line in the parasitic annotation report: '$line'"
+    }
+}
+puts "eco: [llength $open_nets] nets with pins outside their extracted network"
 
 # CLOCK PINS AT THE END OF LONG CLOCK ROUTES
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner. Legalization after the tree left some
@@ -293,6 +337,88 @@ foreach net [$chip getNets] {
 }
 puts "eco: $weak weak drivers with a buf_8 beside them"
 
+# LONG ROUTES TO FAR LOADS
+# A strong driver can still end in a slow edge at the far end of a long route. On build 25's final layout the buf_8
+# fanout7767 drove the steering select u_core.g_group[2].access_link[1] to six buffers spread over 2.2 mm of the strip
+# above the partitions: 1.13 pF and 4.3 kOhm on sign-off's extraction, and 3.95 ns of slew at the farthest load
+# against a limit of 2.51 ns (run top_signoff_7). repair_design sizes such trees on Steiner estimates of about half
+# that capacitance and left them. A net with a load over far_load_slew at slow on the extraction has its loads
+# grouped by location into groups of at most far_group_span um, and each group that stands more than far_group_span
+# from the driver gets buf_8 repeaters at equal steps on the way from the driver to its middle, so that no route of
+# the net runs much more than far_group_span.
+set far_load_slew 1.5
+set far_group_span 500.0
+proc location_groups {loads span} {
+    set points [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}] $iterm
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [location_groups [lrange $sorted $half end] $span]]
+}
+sta::worst_slack_cmd max
+set far_nets {}
+foreach net [$chip getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    # Partition outputs count as drivers here: their nets run farthest.
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    foreach iterm [signal_loads $net] {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin ne "" && $pin ne "NULL" && [get_property $pin slew_max] > $far_load_slew} {
+            lappend far_nets $net
+            break
+        }
+    }
+}
+set far_buffers 0
+foreach net $far_nets {
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {$driver_x / double($micron)}]
+    set driver_y [expr {$driver_y / double($micron)}]
+    set groups [location_groups [signal_loads $net] $far_group_span]
+    foreach group $groups {
+        set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
+        set x [expr {[tcl::mathfunc::max {*}$xs] / 2.0 / $micron + [tcl::mathfunc::min {*}$xs] / 2.0 / $micron}]
+        set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 / $micron + [tcl::mathfunc::min {*}$ys] / 2.0 / $micron}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $far_group_span} {
+            continue
+        }
+        # Repeaters at equal steps from the driver towards the group's middle, the last one driving the group.
+        set count [expr {int(ceil($distance / $far_group_span)) - 1}]
+        set loads [lmap iterm $group {$iterm getName}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set share [expr {double($step) / ($count + 1)}]
+            incr far_buffers
+            set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+                -location [list [expr {$driver_x + $share * ($x - $driver_x)}] \
+                    [expr {$driver_y + $share * ($y - $driver_y)}]] \
+                -buffer_name far_load_buffer_$far_buffers -net_name far_load_net_$far_buffers]
+            set loads [list [get_full_name $buffer]/A]
+        }
+    }
+    puts [format "eco: %s (%d loads in %d groups) gets buffers at its far groups" [$net getName] \
+        [llength [signal_loads $net]] [llength $groups]]
+}
+puts "eco: [llength $far_nets] nets with a load over $far_load_slew ns of slew at slow, $far_buffers buffers at far loads"
+
 # SRAM INPUTS OVER THE SLEW THRESHOLD
 # Sign-off holds an SRAM input to 0.595 ns of slew at slow. After the second round 23 data inputs of group 1 were over,
 # up to 0.851 ns, at the ends of long routes (run top_signoff_6). An SRAM input over sram_slew_threshold at slow gets
@@ -331,6 +457,11 @@ if {[llength $sram_buffers]} {
     set_dont_touch [get_cells $sram_buffers]
 }
 puts "eco: [llength $sram_buffers] SRAM inputs over $sram_slew_threshold ns of slew at slow with a buf_8 beside them"
+
+# INPUT PORT BUFFERS
+# An input port that meets logic with no buffer between gets one beside its pin (flow/tfb_top/place_input_buffers.tcl).
+source flow/tfb_top/place_input_buffers.tcl
+buffer_bare_inputs sg13g2_buf_4
 
 # REPAIR
 # As on the global routes (flow/tfb_top/global_route.tcl): scan_mode and scan_en are buffered with their case
@@ -378,6 +509,12 @@ foreach net [$chip getNets] {
 }
 foreach net $trunks {
     dict set nets [$net getName] $net
+}
+foreach name $open_nets {
+    set net [$chip findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
 }
 
 foreach net [dict values $nets] {

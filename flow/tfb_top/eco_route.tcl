@@ -19,14 +19,25 @@ if {![info exists eco_name]} {
 # routing of the same top from its global routes ends without violations in about half an hour (top_route_24), so
 # every signal net of the round is routed afresh from the global routes of the round; the placement, and with it
 # every change of the repair, stays as it is.
+#
+# Routing every net again moves the routes of nets that the round did not touch: on build 25 the extraction after
+# the first round read -2.576 ns at slow against -1.456 ns before it (run top_eco_15), and the second round ended at
+# -0.392 ns (top_final_25). A third round, with few changes, keeps the wires of every net that it did not change
+# (ECO_ROUTE_ALL=0); the net that broke with kept wires in builds 22 to 24 was a 2.2 mm port route that build 25's
+# port buffers at the pins no longer have.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] ? $::env(ECO_ROUTE_ALL) : 1}]
 set kept 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    if {$route_all && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr kept
     }
 }
-puts "eco: wires of $kept more nets taken off, all routed again"
+if {$route_all} {
+    puts "eco: wires of $kept more nets taken off, all routed again"
+} else {
+    puts "eco: the wires of every net that the round did not change are kept"
+}
 
 detailed_route \
     -output_drc $build_dir/$eco_name.drc.rpt \

@@ -35,6 +35,12 @@ foreach net [$chip getNets] {
 estimate_parasitics -placement
 if {[info exists ::env(ECO_SPEF)]} {
     read_corner_spefs $::env(ECO_SPEF)
+    # The port delays count from the register whose clock arrives nearest the tree's mean (at_mean_arrival in the
+    # SDC), chosen when the SDC is read. Read with the stage's database, before the parasitics, it chose a register at
+    # 1.967 ns at fast, where sign-off, which reads its SDC with the extraction loaded, chose one at 1.859 ns: hold
+    # from axi_rst_n read +0.06 ns here and -0.0125 ns at sign-off (run top_signoff_7). The SDC is read again with
+    # the extraction loaded, and this session then reads -0.050 ns on that path.
+    read_constraints
 }
 report_stage ${eco_name}_shift_before
 repair_timing -hold -hold_margin $eco_shift_hold_margin

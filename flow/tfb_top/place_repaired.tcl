@@ -122,3 +122,6 @@ foreach name $::sram_data_registers {
         -buffer_name sram_data_scan_buffer_$scan_buffers -net_name sram_data_scan_net
 }
 puts "place: $scan_buffers SRAM write-data registers with their scan loads behind a buffer"
+
+source flow/tfb_top/place_input_buffers.tcl
+buffer_bare_inputs sg13g2_buf_4
