@@ -192,7 +192,8 @@ close it.
        north pins, a buf_4 on each control pin, and the enables over the fanout limit buffered by location (runs,
        top_place, Write ports, SRAM data registers and repair buffers).
      - a quick global route of the placed top (top_place_14: the 132 ``wr_*`` routes 4,651 um in all, 72 um at
-       most), then the top's setup at slow after global and detailed routing of the rebuilt top, not yet run
+       most), then sign-off's setup at slow on the rebuilt top: no path from a partition's write-port pins among
+       the misses of top_signoff_7 to top_signoff_9
    * - C4
      - 23 ``A_DIN`` pins of group 1 at 0.851 ns against 0.595 ns at slow, at the end of long routes, and two fanout
        buffers over their capacitance limit (top_signoff_6).
@@ -202,7 +203,9 @@ close it.
        80% of the slew and capacitance limits at placement and on the global routes; buf_1 left out of repair; a
        buf_8 beside each SRAM input over 0.40 ns in the ECO.
      - the quick global route of top_place_14 (worst ``A_DIN`` 0.213 ns), then sign-off's electrical check in both
-       modes at the three corners on the rebuilt top, not yet run
+       modes at the three corners on the rebuilt top: no SRAM input over its limit in top_signoff_7 and
+       top_signoff_8, and every electrical limit met in top_signoff_9 (the long routes of top_signoff_7 got
+       repeaters in the third ECO round)
    * - C5
      - The top's own flops took core_clk at 3.544 to 4.855 ns at slow, and the skew across both levels was
        1.519 ns with 5.127 ns of insertion against 0.8 and 5.1 ns (top_sta_4).

@@ -213,3 +213,11 @@ top_eco_16,tfb_top second ECO round of build 25 (extraction before it; 0 violati
 top_final_25,tfb_top final stage of build 25 (flow's nominal extraction; hold at fast),final,-0.392,-2.935,-0.018,,0,,,
 top_sta_5,tfb_top flat timing on build 25's final databases with the flow's nominal extraction (func setup -0.392 ns slow; func hold -0.017 ns and shift hold -0.008 ns fast),sta,-0.392,-2.935,-0.017,,,,,
 top_clock_13,tfb_top flat clock report on build 25's final databases (core_clk skew 0.950 ns FAIL and insertion 4.911 ns at slow; 0.495 / 2.195 ns at fast),sta,,,,,,,,
+top_signoff_7,tfb_top whole sign-off on build 25's final layout (stopped in DRC after 58 min; parasitics FAIL on link_wr_data[720]; 14 slew pins at slow and scan_in[32:33] unbuffered; func setup -0.728 ns slow over 86 endpoints; shift hold -0.0125 ns fast),signoff,-0.728,-15.090,-0.012,,,,,
+top_eco_17,tfb_top third ECO round on build 25 keeping the wires of unchanged nets (before the fixes of f4c2c1b; extraction before it; 0 violations after 4 min of detailed routing),eco,-0.895,-34.736,0.042,,0,,,
+top_final_25_r3a,tfb_top final stage after top_eco_17 (flow's nominal extraction; hold at fast),final,-0.445,-3.723,-0.094,,0,,,
+top_eco_19,tfb_top third ECO round on build 25 with the fixes of f4c2c1b (extraction before it; 144 cells and 334 nets routed again; 0 violations),eco,-0.895,-34.641,0.042,,0,,,
+top_final_25_r3,tfb_top final stage after top_eco_19 (flow's nominal extraction; hold at fast),final,-0.610,-0.610,-0.009,,0,,,
+top_signoff_8,tfb_top whole sign-off on top_final_25_r3 (stopped after 23 min for the next round; parasitics and hold pass; 4 slew pins at slow on one nand4_1 net; func setup -1.261 ns slow over 4 endpoints),signoff,-1.261,-1.675,,,,,,
+top_eco_20,tfb_top fourth ECO round (extraction before it; 32 cells and 79 nets routed again; 0 violations),eco,-1.334,-2.980,0.051,,0,,,
+top_final_25_r4,tfb_top final stage after top_eco_20 (flow's nominal extraction; hold at fast),final,0.114,0.000,-0.008,,0,,,
