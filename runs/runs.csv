@@ -221,3 +221,8 @@ top_final_25_r3,tfb_top final stage after top_eco_19 (flow's nominal extraction;
 top_signoff_8,tfb_top whole sign-off on top_final_25_r3 (stopped after 23 min for the next round; parasitics and hold pass; 4 slew pins at slow on one nand4_1 net; func setup -1.261 ns slow over 4 endpoints),signoff,-1.261,-1.675,,,,,,
 top_eco_20,tfb_top fourth ECO round (extraction before it; 32 cells and 79 nets routed again; 0 violations),eco,-1.334,-2.980,0.051,,0,,,
 top_final_25_r4,tfb_top final stage after top_eco_20 (flow's nominal extraction; hold at fast),final,0.114,0.000,-0.008,,0,,,
+top_eco_21,tfb_top fifth ECO round (extraction before it; stopped with Signal 11 in a pin swap of the setup repair),eco,-0.289,-1.651,0.052,,,,,
+top_eco_22,tfb_top fifth ECO round without pin swaps (stopped with Signal 11 in a rebuffer of the setup repair),eco,-0.289,-1.651,0.052,,,,,
+top_sta_6,tfb_top own checks on top_final_25_r4 with sign-off's netlists and parasitics of both levels (flat func setup -0.289 ns slow; shift hold -0.012 ns fast; core_clk skew 1.036 ns and insertion 5.192 ns slow FAIL; Gray buses; link inputs and EM pass),sta,-0.289,-1.651,-0.012,,,,,
+top_scan_flush_4,tfb_top scan flush on top_final_25_r4 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
+handoff_2,hand-off of tfb_link_signoff_7 and top_final_25_r4 with top_signoff_9's extraction (every view and report; manifest),handoff,,,,,,,,
