@@ -219,7 +219,8 @@ close it.
        extraction's report still misses (top_clock_11: 1.137 ns and 5.315 ns at slow, open), behind the core_clk
        mux driving the band trunks itself (fixed in the flow: insertion 5.024 ns on the extraction of build 26,
        top_clock_12) and band 0's trunk nets routed through the write-data strip at up to 1.8 times their
-       estimated capacitance (not fixed: skew 1.047 ns in top_clock_12)
+       estimated capacitance (not fixed: skew 1.047 ns in top_clock_12); on the final layout, built before the mux
+       fix, 1.036 ns and 5.192 ns at slow on sign-off's parasitics (top_sta_6, open)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
@@ -239,7 +240,8 @@ close it.
        the RTL is unchanged.
      - the placement reports of top_repair_1 (+0.024 ns), top_place_14 (+0.019 ns) and top_place_16 (-0.227 ns);
        top_place_18, with the SRAM delay cells, missed on one path (-0.733 ns); top_place_22, with the read
-       buffers and the north outputs under their pins, reads -0.392 ns
+       buffers and the north outputs under their pins, reads -0.392 ns, and top_place_25, with the east and west
+       port buffers at their pins, +0.009 ns
 
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).
