@@ -7,12 +7,12 @@ deserializer macros sit to its south and the uplink transmitter to its north. Wh
 the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification
 <specification.rst>`__.
 
-The block is not signed off. The partition, rebuilt in its 62% outline of 840.96 x 752.22 um, passes its whole
-sign-off run (``tfb_link_signoff_5``). The top is being rebuilt on that partition and is placed but not routed, so
-the last routed top and its whole run (``top_signoff_6``, SIGNOFF OPEN) are of the previous build, made on the
-partition's first outline of 840.96 x 790.02 um. The hand-off is made from the best routed database of each level,
-and every check that is not met is listed at the end of this note. Until the top is routed again, the partition's
-views in a hand-off do not fit the top's abstract.
+The block is not signed off. The partition, in its 62% outline of 840.96 x 752.22 um, passes its whole sign-off run
+(``tfb_link_signoff_7``). The top's hand-off comes from build 25 after four ECO rounds (``top_final_25_r4``).
+Sign-off on that layout (``top_signoff_9``) misses functional setup at the slow corner by 0.124 ns on 4 endpoints.
+Across both levels, ``core_clk`` skew and insertion miss their limits of 0.8 ns and 5.1 ns at slow with 1.036 ns and
+5.192 ns (our own clock report, ``top_sta_6``). The hand-off is made from the final database of each level, and every
+check that is not met is listed at the end of this note.
 
 Hand-off
 --------
@@ -34,7 +34,7 @@ they are. None of the files is committed.
    * - ``tfb_top/tfb_top_<mode>_<corner>.lib``
      - timing model of the block, one for each mode (``func``, ``shift``) and corner (``slow``, ``typ``, ``fast``)
    * - ``tfb_top/tfb_top.v``
-     - netlist of the top after routing and both ECO rounds, scan included, the partitions as instances of
+     - netlist of the top after routing and the four ECO rounds, scan included, the partitions as instances of
        ``tfb_link``, fill and decap cells left out
    * - ``tfb_top/tfb_top_<corner>.spef``
      - parasitics of the top at each corner
@@ -84,17 +84,19 @@ How a timing run reads the hand-off
 - Each mode's SDC stops the other mode's clocks at the partitions' clock pins, since the partition's Liberty carries
   arcs for both modes.
 
-Read that way, the hand-off of run ``handoff_1`` gives the top's sign-off figures at the slow corner in ``func`` (setup
--0.991 ns, TNS -93.11 ns, hold +0.179 ns, as in ``top_signoff_6``) with the cell Liberty that sign-off reads, the copy
-in ``$FLOW_HOME/platforms/ihp-sg13g2/lib`` (revision 0.1.3), and ``shift`` setup +24.32 ns as well. With the kit's
-Liberty in ``$PDK_ROOT`` (revision 0.1.4), which the flow and the timing views use, the same run reads -1.158 ns and TNS
--118.6 ns in ``func``. The timing views are therefore not characterized with the cell Liberty that sign-off reads.
+The top's timing figures are sign-off's own, from run ``top_signoff_9`` on the layout and extraction of the hand-off.
+Functional setup misses by 0.124 ns at the slow corner over 4 of 22,191 endpoints (TNS -0.255 ns). Setup is met in
+every other mode and corner, and hold in every mode and corner. Timing has not been read back through the files of
+run ``handoff_2``. Sign-off reads the cell Liberty of the flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
+revision 0.1.3), whereas the flow and the timing views use the kit's copy in ``$PDK_ROOT`` (revision 0.1.4). The
+timing views are therefore not characterized with the cell Liberty that sign-off reads.
 
 Pins
 ----
 
 Every signal pin is on the block's edge. The positions are pin centres in um from the block's lower left corner, from
-the abstract of run ``handoff_1``.
+the abstract of run ``handoff_2``. Against ``handoff_1``, the east and west groups lie 37.80 um further south, and
+the south and north groups are where they were.
 
 .. list-table:: South edge, Metal2, positions along x
    :header-rows: 1
@@ -158,17 +160,17 @@ Lane k of ``out_data`` leaves above SRAM column k, on a 12.26 um pitch.
      - To
    * - AXI write channels: ``s_axi_awaddr``, ``awprot``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
        ``wdata``, ``wready``, ``wstrb``, ``wvalid``
-     - 904.68
-     - 1,022.70
+     - 866.88
+     - 984.90
    * - ``core_rst_n``, ``core_clk``, ``axi_clk``, ``axi_rst_n``
-     - 1,027.74
-     - 1,039.92
+     - 989.94
+     - 1,002.12
    * - AXI read channels: ``s_axi_araddr``, ``arprot``, ``arready``, ``arvalid``, ``rdata``, ``rready``, ``rresp``,
        ``rvalid``
-     - 1,044.96
-     - 1,162.56
+     - 1,007.16
+     - 1,124.76
 
-``core_clk`` is at y = 1,031.94 and ``axi_clk`` at y = 1,035.72, in the middle of the edge where the control band and
+``core_clk`` is at y = 994.14 and ``axi_clk`` at y = 997.92, near the middle of the edge where the control band and
 the clock trunk begin.
 
 .. list-table:: West edge, Metal3, positions along y
@@ -179,14 +181,14 @@ the clock trunk begin.
      - From
      - To
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
-     - 915.18
-     - 919.80
+     - 877.38
+     - 882.00
    * - ``scan_in[0]`` to ``scan_in[47]``
-     - 922.32
-     - 1,036.14
+     - 884.52
+     - 998.34
    * - ``scan_out[0]`` to ``scan_out[47]``
-     - 1,038.66
-     - 1,152.48
+     - 1,000.86
+     - 1,114.68
 
 The partition has its ``rx_*`` pins on its south edge and every other pin on its north edge, all on Metal2. Only the
 top's floorplan uses them.
@@ -195,7 +197,8 @@ Clocks
 ------
 
 Insertion is the arrival at the registers, midway between early and late, from the block's pin, as the clock-tree
-reports of run ``handoff_1`` give it. Those reports match run ``top_sta_4``.
+reports of run ``handoff_2`` give it. Those reports are the same, byte for byte, as the ones of run ``top_sta_6``,
+our own checks on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +212,34 @@ reports of run ``handoff_1`` give it. Those reports match run ``top_sta_4``.
    * - ``core_clk``
      - east
      - clock generator, 115.2 MHz
-     - 3.336 to 4.855 ns, mean 4.027 ns, late arrival up to 5.127 ns (SRAMs 3.336 to 3.668 ns)
-     - 1.341 to 2.036 ns, mean 1.622 ns, late arrival up to 2.160 ns
+     - 3.880 to 4.916 ns, mean 4.248 ns, late arrival up to 5.192 ns (SRAMs 3.913 to 4.151 ns)
+     - 1.500 to 1.947 ns, mean 1.687 ns, late arrival up to 2.062 ns
    * - ``axi_clk``
      - east
      - clock generator, ``core_clk`` divided by 2
-     - 4.123 to 4.144 ns
-     - 1.716 to 1.729 ns
+     - 4.373 to 4.645 ns, mean 4.474 ns, late arrival up to 4.905 ns
+     - 1.774 to 1.915 ns, mean 1.822 ns, late arrival up to 2.028 ns
    * - ``rx_clk<i>``
      - south
      - deserializer i, 100 MHz recovered clock
-     - mean 1.445 to 1.449 ns in the four partitions, 0.19 ns of it to the partition pin
-     - mean 0.587 to 0.589 ns, 0.07 ns of it to the partition pin
+     - mean 1.281 to 1.286 ns in the four partitions, 0.06 ns of it to the partition pin
+     - mean 0.528 to 0.530 ns, 0.02 ns of it to the partition pin
    * - ``scan_clk``
      - west
      - the chip's test clock, 25 MHz, ``shift`` only
-     - 3.42 to 5.01 ns in ``shift`` (clock-tree path of the Liberty)
-     - 1.45 to 2.17 ns in ``shift``
+     - 2.60 to 5.04 ns in ``shift`` (clock-tree paths of the Liberty, rising edge)
+     - 1.62 to 2.19 ns in ``shift``
 
 - ``axi_clk`` must rise with a ``core_clk`` rising edge at our pins, because paths between the two are timed both ways
   without a clock group. Any skew between the two pins at the chip adds to the setup and hold of those paths.
 - ``rx_clk<i>`` is asynchronous to every other clock and may be 100 ppm fast. Its data are timed against the clock at
   our pin, so the chip must keep ``rx_clk<i>`` and its data matched up to our pins.
 - The Liberty of each mode gives each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path``. For
-  ``rx_clk<i>`` these hold only the top's wire to the partition (about 1.5 ps), because the partitions are cells of the
+  ``rx_clk<i>`` these hold only the top's wire to the partition (0.3 to 0.4 ps), because the partitions are cells of the
   model. Their trees are inside the arcs.
 - The clock ports were timed with a ``sg13g2_buf_4`` driving them. The chip's clock driver must give a slew no worse
-  than that buffer's into about 0.06 pF (``core_clk`` and ``axi_clk``) or 0.14 pF (``rx_clk<i>``).
+  than that buffer's into about 0.05 pF (``core_clk`` and ``axi_clk``) or 0.04 pF (``rx_clk<i>``), the pin
+  capacitance in the slow Liberty of ``handoff_2``.
 
 Port timing
 -----------
@@ -261,7 +265,7 @@ receiver and the AXI master in step with our registers, that is with the inserti
    * - ``out_data``, ``out_valid``, ``out_last`` out
      - 4.3 / -0.3 ns
      - ``core_clk``
-     - ``u_core.g_link[2].u_descriptor_queue.g_page_entry[8].stored[4]$_DFF_P_/CLK``
+     - ``u_core.u_free_list.bitmap[19]$_SDFF_PN1_/CLK``
    * - ``out_ready`` in
      - 4.6 / 0.0 ns
      - ``core_clk``
@@ -269,7 +273,7 @@ receiver and the AXI master in step with our registers, that is with the inserti
    * - ``s_axi_*`` in and out
      - 7.0 / 0.0 ns
      - ``axi_clk``
-     - ``u_axi_slave.write_data[15]$_SDFFE_PN0P_/CLK``
+     - ``read_request$_SDFF_PN0_/CLK``
    * - ``core_rst_n``, ``axi_rst_n`` in
      - 4.34 / 0.0 ns
      - ``core_clk``
@@ -286,7 +290,7 @@ receiver and the AXI master in step with our registers, that is with the inserti
 In ``shift`` every input but the clocks and the two mode pins has 10.0 / 0.0 ns against ``scan_clk``, and so has every
 output. Inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF in both modes. The written SDC holds each of
 these with its reference pin by name, and the partition's SDC does the same with its own registers
-(``u_beat_buffer.entries[1891]$_DFF_P_/CLK`` for ``core_clk`` and ``entries[285]$_DFF_P_/CLK`` for ``rx_clk``).
+(``u_beat_buffer.entries[1137]$_DFF_P_/CLK`` for ``core_clk`` and ``entries[249]$_DFF_P_/CLK`` for ``rx_clk``).
 
 Resets
 ------
@@ -342,19 +346,20 @@ and is not timed. In ``shift`` every flop runs on ``scan_clk`` through its domai
 
 The chains are stitched by location after placement, so their order is the one in the routed netlists, and their
 lengths are those of ``build/tfb_link/scan_chains.txt`` and ``build/tfb_top/scan_chains.txt``. A full load takes 658
-shifts, 26.3 us at 25 MHz. Run ``top_scan_flush_3`` shifted patterns through all 48 chains of the final netlists
+shifts, 26.3 us at 25 MHz. Run ``top_scan_flush_4`` shifted patterns through all 48 chains of the final layouts
 without a failure.
 
 Power
 -----
 
 - The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAMs' ``VDDARRAY`` is joined to ``VDD`` inside.
-- The supply pins are the TopMetal2 straps of the block's mesh, 29 for ``VDD`` and 29 for ``VSS``, each 4 um wide and
-  running the whole width of the block, one every 75.6 um for each net. The mesh covers TopMetal1 and TopMetal2 over
-  the whole block, so no chip signal can cross it.
+- The supply pins are the TopMetal2 straps of the block's mesh, 28 for ``VDD`` and 29 for ``VSS``, each running the
+  width of the block. Most are 4 um wide, one every 75.6 um for each net. Each net also has a 5 um strap along the
+  south edge and one along the north edge, and those of ``VSS`` stop 8.26 um short of the west and east edges. The
+  mesh covers TopMetal1 and TopMetal2 over the whole block, so no chip signal can cross it.
 - Sign-off takes the supply at the west and east ends of these straps (``[power] sources`` in
-  ``signoff/tfb_top.toml``, 58 points for each net, from ``scripts/power_sources.tcl``). The chip's ring or straps
-  must therefore meet every strap at both edges.
+  ``signoff/tfb_top.toml``, 56 points for ``VDD`` and 58 for ``VSS``, from ``scripts/power_sources.tcl``). The chip's
+  ring or straps must therefore meet every strap at both edges.
 - The specification's static drop of 3% per rail is shared between the levels, since their drops add. The top has
   2.0%, from its supply pins to the partition pins and to its own cells. Each partition has 1.0%, from its Metal5
   pins. The chip's own drop up to our pins is outside this 3%.
@@ -369,16 +374,16 @@ Power
      - Run
    * - ``tfb_top``
      - 2.0%
-     - 0.687% (8.2 mV)
-     - ``top_signoff_6``
+     - 0.62% (7.49 mV)
+     - ``top_signoff_9``
    * - ``tfb_link``
      - 1.0%
      - 0.051% (0.61 mV), with every Metal5 pin fed, so a lower bound
-     - ``tfb_link_signoff_5``
+     - ``tfb_link_signoff_7``
 
-Both drops come from the power of the bench's workload, 176.7 mW for the top with its partitions
-(``top_signoff_6``) and 17.0 mW for one partition (``tfb_link_signoff_5``). Current density against the technology LEF's DC limits is 0.916 of the limit at the top and 0.143 in
-the partition (``make em-check``, run ``top_sta_4``).
+Both drops come from the power of the bench's workload, 179 mW for the top with its partitions (``top_signoff_9``)
+and 17.0 mW for one partition (``tfb_link_signoff_7``). Current density against the technology LEF's DC limits is
+0.771 of the limit at the top and 0.181 in the partition (``make em-check``, run ``top_sta_6``).
 
 What is not signed off
 ----------------------
@@ -394,46 +399,49 @@ happened. These checks miss or were not done, each with the run that shows it:
      - Figure
      - Run
    * - top setup, ``func``, slow corner
-     - -0.991 ns over 163 endpoints (TNS -93.11 ns), all from ``u_link3/wr_last``, whose output buffer in the
-       partition's first build was a ``buf_1`` far from its pin. Flat timing of both levels reads -1.336 ns
-     - ``top_signoff_6``, ``top_sta_4``
-   * - top slew and capacitance
-     - 26 pins over the slew limit at slow (23 are SRAM data inputs of group 1, worst 0.851 ns against 0.595 ns), 4 at
-       typical, 2 at fast, and 2 fanout buffers over their capacitance limit, in both modes
-     - ``top_signoff_6``
+     - -0.124 ns over 4 of 22,191 endpoints (TNS -0.255 ns), from link 2's ``page_valid`` in the write port to the
+       free list's ``bitmap[161]``. Flat timing of both levels, with the kit's cell Liberty, reads -0.289 ns
+     - ``top_signoff_9``, ``top_sta_6``
    * - ``core_clk`` skew and insertion across both levels
-     - 1.519 ns and 5.127 ns at slow against 0.8 ns and 5.1 ns (met at fast with 0.695 ns and 2.160 ns)
-     - ``top_sta_4``, ``handoff_1``
-   * - the top on the rebuilt partition
-     - placed within its 5% target (-0.227 ns at slow), but its clock stage reads core_clk skew 1.068 ns at slow
-       and it is not routed
-     - ``top_place_16``, ``top_cts_15``
-   * - crossings between the top's registers and the partitions' pins
-     - listed under scheme ``other`` in ``func``, since one view serves both modes. Sign-off takes them on their reason
-       and does not verify them
-     - ``top_signoff_6``
+     - 1.036 ns and 5.192 ns at slow against 0.8 ns and 5.1 ns (met at fast with 0.448 ns and 2.062 ns)
+     - ``top_sta_6``, ``handoff_2``
+   * - ``shift`` hold across both levels, fast corner
+     - -0.012 ns (TNS -0.023 ns) in flat timing, from ``rx_rst_n0`` into the reset synchronizer of ``u_link0``. Sign-off
+       times the top with the partition's views, which stop at the partition pin
+     - ``top_sta_6``
+   * - top DRC
+     - not reported yet. The deck parts ``extra0`` and ``extra3`` of ``top_signoff_9`` were still running when these
+       notes were brought up to date, and the run has written no verdict. Its other deck parts wrote 0 markers
+     - ``top_signoff_9``
+   * - top electrical limits
+     - every limit is met in both modes at the three corners, but the check reports FAIL because its pending row,
+       written for ``top_signoff_6``, now covers nothing
+     - ``top_signoff_9``
+   * - crossings listed under scheme ``other``
+     - ``rx_rst_n0``, the partitions' ``evt_crc`` and the write ports' ``wr_gnt``, listed in ``func`` since one view
+       serves both modes. Sign-off takes them on their reason and does not verify them
+     - ``top_signoff_9``
    * - four-state reset simulation
      - runs on the RTL flattened by Yosys. On the mapped netlists gate-level X pessimism leaves outputs unknown
      - own check
    * - metal density
      - not checked by sign-off's DRC decks
-     - ``top_signoff_6``
+     - ``tfb_link_signoff_7``
    * - timing views against flat timing
      - the top's Liberty was not compared with flat timing of its netlist, and the views use the kit's cell Liberty
        0.1.4 where sign-off reads 0.1.3
-     - ``handoff_1``
+     - ``handoff_2``
    * - typical corner and ``scan_clk`` in the reports
      - the clock-tree and Gray-bus reports cover ``slow`` and ``fast`` only, and the clock-tree report leaves out
        ``scan_clk``
-     - ``handoff_1``
+     - ``handoff_2``
    * - reference registers of the port delays
      - chosen once at slow with the kit's cell Liberty. Sign-off chooses again at each corner with its own, and its
-       ``core_clk`` register differs from ours at every corner
-     - ``handoff_1``
+       ``core_clk`` and ``scan_clk`` registers differ from ours at every corner. Its ``axi_clk`` register is ours
+     - ``handoff_2``, ``top_signoff_9``
 
-The first two rows are on the pending list (``signoff/pending``). The partition's output buffers at drive 8 met the
-top's setup at slow by 0.022 ns in a trial (``link_trial_1``), with one hold miss of 0.133 ns at fast at a partition
-scan input, and are not in the flow yet. Every other check of both sign-off runs passes.
+The setup miss, the clock report and flat timing are on the pending list (``signoff/pending``). Every other check
+that ``top_signoff_9`` has reported passes, and so does every check of ``tfb_link_signoff_7``.
 
 Names that must not change
 --------------------------

@@ -102,3 +102,55 @@ What was not checked
   Its ``core_clk`` register at slow (in ``u_core.g_group[1]``) is not the one of our SDC, and at typical and fast it
   takes others again. The SDC of the hand-off keeps the slow corner's choice for every corner.
 - The run took the databases as found, so the manifest names no commit for the files copied from them.
+
+Run handoff_2
+-------------
+
+Run ``handoff_2`` took the final databases as found (``HANDOFF_AS_FOUND=1``) in a checkout of commit f4c2c1b whose
+build folder held them, with four threads. The top is the final layout of build 25 after its fourth ECO round
+(``top_final_25_r4``), with sign-off's extraction and netlist of ``top_signoff_9``. The partition is that of
+``tfb_link_signoff_7``, with that run's extraction and netlist, and its LEF and Liberty are the views that the top
+was built with. The run's console log does not record how long it took. Sizes are those of the manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Size
+   * - ``tfb_top``: GDS, LEF, netlist
+     - 113.9 MB, 120 kB, 10.0 MB
+   * - ``tfb_top``: Liberty, 2 modes x 3 corners
+     - 566 kB (``func``) and 567 kB (``shift``) each
+   * - ``tfb_top``: SPEF, 3 corners
+     - 84.2 MB each
+   * - ``tfb_top``: SDC ``func``, ``shift``
+     - 282 kB, 1.90 MB
+   * - ``tfb_link``: GDS, LEF, netlist
+     - 20.7 MB, 62 kB, 2.6 MB
+   * - ``tfb_link``: Liberty and SPEF, 3 corners
+     - 686 kB and 19.2 MB each
+   * - ``tfb_link``: SDC ``func``, ``shift``
+     - 220 kB, 404 kB
+   * - clock-tree reports, ``slow`` and ``fast``
+     - 7.1 kB, 7.0 kB
+   * - Gray-bus reports, ``slow`` and ``fast``
+     - 37.3 kB each
+
+The clock-tree report at slow gives ``FAIL clocks slow: core_clk skew 1.036 ns; core_clk insertion 5.192 ns``. The
+one at fast and both Gray-bus reports pass. ``make clock-report`` returns an error on the FAIL, which the hand-off
+ignores, and every report with a verdict line is copied. The four reports are the same, byte for byte, as those of
+``top_sta_6``.
+
+The manifest names the partition's sign-off run with its SIGNOFF PASS, but no sign-off run for the top's final
+database. The manifest traces a database through the sign-off report, and ``top_signoff_9`` had not written one,
+since its DRC was still running. As in ``handoff_1``, no commit is named for the files copied from the databases.
+
+Against the pin positions of ``handoff_1``, the top's abstract has its east and west pin groups 37.80 um further
+south. The die and the south and north pins are unchanged.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Timing was not read back through the files of ``handoff_2``. The figures in the Integration notes are sign-off's
+  own (``top_signoff_9``) and those of our own checks (``top_sta_6``).
+- The top's Liberty was not compared with flat timing of its netlist.
