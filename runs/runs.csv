@@ -226,3 +226,4 @@ top_eco_22,tfb_top fifth ECO round without pin swaps (stopped with Signal 11 in 
 top_sta_6,tfb_top own checks on top_final_25_r4 with sign-off's netlists and parasitics of both levels (flat func setup -0.289 ns slow; shift hold -0.012 ns fast; core_clk skew 1.036 ns and insertion 5.192 ns slow FAIL; Gray buses; link inputs and EM pass),sta,-0.289,-1.651,-0.012,,,,,
 top_scan_flush_4,tfb_top scan flush on top_final_25_r4 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 handoff_2,hand-off of tfb_link_signoff_7 and top_final_25_r4 with top_signoff_9's extraction (every view and report; manifest),handoff,,,,,,,,
+top_clock_whatif_1,tfb_top what-if on top_final_25_r4 in one timing session (not routed): buf_16 behind the core_clk mux and band 0's trunk buffers as buf_16 (WNS -0.40 ns; TNS -1.17 ns; hold -0.05 ns at fast),sta,-0.40,-1.17,-0.05,,,,,
