@@ -12,9 +12,18 @@ proc buffer_bare_inputs {cell} {
     set core [$chip getCoreArea]
     set inset 5.0
     set count 0
+
+    # Clock ports are left to the clock stage: before it their nets are still plain signal nets.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
     foreach bterm [$chip getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [$bterm getName] in $clock_ports} {
             continue
         }
         set bare {}
