@@ -227,3 +227,6 @@ top_sta_6,tfb_top own checks on top_final_25_r4 with sign-off's netlists and par
 top_scan_flush_4,tfb_top scan flush on top_final_25_r4 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 handoff_2,hand-off of tfb_link_signoff_7 and top_final_25_r4 with top_signoff_9's extraction (every view and report; manifest),handoff,,,,,,,,
 top_clock_whatif_1,tfb_top what-if on top_final_25_r4 in one timing session (not routed): buf_16 behind the core_clk mux and band 0's trunk buffers as buf_16 (WNS -0.40 ns; TNS -1.17 ns; hold -0.05 ns at fast),sta,-0.40,-1.17,-0.05,,,,,
+top_eco_23,tfb_top fifth ECO round with the setup repair limited to sizing (stopped with Signal 11 in the global router's callback from a cell swap),eco,-0.289,-1.651,0.052,,,,,
+top_eco_24,tfb_top fifth ECO round as top_eco_23 on the fourth round's database before its antenna check (the same stop),eco,-0.289,-1.651,0.052,,,,,
+top_signoff_9,tfb_top whole sign-off on top_final_25_r4 (SIGNOFF FAIL: 28 pass; slack open; electrical fails on its stale pending row only; DRC 0 markers; LVS 11 of 11; IR 0.62%; 178.9 mW),signoff,-0.124,-0.255,0.074,,0,,,
