@@ -142,8 +142,10 @@ ignores, and every report with a verdict line is copied. The four reports are th
 ``top_sta_6``.
 
 The manifest names the partition's sign-off run with its SIGNOFF PASS, but no sign-off run for the top's final
-database. The manifest traces a database through the sign-off report, and ``top_signoff_9`` had not written one,
-since its DRC was still running. As in ``handoff_1``, no commit is named for the files copied from the databases.
+database. The manifest traces a database by its path and digest among the inputs of the sign-off report.
+``top_signoff_9`` read the layout from the build folder of its ECO rounds (``-D layout=``), and its report lists
+the partition's GDS, the top's netlist, views and constraints among its inputs but not the top's database or GDS.
+The manifest was written again after ``top_signoff_9`` had ended, with the same result. As in ``handoff_1``, no commit is named for the files copied from the databases.
 
 Against the pin positions of ``handoff_1``, the top's abstract has its east and west pin groups 37.80 um further
 south. The die and the south and north pins are unchanged.
