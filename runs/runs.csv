@@ -230,3 +230,6 @@ top_clock_whatif_1,tfb_top what-if on top_final_25_r4 in one timing session (not
 top_eco_23,tfb_top fifth ECO round with the setup repair limited to sizing (stopped with Signal 11 in the global router's callback from a cell swap),eco,-0.289,-1.651,0.052,,,,,
 top_eco_24,tfb_top fifth ECO round as top_eco_23 on the fourth round's database before its antenna check (the same stop),eco,-0.289,-1.651,0.052,,,,,
 top_signoff_9,tfb_top whole sign-off on top_final_25_r4 (SIGNOFF FAIL: 28 pass; slack open; electrical fails on its stale pending row only; DRC 0 markers; LVS 11 of 11; IR 0.62%; 178.9 mW),signoff,-0.124,-0.255,0.074,,0,,,
+top_place_27,tfb_top placement of build 27 (flow of commit 0023291; 8 input ports buffered),place,0.009,0.000,-0.503,,,,,
+top_cts_27,tfb_top clock stage of build 27 (trunk buffer behind each clock mux),cts,0.138,0.000,0.090,,,,,
+top_route_27,tfb_top global routes of build 27 (0 overflow; 8.59 m),groute,-0.167,-0.724,-0.007,0,,,,
