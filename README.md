@@ -157,7 +157,7 @@ ECO rounds with the flow of commit 3dd0174 (the same as 02780f5, port buffers at
 fourth ECO rounds with that of commit f4c2c1b at 8 threads, in build folders of their own. `top_signoff_9`,
 `top_sta_6`, `top_scan_flush_4` and `handoff_2` ran on that layout with the sign-off configuration and check scripts
 of commit f4c2c1b, which this commit's match but for the pending list. `top_function_1` ran on the RTL and bench of
-this commit. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit a4c6869 in 5 min 8 s.
+this commit. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit 36b602d in 5 min 36 s.
 
 ## Building and testing
 
