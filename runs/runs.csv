@@ -233,3 +233,7 @@ top_signoff_9,tfb_top whole sign-off on top_final_25_r4 (SIGNOFF FAIL: 28 pass; 
 top_place_27,tfb_top placement of build 27 (flow of commit 0023291; 8 input ports buffered),place,0.009,0.000,-0.503,,,,,
 top_cts_27,tfb_top clock stage of build 27 (trunk buffer behind each clock mux),cts,0.138,0.000,0.090,,,,,
 top_route_27,tfb_top global routes of build 27 (0 overflow; 8.59 m),groute,-0.167,-0.724,-0.007,0,,,,
+top_route_27,tfb_top detailed routing of build 27 (0 violations; figures on estimates before the ECO),route,-0.019,-0.019,-0.323,,0,,,
+top_eco_25,tfb_top fifth ECO round with repeaters to far loads from 400 um (extraction before it; 16 cells and 56 nets routed again; 0 violations),eco,-0.289,-1.651,0.052,,0,,,
+top_final_25_r5,tfb_top final stage after top_eco_25 (flow's nominal extraction; hold at fast),final,0.114,0.000,-0.011,,0,,,
+top_signoff_quick_1,tfb_top sign-off of parasitics; electrical and slack only on top_final_25_r5 (electrical and parasitics pass; setup -0.085 ns slow on 1 endpoint; hold +0.073 ns),signoff,-0.085,-0.085,0.073,,,,,

@@ -346,8 +346,14 @@ puts "eco: $weak weak drivers with a buf_8 beside them"
 # grouped by location into groups of at most far_group_span um, and each group that stands more than far_group_span
 # from the driver gets buf_8 repeaters at equal steps on the way from the driver to its middle, so that no route of
 # the net runs much more than far_group_span.
+#
+# The fifth round takes 400 um (ECO_FAR_GROUP_SPAN). Four partition outputs there had a load over the slew threshold
+# 400 to 500 um from their pins. With 500 um the round changed nothing before its setup repair, and the tool stopped
+# with Signal 11 at the repair's first move, in the global router's callbacks, whether that move was a pin swap, a
+# rebuffer or a sizing (runs top_eco_21 to top_eco_24). With the repeaters of those four nets in first, the repair
+# ran through (top_eco_25).
 set far_load_slew 1.5
-set far_group_span 500.0
+set far_group_span [expr {[info exists ::env(ECO_FAR_GROUP_SPAN)] ? $::env(ECO_FAR_GROUP_SPAN) : 500.0}]
 proc location_groups {loads span} {
     set points [lmap iterm $loads {
         lassign [$iterm getAvgXY] found x y

@@ -17,9 +17,9 @@ tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # A timing ECO on the routed database (5_2_eco: a shift-mode hold session, then the functional one) and antenna
 # rounds (5_3_antenna) come between routing and the final database, and then a second ECO round (5_4_eco) on the
 # extraction of that result, with its own antenna rounds (5_5_antenna), and a third round (5_6_eco) that keeps the
-# wires of the nets that it does not change, with its antenna rounds (5_7_antenna), and a fourth like it (5_8_eco,
-# 5_9_antenna). A fifth round stopped the tool twice in its setup repair (run record top_closure).
-tfb_top_FINAL_INPUT := build/tfb_top/5_9_antenna.odb
+# wires of the nets that it does not change, with its antenna rounds (5_7_antenna), and a fourth and a fifth like it
+# (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
+tfb_top_FINAL_INPUT := build/tfb_top/5_11_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -29,7 +29,7 @@ tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-eco2 top-antenna2 \
-    top-eco3 top-antenna3 top-eco4 top-antenna4 top-final top-gds \
+    top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-final top-gds \
     top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
@@ -47,9 +47,11 @@ top-eco3: build/tfb_top/5_6_eco.odb
 top-antenna3: build/tfb_top/5_7_antenna.odb
 top-eco4: build/tfb_top/5_8_eco.odb
 top-antenna4: build/tfb_top/5_9_antenna.odb
+top-eco5: build/tfb_top/5_10_eco.odb
+top-antenna5: build/tfb_top/5_11_antenna.odb
 
 # Every stage of the top runs on 8 threads, pinned so that a run repeats.
-$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
@@ -205,6 +207,42 @@ build/tfb_top/5_9_antenna.odb: build/tfb_top/5_9_antenna.stamp
 	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_9_antenna.log 2>&1 || \
 	    { tail -20 build/tfb_top/5_9_antenna.log; exit 1; }
 	flow/lib/check_log build/tfb_top/5_9_antenna.log
+	mv $@.new $@
+
+# FIFTH ECO ROUND
+# The fourth round's result missed setup at sign-off by 0.124 ns at slow on 4 endpoints (run top_signoff_9). The fifth
+# round repairs them on the fourth round's extraction, with repeaters to loads from 400 um (flow/tfb_top/eco.tcl).
+build/tfb_top/5_9_antenna_spef.stamp: build/tfb_top/5_9_antenna.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_9_antenna.odb flow/tfb_top/extract.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_9_antenna.spef: build/tfb_top/5_9_antenna_spef.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_9_antenna.odb STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/extract.tcl > build/tfb_top/5_9_antenna_extract.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_9_antenna_extract.log; exit 1; }
+	mv $@.new $@
+
+build/tfb_top/5_10_eco.stamp: build/tfb_top/5_9_antenna.spef FORCE
+	@$(STAMP) $@ build/tfb_top/5_9_antenna.odb build/tfb_top/5_9_antenna.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
+	    flow/tfb_top/eco_shift.tcl flow/tfb_top/place_input_buffers.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc \
+	    $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_10_eco.odb: build/tfb_top/5_10_eco.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_9_antenna.odb ECO_SPEF=build/tfb_top/5_9_antenna.spef ECO_NAME=5_10_eco \
+	    ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 ECO_FAR_GROUP_SPAN=400 STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_10_eco.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_10_eco.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_10_eco.log
+	mv $@.new $@
+	head -5 build/tfb_top/5_10_eco_before.timing.txt
+
+build/tfb_top/5_11_antenna.stamp: build/tfb_top/5_10_eco.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_10_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_11_antenna.odb: build/tfb_top/5_11_antenna.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_10_eco.odb ANTENNA_NAME=5_11_antenna STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_11_antenna.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_11_antenna.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_11_antenna.log
 	mv $@.new $@
 
 # PARTITION VIEWS
