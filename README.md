@@ -37,8 +37,11 @@ functional setup at slow only, by 0.124 ns on 4 of 22,191 endpoints:
   slow (the same paths, read with the kit's Liberty revision, see Open), shift hold -0.012 ns at fast from
   `rx_rst_n0` into `u_link0`'s reset synchronizer; core_clk skew 1.036 ns and insertion 5.192 ns at slow against 0.8
   and 5.1 ns; Gray buses, link inputs and fast corner pass.
-- A fifth ECO round stopped the tool in its setup repair (Signal 11 in the global router's callbacks, `top_eco_21`
-  to `top_eco_24`), so the flow ends with the fourth.
+- A fifth ECO round first stopped the tool at its setup repair's first move (Signal 11 in the global router's
+  callbacks, `top_eco_21` to `top_eco_24`). With repeaters to far loads from 400 um put in before the repair, it ran
+  through (`top_eco_25`, now a stage of the flow), and sign-off's slack check alone on its result reads -0.085 ns at
+  slow on 1 endpoint, with electrical and parasitics passing (`top_signoff_quick_1`). No whole sign-off run has been
+  made on that layout, so `top_signoff_9` on the fourth round's layout is the top's last whole run.
 
 The top's setup and clock misses come from its core_clk tree. core_clk reaches the registers of the band above the
 partitions (write ports, descriptor queues, group arbiters) up to 1.0 ns after those of the north band, because band
@@ -46,7 +49,7 @@ partitions (write ports, descriptor queues, group arbiters) up to 1.0 ns after t
 up to 1.8 times their estimated capacitance. In this layout the core_clk mux also drives the band trunks itself (0.706
 ns at slow), which the flow has since fixed with a trunk buffer behind it. Every miss is on the pending list
 (signoff/pending). Figures are those of the runs named, recorded in runs/top_closure.rst and runs/runs.csv up to
-commit 9842674.
+commit 453203a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,9 +67,9 @@ commit 9842674.
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan) |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | +0.009 ns | `top_place_25` |
-| top global route overflow; detailed routing violations | 0; 0 | 0; 0 after every ECO round and its antenna rounds | `top_route_25`; `top_eco_15`, `top_eco_16`, `top_eco_19`, `top_eco_20` |
+| top global route overflow; detailed routing violations | 0; 0 | 0; 0 after every ECO round and its antenna rounds | `top_route_25`; `top_eco_15`, `top_eco_16`, `top_eco_19`, `top_eco_20`, `top_eco_25` |
 | **top sign-off** | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass; slack open; electrical fails only on its pending row, which no longer covers anything | `signoff run signoff/tfb_top.toml` on `top_final_25_r4` (`top_signoff_9`) |
-| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -0.124 ns** at slow, 4 of 22,191 endpoints (TNS -0.255 ns), `page_valid` of link 2 to the free list; every other mode and corner meets; hold meets everywhere | `top_signoff_9` |
+| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -0.124 ns** at slow, 4 of 22,191 endpoints (TNS -0.255 ns), `page_valid` of link 2 to the free list (after a fifth ECO round **-0.085 ns** on 1 endpoint, slack check alone, `top_signoff_quick_1`); every other mode and corner meets; hold meets everywhere | `top_signoff_9` |
 | top electrical (slew, capacitance, fanout, port buffers) | clean | clean in both modes at the three corners | `top_signoff_9` |
 | top parasitics, LVS, DRC, routing, grid, antenna | clean | clean: DRC 0 markers (density not checked by sign-off), LVS 11 of 11, routing, grid, antenna, parasitics | `top_signoff_9` |
 | top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_9` |
@@ -111,7 +114,8 @@ commit 9842674.
 
 ## Open
 
-- Top sign-off: functional setup at slow, -0.124 ns on 4 endpoints (`top_signoff_9`), pending as `tfb_top:slack`.
+- Top sign-off: functional setup at slow, -0.124 ns on 4 endpoints (`top_signoff_9`), pending as `tfb_top:slack`;
+  -0.085 ns on 1 endpoint after the fifth ECO round, read by sign-off's slack check alone (`top_signoff_quick_1`).
   The launching register of link 2's write port takes core_clk 0.69 ns after the free list's register.
 - core_clk across both levels at slow: skew 1.036 ns and insertion 5.192 ns against 0.8 and 5.1 ns on sign-off's
   parasitics (`top_sta_6`), pending as `clock-report`. The top's own registers spread from 3.880 to 4.916 ns: those
@@ -124,16 +128,18 @@ commit 9842674.
   (the flow and own scripts read the kit's Liberty, revision 0.1.4, which reads slower than sign-off's copy, see
   below), and shift-mode hold -0.012 ns at fast from `rx_rst_n0` into `u_link0`'s reset synchronizer, a path that
   the top's views-based timing sees only up to the partition pin.
-- The ECO rounds: a fifth round stopped the tool with Signal 11 at the first move of its setup repair, in the
-  global router's callbacks, whether the move was a pin swap, a rebuffer or a cell sizing (`top_eco_21` to
-  `top_eco_24`). Each round times the nets it changes on placement estimates, and the router detours some of them
+- The ECO rounds: the tool stops with Signal 11 in the global router's callbacks when a round's setup repair makes
+  the session's first edit, whether as a pin swap, a rebuffer or a cell sizing (`top_eco_21` to `top_eco_24`); the
+  cause inside the tool is not known, and the fifth round runs through only because its far-load repeaters come
+  first (`top_eco_25`). Each round times the nets it changes on placement estimates, and the router detours some of them
   around the kept wires in the strip above the partitions, so each round leaves a few new misses for the next.
-- The top's layout was built through its second ECO round with the flow of commit 3dd0174, and its third and fourth
-  rounds with that of commit f4c2c1b. A build from this commit's flow differs: its placement buffers bare input ports,
-  its clock stage puts a trunk buffer behind each clock mux (commit edbadad, which brought insertion under its limit
-  on build 26's extraction), and its first two ECO rounds take the steps of f4c2c1b as well. No layout of this
-  commit's flow has gone through every round yet; build 27, on this flow, was in detailed routing when these figures
-  were recorded (placement +0.009 ns, clock stage +0.138 / +0.090 ns, global routes -0.167 ns without overflow).
+- The top's layout was built through its second ECO round with the flow of commit 3dd0174, its third and fourth rounds
+  with that of commit f4c2c1b, and its fifth with that of commit 453203a. A build from this commit's flow differs: its
+  placement buffers bare input ports, its clock stage puts a trunk buffer behind each clock mux (commit edbadad, which
+  brought insertion under its limit on build 26's extraction), and its first two ECO rounds take the steps of f4c2c1b
+  as well. No layout of this commit's flow has gone through every round yet; build 27, on this flow, was in detailed
+  routing when these figures were recorded (placement +0.009 ns, clock stage +0.138 / +0.090 ns, global routes -0.167
+  ns without overflow).
 - Release 1.0 (one `make signoff` from an empty build folder) has not been run. At the stage times of these runs (top
   routing 55 min and each of the first two ECO rounds about an hour at 8 threads, the top's sign-off 1 h 18 min) it
   takes about six and a half hours.
@@ -154,7 +160,8 @@ The figures come from the runs named in each row (records in `runs/`, table in r
 come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5` and `tfb_link_signoff_7`, made with the flow,
 RTL and configuration of this commit. The top's layout is build 25: placement, clock stage, routing and the first two
 ECO rounds with the flow of commit 3dd0174 (the same as 02780f5, port buffers at the pins) at 6 threads, the third and
-fourth ECO rounds with that of commit f4c2c1b at 8 threads, in build folders of their own. `top_signoff_9`,
+fourth ECO rounds with that of commit f4c2c1b at 8 threads, in build folders of their own; its fifth round
+(`top_final_25_r5`) ran with the flow of commit 453203a. `top_signoff_9`,
 `top_sta_6`, `top_scan_flush_4` and `handoff_2` ran on that layout with the sign-off configuration and check scripts
 of commit f4c2c1b, which this commit's match but for the pending list. `top_function_1` ran on the RTL and bench of
 this commit. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit 36b602d in 5 min 36 s.
@@ -179,7 +186,7 @@ check. Other targets:
 | target | what it does |
 |---|---|
 | `make tfb_link-place`, `make top-place` | a level through placement (each stage is stamped by the content of its inputs) |
-| `make tfb_link-final`, `make top-final` | a level through routing to its final database; the top's routing goes through `top-groute`, `top-route`, and four ECO rounds with their antenna rounds (`top-eco` and `top-antenna` to `top-eco4` and `top-antenna4`) |
+| `make tfb_link-final`, `make top-final` | a level through routing to its final database; the top's routing goes through `top-groute`, `top-route`, and five ECO rounds with their antenna rounds (`top-eco` and `top-antenna` to `top-eco5` and `top-antenna5`) |
 | `make tfb_link-gds`, `make top-gds` | the GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, and the own checks |
 | `make model`, `make model-faults` | the Murphi models of the page protocol and the buffer pipeline, and their planted faults |
