@@ -137,9 +137,9 @@ commit 453203a.
   with that of commit f4c2c1b, and its fifth with that of commit 453203a. A build from this commit's flow differs: its
   placement buffers bare input ports, its clock stage puts a trunk buffer behind each clock mux (commit edbadad, which
   brought insertion under its limit on build 26's extraction), and its first two ECO rounds take the steps of f4c2c1b
-  as well. No layout of this commit's flow has gone through every round yet; build 27, on this flow, was in detailed
-  routing when these figures were recorded (placement +0.009 ns, clock stage +0.138 / +0.090 ns, global routes -0.167
-  ns without overflow).
+  as well. No layout of this commit's flow has gone through every round yet; build 27, on this flow, reached detailed
+  routing without violations (placement +0.009 ns, clock stage +0.138 / +0.090 ns, global routes -0.167 ns without
+  overflow) and was stopped in its first ECO round when the ECO script changed.
 - Release 1.0 (one `make signoff` from an empty build folder) has not been run. At the stage times of these runs (top
   routing 55 min and each of the first two ECO rounds about an hour at 8 threads, the top's sign-off 1 h 18 min) it
   takes about six and a half hours.
