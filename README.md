@@ -164,7 +164,7 @@ fourth ECO rounds with that of commit f4c2c1b at 8 threads, in build folders of 
 (`top_final_25_r5`) ran with the flow of commit 453203a. `top_signoff_9`,
 `top_sta_6`, `top_scan_flush_4` and `handoff_2` ran on that layout with the sign-off configuration and check scripts
 of commit f4c2c1b, which this commit's match but for the pending list. `top_function_1` ran on the RTL and bench of
-this commit. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit 36b602d in 5 min 36 s.
+this commit. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit 0d5a081 in 4 min 56 s.
 
 ## Building and testing
 
