@@ -16,9 +16,9 @@ tfb_top_ROUTE_INPUT := build/tfb_top/5_1_groute.odb
 tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # A timing ECO on the routed database (5_2_eco: a shift-mode hold session, then the functional one) and antenna
 # rounds (5_3_antenna) come between routing and the final database, and then a second ECO round (5_4_eco) on the
-# extraction of that result, with its own antenna rounds (5_5_antenna), and a third round (5_6_eco) that keeps the
-# wires of the nets that it does not change, with its antenna rounds (5_7_antenna), and a fourth and a fifth like it
-# (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
+# extraction of that result, with its own antenna rounds (5_5_antenna), a clock balance on the routed core_clk tree
+# (5_5_clock), and a third round (5_6_eco) that keeps the wires of the nets that it does not change, with its
+# antenna rounds (5_7_antenna), and a fourth and a fifth like it (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
 tfb_top_FINAL_INPUT := build/tfb_top/5_11_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -29,7 +29,7 @@ tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-eco2 top-antenna2 \
-    top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-final top-gds \
+    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-final top-gds \
     top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
@@ -43,6 +43,7 @@ top-eco: build/tfb_top/5_2_eco.odb
 top-antenna: build/tfb_top/5_3_antenna.odb
 top-eco2: build/tfb_top/5_4_eco.odb
 top-antenna2: build/tfb_top/5_5_antenna.odb
+top-clock-balance: build/tfb_top/5_5_clock.odb
 top-eco3: build/tfb_top/5_6_eco.odb
 top-antenna3: build/tfb_top/5_7_antenna.odb
 top-eco4: build/tfb_top/5_8_eco.odb
@@ -51,7 +52,7 @@ top-eco5: build/tfb_top/5_10_eco.odb
 top-antenna5: build/tfb_top/5_11_antenna.odb
 
 # Every stage of the top runs on 8 threads, pinned so that a run repeats.
-$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 8
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
@@ -135,10 +136,11 @@ build/tfb_top/5_5_antenna.odb: build/tfb_top/5_5_antenna.stamp
 	flow/lib/check_log build/tfb_top/5_5_antenna.log
 	mv $@.new $@
 
-# THIRD ECO ROUND
-# The same stage once more on the routed database of the second round, after its antenna rounds, with that database's
-# own extraction and 0.30 ns of setup margin; it keeps the wires of every net that it does not change
-# (ECO_ROUTE_ALL=0, flow/tfb_top/eco_route.tcl).
+# CLOCK BALANCE
+# On the routed database of the second round, after its antenna rounds, with that database's own extraction: delay
+# buffers in front of the columns, branches, SRAMs and partitions whose core_clk sinks come early
+# (flow/tfb_top/clock_balance.tcl).
+# The first two rounds route every net again; the later rounds keep the wires of the nets that they do not change.
 build/tfb_top/5_5_antenna_spef.stamp: build/tfb_top/5_5_antenna.odb FORCE
 	@$(STAMP) $@ build/tfb_top/5_5_antenna.odb flow/tfb_top/extract.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
 
@@ -148,13 +150,37 @@ build/tfb_top/5_5_antenna.spef: build/tfb_top/5_5_antenna_spef.stamp
 	    { tail -20 build/tfb_top/5_5_antenna_extract.log; exit 1; }
 	mv $@.new $@
 
-build/tfb_top/5_6_eco.stamp: build/tfb_top/5_5_antenna.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_5_antenna.odb build/tfb_top/5_5_antenna.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
+build/tfb_top/5_5_clock.stamp: build/tfb_top/5_5_antenna.spef FORCE
+	@$(STAMP) $@ build/tfb_top/5_5_antenna.odb build/tfb_top/5_5_antenna.spef flow/tfb_top/clock_balance.tcl \
+	    flow/tfb_top/eco_route.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_5_clock.odb: build/tfb_top/5_5_clock.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_5_antenna.odb ECO_SPEF=build/tfb_top/5_5_antenna.spef ECO_NAME=5_5_clock \
+	    STAGE_OUTPUT=$@.new $(OPENROAD) flow/tfb_top/clock_balance.tcl > build/tfb_top/5_5_clock.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_5_clock.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_5_clock.log
+	mv $@.new $@
+	grep '^clock balance: \(round 1\|balanced\)' build/tfb_top/5_5_clock.log
+
+# THIRD ECO ROUND
+# The same stage once more on the clock-balanced database, with its own extraction and 0.30 ns of setup margin; it
+# keeps the wires of every net that it does not change (ECO_ROUTE_ALL=0, flow/tfb_top/eco_route.tcl).
+build/tfb_top/5_5_clock_spef.stamp: build/tfb_top/5_5_clock.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_5_clock.odb flow/tfb_top/extract.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_5_clock.spef: build/tfb_top/5_5_clock_spef.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_5_clock.odb STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/extract.tcl > build/tfb_top/5_5_clock_extract.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_5_clock_extract.log; exit 1; }
+	mv $@.new $@
+
+build/tfb_top/5_6_eco.stamp: build/tfb_top/5_5_clock.spef FORCE
+	@$(STAMP) $@ build/tfb_top/5_5_clock.odb build/tfb_top/5_5_clock.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
 	    flow/tfb_top/eco_shift.tcl flow/tfb_top/place_input_buffers.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc \
 	    $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_6_eco.odb: build/tfb_top/5_6_eco.stamp
-	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_5_antenna.odb ECO_SPEF=build/tfb_top/5_5_antenna.spef ECO_NAME=5_6_eco \
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_5_clock.odb ECO_SPEF=build/tfb_top/5_5_clock.spef ECO_NAME=5_6_eco \
 	    ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@.new \
 	    $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_6_eco.log 2>&1 || \
 	    { tail -20 build/tfb_top/5_6_eco.log; exit 1; }
