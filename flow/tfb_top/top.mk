@@ -160,7 +160,7 @@ build/tfb_top/5_5_clock.odb: build/tfb_top/5_5_clock.stamp
 	    { tail -20 build/tfb_top/5_5_clock.log; exit 1; }
 	flow/lib/check_log build/tfb_top/5_5_clock.log
 	mv $@.new $@
-	grep '^clock balance: \(round 1\|balanced\)' build/tfb_top/5_5_clock.log
+	grep '^clock balance: \(columns, round 1\|balanced\)' build/tfb_top/5_5_clock.log
 
 # THIRD ECO ROUND
 # The same stage once more on the clock-balanced database, with its own extraction and 0.30 ns of setup margin; it
