@@ -237,3 +237,6 @@ top_route_27,tfb_top detailed routing of build 27 (0 violations; figures on esti
 top_eco_25,tfb_top fifth ECO round with repeaters to far loads from 400 um (extraction before it; 16 cells and 56 nets routed again; 0 violations),eco,-0.289,-1.651,0.052,,0,,,
 top_final_25_r5,tfb_top final stage after top_eco_25 (flow's nominal extraction; hold at fast),final,0.114,0.000,-0.011,,0,,,
 top_signoff_quick_1,tfb_top sign-off of parasitics; electrical and slack only on top_final_25_r5 (electrical and parasitics pass; setup -0.085 ns slow on 1 endpoint; hold +0.073 ns),signoff,-0.085,-0.085,0.073,,,,,
+top_clock_13,tfb_top flat clock report on the flow's nominal extraction of top_route_27 (core_clk skew 0.921 ns FAIL and insertion 4.703 ns at slow; fast passes),sta,,,,,,,,
+top_clock_balance_1,tfb_top trial of the clock balance stage (columns and partitions) on top_route_27 (58 delay buffers; 71 nets routed again; 0 violations; own clock report on its extraction: skew 0.614 ns and insertion 4.686 ns at slow; flat setup -0.871 ns at slow before any ECO),clock,-0.871,-6.221,-0.077,,0,,,
+top_clock_balance_2,tfb_top clock balance stage with the branch level on top_route_27 (measure only: no branch moved; 60 delay buffers; stage's estimate skew 0.593 ns),clock,,,,,,,,
