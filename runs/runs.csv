@@ -240,3 +240,5 @@ top_signoff_quick_1,tfb_top sign-off of parasitics; electrical and slack only on
 top_clock_13,tfb_top flat clock report on the flow's nominal extraction of top_route_27 (core_clk skew 0.921 ns FAIL and insertion 4.703 ns at slow; fast passes),sta,,,,,,,,
 top_clock_balance_1,tfb_top trial of the clock balance stage (columns and partitions) on top_route_27 (58 delay buffers; 71 nets routed again; 0 violations; own clock report on its extraction: skew 0.614 ns and insertion 4.686 ns at slow; flat setup -0.871 ns at slow before any ECO),clock,-0.871,-6.221,-0.077,,0,,,
 top_clock_balance_2,tfb_top clock balance stage with the branch level on top_route_27 (measure only: no branch moved; 60 delay buffers; stage's estimate skew 0.593 ns),clock,,,,,,,,
+top_signoff_10,tfb_top whole sign-off on top_final_25_r5 (SIGNOFF OPEN: 29 pass; slack open: setup -0.085 ns slow on 1 endpoint; DRC 0 markers in 5750 s; LVS 11 of 11; IR 0.62%; power 178.9 mW),signoff,-0.085,-0.085,0.073,,0,1351130,,
+top_sta_7,tfb_top own checks on sign-off's netlists and parasitics of top_final_25_r5 (top_signoff_10): Gray; link inputs; EM 0.771 / 0.181 pass; flat func setup -0.194 ns slow (TNS -0.372 ns); shift hold -0.014 ns fast; core_clk skew 1.036 ns and insertion 5.192 ns slow FAIL,sta,-0.194,-0.372,-0.014,,,,,
