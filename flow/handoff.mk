@@ -14,7 +14,8 @@ tfb_top_MACRO_TYP = $(foreach macro,$(tfb_top_MACROS),$(KIT)/sg13g2_sram/lib/$(m
     $(TOP_LINK_VIEWS)/tfb_link_typ.lib
 
 # The hand-off reads the final stage of each level, so make builds through every stage before it. HANDOFF_AS_FOUND=1
-# takes the databases in build/ as they are, and the manifest then names no commit for them.
+# takes the databases in build/ as they are, and the manifest then names no commit for them. Its files then have no
+# prerequisites, so it starts from an empty HANDOFF_DIR; the manifest fails on any copy that differs from its source.
 HANDOFF_AS_FOUND ?=
 handoff_input = $(if $(HANDOFF_AS_FOUND),,$(1))
 
@@ -122,9 +123,16 @@ handoff-reports:
 	    cp $(HANDOFF_WORK)/sta/$$report $(HANDOFF_DIR)/reports/; \
 	done
 
-# A sign-off folder that extracted another database must stop the hand-off of the top's parasitics.
+# A sign-off folder that extracted another database must stop the hand-off of the top's parasitics, and a hand-off
+# file that differs from the source it is named a copy of must stop the manifest.
 handoff-fails:
 	mkdir -p $(HANDOFF_WORK)/cases
 	! $(MAKE) --no-print-directory HANDOFF_AS_FOUND=1 HANDOFF_DIR=$(HANDOFF_WORK)/cases TOP_SIGNOFF=$(LINK_SIGNOFF) \
 	    $(HANDOFF_WORK)/cases/tfb_top/tfb_top.v > $(HANDOFF_WORK)/cases/other_database.log 2>&1
 	grep '^handoff: .* extracted another database than build/tfb_top/6_final.odb' $(HANDOFF_WORK)/cases/other_database.log
+	rm -rf $(HANDOFF_WORK)/cases/stale && mkdir -p $(HANDOFF_WORK)/cases/stale/tfb_link
+	echo "layout of an earlier run" > $(HANDOFF_WORK)/cases/stale/tfb_link/tfb_link.gds
+	echo "layout of this run" > $(HANDOFF_WORK)/cases/stale_source.gds
+	! $(PYTHON) flow/lib/manifest.py --dir $(HANDOFF_WORK)/cases/stale --run stale --as-found \
+	    --copy tfb_link/tfb_link.gds=$(HANDOFF_WORK)/cases/stale_source.gds > $(HANDOFF_WORK)/cases/stale.log 2>&1
+	grep '^manifest: tfb_link/tfb_link.gds in the hand-off is not a copy of ' $(HANDOFF_WORK)/cases/stale.log

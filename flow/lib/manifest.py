@@ -109,6 +109,10 @@ def main():
         digests[name] = sha256(path)
         if name in copies:
             source = copies[name]
+            # A hand-off file left from an earlier run is not a copy of today's source: handoff_3 took the top's
+            # files of handoff_2 as found in the folder, and named them copies of a later layout.
+            if not os.path.isfile(source) or sha256(source) != digests[name]:
+                sys.exit(f"manifest: {name} in the hand-off is not a copy of {source}")
             how = "copy of " + source
             run = origin(source, digests[name], runs, level_runs)
             made_at = "as found" if args.as_found else head
