@@ -243,3 +243,5 @@ top_clock_balance_2,tfb_top clock balance stage with the branch level on top_rou
 top_signoff_10,tfb_top whole sign-off on top_final_25_r5 (SIGNOFF OPEN: 29 pass; slack open: setup -0.085 ns slow on 1 endpoint; DRC 0 markers in 5750 s; LVS 11 of 11; IR 0.62%; power 178.9 mW),signoff,-0.085,-0.085,0.073,,0,1351130,,
 top_sta_7,tfb_top own checks on sign-off's netlists and parasitics of top_final_25_r5 (top_signoff_10): Gray; link inputs; EM 0.771 / 0.181 pass; flat func setup -0.194 ns slow (TNS -0.372 ns); shift hold -0.014 ns fast; core_clk skew 1.036 ns and insertion 5.192 ns slow FAIL,sta,-0.194,-0.372,-0.014,,,,,
 top_scan_flush_5,tfb_top scan flush on top_final_25_r5 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
+top_clock_balance_3,tfb_top clock balance stage (5_5_clock) of build 27 after its second ECO round (64 delay buffers: 26 columns; 2 SRAMs; 3 in front of the partitions; 79 nets routed again; 0 violations; estimates before routing: setup -0.980 ns slow; hold -0.117 ns slow),clock,-0.980,-3.600,-0.117,,0,,,
+top_clock_14,tfb_top flat clock report on the flow's nominal extraction of top_clock_balance_3 (core_clk skew 0.628 ns and insertion 4.707 ns at slow; PASS both corners),sta,,,,,,,,
