@@ -156,3 +156,21 @@ What was not checked
 - Timing was not read back through the files of ``handoff_2``. The figures in the Integration notes are sign-off's
   own (``top_signoff_9``) and those of our own checks (``top_sta_6``).
 - The top's Liberty was not compared with flat timing of its netlist.
+
+Run handoff_3
+-------------
+
+Run ``handoff_3`` is the hand-off of the fifth round's layout (``top_final_25_r5``) with sign-off's extraction and
+netlist of ``top_signoff_10``, and the partition of ``tfb_link_signoff_7``, taken as found
+(``HANDOFF_AS_FOUND=1``) with two threads.
+
+Its first try ran in the build folder of ``handoff_2``. With ``HANDOFF_AS_FOUND=1`` the hand-off's files have no
+prerequisites, so make kept the top's GDS, netlist, SPEF, LEF and Liberty of ``handoff_2``. The manifest then named
+them copies of the fifth round's files, with the digests of the old ones: its ``tfb_top.gds`` had the digest
+5f910fea2da6 of the fourth round's GDS, not c04372e0723e of the fifth's. The manifest now compares each copy with
+its source and fails on a difference, and ``make handoff-fails`` shows that on a stale copy. The hand-off runs in an
+empty folder, and the second try, at commit 4cad1d9, wrote a manifest whose copies match their sources:
+``tfb_top.gds`` c04372e0723e, ``tfb_top.v`` 37b8bcd7a04b (``top_signoff_10``'s netlist). As in ``handoff_2``, the
+manifest traces no sign-off run to the top's database, since ``top_signoff_10`` read the layout with ``-D layout=``.
+The reports' verdicts are those of ``top_sta_7``: the clock-tree report fails at slow (skew 1.036 ns, insertion
+5.192 ns), and the one at fast and both Gray-bus reports pass.

@@ -245,3 +245,4 @@ top_sta_7,tfb_top own checks on sign-off's netlists and parasitics of top_final_
 top_scan_flush_5,tfb_top scan flush on top_final_25_r5 (48 chains; 786 shifts; 0 failed),check,,,,,,,,
 top_clock_balance_3,tfb_top clock balance stage (5_5_clock) of build 27 after its second ECO round (64 delay buffers: 26 columns; 2 SRAMs; 3 in front of the partitions; 79 nets routed again; 0 violations; estimates before routing: setup -0.980 ns slow; hold -0.117 ns slow),clock,-0.980,-3.600,-0.117,,0,,,
 top_clock_14,tfb_top flat clock report on the flow's nominal extraction of top_clock_balance_3 (core_clk skew 0.628 ns and insertion 4.707 ns at slow; PASS both corners),sta,,,,,,,,
+handoff_3,hand-off of tfb_link_signoff_7 and top_final_25_r5 with top_signoff_10's extraction (every view and report; manifest; in an empty hand-off folder after a first try kept handoff_2's files),handoff,,,,,,,,
