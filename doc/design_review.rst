@@ -212,15 +212,20 @@ close it.
      - high
      - A designed tree in place of the tree builder and its trim: equal trunks to the bands found by query, the same
        number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
-       insertion (Specification, Clock trees). The own-script misses stand in signoff/pending.
+       insertion (Specification, Clock trees); then delay buffers in front of early columns, branches, SRAMs and
+       the partitions, measured on the extraction of the routed top. The own-script misses stand in
+       signoff/pending.
      - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast) and on
        the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open); build 23 estimates clock
        nets at the extraction's level (top_clock_10: 0.408 ns and 4.645 ns at slow on the estimates), and its
        extraction's report still misses (top_clock_11: 1.137 ns and 5.315 ns at slow, open), behind the core_clk
        mux driving the band trunks itself (fixed in the flow: insertion 5.024 ns on the extraction of build 26,
        top_clock_12) and band 0's trunk nets routed through the write-data strip at up to 1.8 times their
-       estimated capacitance (not fixed: skew 1.047 ns in top_clock_12); on the final layout, built before the mux
-       fix, 1.036 ns and 5.192 ns at slow on sign-off's parasitics (top_sta_6, open)
+       estimated capacitance (not fixed: skew 1.047 ns in top_clock_12); on the fourth and fifth rounds' layouts,
+       built before the mux fix, 1.036 ns and 5.192 ns at slow on sign-off's parasitics (top_sta_6, top_sta_7,
+       open); build 27 (mux fix) on its routed top 0.921 ns and 4.703 ns (top_clock_13), the band splits of band 0
+       detouring 240 um north; with the clock balance stage on the extraction after its second ECO round
+       (flow/tfb_top/clock_balance.tcl) 0.628 ns and 4.707 ns on the flow's extraction (top_clock_14)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served
