@@ -992,6 +992,12 @@ Clock trees
   meets the latest of the top's flops. Matched by their means, the partitions' latest flops came 0.12 ns after the
   top's and set the skew. Clock wires are estimated
   with the values of Metal4 and Metal5, their routing layers, so that the match holds on the routes.
+- The routes can undo the balance: a split route that finds no free track along its band detours, and the clock
+  stage's estimates can't see that. After the second ECO round, the last one that routes every net again, the flow
+  measures every core_clk sink on the extraction (``flow/tfb_top/clock_balance.tcl``). Each column, branch, SRAM and
+  the partitions' H whose earliest sink comes more than 0.6 ns before the latest sink then gets delay buffers in
+  front of it, no more than keep its own latest sink at or under the latest. The other 0.2 ns of the skew is left
+  for the later rounds and for sign-off's extraction.
 - ``rx_clk<i>`` has a skew of at most 0.5 ns and an insertion of at most 2.7 ns from the partition pin. We plan
   1.8 ns, the value that the link-input budget above assumes.
 - ``axi_clk`` has as many cells from its mux as core_clk, and delay buffers behind its mux meet the mean of the
