@@ -847,7 +847,10 @@ What the logic of each unit does:
   It is mapped as nine two-input cells and inverters per bit, 2,304 cells a group.
 - The descriptor queues hold 32 page entries of 8 bits and 8 frame-end entries of 56 bits per link in gated flops.
   Their logic is the read muxes of the head and tail page (32:1, 8 bits each) and of the head frame end (8:1,
-  58 bits), the pointers, the full flags and the timer-wrap counts of each entry.
+  58 bits), the pointers, the full flags and the timer-wrap counts of each entry. The tail page is kept in an
+  8-bit register of its own, loaded on a push with the pushed page and on a rollback drop through the tail read
+  mux with the entry before, so that the rollback's release into the free list starts at a flop (Top closure,
+  the tail page register). The table's counts were taken before that register.
 - The output stage holds the 8-entry output FIFO, the two-entry next-beat queue of review finding R3 and the output
   register, all 257 bits wide. Its logic is the FIFO's 8:1 read mux, the fill select and the head select in front of
   the output register.

@@ -83,7 +83,24 @@ module tfb_descriptor_queue #(
     assign page_full = page_head[PAGE_BITS-1:0] == page_tail[PAGE_BITS-1:0] &&
                        page_head[PAGE_BITS] != page_tail[PAGE_BITS];
     assign head_page = page_entry[page_head[PAGE_BITS-1:0]];
-    assign tail_page = page_entry[page_last];
+
+    // The tail entry is kept in a register of its own, so that the rollback reads a flop and not the entries' read
+    // mux: that mux and the route from the queue to the free list had made the longest path of the top. The register
+    // follows the entry that page_last points at: a push writes push_page there, and a drop moves it one entry back.
+    logic [PAGE_BITS-1:0] drop_last;
+    logic [7:0]           tail_stored;
+
+    assign drop_last = page_tail[PAGE_BITS-1:0] - 2'd2;
+
+    always_ff @(posedge clk) begin
+        if (page_push) begin
+            tail_stored <= push_page;
+        end else if (page_drop) begin
+            tail_stored <= page_entry[drop_last];
+        end
+    end
+
+    assign tail_page = tail_stored;
 
     // FRAME-END ENTRIES
     logic [FRAME_ENTRIES-1:0][55:0] frame_entry;
