@@ -246,3 +246,11 @@ top_scan_flush_5,tfb_top scan flush on top_final_25_r5 (48 chains; 786 shifts; 0
 top_clock_balance_3,tfb_top clock balance stage (5_5_clock) of build 27 after its second ECO round (64 delay buffers: 26 columns; 2 SRAMs; 3 in front of the partitions; 79 nets routed again; 0 violations; estimates before routing: setup -0.980 ns slow; hold -0.117 ns slow),clock,-0.980,-3.600,-0.117,,0,,,
 top_clock_14,tfb_top flat clock report on the flow's nominal extraction of top_clock_balance_3 (core_clk skew 0.628 ns and insertion 4.707 ns at slow; PASS both corners),sta,,,,,,,,
 handoff_3,hand-off of tfb_link_signoff_7 and top_final_25_r5 with top_signoff_10's extraction (every view and report; manifest; in an empty hand-off folder after a first try kept handoff_2's files),handoff,,,,,,,,
+top_eco_26,tfb_top first ECO round of build 27 (setup -1.485 ns slow before; -1.145 ns TNS -3.33 ns after; estimates),eco,-1.145,-3.33,,,,,,
+top_eco_27,tfb_top second ECO round of build 27 (worst page_tail of link 2 to the free list's release_page[20]; link 0 wr_gnt -0.36 ns),eco,-0.980,-3.17,,,,,,
+top_eco_28,tfb_top third ECO round of build 27 after the clock balance (setup -0.975 ns before; one endpoint left: release_page[20]; 0 routing violations; rounds 4 and 5 lost with the build machine),eco,,,,,0,,,
+top_function_2,tfb_top bench; mutants and coverage on the RTL with the descriptor queue's tail page register (commit 821ee2c): bench 21 of 21; mutants 2 of 2; coverage 3 of 3; same survivors as top_function_1,function,,,,,,,,
+tfb_link_signoff_8,tfb_link whole signoff run on the partition built again from its sources on a new build machine (SIGNOFF PASS; 29 checks; the flow's final timing as tfb_link_outline_2),signoff,0.268,,0.031,,0,425591,19289,
+top_place_28,tfb_top placement of build 28 (the descriptor queue's tail page register; 12 threads; 50996 cells after synthesis),place,-0.001,-0.001,-0.506,,,,,
+top_cts_28,tfb_top clock stage of build 28,cts,0.140,0.000,0.094,,,,,
+top_route_28,tfb_top global routes of build 28 (0 overflow; 8.63 m),groute,-0.060,-0.089,0.019,0,,,,
