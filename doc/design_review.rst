@@ -248,5 +248,10 @@ close it.
        buffers and the north outputs under their pins, reads -0.392 ns, and top_place_25, with the east and west
        port buffers at their pins, +0.009 ns
 
+The top's remaining setup miss after C2, C3 and C7 (``tfb_top:slack`` in signoff/pending) is not a review finding of
+its own. Its cause and fix are recorded in the run record top_closure (Build 27's ECO rounds, and the tail page
+register): the descriptor queue keeps its tail page in a register since commit 821ee2c, covered by bench, mutants and
+coverage (top_function_2); no layout with that register has been through sign-off.
+
 The bench runs belong to the testbench ``tfb_tb``, and the two Murphi models run with ``make model`` (see the
 `Test plan <test_plan.rst>`__).

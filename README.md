@@ -18,9 +18,10 @@ inverters green and other logic light blue. Wires and the power grid are left ou
 ## Status
 
 **Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
-that the RTL freeze set (840.96 x 752.22 um), built again from its sources in the present build folder
-(`tfb_link_signoff_7`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` misses on
-functional setup at slow only, by 0.085 ns on 1 of 22,191 endpoints:
+that the RTL freeze set (840.96 x 752.22 um), built again from its sources on a new build machine
+(`tfb_link_signoff_8`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, the figures of `tfb_link_signoff_7`).
+On its last whole sign-off the top `tfb_top` missed on functional setup at slow only, by 0.085 ns on 1 of 22,191
+endpoints:
 
 - The top's layout is build 25 (port buffers of the east and west outputs at their pins) after five timing ECO
   rounds, each on the extraction of the round before, and their antenna rounds (`top_final_25_r5`). The first two
@@ -45,9 +46,15 @@ balances core_clk again on the extraction after the second ECO round (stage 5_5_
 that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Every miss is on the pending list
 (signoff/pending). Figures are those of the runs named, recorded in runs/top_closure.rst and runs/runs.csv.
 
+The miss of `top_signoff_10`, and the path that every ECO round of builds 25 and 27 left last, ran from a descriptor
+queue's tail pointer through its 32:1 tail read mux and the rollback select across the die into the free list (7.6
+to 8.5 ns of data path). From commit 821ee2c the descriptor queue keeps the tail page in a register of its own, and
+bench, mutants and coverage pass on it (`top_function_2`). The top is being built again on that RTL (build 28, run
+record top_closure); BUILD28_STATUS
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again for build 24 (`tfb_link_signoff_7`, as `tfb_link_signoff_5` and `_6`) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again for build 24 (`tfb_link_signoff_7`, as `tfb_link_signoff_5` and `_6`), and again on a new build machine (`tfb_link_signoff_8`) |
 | partition outline and utilization | 62%, at most 632,590 um2 | 840.96 x 752.22 um (632,587 um2); 62.5% of the core placed | `tfb_link_signoff_5` (goals); `make check-placed` on `tfb_link_outline_2` |
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_7` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
@@ -68,9 +75,9 @@ that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Eve
 | top parasitics, LVS, DRC, routing, grid, antenna | clean | clean: DRC 0 markers (density not checked by sign-off), LVS 11 of 11, routing, grid, antenna, parasitics | `top_signoff_10` |
 | top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_10` |
 | top power on the bench's workload | | 178.9 mW | `top_signoff_10` |
-| mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1`; survivors listed in the test plan |
+| mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1`, and `top_function_2` on the RTL with the tail page register; survivors listed in the test plan |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
-| coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`; `tfb_link_signoff_5` |
+| coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`, `top_function_2`; `tfb_link_signoff_5` |
 | top setup / hold, flat across both levels | >= 0 ns | **-0.194 ns** at slow (TNS -0.372 ns); functional hold +0.028 ns at fast; shift hold **-0.014 ns** at fast (`rx_rst_n0` into `u_link0`) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_7`) |
 | core_clk skew / insertion across both levels | 0.8 / 5.1 ns | **1.036** / **5.192** ns at slow; fast passes | `make clock-report` (`top_sta_7`) |
 | top electromigration against the LEF's DC limits | below 1 | 0.771; partition 0.181 | `make em-check` (`top_sta_7`) |
@@ -90,9 +97,11 @@ that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Eve
 - The Gray-bus report of the first ask, flat in the top for every instance, bus and corner, on the final layout
   (`make gray-report`, `top_sta_7`), and its failing case.
 - RTL freeze at commit 6d95fcf, and the cell-count changes of design review C6 (slot base and AXI slave, commit
-  b52c7ae), with bench, mutants and coverage run again on them (`top_function_1`).
+  b52c7ae), with bench, mutants and coverage run again on them (`top_function_1`). The descriptor queue's tail page
+  register (commit 821ee2c), which takes the rollback's 32:1 read mux off the path into the free list, with bench,
+  mutants and coverage again (`top_function_2`: the same three survivors).
 - The partition `tfb_link` in its 62% outline (design review C1) with its port band (C2): SIGNOFF PASS with the
-  die-area goal (`tfb_link_signoff_5`, again in `tfb_link_signoff_7`).
+  die-area goal (`tfb_link_signoff_5`, again in `tfb_link_signoff_7` and, on a new build machine, `tfb_link_signoff_8`).
 - The top's placement: the 5% target at slow with ideal clocks (`top_place_25`, C7), and the write-port and SRAM
   routes of C3 and C4: on the final layout no path from a partition's write port misses, and no SRAM input is over
   its slew limit (`top_signoff_10`).
@@ -101,7 +110,8 @@ that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Eve
   route, long-route slews, unbuffered scan inputs and shift-mode hold miss of the first sign-off run on this RTL
   (`top_signoff_7`) are fixed at their causes in the ECO stage.
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest, and the
-  integration notes (doc/integration.rst); `handoff_2` on the fourth round's layout (`top_final_25_r4`).
+  integration notes (doc/integration.rst); `handoff_2` on the fourth round's layout (`top_final_25_r4`) and
+  `handoff_3` on the fifth's (`top_final_25_r5`), whose manifest checks each copy against its source.
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
   `signoff run --early` at both levels, the model tests and the placed-design check.
 - Own checks, each shown to fail on a planted fault: scan shift, four-state reset simulation, Gray-bus report, flat
@@ -111,7 +121,8 @@ that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Eve
 
 - Top sign-off: functional setup at slow, -0.085 ns on 1 endpoint (`top_signoff_10`), pending as `tfb_top:slack`.
   The launching register in band 0 (link 2's descriptor queue) takes core_clk 0.73 ns after the free list's register
-  (late launch at 4.957 ns against early capture at 4.227 ns), ahead of a 7.6 ns data path.
+  (late launch at 4.957 ns against early capture at 4.227 ns), ahead of a 7.6 ns data path. The tail page register
+  (commit 821ee2c) takes the read mux off that path; no layout with it has been through sign-off.
 - core_clk across both levels at slow: skew 1.036 ns and insertion 5.192 ns against 0.8 and 5.1 ns on sign-off's
   parasitics (`top_sta_7`), pending as `clock-report`. The top's own registers spread from 3.880 to 4.916 ns: those
   of the band above the partitions (write ports, descriptor queues, group arbiters, 4.6 to 4.9 ns) are late and
