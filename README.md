@@ -50,7 +50,7 @@ The miss of `top_signoff_10`, and the path that every ECO round of builds 25 and
 queue's tail pointer through its 32:1 tail read mux and the rollback select across the die into the free list (7.6
 to 8.5 ns of data path). From commit 821ee2c the descriptor queue keeps the tail page in a register of its own, and
 bench, mutants and coverage pass on it (`top_function_2`). The top is being built again on that RTL (build 28, run
-record top_closure); BUILD28_STATUS
+record top_closure), and has not yet been through sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
