@@ -144,10 +144,13 @@ record top_closure), and has not yet been through sign-off.
   with that of commit f4c2c1b, and its fifth with that of commit 453203a. A build from this commit's flow differs: its
   placement buffers bare input ports, its clock stage puts a trunk buffer behind each clock mux (commit edbadad), its
   first two ECO rounds take the steps of f4c2c1b as well, and the clock balance stage comes after the second round.
-  Build 27, on this flow, is going through its ECO rounds (see the run record top_closure).
-- Release 1.0 (one `make signoff` from an empty build folder) has not been run. At the stage times of these runs (top
-  routing 55 min and each of the first two ECO rounds about an hour at 8 threads, the top's sign-off 1 h 18 min) it
-  takes about six and a half hours.
+  Build 27, on this flow, went through three ECO rounds and was lost with its build machine; build 28, on this flow
+  and the RTL with the tail page register, every stage at 12 threads, had not reached its final database when these
+  figures were written (run record top_closure, Build 28).
+- Release 1.0 (one `make signoff` from an empty build folder) has not been run, and the design is not tagged. On
+  build 28's stage times at 12 threads (the partition about 30 min, the top through its detailed routing and antenna
+  round 2 h, each of the first two ECO rounds with its antenna rounds about 1 h) and the top's sign-off (1 h 18 min
+  to 1 h 36 min) it takes six to seven hours.
 - Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3), and the flow and the own timing
   scripts read the kit's copy (revision 0.1.4). On the same netlist and SPEF the kit's copy reads setup 0.167 ns
   worse at slow (run record handoff), so the flow's and own scripts' timing is the more pessimistic.
@@ -168,8 +171,10 @@ ECO rounds with the flow of commit 3dd0174 (the same as 02780f5, port buffers at
 fourth ECO rounds with that of commit f4c2c1b and the fifth with that of commit 453203a at 8 threads, in build folders
 of their own. `top_signoff_10` and `top_sta_7` ran on the fifth round's layout, `top_scan_flush_4` and `handoff_2` on
 the fourth's, with the sign-off configuration and check scripts of commit f4c2c1b, which this commit's match but for
-the pending list. `top_function_1` ran on the RTL and bench of this commit. CI (`bash .ci/run` on a clean clone with
-an empty HOME) passed on commit 0d5a081 in 4 min 56 s.
+the pending list. Those layouts predate the tail page register of commit 821ee2c; `top_function_2` ran on the RTL
+and bench of this commit, and `tfb_link_signoff_8` on the partition built from them. CI (`bash .ci/run` on a clean
+clone with an empty HOME) passed on commit c13447a in 12 min 7 s, with the flow's runs beside it; the later commits
+change only documents and run records.
 
 ## Building and testing
 
