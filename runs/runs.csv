@@ -257,3 +257,5 @@ top_route_28,tfb_top global routes of build 28 (0 overflow; 8.63 m),groute,-0.06
 top_route_28,tfb_top detailed routing of build 28 (0 violations after its antenna round; 12 threads; figures on estimates before the ECO),route,-0.013,-0.013,-0.381,,0,,,
 top_clock_15,tfb_top flat clock report and flat timing on the flow's nominal extraction of top_route_28 before any ECO (core_clk skew 0.929 ns and insertion 4.580 ns at slow; fast passes; flat func setup -0.751 ns TNS -29.97 ns at slow),sta,-0.751,-29.972,,,,,,
 top_eco_29,tfb_top first ECO round of build 28 (setup -1.473 ns TNS -173.85 ns slow before on the routed top's extraction; after it -0.214 ns TNS -1.088 ns on the extraction of its result; hold +0.053 ns fast; 1012 cells; every net routed again),eco,-0.214,-1.088,0.053,,0,,,
+top_eco_30,tfb_top second ECO round of build 28 with its antenna rounds (0 routing violations; figures not read),eco,,,,,0,,,
+top_clock_balance_4,tfb_top clock balance stage of build 28 (ERROR before any change: no register or SRAM below the column buffer clock_band0_split3_7_1; build 28 stops at 5_5_antenna),clock,,,,,,,,

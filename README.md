@@ -145,8 +145,10 @@ record top_closure), and has not yet been through sign-off.
   placement buffers bare input ports, its clock stage puts a trunk buffer behind each clock mux (commit edbadad), its
   first two ECO rounds take the steps of f4c2c1b as well, and the clock balance stage comes after the second round.
   Build 27, on this flow, went through three ECO rounds and was lost with its build machine; build 28, on this flow
-  and the RTL with the tail page register, every stage at 12 threads, had not reached its final database when these
-  figures were written (run record top_closure, Build 28).
+  and the RTL with the tail page register, every stage at 12 threads, read -0.214 ns at slow after its first ECO
+  round (build 27: -1.145 ns), but its clock balance stage stopped with an error (a column buffer of band 0 with no
+  register or SRAM below it, `top_clock_balance_4`), so it has no final database and no sign-off (run record
+  top_closure, Build 28). That error is open.
 - Release 1.0 (one `make signoff` from an empty build folder) has not been run, and the design is not tagged. On
   build 28's stage times at 12 threads (the partition about 30 min, the top through its detailed routing and antenna
   round 2 h, each of the first two ECO rounds with its antenna rounds about 1 h) and the top's sign-off (1 h 18 min
