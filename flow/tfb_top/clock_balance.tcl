@@ -56,11 +56,6 @@ foreach net [$chip getNets] {
     }
 }
 
-estimate_parasitics -placement
-read_corner_spefs $::env(ECO_SPEF)
-read_constraints
-report_stage ${eco_name}_before
-
 proc signal_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
@@ -73,6 +68,54 @@ proc output_net {inst} {
     }
     return "NULL"
 }
+
+# EMPTY COLUMNS
+# The clock stage builds a tap in the middle of every column of every band, whether or not the column holds a core_clk
+# sink. On build 28's RTL (the descriptor queue's tail page register) column 7 of band 0 holds none, and its last
+# split buffer, clock_band0_split3_7_1, drove only its own output pin (run top_clock_balance_4 stopped on it). A tree
+# buffer that drives no input pin, and any tree buffer left so by the ones removed before it, is removed here, before
+# the extraction is read: it has no sink to balance and would only load its feeding split. The feeding net's pins
+# change, so it is routed again with the others below. The extraction still names the removed cells; the reader
+# passes over them.
+proc tree_loads {net} {
+    return [lmap iterm [signal_loads $net] {
+        expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+    }]
+}
+set empty_buffers {}
+while 1 {
+    set found {}
+    foreach inst [$chip getInsts] {
+        if {![regexp {^clock_(band\d+_(trunk|split)\S*|branch_\d+)$} [$inst getName]]} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || ![llength [tree_loads $net]]} {
+            lappend found $inst $net
+        }
+    }
+    if {![llength $found]} {
+        break
+    }
+    foreach {inst net} $found {
+        lappend empty_buffers [$inst getName]
+        if {$net ne "NULL"} {
+            foreach iterm [signal_loads $net] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "clock balance: [llength $empty_buffers] tree buffers without a sink removed: [lsort $empty_buffers]"
+
+estimate_parasitics -placement
+read_corner_spefs $::env(ECO_SPEF)
+read_constraints
+report_stage ${eco_name}_before
 
 # The core_clk sinks below a net: register and SRAM clock pins, through buffers and clock gates. Antenna diodes end
 # nothing and are passed over.
