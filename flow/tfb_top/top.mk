@@ -19,7 +19,9 @@ tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # extraction of that result, with its own antenna rounds (5_5_antenna), a clock balance on the routed core_clk tree
 # (5_5_clock), and a third round (5_6_eco) that keeps the wires of the nets that it does not change, with its
 # antenna rounds (5_7_antenna), and a fourth and a fifth like it (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
-tfb_top_FINAL_INPUT := build/tfb_top/5_11_antenna.odb
+# Last, the rounds' repeaters that their legalization put far from their drivers go back beside them (5_12_repeaters,
+# flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna).
+tfb_top_FINAL_INPUT := build/tfb_top/5_13_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -50,9 +52,11 @@ top-eco4: build/tfb_top/5_8_eco.odb
 top-antenna4: build/tfb_top/5_9_antenna.odb
 top-eco5: build/tfb_top/5_10_eco.odb
 top-antenna5: build/tfb_top/5_11_antenna.odb
+top-repeaters: build/tfb_top/5_12_repeaters.odb
+top-antenna6: build/tfb_top/5_13_antenna.odb
 
 # Every stage of the top runs on 12 threads, pinned so that a run repeats (8 before build 28).
-$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 5_12_repeaters.odb 5_13_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
@@ -269,6 +273,27 @@ build/tfb_top/5_11_antenna.odb: build/tfb_top/5_11_antenna.stamp
 	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_11_antenna.log 2>&1 || \
 	    { tail -20 build/tfb_top/5_11_antenna.log; exit 1; }
 	flow/lib/check_log build/tfb_top/5_11_antenna.log
+	mv $@.new $@
+
+build/tfb_top/5_12_repeaters.stamp: build/tfb_top/5_11_antenna.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_11_antenna.odb flow/tfb_top/eco_repeaters.tcl flow/tfb_top/eco_route.tcl \
+	    flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_12_repeaters.odb: build/tfb_top/5_12_repeaters.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_11_antenna.odb ECO_NAME=5_12_repeaters STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/eco_repeaters.tcl > build/tfb_top/5_12_repeaters.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_12_repeaters.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_12_repeaters.log
+	mv $@.new $@
+
+build/tfb_top/5_13_antenna.stamp: build/tfb_top/5_12_repeaters.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_12_repeaters.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_13_antenna.odb: build/tfb_top/5_13_antenna.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_12_repeaters.odb ANTENNA_NAME=5_13_antenna STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_13_antenna.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_13_antenna.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_13_antenna.log
 	mv $@.new $@
 
 # PARTITION VIEWS
