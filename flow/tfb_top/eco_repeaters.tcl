@@ -67,6 +67,58 @@ foreach inst [$chip getInsts] {
 }
 puts "repeaters: [expr {[llength $targets] / 3}] repeaters moved"
 
+# WEAK DRIVERS ON THE EXTRACTION
+# With an extraction of the input (ECO_SPEF), the stage also puts a buf_8 beside each drive-1 or drive-2 cell whose
+# output slew at slow exceeds weak_slew ns, as the ECO rounds do, and places it by the same windows. On build 28 the
+# first pass of this stage (5_12_repeaters) shifted the nand2_1 _66409_ by 3 um, and its 330 um net to the
+# descriptor queue's tail_page[7], routed again among the kept wires of the strip above the partitions, read
+# 0.529 pF and 4.9 ns of slew: setup -1.983 ns at slow on the flow's final extraction. The second pass
+# (5_14_repeaters) runs on the extraction of the first pass's result.
+set weak_slew 1.5
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    source flow/tfb_top/corner_spef.tcl
+    estimate_parasitics -placement
+    read_corner_spefs $::env(ECO_SPEF)
+    read_constraints
+    sta::worst_slack_cmd max
+    set weak 0
+    foreach net [$chip getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+                || ![regexp {_[12]$} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [sta::find_pin [$driver getName]]
+        if {$pin eq "" || [get_property $pin slew_max] < $weak_slew} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        lassign [[$driver getInst] getLocation] dx dy
+        incr weak
+        set name ${eco_name}_buffer_$weak
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {$dx / double($micron)}] [expr {$dy / double($micron) + 3.78}]] \
+            -buffer_name $name -net_name ${eco_name}_net_$weak
+        puts [format "repeaters: %s drives %s at %.2f ns of slew, a buf_8 beside it" [[$driver getInst] getName] \
+            [$net getName] $slew]
+        # The new buffer is the driver's only load now, whatever name insert_buffer gave it.
+        set inst ""
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_8"} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq ""} {
+            error "repeaters: no buf_8 found behind [[$driver getInst] getName]"
+        }
+        lappend targets $inst $dx [expr {$dy + round(3.78 * $micron)}]
+    }
+    puts "repeaters: $weak weak drivers with a buf_8 beside them"
+}
+
 # PLACEMENT
 # Cells within the window of a target stay free; every other placed cell is locked while the legalizer runs.
 set window [expr {round($repeater_window * $micron)}]
