@@ -225,7 +225,10 @@ close it.
        built before the mux fix, 1.036 ns and 5.192 ns at slow on sign-off's parasitics (top_sta_6, top_sta_7,
        open); build 27 (mux fix) on its routed top 0.921 ns and 4.703 ns (top_clock_13), the band splits of band 0
        detouring 240 um north; with the clock balance stage on the extraction after its second ECO round
-       (flow/tfb_top/clock_balance.tcl) 0.628 ns and 4.707 ns on the flow's extraction (top_clock_14)
+       (flow/tfb_top/clock_balance.tcl) 0.628 ns and 4.707 ns on the flow's extraction (top_clock_14); build 28
+       (the stage removing a column buffer without a sink, top_clock_balance_5): 0.644 ns and 4.743 ns at slow,
+       0.279 ns and 1.913 ns at fast, on sign-off's parasitics of its final layout (top_sta_8, pass; the pending
+       row is gone). The layout that meets it does not pass sign-off (top_signoff_11: setup and electrical)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served

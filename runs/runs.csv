@@ -259,3 +259,14 @@ top_clock_15,tfb_top flat clock report and flat timing on the flow's nominal ext
 top_eco_29,tfb_top first ECO round of build 28 (setup -1.473 ns TNS -173.85 ns slow before on the routed top's extraction; after it -0.214 ns TNS -1.088 ns on the extraction of its result; hold +0.053 ns fast; 1012 cells; every net routed again),eco,-0.214,-1.088,0.053,,0,,,
 top_eco_30,tfb_top second ECO round of build 28 with its antenna rounds (0 routing violations; figures not read),eco,,,,,0,,,
 top_clock_balance_4,tfb_top clock balance stage of build 28 (ERROR before any change: no register or SRAM below the column buffer clock_band0_split3_7_1; build 28 stops at 5_5_antenna),clock,,,,,,,,
+top_eco_30,tfb_top second ECO round of build 28 with its antenna rounds (0 routing violations; on the extraction of its result setup -0.035 ns TNS -0.170 ns slow; hold +0.024 ns fast),eco,-0.035,-0.170,0.024,,0,,,
+top_clock_balance_5,tfb_top clock balance stage of build 28 with the removal of tree buffers without a sink (commit 5830619): 1 buffer removed; 55 delay buffers; own measure 0.988 to 0.597 ns; 70 nets routed again with 0 violations; on the extraction of its result setup -0.033 ns TNS -0.180 ns; hold +0.015 ns,clock,-0.033,-0.180,0.015,,0,,,
+top_clock_16,tfb_top flat clock report and flat timing on the flow's nominal extraction of top_clock_balance_5 (core_clk skew 0.575 ns and insertion 4.544 ns at slow; 0.318 / 2.035 ns at fast; PASS both corners),sta,,,,,,,,
+top_eco_31,tfb_top third ECO round of build 28 (kept wires; on the extraction of its result setup -0.032 ns TNS -0.081 ns slow at clock gate enables of the output stage; hold +0.051 ns fast),eco,-0.032,-0.081,0.051,,0,,,
+top_eco_32,tfb_top fourth ECO round of build 28 (on the extraction of its result setup -2.015 ns TNS -39.11 ns: net _16421_ of link 2's descriptor queue routed again at 0.239 pF against 0.006 pF),eco,-2.015,-39.110,0.051,,0,,,
+top_eco_33,tfb_top fifth ECO round of build 28 (far-load span 400 um; its weak-driver buf_8 for _55477_ legalized 158 um away; the flow's final report on its result: setup -0.785 ns TNS -11.60 ns slow over 27 paths all through that buffer; hold +0.033 ns fast),eco,-0.785,-11.599,0.033,,0,,,
+top_repeaters_1,tfb_top stage 5_12_repeaters and its antenna stage on build 28 (commit 09f57fa): 60 repeaters moved beside their drivers; 3552 cells freed; 1244 nets routed again with 0 violations; the flow's final report: setup -1.983 ns on 1 endpoint (tail_page[7] of link 2 behind the nand2_1 _66409_ at 0.529 pF); hold +0.019 ns fast,eco,-1.983,-1.983,0.019,,0,,,
+top_final_28,tfb_top final database of build 28 after 5_12_repeaters and 5_13_antenna (the flow's final report: setup -1.983 ns on 1 endpoint; hold +0.019 ns fast; GDS written),final,-1.983,-1.983,0.019,,0,,,
+top_signoff_11,tfb_top whole signoff run on top_final_28 (slack OPEN: setup -2.731 ns slow on 1 of 22212 endpoints; electrical FAIL: 32 slew and 1 capacitance pins at slow; hold +0.067 ns; LVS 11 of 11; DRC not ended when recorded),signoff,-2.731,-2.731,0.067,,,,,
+top_sta_8,tfb_top own checks on top_signoff_11's netlists and parasitics (flat func setup -2.846 ns slow FAIL; shift hold +0.037 ns fast; core_clk skew 0.644 ns and insertion 4.743 ns slow PASS; Gray buses; link inputs; EM 0.857 PASS),sta,-2.846,-3.047,0.037,,,,,
+top_repeaters_2,tfb_top trial: second pass of eco_repeaters.tcl with ECO_SPEF on top_final_28's extraction (3 weak drivers with a buf_8 within 4 um; 12 repeaters moved again; routed with 0 violations; not timed),eco,,,,,0,,,

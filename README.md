@@ -9,48 +9,43 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the placement of the routed top of build 25 after its four timing ECO rounds and their antenna rounds
-(run `top_final_25_r4`), drawn from its GDS by scripts/layout_picture.py (`make tfb_top-picture`). The four partitions
-(framed) stand along the south edge with the control band above them, then come the three SRAM rows in orange (G0,
-G1 mirrored, G2) with their gaps, and the output band at the north edge. Registers are dark blue, buffers and
-inverters green and other logic light blue. Wires and the power grid are left out.
+The picture is the placement of the routed top of build 28 (run `top_final_28`, after its five timing ECO rounds,
+its clock balance stage and its repeater stage), drawn from its GDS by scripts/layout_picture.py
+(`make tfb_top-picture`). The four partitions (framed) stand along the south edge with the control band above them,
+then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
+Registers are dark blue, buffers and inverters green and other logic light blue. Wires and the power grid are left
+out.
 
 ## Status
 
 **Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
 that the RTL freeze set (840.96 x 752.22 um), built again from its sources on a new build machine
-(`tfb_link_signoff_8`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, the figures of `tfb_link_signoff_7`).
-On its last whole sign-off the top `tfb_top` missed on functional setup at slow only, by 0.085 ns on 1 of 22,191
-endpoints:
+(`tfb_link_signoff_8`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` was built again
+from synthesis on the RTL with the descriptor queue's tail page register (build 28, flow of commit 09f57fa at 12
+threads):
 
-- The top's layout is build 25 (port buffers of the east and west outputs at their pins) after five timing ECO
-  rounds, each on the extraction of the round before, and their antenna rounds (`top_final_25_r5`). The first two
-  rounds route every net again; the later three keep the wires of every net that they do not change, repair the
-  long routes to far loads with repeaters, route again any net whose extraction is open, buffer input ports that
-  meet logic, and read the SDC again once the extraction is loaded.
-- Sign-off on that layout (`top_signoff_10`) ends SIGNOFF OPEN, not signed off: 29 checks pass, DRC (0 markers), LVS,
-  electrical (slew, capacitance, fanout and port buffers, both modes, three corners), parasitics, IR and hold in
-  every mode and corner among them. Functional setup misses by 0.085 ns at slow, from `page_tail` of link 2's
-  descriptor queue into the free list's `release_page[20]`, and stays open on its pending row.
-- Own checks on the same databases and sign-off's parasitics (`top_sta_7`): flat functional setup -0.194 ns at slow
-  (the same paths, read with the kit's Liberty revision, see Open), shift hold -0.014 ns at fast from `rx_rst_n0`
-  into `u_link0`'s reset synchronizer; core_clk skew 1.036 ns and insertion 5.192 ns at slow against 0.8 and 5.1 ns;
-  Gray buses, link inputs, EM and the fast corner pass.
+- Its clock balance stage on the routed tree now runs (commit 5830619 removes a column buffer without a sink), and
+  core_clk across both levels meets the specification on sign-off's parasitics: skew 0.644 ns and insertion 4.743 ns
+  at slow, 0.279 / 1.913 ns at fast (`make clock-report`, `top_sta_8`; build 25: 1.036 / 5.192 ns). The
+  `clock-report` pending row is gone.
+- Setup after its third ECO round read -0.032 ns at slow on the flow's extraction (`top_eco_31`). The fourth round
+  then left one net of link 2's descriptor queue detoured in the strip above the partitions (0.239 pF for pins 15 um
+  apart), and the fifth round's repeater for it was legalized 158 um away (-0.785 ns over 27 paths). A new stage
+  puts such repeaters back beside their drivers (5_12_repeaters, `top_repeaters_1`), but it routed 1,244 nets again
+  in that strip, and one of them, the 330 um net into link 2's `tail_page[7]`, detoured to 0.59 pF.
+- Sign-off on that layout (`top_signoff_11`) misses functional setup by 2.731 ns at slow on that one endpoint
+  (pending as `tfb_top:slack`), and **electrical fails and is not on the pending list**: 32 slew pins and 1
+  capacitance pin at slow (worst `tail_page[7]/D` at 5.69 ns against 2.51 ns; `_66409_/Y` at 591.6 fF against
+  300 fF), 26 slew pins at typical and 6 at fast, the others on loads of the partition output
+  `link_wr_data[589]` and its neighbours (3.64 ns at slow). Every other check that had ended when these records were
+  written passed, LVS among them; DRC had not ended (see Open).
+- Own checks on sign-off's parasitics of build 28 (`top_sta_8`): flat functional setup -2.846 ns at slow (the same
+  net) and -0.088 ns into `u_link2/wr_last`; functional hold, the shift mode at both corners (hold +0.037 ns at fast,
+  where build 25 missed), Gray buses, link inputs and EM pass.
 
-The top's setup and clock misses come from its core_clk tree. core_clk reaches the registers of the band above the
-partitions (write ports, descriptor queues, group arbiters) up to 1.0 ns after those of the north band. Band 0's
-clock splits find no free Metal5 track along the band, where the partitions' write data leave them, and detour up to
-240 um north (run record top_closure, Clock balance on the routed tree). In this layout the core_clk mux also drives
-the band trunks itself (0.706 ns at slow). The flow has since fixed this with a trunk buffer behind it, and it now
-balances core_clk again on the extraction after the second ECO round (stage 5_5_clock). On build 27's routed top
-that stage's trial took skew from 0.921 to 0.614 ns (`top_clock_balance_1`). Every miss is on the pending list
-(signoff/pending). Figures are those of the runs named, recorded in runs/top_closure.rst and runs/runs.csv.
-
-The miss of `top_signoff_10`, and the path that every ECO round of builds 25 and 27 left last, ran from a descriptor
-queue's tail pointer through its 32:1 tail read mux and the rollback select across the die into the free list (7.6
-to 8.5 ns of data path). From commit 821ee2c the descriptor queue keeps the tail page in a register of its own, and
-bench, mutants and coverage pass on it (`top_function_2`). The top is being built again on that RTL (build 28, run
-record top_closure), and has not yet been through sign-off.
+The top's last whole sign-off without an electrical miss is still `top_signoff_10` (build 25's fifth round, older
+RTL: SIGNOFF OPEN on setup -0.085 ns). Figures are those of the runs named, recorded in runs/top_closure.rst and
+runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,29 +54,29 @@ record top_closure), and has not yet been through sign-off.
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_7` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
 | partition port band: buffer / flop from its pin | 25 / 100 um (own limits) | 18.7 / 73.5 um, 299 ports | `make check-placed` on `tfb_link_outline_2` |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.349 ns (slow, worst of the four) | `make clock-report` on the top's final layout (`top_sta_7`) |
-| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_7`) |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.355 ns (slow, worst of the four) | `make clock-report` on build 28 (`top_sta_8`) |
+| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_8`, as `top_sta_7`) |
 | FIFO read data to its core_clk capture | 8.68 ns | 1.947 ns (slow), 0.708 ns (fast) | same run |
-| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_7`) |
+| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_8`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload`, full-rate part, four link clocks at -100, -30, +40 and +100 ppm (figure bench_words_lost, `top_function_1`; again in the bench of `top_signoff_9`) |
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan) |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | +0.009 ns | `top_place_25` |
 | top global route overflow; detailed routing violations | 0; 0 | 0; 0 after every ECO round and its antenna rounds | `top_route_25`; `top_eco_15`, `top_eco_16`, `top_eco_19`, `top_eco_20`, `top_eco_25` |
-| **top sign-off** | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; slack open | `signoff run signoff/tfb_top.toml` on `top_final_25_r5` (`top_signoff_10`) |
-| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -0.085 ns** at slow, 1 of 22,191 endpoints, `page_tail` of link 2 to the free list's `release_page[20]`; every other mode and corner meets; hold +0.073 ns, meets everywhere | `top_signoff_10` |
-| top electrical (slew, capacitance, fanout, port buffers) | clean | clean in both modes at the three corners | `top_signoff_10` |
-| top parasitics, LVS, DRC, routing, grid, antenna | clean | clean: DRC 0 markers (density not checked by sign-off), LVS 11 of 11, routing, grid, antenna, parasitics | `top_signoff_10` |
+| **top sign-off** | SIGNOFF PASS | **not signed off**: on build 28 slack open and electrical failing, DRC not ended when these records were written (`top_signoff_11`); last whole verdict SIGNOFF OPEN (`top_signoff_10`, build 25) | `signoff run signoff/tfb_top.toml` |
+| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -2.731 ns** at slow, 1 of 22,212 endpoints (`tail_page[7]` of link 2 behind a detoured net); hold +0.067 ns (shift, fast), meets everywhere | `top_signoff_11` (build 25: -0.085 ns, `top_signoff_10`) |
+| top electrical (slew, capacitance, fanout, port buffers) | clean | **fails**: 32 slew and 1 capacitance pins at slow, 26 slew at typical, 6 at fast, both modes (build 25: clean, `top_signoff_10`) | `top_signoff_11` |
+| top parasitics, LVS, DRC, routing, grid, antenna | clean | build 28: parasitics, LVS 11 of 11, routing, grid, antenna pass; DRC not ended when recorded. Build 25: all clean, DRC 0 markers | `top_signoff_11`; `top_signoff_10` |
 | top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_10` |
 | top power on the bench's workload | | 178.9 mW | `top_signoff_10` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1`, and `top_function_2` on the RTL with the tail page register; survivors listed in the test plan |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
 | coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`, `top_function_2`; `tfb_link_signoff_5` |
-| top setup / hold, flat across both levels | >= 0 ns | **-0.194 ns** at slow (TNS -0.372 ns); functional hold +0.028 ns at fast; shift hold **-0.014 ns** at fast (`rx_rst_n0` into `u_link0`) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_7`) |
-| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | **1.036** / **5.192** ns at slow; fast passes | `make clock-report` (`top_sta_7`) |
-| top electromigration against the LEF's DC limits | below 1 | 0.771; partition 0.181 | `make em-check` (`top_sta_7`) |
-| scan flush through every chain | every chain | 48 chains, 786 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_4`) |
+| top setup / hold, flat across both levels | >= 0 ns | **-2.846 ns** at slow (TNS -3.047 ns), the same net, and -0.088 ns into `u_link2/wr_last`; functional hold +0.040 ns at fast; shift mode passes (hold +0.037 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_8`) |
+| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 0.644 / 4.743 ns at slow; 0.279 / 1.913 ns at fast | `make clock-report` (`top_sta_8`; build 25: 1.036 / 5.192 ns, `top_sta_7`) |
+| top electromigration against the LEF's DC limits | below 1 | 0.857; partition 0.181 | `make em-check` (`top_sta_8`) |
+| scan flush through every chain | every chain | 48 chains, 786 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_4`, build 25; not run on build 28) |
 | channels between partitions | 30 um max | 29.76 um | floorplan of this build |
 
 ## Closed
@@ -119,36 +114,29 @@ record top_closure), and has not yet been through sign-off.
 
 ## Open
 
-- Top sign-off: functional setup at slow, -0.085 ns on 1 endpoint (`top_signoff_10`), pending as `tfb_top:slack`.
-  The launching register in band 0 (link 2's descriptor queue) takes core_clk 0.73 ns after the free list's register
-  (late launch at 4.957 ns against early capture at 4.227 ns), ahead of a 7.6 ns data path. The tail page register
-  (commit 821ee2c) takes the read mux off that path; no layout with it has been through sign-off.
-- core_clk across both levels at slow: skew 1.036 ns and insertion 5.192 ns against 0.8 and 5.1 ns on sign-off's
-  parasitics (`top_sta_7`), pending as `clock-report`. The top's own registers spread from 3.880 to 4.916 ns: those
-  of the band above the partitions (write ports, descriptor queues, group arbiters, 4.6 to 4.9 ns) are late and
-  those of the north band (output stage, 3.91 ns) early. Band 0's split nets find no free Metal5 track along the band,
-  detour up to 240 um north and come out with about 2.5 times the capacitance of the same splits in band 4
-  (`top_clock_13`). The flow now balances core_clk on the extraction after the second ECO round (stage 5_5_clock,
-  commit 9928537): its trial on build 27's routed top read skew 0.614 ns and insertion 4.686 ns
-  (`top_clock_balance_1`). No layout with that stage has been through sign-off.
-- Flat timing across both levels (`top_sta_7`), pending as `flat-timing`: setup -0.194 ns at slow on the same paths
-  (the flow and own scripts read the kit's Liberty, revision 0.1.4, which reads slower than sign-off's copy, see
-  below), and shift-mode hold -0.014 ns at fast from `rx_rst_n0` into `u_link0`'s reset synchronizer, a path that
-  the top's views-based timing sees only up to the partition pin.
+- Top sign-off on build 28 (`top_signoff_11`): functional setup -2.731 ns at slow on 1 endpoint, pending as
+  `tfb_top:slack`, and electrical failing (32 slew and 1 capacitance pins at slow), which is not on the pending list.
+  Both come from nets routed again by the late ECO stages among the kept wires of the strip above the partitions
+  (x 1,400 to 2,400 um, y 800 to 960 um), where the router detours: the fourth round's net `_16421_` (0.239 pF for
+  pins 15 um apart), the fifth round's repeater legalized 158 um from its driver with every old cell locked, and the
+  repeater stage's net into `tail_page[7]` (0.59 pF). The partition output `link_wr_data[589]` and a few neighbours
+  reach their loads at 3.3 to 3.6 ns of slew at slow. The cause to fix next is the routing of changed nets in that
+  strip (its kept wires, and placement that leaves no gap for a repeater near its driver), not the single nets.
+- A trial of the repeater stage's second pass, with buf_8 repeaters beside the weak drivers found on the final
+  extraction (`top_repeaters_2`, ECO_SPEF in flow/tfb_top/eco_repeaters.tcl, not wired into the flow), put three
+  repeaters within 4 um of their drivers and routed with 0 violations; it was not timed or signed off.
+- DRC of `top_signoff_11` had not ended when these records were written, so its verdict is not known here; the last
+  DRC result of the top is build 25's (0 markers, `top_signoff_10`).
+- Flat timing across both levels (`top_sta_8`), pending as `flat-timing`: setup -2.846 ns at slow (the same net) and
+  -0.088 / -0.062 ns into `u_link2/wr_last` and `wr_flags[1]`. The shift-mode hold miss of build 25 is gone. The
+  flow and own scripts read the kit's Liberty revision 0.1.4, which reads slower than sign-off's copy (see below).
 - The ECO rounds: the tool stops with Signal 11 in the global router's callbacks when a round's setup repair makes
   the session's first edit, whether as a pin swap, a rebuffer or a cell sizing (`top_eco_21` to `top_eco_24`); the
   cause inside the tool is not known, and the fifth round runs through only because its far-load repeaters come
   first (`top_eco_25`). Each round times the nets it changes on placement estimates, and the router detours some of
   them around the kept wires in the strip above the partitions, so each round leaves a few new misses for the next.
-- The top's layout was built through its second ECO round with the flow of commit 3dd0174, its third and fourth rounds
-  with that of commit f4c2c1b, and its fifth with that of commit 453203a. A build from this commit's flow differs: its
-  placement buffers bare input ports, its clock stage puts a trunk buffer behind each clock mux (commit edbadad), its
-  first two ECO rounds take the steps of f4c2c1b as well, and the clock balance stage comes after the second round.
-  Build 27, on this flow, went through three ECO rounds and was lost with its build machine; build 28, on this flow
-  and the RTL with the tail page register, every stage at 12 threads, read -0.214 ns at slow after its first ECO
-  round (build 27: -1.145 ns), but its clock balance stage stopped with an error (a column buffer of band 0 with no
-  register or SRAM below it, `top_clock_balance_4`), so it has no final database and no sign-off (run record
-  top_closure, Build 28). That error is open.
+- Build 28 ran with the flow of commit 09f57fa but for its clock balance stage's first try; this commit's
+  eco_repeaters.tcl differs only by its ECO_SPEF pass, which the flow does not set.
 - Release 1.0 (one `make signoff` from an empty build folder) has not been run, and the design is not tagged. On
   build 28's stage times at 12 threads (the partition about 30 min, the top through its detailed routing and antenna
   round 2 h, each of the first two ECO rounds with its antenna rounds about 1 h) and the top's sign-off (1 h 18 min
@@ -167,16 +155,14 @@ record top_closure), and has not yet been through sign-off.
   unknown (Own checks: scan flush and four-state simulation).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's figures
-come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5` and `tfb_link_signoff_7`, made with the flow,
-RTL and configuration of this commit. The top's layout is build 25: placement, clock stage, routing and the first two
-ECO rounds with the flow of commit 3dd0174 (the same as 02780f5, port buffers at the pins) at 6 threads, the third and
-fourth ECO rounds with that of commit f4c2c1b and the fifth with that of commit 453203a at 8 threads, in build folders
-of their own. `top_signoff_10` and `top_sta_7` ran on the fifth round's layout, `top_scan_flush_4` and `handoff_2` on
-the fourth's, with the sign-off configuration and check scripts of commit f4c2c1b, which this commit's match but for
-the pending list. Those layouts predate the tail page register of commit 821ee2c; `top_function_2` ran on the RTL
-and bench of this commit, and `tfb_link_signoff_8` on the partition built from them. CI (`bash .ci/run` on a clean
-clone with an empty HOME) passed on commit c13447a in 12 min 7 s, with the flow's runs beside it; the later commits
-change only documents and run records.
+come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5`, `_7` and `_8`, made with the flow, RTL and
+configuration of this commit. The top's figures marked build 28 (`top_signoff_11`, `top_sta_8`, `top_clock_16`, the
+ECO rounds `top_eco_29` to `top_eco_33`, `top_clock_balance_5`, `top_repeaters_1`) come from build 28, made with the
+RTL of commit 821ee2c and the flow of commit 09f57fa at 12 threads, with the sign-off configuration and check
+scripts of this commit but for the pending list. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
+`handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a), and have not been run on
+build 28. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit c13447a in 12 min 7 s; the later
+commits change the top's late flow stages, which CI does not run, and documents.
 
 ## Building and testing
 
