@@ -90,6 +90,7 @@
    "+test=reset_rx",
    "+test=reset_core",
    "+test=reset_axi",
+   "+test=reset_axi_cut",
    "+test=registers"
   ]
  },

@@ -129,6 +129,7 @@
    "+test=reset_rx",
    "+test=reset_core",
    "+test=reset_axi",
+   "+test=reset_axi_cut",
    "+test=registers"
   ]
  },

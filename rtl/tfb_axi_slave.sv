@@ -2,6 +2,7 @@
 module tfb_axi_slave (
     input  logic        clk,
     input  logic        rst_n,               // axi reset, synchronized
+    input  logic        rst_in_n,            // axi reset as it enters at its pin
     input  logic        rst_early_n,         // the same reset one axi cycle ahead
     input  logic        core_rst_n,          // the bank's reset, core_clk
 
@@ -46,6 +47,7 @@ module tfb_axi_slave (
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+    logic       channel_rst_n;
     logic       accept;
     logic [1:0] address_history;
     logic [1:0] data_history;
@@ -75,11 +77,18 @@ module tfb_axi_slave (
     // slave and is served after the reset.
     assign accept = rst_early_n && core_rst_n;
 
+    // The master is reset by the reset input itself, so an access in progress gets no response (Interface, Resets
+    // of one domain). The channel state, the valids among it, is therefore also cleared at every edge where the
+    // input is low, which is four edges before the synchronized reset acts: a pulse shorter than that has ended
+    // before rst_n falls. The input enters here as a synchronous reset under its 8.68 ns bound; the synchronized
+    // reset that follows holds the channels until the bank can take requests again.
+    assign channel_rst_n = rst_n && rst_in_n;
+
     // A ready rises only after its valid has been seen at three edges in a row. A reset input that was released
     // just before the valid rose has by then reached rst_early_n or core_rst_n, because the reset synchronizer
     // takes three edges. A transfer is therefore never taken in the cycles before a reset acts on it.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n) begin
             address_history <= '0;
             data_history    <= '0;
             read_history    <= '0;
@@ -128,7 +137,7 @@ module tfb_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n) begin
             address_full  <= 1'b0;
             data_full     <= 1'b0;
             s_axi_bvalid  <= 1'b0;
@@ -160,7 +169,7 @@ module tfb_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n) begin
             s_axi_bresp <= RESP_OKAY;
         end else if (write_done) begin
             s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
@@ -191,7 +200,7 @@ module tfb_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n) begin
             read_request  <= 1'b0;
             s_axi_rvalid  <= 1'b0;
             s_axi_arready <= 1'b0;
@@ -210,7 +219,7 @@ module tfb_axi_slave (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!channel_rst_n) begin
             s_axi_rresp <= RESP_OKAY;
         end else if (read_done) begin
             s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;

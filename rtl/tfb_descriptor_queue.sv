@@ -160,4 +160,35 @@ module tfb_descriptor_queue #(
         frame_entry[frame_head[FRAME_BITS-1:0]];
     assign frame_epoch = epoch[frame_head[FRAME_BITS-1:0]];
 
+    // ASSERTIONS
+    // Checked only once this module has been reset in the simulation: reset_seen is set while rst_n is low, and no
+    // random start can set it, since its initial value is given here (gate-level simulation starts the registers at
+    // random values or all ones, and the synchronized reset reaches this module some cycles later).
+`ifndef SYNTHESIS
+    bit reset_seen = 1'b0;
+    logic page_empty;
+    assign page_empty = page_head == page_tail;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+            assert (!(page_push && page_drop))
+                else $error("descriptor queue: page push with drop");
+            assert (!(page_push && page_full))
+                else $error("descriptor queue: page push when full");
+            assert (!(page_pop && page_empty))
+                else $error("descriptor queue: page pop when empty");
+            assert (!(frame_push && frame_full))
+                else $error("descriptor queue: frame push when full");
+            assert (!(frame_pop && !frame_valid))
+                else $error("descriptor queue: frame pop when no frame is valid");
+        end
+    end
+`endif
+
 endmodule

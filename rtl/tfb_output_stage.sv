@@ -157,4 +157,26 @@ module tfb_output_stage #(
         assign out_data[64*lane +: 64] = lane_data;
     end
 
+    // ASSERTIONS
+    // Checked only once this module has been reset in the simulation: reset_seen is set while rst_n is low, and no
+    // random start can set it, since its initial value is given here (gate-level simulation starts the registers at
+    // random values or all ones, and the synchronized reset reaches this module some cycles later).
+`ifndef SYNTHESIS
+    bit reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+            assert (!(fifo_push && fifo_count == (POINTER_BITS+1)'(DEPTH)))
+                else $error("output stage: push into a full FIFO");
+            assert (!(fill && next_valid[next_tail] && !(credit_return && next_tail != next_head)))
+                else $error("output stage: refill of a valid slot without a credit");
+        end
+    end
+`endif
+
 endmodule

@@ -154,4 +154,26 @@ module tfb_read_issue #(
     assign free_valid = issue && !current_header && current_beats == 4'd1;
     assign free_page = current_page;
 
+    // ASSERTIONS
+    // Checked only once this module has been reset in the simulation: reset_seen is set while rst_n is low, and no
+    // random start can set it, since its initial value is given here (gate-level simulation starts the registers at
+    // random values or all ones, and the synchronized reset reaches this module some cycles later).
+`ifndef SYNTHESIS
+    bit reset_seen = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
+            assert (!(push && queue_count == 3'(DEPTH)))
+                else $error("read issue: push into a full queue");
+            assert (credit <= 4'(CREDITS))
+                else $error("read issue: %0d credits, above the bound of %0d", credit, CREDITS);
+        end
+    end
+`endif
+
 endmodule

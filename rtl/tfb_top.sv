@@ -313,6 +313,7 @@ module tfb_top (
     tfb_axi_slave u_axi_slave (
         .clk              (axi_clk_muxed),
         .rst_n            (axi_rst_sync_n),
+        .rst_in_n         (axi_rst_n),
         .rst_early_n      (axi_rst_early_n),
         .core_rst_n       (core_rst_sync_n),
         .s_axi_awvalid    (s_axi_awvalid),

@@ -49,8 +49,9 @@ foreach link {0 1 2 3} {
     set_input_delay {*}[dict get $outside rx_clk$link] -min 0.0 [get_ports rx_rst_n$link]
 }
 
-# Reset inputs are asynchronous and enter the top's own two-flop synchronizers, so only their delay to the first
-# stage is bounded.
+# Reset inputs are asynchronous and enter the top's own two-flop synchronizers. axi_rst_n also clears the AXI
+# slave's channel registers at the edge that samples it, so that an access which the reset cuts gets no response
+# (Interface, Resets of one domain). Only their delay to these first registers is bounded.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 

@@ -59,6 +59,17 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "word-aligned registers, writable fields in bits 15:0 only, and the protection type is not decoded"
 
 # CROSSINGS
+# The master is reset by axi_rst_n itself, so the slave clears the state of an access in progress, its response
+# valids among it, at the first axi_clk edge that samples the input low (Interface, Resets of one domain). These
+# registers take the input as a synchronous reset under its 8.68 ns bound; the synchronized reset follows four edges
+# later and holds them until the register bank can take requests again.
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_slave.*"]
+modes = ["func"]
+reason = "axi_rst_n clears the AXI slave's channel registers directly, since an access that it cuts gets no response; the synchronizer's reset follows and holds them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]

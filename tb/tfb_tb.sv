@@ -1280,6 +1280,172 @@ module tfb_tb;
     finish_run();
   endtask
 
+  // AXI RESET CUTTING AN ACCESS
+  // An axi_rst_n pulse of 1 to 4 axi_clk cycles, starting 0 to 3 cycles after a read's or a write's acceptance, or
+  // while its response waits with the ready low. The master is reset by the same pulse, so the access gets no
+  // response: RVALID and BVALID are low at every edge after the first one at which axi_rst_n is low, and stay low
+  // until a new request has been accepted (Interface, Resets of one domain). The new request, presented as the
+  // pulse ends, is answered.
+  task automatic check_no_response(input string where);
+    if (axi_sample.s_axi_rvalid !== 1'b0 || axi_sample.s_axi_bvalid !== 1'b0)
+      fail($sformatf("AXI reset cut: rvalid %b bvalid %b %s", axi_sample.s_axi_rvalid, axi_sample.s_axi_bvalid,
+                     where));
+  endtask
+
+  task automatic axi_cut(input bit is_write, input int start, input int length, input bit waiting);
+    string name;
+    bit aw_done;
+    bit w_done;
+    int count;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    name = $sformatf("start %0d, length %0d", start, length);
+    name = {is_write ? "write, " : "read, ", name};
+    if (waiting)
+      name = {name, ", response waiting"};
+    value = 32'h1C + 32'((4 * start + length) % 8);
+    axi_align();
+    s_axi_rready <= !waiting;
+    s_axi_bready <= !waiting;
+    // the access
+    aw_done = !is_write;
+    w_done = !is_write;
+    count = 0;
+    if (is_write) begin
+      s_axi_awaddr <= REG_TIMEOUT;
+      s_axi_wdata <= value;
+      s_axi_wstrb <= 4'hF;
+    end else begin
+      s_axi_araddr <= REG_ID;
+    end
+    s_axi_awvalid <= is_write;
+    s_axi_wvalid <= is_write;
+    s_axi_arvalid <= !is_write;
+    do begin
+      @(axi_sample);
+      count++;
+      if (is_write) begin
+        if (!aw_done && axi_sample.s_axi_awready === 1'b1) begin
+          aw_done = 1;
+          s_axi_awvalid <= 0;
+        end
+        if (!w_done && axi_sample.s_axi_wready === 1'b1) begin
+          w_done = 1;
+          s_axi_wvalid <= 0;
+        end
+      end else if (axi_sample.s_axi_arready === 1'b1) begin
+        aw_done = 1;
+        s_axi_arvalid <= 0;
+      end
+    end while (!(aw_done && w_done) && count < 3000);
+    if (count >= 3000) begin
+      fail($sformatf("AXI reset cut: %s never accepted", name));
+      return;
+    end
+    // now just after the acceptance edge A, or, with the ready low, after the edge where the response is seen
+    if (waiting) begin
+      count = 0;
+      do begin
+        @(axi_sample);
+        count++;
+      end while (axi_sample.s_axi_rvalid !== 1'b1 && axi_sample.s_axi_bvalid !== 1'b1 && count < 3000);
+      if (count >= 3000) begin
+        fail($sformatf("AXI reset cut: %s, no response before the reset", name));
+        return;
+      end
+    end
+    repeat (start) @(axi_sample);
+    axi_monitor_on = 0;
+    #8ns;
+    axi_rst_n <= 0;
+    s_axi_rready <= 0;
+    s_axi_bready <= 0;
+    @(axi_sample);                         // the first edge with axi_rst_n low
+    for (int edge_index = 1; edge_index < length; edge_index++) begin
+      @(axi_sample);
+      check_no_response($sformatf("at edge %0d of the reset (%s)", edge_index + 1, name));
+    end
+    #1ns;
+    axi_rst_n <= 1;
+    // the master leaves reset with its readies high and presents a new request at once
+    s_axi_rready <= 1;
+    s_axi_bready <= 1;
+    value = value + 32'h8;
+    aw_done = !is_write;
+    w_done = !is_write;
+    if (is_write) begin
+      s_axi_awaddr <= REG_TIMEOUT;
+      s_axi_wdata <= value;
+      s_axi_wstrb <= 4'hF;
+    end else begin
+      s_axi_araddr <= REG_ID;
+    end
+    s_axi_awvalid <= is_write;
+    s_axi_wvalid <= is_write;
+    s_axi_arvalid <= !is_write;
+    count = 0;
+    do begin
+      @(axi_sample);
+      count++;
+      check_no_response($sformatf("%0d edges after the reset, before a new request was accepted (%s)", count, name));
+      if (is_write) begin
+        if (!aw_done && axi_sample.s_axi_awready === 1'b1) begin
+          aw_done = 1;
+          s_axi_awvalid <= 0;
+        end
+        if (!w_done && axi_sample.s_axi_wready === 1'b1) begin
+          w_done = 1;
+          s_axi_wvalid <= 0;
+        end
+      end else if (axi_sample.s_axi_arready === 1'b1) begin
+        aw_done = 1;
+        s_axi_arvalid <= 0;
+      end
+    end while (!(aw_done && w_done) && count < 3000);
+    b_pending = 0;
+    r_pending = 0;
+    axi_monitor_on = 1;
+    if (count >= 3000) begin
+      fail($sformatf("AXI reset cut: new request after the reset never accepted (%s)", name));
+      return;
+    end
+    // its response
+    count = 0;
+    do begin
+      @(axi_sample);
+      count++;
+    end while (!(is_write ? axi_sample.s_axi_bvalid === 1'b1 : axi_sample.s_axi_rvalid === 1'b1) && count < 3000);
+    if (count >= 3000) begin
+      fail($sformatf("AXI reset cut: new request after the reset not answered (%s)", name));
+      return;
+    end
+    if (is_write) begin
+      if (axi_sample.s_axi_bresp !== OKAY)
+        fail($sformatf("AXI reset cut: write after the reset answered %b (%s)", axi_sample.s_axi_bresp, name));
+      expect_reg(REG_TIMEOUT, value, $sformatf("TIMEOUT written after the reset (%s)", name));
+    end else if (axi_sample.s_axi_rdata !== ID_VALUE || axi_sample.s_axi_rresp !== OKAY) begin
+      fail($sformatf("AXI reset cut: read after the reset answered %h %b (%s)", axi_sample.s_axi_rdata,
+                     axi_sample.s_axi_rresp, name));
+    end
+    repeat (4) @(axi_sample);
+  endtask
+
+  task automatic run_reset_axi_cut();
+    setup_links(200, 50, 0, 30, 0, 25, 50, 75, 32'h0808FFF2);
+    set_enable(4'hF);
+    wait_slots(0, 2);
+    for (int is_write = 0; is_write < 2; is_write++)
+      for (int start = 0; start < 4; start++)
+        for (int length = 1; length <= 4; length++)
+          axi_cut(is_write[0], start, length, 0);
+    for (int is_write = 0; is_write < 2; is_write++)
+      for (int length = 1; length <= 4; length++)
+        axi_cut(is_write[0], 0, length, 1);
+    $display("AXI reset cut: 40 accesses cut by a reset pulse, each followed by a new request");
+    finish_run();
+  endtask
+
   // SCAN CAPTURE
   clocking scan_sample @(posedge scan_clk);
     input s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp;
@@ -1510,6 +1676,7 @@ module tfb_tb;
       "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
+      "reset_axi_cut": run_reset_axi_cut();
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
