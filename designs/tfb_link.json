@@ -90,7 +90,6 @@
    "+test=reset_rx",
    "+test=reset_core",
    "+test=reset_axi",
-   "+test=reset_axi_cut",
    "+test=registers"
   ]
  },

@@ -1277,6 +1277,7 @@ module tfb_tb;
       expect_reg(REG_TIMEOUT, 32'h1C + length, "TIMEOUT written after AXI reset");
       wait_slots(0, 2);
     end
+    reset_axi_cuts();
     finish_run();
   endtask
 
@@ -1431,10 +1432,7 @@ module tfb_tb;
     repeat (4) @(axi_sample);
   endtask
 
-  task automatic run_reset_axi_cut();
-    setup_links(200, 50, 0, 30, 0, 25, 50, 75, 32'h0808FFF2);
-    set_enable(4'hF);
-    wait_slots(0, 2);
+  task automatic reset_axi_cuts();
     for (int is_write = 0; is_write < 2; is_write++)
       for (int start = 0; start < 4; start++)
         for (int length = 1; length <= 4; length++)
@@ -1443,7 +1441,6 @@ module tfb_tb;
       for (int length = 1; length <= 4; length++)
         axi_cut(is_write[0], 0, length, 1);
     $display("AXI reset cut: 40 accesses cut by a reset pulse, each followed by a new request");
-    finish_run();
   endtask
 
   // SCAN CAPTURE
@@ -1676,7 +1673,6 @@ module tfb_tb;
       "reset_rx": run_reset_rx();
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
-      "reset_axi_cut": run_reset_axi_cut();
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
