@@ -281,7 +281,8 @@ receiver and the AXI master in step with our registers, that is with the inserti
    * - ``core_rst_n``, ``axi_rst_n`` in
      - 4.34 / 0.0 ns
      - ``core_clk``
-     - the clock's edge at its source, with an 8.68 ns bound to the first synchronizer stage
+     - the clock's edge at its source, with an 8.68 ns bound to the first synchronizer stage (for ``axi_rst_n`` also
+       to the AXI slave's channel registers)
    * - ``rx_rst_n<i>`` in
      - 5.0 / 0.0 ns
      - ``rx_clk<i>``
@@ -312,8 +313,10 @@ Resets
   ``rx_rst_n<i>`` rises. Each link FIFO then leaves reset by its handshake, without help from the chip.
 - While a reset is asserted the ports behind it accept no transfer. ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` stay low until both the axi_clk and the core_clk logic are out of reset, so the AXI master needs
-  only to wait for ready. An access in progress when ``axi_rst_n`` is asserted is lost, so the master is reset with
-  the slave.
+  only to wait for ready. A request that waits through the resets is accepted by the 12th ``axi_clk`` edge after the
+  later release of ``core_rst_n`` and ``axi_rst_n``.
+- Accesses in progress when ``axi_rst_n`` is asserted get no response, and a write among them may or may not be
+  performed. The master is therefore reset with the slave.
 - A link whose ``rx_clk`` stops delivers no frames and is reported late. The other links are not held up.
 
 Scan

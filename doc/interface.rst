@@ -182,6 +182,8 @@ Block types
      - none
      - no
 
+Bits outside a block's fields are ignored, and stored headers and trailers keep them.
+
 A packet is a header, its data words and a trailer. The CRC is CRC-32 of IEEE 802.3 (polynomial ``32'h04C11DB7``,
 reflected, initial value all ones, final value inverted) over the data words' bytes in order, byte 0 of a word being
 bits 7:0. The CRC of a packet without data words is ``32'h00000000``. A packet may hold 0 to 255 data words.
@@ -218,7 +220,8 @@ accepted if the heartbeat before the opening one was seen without a lock loss in
 the frame was closed by a heartbeat that carries ``o + 1``. Otherwise the frame gets the orbit-error flag and the top
 discards it. One corrupted heartbeat orbit then costs the link exactly the frame that it opened. A closing orbit other
 than ``o + 1`` sets the gap flag, so a frame that spans a lost heartbeat, or that is closed by a repeated orbit, is
-marked. A frame closed by lock loss or an rx reset has no closing orbit and gets no gap flag.
+marked. A frame closed by lock loss or an rx reset has no closing orbit and gets no gap flag. ``o - 1`` and ``o + 1``
+are taken modulo 2^32.
 
 Frame flags
 ~~~~~~~~~~~
@@ -365,7 +368,10 @@ every ``wr_*`` output from a flop.
 - If the beat buffer is full when a beat must be pushed, the partition drops the rest of the frame's words, sets the
   overflow flag and still sends the frame end. Up to four frame ends can wait for room in the beat buffer, and every
   word that arrives while one waits is dropped. The frames behind the first one therefore close page-less, and every
-  frame that lost words carries the overflow flag. A fifth frame end that arrives while four wait is lost.
+  frame that lost words carries the overflow flag. A frame end that waits for room keeps the words of its last beat.
+  A fifth frame end that arrives while four wait is lost.
+- The frame end of a frame with the overflow flag may be page-less, or an empty last beat whose ``wr_words`` counts
+  the page's earlier words.
 
 Page buffer
 -----------
@@ -428,8 +434,9 @@ The merger works on the closed frames at the head of each link's descriptor queu
 
 1. Before each selection, a link's head frame is discarded, and its pages returned, if the link is disabled, if the
    frame has the orbit flag, or if a timeframe has already been built and the frame's orbit equals the last built
-   orbit or lies up to 64 behind it.
-2. The merger selects the oldest orbit ``X`` among the head frames of the enabled links.
+   orbit or lies up to 64 behind it. Step 1 also runs while no link is enabled.
+2. The merger selects the oldest orbit ``X`` among the head frames of the enabled links. If the head orbits have no
+   single oldest (some lie 32,768 apart), ``X`` may be any of them.
 3. It waits until every enabled link has a closed head frame, or until ``TIMEOUT`` has passed since the first close of
    a head frame of orbit ``X`` without the gap and lock-loss flags, or of a head frame newer than ``X``. The time runs
    from that close, even while an earlier timeframe was still being sent. A head frame of orbit ``X`` with the gap or
@@ -443,28 +450,31 @@ The merger works on the closed frames at the head of each link's descriptor queu
 6. ``X`` becomes the last built orbit.
 
 While it waits at step 3 the merger repeats steps 1 and 2, so a frame of an older orbit that closes during the wait
-becomes the new ``X``. Enables are sampled at step 1. A link that is disabled there has its head frames discarded at that selection and at
-every later one while it stays disabled, including the frame that closes after the disable. It takes part again from
-the first selection at which it is enabled. A ``TIMEOUT`` of zero means the merger waits for no link whose frame has
-not closed.
+becomes the new ``X``. Enables are sampled at step 1. A link that is disabled there has its head frames discarded at
+that selection and at every later one while it stays disabled, including the frame that closes after the disable. It
+takes part again from the first selection at which it is enabled. A ``TIMEOUT`` of zero means the merger waits for
+no link whose frame has not closed.
 
 Overflow
 ~~~~~~~~
 
 A frame overflows in the top when its link needs a new page and none is free, or when a page descriptor finds the
 link's descriptor queue full (32 page entries). The first cause is kept as a guard only. It cannot occur with 192
-pages, because at most 128 queued pages, 4 prefetched pages and the 5 pages in the read pipeline are in use. The top then returns the pages that the open frame already queued,
-takes and drops the frame's later beats, and queues its frame end with the overflow flag. Frame ends have 8 entries
-of their own in each link's queue, so a frame end is lost only when 8 closed frames wait already; it is then counted
-as an overflow and as a discarded frame, and the link will be late or missing for that orbit. With ``out_ready`` high,
-a frame overflows only if it needs more than 32 pages (for example when two heartbeats in a row are lost), or if
-``TIMEOUT`` is set above one heartbeat interval (57 units at 4 us) while a link stays silent.
+pages, because at most 128 queued pages, 4 prefetched pages and the 5 pages in the read pipeline are in use. The top
+then returns the pages that the open frame already queued, takes and drops the frame's later beats, and queues its
+frame end with the overflow flag. Frame ends have 8 entries of their own in each link's queue, so a frame end is lost
+only when 8 closed frames wait already. It is then counted as an overflow and as a discarded frame, and the link will
+be late or missing for that orbit. An overflowed frame is counted once in ``OVERFLOW<i>``, also when its frame end is
+lost. With ``out_ready`` high, a frame overflows only if it needs more than 32 pages (for example when two heartbeats
+in a row are lost), or if ``TIMEOUT`` is set above one heartbeat interval (57 units at 4 us) while a link stays
+silent.
 
 Register map
 ------------
 
-Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0 are ignored. Counters are 16 bits, wrap, read as zero in bits 31:16,
-and are cleared by a core reset and by ``CONTROL.clear``.
+Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0 are ignored. Counters occupy bits 15:0,
+wrap, and are cleared by a core reset and by ``CONTROL.clear``. Bits that no field names read as zero and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -488,18 +498,19 @@ and are cleared by a core reset and by ``CONTROL.clear``.
      - ``TIMEOUT``
      - RW
      - ``0x0020``
-     - 15:0 timeout in units of 8 core_clk cycles (69.4 ns)
+     - 15:0 timeout in units of 8 core_clk cycles (69.4 ns), counted on a free-running timer in these units, so a
+       wait (also that of ``TIMEOUT`` plus 58 units) ends up to one unit before ``TIMEOUT`` x 8 cycles have passed
    * - ``0x00C``
      - ``STATUS``
      - RO
      - live
-     - 3:0 block lock, 7:4 links taken by the merger, 23:16 free pages (188 when idle, since each link holds one
-       prefetched page)
+     - 3:0 block lock, 7:4 link enables as sampled at the merger's last selection (step 1), 23:16 free pages (188
+       when idle, since each link holds one prefetched page)
    * - ``0x010``
      - ``TIMEFRAMES``
      - RO
      - 0
-     - timeframes sent
+     - timeframes built, counted when the merger selects them (step 6)
    * - ``0x014``
      - ``LAST_ORBIT``
      - RO
@@ -568,10 +579,12 @@ AXI4-Lite behaviour
   either order. ``s_axi_wstrb`` selects the bytes of a RW register that are written.
 - A read of an unmapped address returns ``SLVERR`` and zero data; a write to one returns ``SLVERR`` and changes
   nothing. A write to a RO register returns ``OKAY`` and changes nothing.
-- Requests that meet on one register: a read and a write that reach the register bank in the same core_clk cycle are
-  served read first, so the read returns the old value. A counter read in the cycle of an increment returns the old
-  count. A clear and an increment in the same cycle leave the counter at zero.
-- ``CONTROL`` and ``TIMEOUT`` take effect in the partitions and at the merger's next selection.
+- When a read and a write meet on one register, a read taken at or before the axi_clk edge at which the write's
+  address and data are both in returns the old value, and one taken at a later edge returns the new value. A counter
+  read in the cycle of an increment returns the old count. A clear and an increment in the same cycle leave the
+  counter at zero.
+- ``CONTROL`` and ``TIMEOUT`` take effect in the partitions and at the merger's next selection. A ``CONTROL`` write
+  reaches the partitions' ``cfg_enable`` before its write response.
 
 Resets of one domain
 --------------------
@@ -602,13 +615,20 @@ The two halves of each link FIFO leave reset by handshake. Each half sends the o
 reset when neither half requests reset and it has seen the other half cleared since the latest request began. A reset
 of either domain alone therefore restarts the link with both pointers at zero.
 
+Blocks sampled at a link's pins in the first 4 rx_clk cycles after ``rx_rst_n<i>`` falls may or may not be taken, and
+later ones are not. After a core reset, blocks are dropped until the link FIFO has left reset, at most 24 rx_clk
+cycles after the core side leaves reset. Whether ``LOCK_LOSS<i>`` counts an rx reset that falls while the link's core
+half is held in reset is not specified.
+
 No port accepts a transfer while the logic behind it is in reset. ``wr_gnt`` is low while the top's core side is in
 reset. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while either the axi_clk or the core_clk logic
 is in reset, from the first axi_clk edge after the register bank enters reset. An access accepted before a core
 reset completes after the core side leaves reset, and an access that the bank served before the reset is undone by
-the reset like any earlier write. An access in progress when ``axi_rst_n`` is asserted is lost, so the master must be
-reset with the slave.
+the reset like any earlier write. Accesses in progress when ``axi_rst_n`` is asserted get no response, and a write
+among them may or may not be performed. The master must therefore be reset with the slave.
 
 The synchronized resets act at the earliest 4 edges of their clock after the reset input falls (two synchronizer
-stages, a stretch register and the reset flop). ``out_valid`` is low
-during a core reset, and a timeframe cut by a core reset is not completed.
+stages, a stretch register and the reset flop). The AXI slave's channel registers also take ``axi_rst_n`` at the pin,
+so ``s_axi_rvalid`` and ``s_axi_bvalid`` are low at every axi_clk edge after the first one that samples it low, and
+stay low until a new request is accepted. ``out_valid`` is low during a core reset, and a timeframe cut by a core
+reset is not completed.

@@ -53,18 +53,13 @@ Word contents, header fields, masks and counters are exact in every other case.
 Decisions on open points
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- While the merger waits, it repeats rules 1 and 2 every cycle. A frame of an older orbit that closes during the wait
-  becomes the new ``X``, and the timeout then runs from the first close of that orbit.
 - A page entry leaves the queue when the page's last beat is read, and a frame-end entry when its frame's last page is
   read. An overflowed or empty frame leaves at its selection.
 - When a page descriptor finds the 32 page entries full, the page that was just written stays with its link as the
   prefetched page.
 - A frame whose frame end finds the 8 frame-end entries full returns its pages at once.
-- The orbit check compares all 32 bits. A frame closed by lock loss or reset has no closing orbit, so it gets the
-  lock-loss flag but no gap flag.
 - A heartbeat inside a packet sets the protocol flag on the frame it closes. A packet header inside a packet starts a
   new packet. Data words beyond the header's length are stored, and the trailer then sets the protocol flag.
-- CRC, protocol and sync errors are counted with or without an open frame. Only the flags need a frame.
 - ``STATUS`` counts a prefetched page as taken, so it reads 188 free pages when idle with four links.
 
 Findings

@@ -300,7 +300,8 @@ comment on the line above it.
      - two-flop synchronizer
      - 8.68 ns
    * - reset inputs
-     - two-flop synchronizer in the receiving domain
+     - two-flop synchronizer in the receiving domain, and ``axi_rst_n`` also a synchronous reset of the AXI slave's
+       channel registers
      - 8.68 ns
    * - core_clk and axi_clk
      - synchronous, timed both ways
@@ -321,7 +322,8 @@ section gives the structure.
   cycles (43.4 ns), which covers 4 cycles of the slowest rx_clk (40.0 ns). It resets ``tfb_core``, the register bank
   and, as ``core_rst_sync_n``, the core side of every partition. The AXI slave samples it directly, since axi_clk
   is synchronous.
-- ``axi_rst_n`` enters through ``tfb_reset_sync`` on axi_clk and resets only the slave's channel logic.
+- ``axi_rst_n`` enters through ``tfb_reset_sync`` on axi_clk and resets only the slave's channel logic. The channel
+  registers also take the input at the pin as a synchronous reset.
 - ``rx_rst_n<i>`` enters partition i through ``tfb_reset_sync`` on its rx_clk, stretched to 4 rx cycles, which
   covers 4 core cycles. It resets the rx units and the FIFO write half.
 - The two FIFO halves leave reset by the handshake of the Interface note. Its reset request and cleared signals cross

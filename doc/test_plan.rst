@@ -76,7 +76,11 @@ together take under 40 s (16 s in the bench check of the run in Results).
      - R5, case 6
    * - ``+test=reset_axi``
      - ``axi_rst_n`` alone for 1, 2 and 3 axi cycles, with an AXI access in the first cycle after it ends. The
-       register bank keeps its contents and the ready outputs are low during the reset.
+       register bank keeps its contents and the ready outputs are low during the reset. Then 40 accesses are cut by
+       pulses of 1 to 4 axi cycles that start 0 to 3 cycles after a read's or a write's acceptance, or while its
+       response waits with the ready low, and the master is reset with them. ``s_axi_rvalid`` and ``s_axi_bvalid``
+       must be low at every edge after the first one with ``axi_rst_n`` low and until a new request has been
+       accepted, and that request, presented as the pulse ends, must be answered.
      - 
    * - ``+test=registers``
      - every register with its reset value, RW and RO behaviour, ``s_axi_wstrb``, unmapped addresses, address before
@@ -85,6 +89,12 @@ together take under 40 s (16 s in the bench check of the run in Results).
        running at 40 ns, so every flop runs on ``scan_clk``. ``STATUS`` must show no lock before 64 blocks and all
        four links locked after 150.
      -
+
+The queue contracts of the read issue, the descriptor queues and the output stage are immediate assertions in
+their modules, outside synthesis, and each run fails on a failed assertion. Each is checked only after its module
+has been reset in that simulation, since the gate-level runs start from random values and the synchronized reset
+reaches these modules some cycles after the start. ``make assert-fails`` shows each assertion firing on a copy of
+the RTL broken for it.
 
 Link clocks
 ~~~~~~~~~~~
@@ -243,9 +253,9 @@ No run fails on the present RTL. ``+test=stall_long`` failed while the packer he
 3 closed an empty frame 340 ns after a frame end that still waited for room in its beat buffer, and the second one
 was lost. The packer now holds four, and the run passes.
 
-The specification does not say whether a frame end that finds the beat buffer full keeps the words of its last beat
-or drops them with the overflow flag. The RTL keeps them, and the bench accepts both for link 2's second short frame
-in the same case.
+The Interface (Page write port) says that a frame end which waits for room keeps the words of its last beat. The
+bench still accepts both outcomes for link 2's second short frame in ``+test=stall_long``, so a design that dropped
+those words would pass that run.
 
 Checks in CI
 ------------
