@@ -80,7 +80,8 @@ together take under 40 s (16 s in the bench check of the run in Results).
        pulses of 1 to 4 axi cycles that start 0 to 3 cycles after a read's or a write's acceptance, or while its
        response waits with the ready low, and the master is reset with them. ``s_axi_rvalid`` and ``s_axi_bvalid``
        must be low at every edge after the first one with ``axi_rst_n`` low and until a new request has been
-       accepted, and that request, presented as the pulse ends, must be answered.
+       accepted, and that request, presented as the pulse ends, must be answered. ``make bench-axi-cut-fails``
+       shows the run failing with 65 errors on a slave whose channel registers take only the synchronized reset.
      - 
    * - ``+test=registers``
      - every register with its reset value, RW and RO behaviour, ``s_axi_wstrb``, unmapped addresses, address before

@@ -130,3 +130,104 @@ xprop-fails: $(CHECK_DIR)/cells.v
 	test "$$(grep -c '^PASS' $(CHECK_DIR)/xprop_fails/sim.log)" -eq 8
 	grep '^FAIL' $(CHECK_DIR)/xprop_fails/sim.log
 	grep -q '^FAIL wr_req: unknown in' $(CHECK_DIR)/xprop_fails/sim.log
+
+# ASSERTIONS ON A BAD INPUT
+# Each case breaks the logic around one assertion of the read issue, the descriptor queue or the output stage, and
+# its run must stop on that assertion's own message. Verilator ignores assertions without --assert.
+ASSERT_DIR ?= $(CHECK_DIR)/assert_fails
+ASSERT_CASES := read_issue_full read_issue_credits queue_push_drop queue_push_full queue_pop_empty \
+    queue_frame_full queue_frame_pop output_fifo_full output_refill
+
+# Merger sized for five issue entries
+ASSERT_TEST_read_issue_full := frames
+ASSERT_MESSAGE_read_issue_full := read issue: push into a full queue
+
+# Header slots issued without a credit
+ASSERT_TEST_read_issue_credits := frames
+ASSERT_MESSAGE_read_issue_credits := read issue: [0-9]* credits, above the bound of 10
+
+# Page writes not held off by a rollback
+ASSERT_TEST_queue_push_drop := stall_long
+ASSERT_MESSAGE_queue_push_drop := descriptor queue: page push with drop
+
+# Page pushed into a full queue
+ASSERT_TEST_queue_push_full := stall_long
+ASSERT_MESSAGE_queue_push_full := descriptor queue: page push when full
+
+# Walk pops one page past each frame
+ASSERT_TEST_queue_pop_empty := frames
+ASSERT_MESSAGE_queue_pop_empty := descriptor queue: page pop when empty
+
+# Frame end pushed into a full queue
+ASSERT_TEST_queue_frame_full := stall_long
+ASSERT_MESSAGE_queue_frame_full := descriptor queue: frame push when full
+
+# Commit pops the late links too
+ASSERT_TEST_queue_frame_pop := late
+ASSERT_MESSAGE_queue_frame_pop := descriptor queue: frame pop when no frame is valid
+
+# Read issue with 12 credits for 10 slots
+ASSERT_TEST_output_fifo_full := stall_toggle
+ASSERT_MESSAGE_output_fifo_full := output stage: push into a full FIFO
+
+# Next-beat queue filled without a credit
+ASSERT_TEST_output_refill := stall_toggle
+ASSERT_MESSAGE_output_refill := output stage: refill of a valid slot without a credit
+
+ASSERT_PASS_TESTS = $(sort $(foreach case,$(ASSERT_CASES),$(ASSERT_TEST_$(case))) reset_axi)
+ASSERT_CASE_TARGETS := $(addprefix assert-fails-,$(ASSERT_CASES))
+
+.PHONY: assert-fails bench-assert-passes bench-axi-cut-fails $(ASSERT_CASE_TARGETS)
+
+# $(call assert_copy,DIR,PATCH) builds the bench with assertions in DIR from a copy of the RTL, patched if given.
+define assert_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	$(if $(2),patch -s -p1 -d $(1) < $(2))
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --assert -j $(THREADS) --top-module tfb_tb \
+	    -o bench --Mdir $(1)/obj $(SRAM_MODELS) $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+	    $(addprefix $(1)/,$(BENCH_RTL)) $(BENCH_TB) > $(1)/build.log 2>&1 || { grep -m20 Error $(1)/build.log; exit 1; }
+endef
+
+# The unpatched RTL must pass every run that a case uses, and the reset_axi run, with no assertion failed.
+bench-assert-passes:
+	$(call assert_copy,$(ASSERT_DIR)/unpatched,)
+	for test in $(ASSERT_PASS_TESTS); do \
+	    log=$(ASSERT_DIR)/unpatched/$$test.log; \
+	    timeout $(CHECK_TIMEOUT) $(ASSERT_DIR)/unpatched/obj/bench +verilator+seed+1 +test=$$test +period_ns=8.68 \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -qx 'BENCH PASS' $$log && ! grep -q '%Error' $$log || { grep -m20 -e '^ERROR' -e '%Error' $$log; exit 1; }; \
+	    echo "unpatched $$test: BENCH PASS, no assertion failed"; \
+	done
+
+# The run stops at the first failed assertion, so the case's own message must come first. A run that ends
+# normally or by the time-out fails the case.
+$(ASSERT_CASE_TARGETS): assert-fails-%:
+	$(call assert_copy,$(ASSERT_DIR)/$*,tests/cases/assert_$*.patch)
+	status=0; \
+	timeout $(CHECK_TIMEOUT) $(ASSERT_DIR)/$*/obj/bench +verilator+seed+1 +test=$(ASSERT_TEST_$*) +period_ns=8.68 \
+	    > $(ASSERT_DIR)/$*/sim.log 2>&1 || status=$$?; \
+	test $$status -ne 0 -a $$status -ne 124 || { tail -5 $(ASSERT_DIR)/$*/sim.log; echo "$*: run status $$status"; exit 1; }
+	message=$$(grep -m1 '%Error: .*Assertion failed' $(ASSERT_DIR)/$*/sim.log | grep -o '$(ASSERT_MESSAGE_$*)$$') || \
+	    { tail -5 $(ASSERT_DIR)/$*/sim.log; echo "$*: assertion not seen"; exit 1; }; \
+	echo "$*, +test=$(ASSERT_TEST_$*): $$message" | tee $(ASSERT_DIR)/$*/found.txt
+
+assert-fails: bench-assert-passes $(ASSERT_CASE_TARGETS)
+	cat $(foreach case,$(ASSERT_CASES),$(ASSERT_DIR)/$(case)/found.txt)
+
+# AXI RESET CUT ON A BAD INPUT
+# The AXI slave whose channel registers take only the synchronized reset answers accesses cut by a short reset
+# pulse, so the reset_axi run must fail on them.
+AXI_CUT_DIR ?= $(CHECK_DIR)/axi_cut_fails
+
+bench-axi-cut-fails: bench-assert-passes
+	$(call assert_copy,$(AXI_CUT_DIR),tests/cases/axi_cut_old_slave.patch)
+	timeout $(CHECK_TIMEOUT) $(AXI_CUT_DIR)/obj/bench +verilator+seed+1 +test=reset_axi +period_ns=8.68 \
+	    > $(AXI_CUT_DIR)/sim.log 2>&1 || { tail -20 $(AXI_CUT_DIR)/sim.log; exit 1; }
+	grep -qx 'BENCH FAIL reset_axi: [0-9]* errors' $(AXI_CUT_DIR)/sim.log
+	grep -m4 '^ERROR at .* ns: AXI reset cut: ' $(AXI_CUT_DIR)/sim.log
+	echo "$$(grep -x 'BENCH FAIL reset_axi: [0-9]* errors' $(AXI_CUT_DIR)/sim.log)," \
+	    "$$(grep -c '^ERROR at .* ns: AXI reset cut: ' $(AXI_CUT_DIR)/sim.log) AXI reset cut errors of" \
+	    "$$(grep -c '^ERROR' $(AXI_CUT_DIR)/sim.log) printed"
