@@ -20,8 +20,9 @@ tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # (5_5_clock), and a third round (5_6_eco) that keeps the wires of the nets that it does not change, with its
 # antenna rounds (5_7_antenna), and a fourth and a fifth like it (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
 # Last, the rounds' repeaters that their legalization put far from their drivers go back beside them (5_12_repeaters,
-# flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna).
-tfb_top_FINAL_INPUT := build/tfb_top/5_13_antenna.odb
+# flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna). The final database is the best of
+# the results from the third round on, each timed on its own extraction (5_14_select).
+tfb_top_FINAL_INPUT := build/tfb_top/5_14_select.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -31,7 +32,7 @@ tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-eco2 top-antenna2 \
-    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-final top-gds \
+    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-select top-final top-gds \
     top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
@@ -54,6 +55,7 @@ top-eco5: build/tfb_top/5_10_eco.odb
 top-antenna5: build/tfb_top/5_11_antenna.odb
 top-repeaters: build/tfb_top/5_12_repeaters.odb
 top-antenna6: build/tfb_top/5_13_antenna.odb
+top-select: build/tfb_top/5_14_select.odb
 
 # Every stage of the top runs on 12 threads, pinned so that a run repeats (8 before build 28).
 $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 5_12_repeaters.odb 5_13_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
@@ -295,6 +297,52 @@ build/tfb_top/5_13_antenna.odb: build/tfb_top/5_13_antenna.stamp
 	    { tail -20 build/tfb_top/5_13_antenna.log; exit 1; }
 	flow/lib/check_log build/tfb_top/5_13_antenna.log
 	mv $@.new $@
+
+# SELECTION OF THE FINAL DATABASE
+# The late stages route their changed nets again among the kept wires of all others, and in the strip above the
+# partitions the router can detour one of them. On build 28 the third round's result read -0.032 ns on its
+# extraction, and the fourth round, the fifth and the repeater stage each left a detoured net behind (-2.015 ns,
+# -0.785 ns, and -2.731 ns at sign-off on the last; runs top_eco_32, top_eco_33, top_signoff_11). So each result from
+# the third round on is extracted and timed (flow/tfb_top/measure.tcl), and flow/tfb_top/select.py copies the best:
+# clean slew, capacitance and hold first, then the worst setup slack.
+TOP_SELECT_CANDIDATES := 5_7_antenna 5_9_antenna 5_11_antenna 5_13_antenna
+
+define top_extraction
+build/tfb_top/$(1)_spef.stamp: build/tfb_top/$(1).odb FORCE
+	@$$(STAMP) $$@ build/tfb_top/$(1).odb flow/tfb_top/extract.tcl flow/tfb_top/net_names.tcl $$(tfb_top_SCRIPTS)
+
+build/tfb_top/$(1).spef: build/tfb_top/$(1)_spef.stamp
+	$$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/$(1).odb STAGE_OUTPUT=$$@.new \
+	    $$(OPENROAD) flow/tfb_top/extract.tcl > build/tfb_top/$(1)_extract.log 2>&1 || \
+	    { tail -20 build/tfb_top/$(1)_extract.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach stage,5_11_antenna 5_13_antenna,$(eval $(call top_extraction,$(stage))))
+
+define top_measure
+build/tfb_top/$(1)_measure.stamp: build/tfb_top/$(1).spef FORCE
+	@$$(STAMP) $$@ build/tfb_top/$(1).odb build/tfb_top/$(1).spef flow/tfb_top/measure.tcl flow/tfb_top/corner_spef.tcl \
+	    flow/tfb_top/net_names.tcl $$(tfb_top_SCRIPTS)
+
+build/tfb_top/$(1).measure.txt: build/tfb_top/$(1)_measure.stamp
+	$$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/$(1).odb MEASURE_SPEF=build/tfb_top/$(1).spef ECO_NAME=$(1)_measure \
+	    STAGE_OUTPUT=$$@.new $$(OPENROAD) flow/tfb_top/measure.tcl > build/tfb_top/$(1)_measure.log 2>&1 || \
+	    { tail -20 build/tfb_top/$(1)_measure.log; exit 1; }
+	flow/lib/check_log build/tfb_top/$(1)_measure.log
+	rm -f build/tfb_top/$(1)_measure_slow.spef build/tfb_top/$(1)_measure_fast.spef
+	mv $$@.new $$@
+endef
+$(foreach stage,$(TOP_SELECT_CANDIDATES),$(eval $(call top_measure,$(stage))))
+
+TOP_SELECT_MEASURES := $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).measure.txt)
+
+build/tfb_top/5_14_select.stamp: $(TOP_SELECT_MEASURES) FORCE
+	@$(STAMP) $@ $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).odb) $(TOP_SELECT_MEASURES) \
+	    flow/tfb_top/select.py
+
+build/tfb_top/5_14_select.odb: build/tfb_top/5_14_select.stamp
+	flow/tfb_top/select.py $@ $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).odb \
+	    build/tfb_top/$(stage).measure.txt) | tee build/tfb_top/5_14_select.log
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef
