@@ -17,7 +17,18 @@ def read_measure(path):
     return figures
 
 
+def is_clean(figures):
+    return (figures["setup"] >= 0 and figures["hold"] >= 0 and figures["slew"] == 0
+            and figures["capacitance"] == 0)
+
+
 def main():
+    # --clean MEASURE.txt: exit 0 only if that result meets setup, hold, slew and capacitance.
+    if len(sys.argv) == 3 and sys.argv[1] == "--clean":
+        figures = read_measure(sys.argv[2])
+        clean = is_clean(figures)
+        print(f"select: {sys.argv[2]} {'meets' if clean else 'misses'} setup, hold, slew and capacitance")
+        sys.exit(0 if clean else 1)
     if len(sys.argv) < 4 or len(sys.argv) % 2:
         sys.exit("usage: select.py OUTPUT.odb CANDIDATE.odb MEASURE.txt [CANDIDATE.odb MEASURE.txt ...]")
     output = sys.argv[1]

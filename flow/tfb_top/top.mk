@@ -217,19 +217,23 @@ build/tfb_top/5_7_antenna.spef: build/tfb_top/5_7_antenna_spef.stamp
 	    { tail -20 build/tfb_top/5_7_antenna_extract.log; exit 1; }
 	mv $@.new $@
 
-build/tfb_top/5_8_eco.stamp: build/tfb_top/5_7_antenna.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_7_antenna.odb build/tfb_top/5_7_antenna.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
+build/tfb_top/5_8_eco.stamp: build/tfb_top/5_7_antenna.measure.txt FORCE
+	@$(STAMP) $@ build/tfb_top/5_7_antenna.odb build/tfb_top/5_7_antenna.spef build/tfb_top/5_7_antenna.measure.txt flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
 	    flow/tfb_top/eco_shift.tcl flow/tfb_top/place_input_buffers.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc \
 	    $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_8_eco.odb: build/tfb_top/5_8_eco.stamp
-	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_7_antenna.odb ECO_SPEF=build/tfb_top/5_7_antenna.spef ECO_NAME=5_8_eco \
-	    ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@.new \
-	    $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_8_eco.log 2>&1 || \
-	    { tail -20 build/tfb_top/5_8_eco.log; exit 1; }
-	flow/lib/check_log build/tfb_top/5_8_eco.log
-	mv $@.new $@
-	head -5 build/tfb_top/5_8_eco_before.timing.txt
+	if flow/tfb_top/select.py --clean build/tfb_top/5_7_antenna.measure.txt; then \
+	    cp build/tfb_top/5_7_antenna.odb $@; \
+	else \
+	    $(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_7_antenna.odb ECO_SPEF=build/tfb_top/5_7_antenna.spef ECO_NAME=5_8_eco \
+	        ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@.new \
+	        $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_8_eco.log 2>&1 || \
+	        { tail -20 build/tfb_top/5_8_eco.log; exit 1; }; \
+	    flow/lib/check_log build/tfb_top/5_8_eco.log; \
+	    mv $@.new $@; \
+	    head -5 build/tfb_top/5_8_eco_before.timing.txt; \
+	fi
 
 build/tfb_top/5_9_antenna.stamp: build/tfb_top/5_8_eco.odb FORCE
 	@$(STAMP) $@ build/tfb_top/5_8_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
@@ -253,19 +257,23 @@ build/tfb_top/5_9_antenna.spef: build/tfb_top/5_9_antenna_spef.stamp
 	    { tail -20 build/tfb_top/5_9_antenna_extract.log; exit 1; }
 	mv $@.new $@
 
-build/tfb_top/5_10_eco.stamp: build/tfb_top/5_9_antenna.spef FORCE
-	@$(STAMP) $@ build/tfb_top/5_9_antenna.odb build/tfb_top/5_9_antenna.spef flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
+build/tfb_top/5_10_eco.stamp: build/tfb_top/5_9_antenna.measure.txt FORCE
+	@$(STAMP) $@ build/tfb_top/5_9_antenna.odb build/tfb_top/5_9_antenna.spef build/tfb_top/5_9_antenna.measure.txt flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl \
 	    flow/tfb_top/eco_shift.tcl flow/tfb_top/place_input_buffers.tcl flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc \
 	    $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_10_eco.odb: build/tfb_top/5_10_eco.stamp
-	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_9_antenna.odb ECO_SPEF=build/tfb_top/5_9_antenna.spef ECO_NAME=5_10_eco \
-	    ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 ECO_FAR_GROUP_SPAN=400 STAGE_OUTPUT=$@.new \
-	    $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_10_eco.log 2>&1 || \
-	    { tail -20 build/tfb_top/5_10_eco.log; exit 1; }
-	flow/lib/check_log build/tfb_top/5_10_eco.log
-	mv $@.new $@
-	head -5 build/tfb_top/5_10_eco_before.timing.txt
+	if flow/tfb_top/select.py --clean build/tfb_top/5_9_antenna.measure.txt; then \
+	    cp build/tfb_top/5_9_antenna.odb $@; \
+	else \
+	    $(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_9_antenna.odb ECO_SPEF=build/tfb_top/5_9_antenna.spef ECO_NAME=5_10_eco \
+	        ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 ECO_FAR_GROUP_SPAN=400 STAGE_OUTPUT=$@.new \
+	        $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_10_eco.log 2>&1 || \
+	        { tail -20 build/tfb_top/5_10_eco.log; exit 1; }; \
+	    flow/lib/check_log build/tfb_top/5_10_eco.log; \
+	    mv $@.new $@; \
+	    head -5 build/tfb_top/5_10_eco_before.timing.txt; \
+	fi
 
 build/tfb_top/5_11_antenna.stamp: build/tfb_top/5_10_eco.odb FORCE
 	@$(STAMP) $@ build/tfb_top/5_10_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
@@ -277,16 +285,20 @@ build/tfb_top/5_11_antenna.odb: build/tfb_top/5_11_antenna.stamp
 	flow/lib/check_log build/tfb_top/5_11_antenna.log
 	mv $@.new $@
 
-build/tfb_top/5_12_repeaters.stamp: build/tfb_top/5_11_antenna.odb FORCE
-	@$(STAMP) $@ build/tfb_top/5_11_antenna.odb flow/tfb_top/eco_repeaters.tcl flow/tfb_top/eco_route.tcl \
+build/tfb_top/5_12_repeaters.stamp: build/tfb_top/5_11_antenna.measure.txt FORCE
+	@$(STAMP) $@ build/tfb_top/5_11_antenna.odb build/tfb_top/5_11_antenna.measure.txt flow/tfb_top/eco_repeaters.tcl flow/tfb_top/eco_route.tcl \
 	    flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
 
 build/tfb_top/5_12_repeaters.odb: build/tfb_top/5_12_repeaters.stamp
-	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_11_antenna.odb ECO_NAME=5_12_repeaters STAGE_OUTPUT=$@.new \
-	    $(OPENROAD) flow/tfb_top/eco_repeaters.tcl > build/tfb_top/5_12_repeaters.log 2>&1 || \
-	    { tail -20 build/tfb_top/5_12_repeaters.log; exit 1; }
-	flow/lib/check_log build/tfb_top/5_12_repeaters.log
-	mv $@.new $@
+	if flow/tfb_top/select.py --clean build/tfb_top/5_11_antenna.measure.txt; then \
+	    cp build/tfb_top/5_11_antenna.odb $@; \
+	else \
+	    $(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_11_antenna.odb ECO_NAME=5_12_repeaters STAGE_OUTPUT=$@.new \
+	        $(OPENROAD) flow/tfb_top/eco_repeaters.tcl > build/tfb_top/5_12_repeaters.log 2>&1 || \
+	        { tail -20 build/tfb_top/5_12_repeaters.log; exit 1; }; \
+	    flow/lib/check_log build/tfb_top/5_12_repeaters.log; \
+	    mv $@.new $@; \
+	fi
 
 build/tfb_top/5_13_antenna.stamp: build/tfb_top/5_12_repeaters.odb FORCE
 	@$(STAMP) $@ build/tfb_top/5_12_repeaters.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
@@ -304,7 +316,9 @@ build/tfb_top/5_13_antenna.odb: build/tfb_top/5_13_antenna.stamp
 # extraction, and the fourth round, the fifth and the repeater stage each left a detoured net behind (-2.015 ns,
 # -0.785 ns, and -2.731 ns at sign-off on the last; runs top_eco_32, top_eco_33, top_signoff_11). So each result from
 # the third round on is extracted and timed (flow/tfb_top/measure.tcl), and flow/tfb_top/select.py copies the best:
-# clean slew, capacitance and hold first, then the worst setup slack.
+# clean slew, capacitance and hold first, then the worst setup slack. The fourth round, the fifth and the repeater
+# stage are skipped, their output a copy of their input, when that input already meets setup, hold, slew and
+# capacitance on its extraction.
 TOP_SELECT_CANDIDATES := 5_7_antenna 5_9_antenna 5_11_antenna 5_13_antenna
 
 define top_extraction
