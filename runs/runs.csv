@@ -270,3 +270,17 @@ top_final_28,tfb_top final database of build 28 after 5_12_repeaters and 5_13_an
 top_signoff_11,tfb_top whole signoff run on top_final_28 (slack OPEN: setup -2.731 ns slow on 1 of 22212 endpoints; electrical FAIL: 32 slew and 1 capacitance pins at slow; hold +0.067 ns; LVS 11 of 11; DRC not ended when recorded),signoff,-2.731,-2.731,0.067,,,,,
 top_sta_8,tfb_top own checks on top_signoff_11's netlists and parasitics (flat func setup -2.846 ns slow FAIL; shift hold +0.037 ns fast; core_clk skew 0.644 ns and insertion 4.743 ns slow PASS; Gray buses; link inputs; EM 0.857 PASS),sta,-2.846,-3.047,0.037,,,,,
 top_repeaters_2,tfb_top trial: second pass of eco_repeaters.tcl with ECO_SPEF on top_final_28's extraction (3 weak drivers with a buf_8 within 4 um; 12 repeaters moved again; routed with 0 violations; not timed),eco,,,,,0,,,
+tfb_link_signoff_9,tfb_link whole signoff run on the partition built again from its sources at 12 threads for build 29 (SIGNOFF PASS; 29 checks; gatesim 24 of 24 with the top's RTL and its restored queue assertions; figures equal to tfb_link_signoff_8),signoff,0.268,,0.031,,0,425591,19289,
+top_synth_29,tfb_top synthesis of build 29 (RTL of commit aae0225: the AXI slave's channel registers also reset by axi_rst_n at the pin; 51380 cells against 50996 of build 28 with the same sequential area),synth,,,,,,837536,51380,
+top_place_29,tfb_top placement of build 29 (12 threads; one endpoint: read_data[0] of the register bank behind the read mux from the AXI slave's read_address; two o21ai_1 driving 0.088 and 0.116 pF),place,-0.742,-0.742,-0.510,,,,,
+top_cts_29,tfb_top clock stage of build 29,cts,0.141,0.000,0.093,,,,,
+top_route_29,tfb_top global routes of build 29 (0 overflow; 8.77 m; worst tail_page[3] of link 1 and the free list's bitmap),groute,-0.368,-2.555,0.008,0,,,,
+top_route_29,tfb_top detailed routing of build 29 (0 violations after its antenna rounds; 12 threads; 49 min from global routing; figures on global-route estimates before the ECO),route,-0.372,-0.576,-0.217,,0,,,
+top_function_3,tfb_top make ci in a clean clone of commit ce0f673 (RTL of aae0225 with the AXI reset-cut cases in reset_axi and the queue assertions): bench 21 of 21; mutants 29 of 30 and 18 of 20 with the same three survivors; lines 99.81% branches 99.76%; partition flow through placement and early sign-off of both levels pass; the model tests passed once pytest was installed (19 of 19); check-placed and its failing case pass,function,,,,,,,,
+top_xprop_29,make xprop on the RTL of commit aae0225: four-state reset simulation of both levels (11 and 9 control outputs over 600 core cycles after the release; 0 unknown),function,,,,,,,,
+top_quick_29_r1,tfb_top signoff run --only parasitics electrical slack on build 29's first ECO round and its antenna rounds (5_3_antenna; final database and GDS made in a scratch folder with flow/lib/final.tcl at 3 threads): setup -0.348 ns at slow on 4 endpoints (link 3's write port into group 0's arbiter); hold +0.064 ns; electrical FAIL (34 slew and 1 capacitance pins at slow); the stage had left 4 shorts of link_wr_data[522] with u_link2,signoff,-0.348,-0.680,0.064,,,,,
+top_eco_34,tfb_top first ECO round of build 29 (304 weak drivers with a buf_8 beside them; 1101 new moved or resized cells; every net routed again; 48 min; its antenna stage left 4 shorts of link_wr_data[522] against u_link2; flow's measure of the result -0.462 ns TNS -2.218 ns),eco,-0.462,-2.218,0.039,,4,,,
+top_eco_35,tfb_top second ECO round of build 29 (8 weak drivers with a buf_8 beside them; 26 nets with far loads and 42 repeaters; 225 new moved or resized cells; every net routed again; 47 min; its routing again ended with 4 shorts of link_wr_data[522] against u_link2; its antenna stage ended with 0 violations),eco,,,,,0,,,
+top_clock_balance_6,tfb_top clock balance stage of build 29 (84 delay buffers; own measure skew 1.089 -> 0.599 ns at slow; 99 nets routed again; result -1.673 ns TNS -18.07 ns on the flow's measure: link 2's frame_entry behind an xnor2_1 driving 0.207 pF),clock,-1.673,-18.073,-0.036,,,,,
+top_eco_36,tfb_top third ECO round of build 29 (9 weak drivers with a buf_8 beside them; 4 repeaters on 8 nets with far loads; 140 new moved or resized cells; 306 nets routed again with kept wires; 0 violations after its antenna stage; flow's measure of the result -0.752 ns TNS -2.931 ns; 5 slew and 1 capacitance violations),eco,-0.752,-2.931,0.034,,0,,,
+top_quick_29_r3,tfb_top signoff run --only parasitics electrical slack on build 29's third ECO round and its antenna stage (5_7_antenna; final database and GDS in a scratch folder): setup -0.627 ns at slow on 5 endpoints (link 2's page_head[3] into its write port's frame_pages[1]); hold +0.069 ns; electrical FAIL (5 slew pins at slow up to 3.81 ns at long_route_buffer_715504/A; 1 capacitance pin: group 0 arbiter's write_row[12] at 337.7 fF),signoff,-0.627,-0.768,0.069,,,,,

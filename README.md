@@ -19,39 +19,37 @@ out.
 ## Status
 
 **Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
-that the RTL freeze set (840.96 x 752.22 um), built again from its sources on a new build machine
-(`tfb_link_signoff_8`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns). The top `tfb_top` was built again
-from synthesis on the RTL with the descriptor queue's tail page register (build 28, flow of commit 09f57fa at 12
-threads):
+that the RTL freeze set (840.96 x 752.22 um), built again from its sources on this commit at 12 threads
+(`tfb_link_signoff_9`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`).
 
-- Its clock balance stage on the routed tree now runs (commit 5830619 removes a column buffer without a sink), and
-  core_clk across both levels meets the specification on sign-off's parasitics: skew 0.644 ns and insertion 4.743 ns
-  at slow, 0.279 / 1.913 ns at fast (`make clock-report`, `top_sta_8`; build 25: 1.036 / 5.192 ns). The
-  `clock-report` pending row is gone.
-- Setup after its third ECO round read -0.032 ns at slow on the flow's extraction (`top_eco_31`). The fourth round
-  then left one net of link 2's descriptor queue detoured in the strip above the partitions (0.239 pF for pins 15 um
-  apart), and the fifth round's repeater for it was legalized 158 um away (-0.785 ns over 27 paths). A new stage
-  puts such repeaters back beside their drivers (5_12_repeaters, `top_repeaters_1`), but it routed 1,244 nets again
-  in that strip, and one of them, the 330 um net into link 2's `tail_page[7]`, detoured to 0.59 pF.
-- Sign-off on that layout (`top_signoff_11`) misses functional setup by 2.731 ns at slow on that one endpoint
-  (pending as `tfb_top:slack`), and **electrical fails and is not on the pending list**: 32 slew pins and 1
-  capacitance pin at slow (worst `tail_page[7]/D` at 5.69 ns against 2.51 ns; `_66409_/Y` at 591.6 fF against
-  300 fF), 26 slew pins at typical and 6 at fast, the others on loads of the partition output
-  `link_wr_data[589]` and its neighbours (3.64 ns at slow). Every other check that had ended when these records were
-  written passed, LVS among them; DRC had not ended (see Open).
-- Own checks on sign-off's parasitics of build 28 (`top_sta_8`): flat functional setup -2.846 ns at slow (the same
-  net) and -0.088 ns into `u_link2/wr_last`; functional hold, the shift mode at both corners (hold +0.037 ns at fast,
-  where build 25 missed), Gray buses, link inputs and EM pass.
+The top's RTL changed at commit aae0225, and no layout of it has been signed off yet:
 
-The top's last whole sign-off without an electrical miss is still `top_signoff_10` (build 25's fifth round, older
-RTL: SIGNOFF OPEN on setup -0.085 ns). Figures are those of the runs named, recorded in runs/top_closure.rst and
-runs/runs.csv.
+- The AXI slave's channel registers also take `axi_rst_n` at its pin as a synchronous reset, so an access cut by a
+  reset pulse of one to four axi_clk cycles gets no response (Interface, Resets of one domain). `+test=reset_axi`
+  now cuts 40 accesses and checks that `s_axi_rvalid` and `s_axi_bvalid` stay low and that the next request is
+  answered; on the previous slave it fails with 65 errors (`make bench-axi-cut-fails`).
+- The assertions of the read issue, the descriptor queues and the output stage are back, each checked once its
+  module has been reset in the simulation. Each fires on a copy of the RTL broken for it (`make assert-fails`).
+- On this RTL the bench passes its twelve runs, with mutants (29 of 30, control 18 of 20, the same three
+  survivors) and coverage (`make ci`, `top_function_3`), and the partition's gate-level runs, which take the top's
+  RTL with its assertions, pass from three random starts and all ones (`tfb_link_signoff_9`).
+- Build 29, the top built again from synthesis on this RTL at 12 threads, was in its fourth ECO round when these
+  records were written. After its third round, sign-off's timing and electrical checks on a final database made
+  from that result read functional setup -0.627 ns at slow on 5 endpoints (link 2's descriptor queue into its
+  write port), hold +0.069 ns, and 5 slew pins and 1 capacitance pin over their limits at slow
+  (`top_quick_29_r3`). Its whole sign-off has not been run.
+
+The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
+layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
+endpoint behind a net that a late ECO stage had detoured in the strip above the partitions, and failed electrical
+(32 slew and 1 capacitance pins at slow); the flow now keeps the best of its late stages' results (5_14_select).
+Figures are those of the runs named, recorded in runs/top_closure.rst and runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again for build 24 (`tfb_link_signoff_7`, as `tfb_link_signoff_5` and `_6`), and again on a new build machine (`tfb_link_signoff_8`) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, die-area goal met | `signoff run signoff/tfb_link.toml` on the partition built again from its sources for build 29 (`tfb_link_signoff_9`, as `tfb_link_signoff_5`, `_7` and `_8`) |
 | partition outline and utilization | 62%, at most 632,590 um2 | 840.96 x 752.22 um (632,587 um2); 62.5% of the core placed | `tfb_link_signoff_5` (goals); `make check-placed` on `tfb_link_outline_2` |
-| partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_7` |
+| partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_9` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
 | partition port band: buffer / flop from its pin | 25 / 100 um (own limits) | 18.7 / 73.5 um, 299 ports | `make check-placed` on `tfb_link_outline_2` |
 | rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.355 ns (slow, worst of the four) | `make clock-report` on build 28 (`top_sta_8`) |
@@ -62,21 +60,21 @@ runs/runs.csv.
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan) |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
-| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | +0.009 ns | `top_place_25` |
+| top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | **-0.742 ns** on one endpoint (`read_data[0]` behind the register read mux; the next +0.010 ns) on build 29; +0.009 ns on build 25 | `top_place_29`; `top_place_25` |
 | top global route overflow; detailed routing violations | 0; 0 | 0; 0 after every ECO round and its antenna rounds | `top_route_25`; `top_eco_15`, `top_eco_16`, `top_eco_19`, `top_eco_20`, `top_eco_25` |
-| **top sign-off** | SIGNOFF PASS | **not signed off**: on build 28 slack open and electrical failing, DRC not ended when these records were written (`top_signoff_11`); last whole verdict SIGNOFF OPEN (`top_signoff_10`, build 25) | `signoff run signoff/tfb_top.toml` |
+| **top sign-off** | SIGNOFF PASS | **not signed off**: no layout of the current RTL has been signed off (build 29, see Status). On build 28 (older RTL) slack open and electrical failing, DRC not ended when these records were written (`top_signoff_11`); last whole verdict SIGNOFF OPEN (`top_signoff_10`, build 25) | `signoff run signoff/tfb_top.toml` |
 | top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -2.731 ns** at slow, 1 of 22,212 endpoints (`tail_page[7]` of link 2 behind a detoured net); hold +0.067 ns (shift, fast), meets everywhere | `top_signoff_11` (build 25: -0.085 ns, `top_signoff_10`) |
 | top electrical (slew, capacitance, fanout, port buffers) | clean | **fails**: 32 slew and 1 capacitance pins at slow, 26 slew at typical, 6 at fast, both modes (build 25: clean, `top_signoff_10`) | `top_signoff_11` |
 | top parasitics, LVS, DRC, routing, grid, antenna | clean | build 28: parasitics, LVS 11 of 11, routing, grid, antenna pass; DRC not ended when recorded. Build 25: all clean, DRC 0 markers | `top_signoff_11`; `top_signoff_10` |
 | top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_10` |
 | top power on the bench's workload | | 178.9 mW | `top_signoff_10` |
-| mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_1`, and `top_function_2` on the RTL with the tail page register; survivors listed in the test plan |
-| mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_5` |
-| coverage, lines / branches | 90% | top 99.81% / 99.75%; partition 100% / 100% | `top_function_1`, `top_function_2`; `tfb_link_signoff_5` |
+| mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_3` on the RTL of commit aae0225 (as `top_function_1` and `_2`); survivors listed in the test plan |
+| mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_9` |
+| coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_function_3`; `tfb_link_signoff_9` |
 | top setup / hold, flat across both levels | >= 0 ns | **-2.846 ns** at slow (TNS -3.047 ns), the same net, and -0.088 ns into `u_link2/wr_last`; functional hold +0.040 ns at fast; shift mode passes (hold +0.037 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_8`) |
 | core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 0.644 / 4.743 ns at slow; 0.279 / 1.913 ns at fast | `make clock-report` (`top_sta_8`; build 25: 1.036 / 5.192 ns, `top_sta_7`) |
 | top electromigration against the LEF's DC limits | below 1 | 0.857; partition 0.181 | `make em-check` (`top_sta_8`) |
-| scan flush through every chain | every chain | 48 chains, 786 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_4`, build 25; not run on build 28) |
+| scan flush through every chain | every chain | 48 chains, 786 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_4`, build 25; not run on builds 28 and 29) |
 | channels between partitions | 30 um max | 29.76 um | floorplan of this build |
 
 ## Closed
@@ -95,13 +93,20 @@ runs/runs.csv.
   b52c7ae), with bench, mutants and coverage run again on them (`top_function_1`). The descriptor queue's tail page
   register (commit 821ee2c), which takes the rollback's 32:1 read mux off the path into the free list, with bench,
   mutants and coverage again (`top_function_2`: the same three survivors).
+- The AXI slave's channel registers taking `axi_rst_n` at its pin (commit aae0225), so that an access cut by a short
+  reset pulse gets no response, and the restored assertions of the read issue, the descriptor queues and the output
+  stage: bench, mutants and coverage (`top_function_3`), the partition's gate-level runs with the top's RTL from
+  random and all-ones starts (`tfb_link_signoff_9`), the four-state reset simulation (`top_xprop_29`), and the
+  failing cases `make bench-axi-cut-fails` (65 errors on the previous slave) and `make assert-fails` (each of the
+  nine assertions fires on its own broken copy).
 - The partition `tfb_link` in its 62% outline (design review C1) with its port band (C2): SIGNOFF PASS with the
-  die-area goal (`tfb_link_signoff_5`, again in `tfb_link_signoff_7` and, on a new build machine, `tfb_link_signoff_8`).
-- The top's placement: the 5% target at slow with ideal clocks (`top_place_25`, C7), and the write-port and SRAM
+  die-area goal (`tfb_link_signoff_5`, again in `tfb_link_signoff_7`, `_8` and, built again for build 29,
+  `tfb_link_signoff_9`).
+- The top's placement on build 25: the 5% target at slow with ideal clocks (`top_place_25`, C7), and the write-port and SRAM
   routes of C3 and C4: on the final layout no path from a partition's write port misses, and no SRAM input is over
   its slew limit (`top_signoff_10`).
-- The top's electrical limits, parasitics, DRC, LVS, IR and hold in every mode and corner at sign-off
-  (`top_signoff_10`); the open
+- The top's electrical limits, parasitics, DRC, LVS, IR and hold in every mode and corner at sign-off on build 25
+  (`top_signoff_10`; build 28 failed electrical, see Open); the open
   route, long-route slews, unbuffered scan inputs and shift-mode hold miss of the first sign-off run on this RTL
   (`top_signoff_7`) are fixed at their causes in the ECO stage.
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest, and the
@@ -114,19 +119,34 @@ runs/runs.csv.
 
 ## Open
 
-- Top sign-off on build 28 (`top_signoff_11`): functional setup -2.731 ns at slow on 1 endpoint, pending as
-  `tfb_top:slack`, and electrical failing (32 slew and 1 capacitance pins at slow), which is not on the pending list.
-  Both come from nets routed again by the late ECO stages among the kept wires of the strip above the partitions
-  (x 1,400 to 2,400 um, y 800 to 960 um), where the router detours: the fourth round's net `_16421_` (0.239 pF for
-  pins 15 um apart), the fifth round's repeater legalized 158 um from its driver with every old cell locked, and the
-  repeater stage's net into `tail_page[7]` (0.59 pF). The partition output `link_wr_data[589]` and a few neighbours
-  reach their loads at 3.3 to 3.6 ns of slew at slow. The cause to fix next is the routing of changed nets in that
-  strip (its kept wires, and placement that leaves no gap for a repeater near its driver), not the single nets.
+- Top sign-off of the current RTL (build 29): not run. After the third ECO round, setup -0.627 ns at slow on 5
+  endpoints and electrical failing on 5 slew pins and 1 capacitance pin (`top_quick_29_r3`); the fourth and fifth
+  rounds, the repeater stage, the selection, the final database and GDS, the whole sign-off and the own checks on
+  it are still to run (`make THREADS=12 top-gds`, then `make signoff-top`).
+- Build 29's first two ECO rounds each ended their detailed routing with 4 shorts of `link_wr_data[522]` against
+  `u_link2`'s obstruction: the partition output `wr_data[10]` drives a buf_16 420 um west, and in the strip above
+  the partitions the router took that route into the partition's outline on Metal5 and did not clear it (`top_eco_34`,
+  `top_eco_35`). The second round's antenna stage cleared it. The stages save their database whatever the router's
+  count, and the selection stage (5_14_select) judges timing, slew and capacitance but not the router's violations,
+  so a short left by a late stage reaches the final database; sign-off's routing and DRC checks would fail on it.
+- Top sign-off on build 28 (`top_signoff_11`, older RTL): functional setup -2.731 ns at slow on 1 endpoint, pending
+  as `tfb_top:slack`, and electrical failing (32 slew and 1 capacitance pins at slow), which is not on the pending
+  list. Both come from nets routed again by the late ECO stages among the kept wires of the strip above the
+  partitions (x 1,400 to 2,400 um, y 800 to 960 um), where the router detours. The flow now keeps the best result
+  of its late stages on their own extractions and skips a late round whose input is already clean (5_14_select),
+  which does not remove the cause: the routing of changed nets in that congested strip.
 - A trial of the repeater stage's second pass, with buf_8 repeaters beside the weak drivers found on the final
   extraction (`top_repeaters_2`, ECO_SPEF in flow/tfb_top/eco_repeaters.tcl, not wired into the flow), put three
   repeaters within 4 um of their drivers and routed with 0 violations; it was not timed or signed off.
-- DRC of `top_signoff_11` had not ended when these records were written, so its verdict is not known here; the last
-  DRC result of the top is build 25's (0 markers, `top_signoff_10`).
+- DRC of `top_signoff_11` had not ended when those records were written, so its verdict is not known; the last DRC
+  result of the top is build 25's (0 markers, `top_signoff_10`).
+- The pending rows `tfb_top:slack` and `flat-timing` give build 28's figures; they are to be replaced by build 29's
+  once its sign-off and own checks have run.
+- The scan flush and the hand-off (`make handoff`) have not been run on build 28 or 29.
+- Build 29's placement misses the 5% target at slow with ideal clocks on one endpoint (`read_data[0]`, -0.742 ns,
+  `top_place_29`), which the clock stage's repair brings to +0.141 ns (`top_cts_29`).
+- The bench accepts both outcomes for a frame end that waits for room in the beat buffer (link 2 in
+  `+test=stall_long`), although the Interface now says its last beat's words are kept (Test plan, Misses).
 - Flat timing across both levels (`top_sta_8`), pending as `flat-timing`: setup -2.846 ns at slow (the same net) and
   -0.088 / -0.062 ns into `u_link2/wr_last` and `wr_flags[1]`. The shift-mode hold miss of build 25 is gone. The
   flow and own scripts read the kit's Liberty revision 0.1.4, which reads slower than sign-off's copy (see below).
@@ -135,12 +155,13 @@ runs/runs.csv.
   cause inside the tool is not known, and the fifth round runs through only because its far-load repeaters come
   first (`top_eco_25`). Each round times the nets it changes on placement estimates, and the router detours some of
   them around the kept wires in the strip above the partitions, so each round leaves a few new misses for the next.
-- Build 28 ran with the flow of commit 09f57fa but for its clock balance stage's first try; this commit's
-  eco_repeaters.tcl differs only by its ECO_SPEF pass, which the flow does not set.
+- Build 29 ran with the flow of commit ce0f673 up to its first ECO round, and then, after `make` was started
+  again between stages, with that of commit aa62251, which adds the selection stage and the skip rule and changes
+  no stage that had run.
 - Release 1.0 (one `make signoff` from an empty build folder) has not been run, and the design is not tagged. On
-  build 28's stage times at 12 threads (the partition about 30 min, the top through its detailed routing and antenna
-  round 2 h, each of the first two ECO rounds with its antenna rounds about 1 h) and the top's sign-off (1 h 18 min
-  to 1 h 36 min) it takes six to seven hours.
+  build 29's stage times at 12 threads (the partition 27 min, the top through its detailed routing 1 h 5 min, the
+  first two ECO rounds with their antenna stages about 1 h 10 min each) and the top's sign-off (1 h 18 min to
+  1 h 36 min on build 28) it takes six to seven hours.
 - Sign-off reads the flow platform's copy of the cell Liberty (revision 0.1.3), and the flow and the own timing
   scripts read the kit's copy (revision 0.1.4). On the same netlist and SPEF the kit's copy reads setup 0.167 ns
   worse at slow (run record handoff), so the flow's and own scripts' timing is the more pessimistic.
@@ -155,14 +176,15 @@ runs/runs.csv.
   unknown (Own checks: scan flush and four-state simulation).
 
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's figures
-come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5`, `_7` and `_8`, made with the flow, RTL and
-configuration of this commit. The top's figures marked build 28 (`top_signoff_11`, `top_sta_8`, `top_clock_16`, the
-ECO rounds `top_eco_29` to `top_eco_33`, `top_clock_balance_5`, `top_repeaters_1`) come from build 28, made with the
-RTL of commit 821ee2c and the flow of commit 09f57fa at 12 threads, with the sign-off configuration and check
-scripts of this commit but for the pending list. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
-`handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a), and have not been run on
-build 28. CI (`bash .ci/run` on a clean clone with an empty HOME) passed on commit c13447a in 12 min 7 s; the later
-commits change the top's late flow stages, which CI does not run, and documents.
+come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5`, `_7`, `_8` and `_9`, made with the flow, RTL
+and configuration of this commit. The function figures (`top_function_3`, `top_xprop_29`) and build 29's stage
+figures come from the RTL of commit aae0225 (bench of commit ce0f673), unchanged since. The top's figures marked
+build 28 (`top_signoff_11`, `top_sta_8`, `top_clock_16`, `top_eco_29` to `top_eco_33`, `top_clock_balance_5`,
+`top_repeaters_1`) come from build 28, made with the RTL of commit 821ee2c and the flow of commit 09f57fa at 12
+threads. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or `handoff_3` come from build 25's layout
+(older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
+commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit ce0f673 passed every step here but the model
+tests, for which this machine lacked pytest (they passed, 19 of 19, once it was installed; CI installs it).
 
 ## Building and testing
 
@@ -184,11 +206,12 @@ check. Other targets:
 | target | what it does |
 |---|---|
 | `make tfb_link-place`, `make top-place` | a level through placement (each stage is stamped by the content of its inputs) |
-| `make tfb_link-final`, `make top-final` | a level through routing to its final database; the top's routing goes through `top-groute`, `top-route`, and five ECO rounds with their antenna rounds (`top-eco` and `top-antenna` to `top-eco5` and `top-antenna5`), with the clock balance (`top-clock-balance`) after the second |
+| `make tfb_link-final`, `make top-final` | a level through routing to its final database; the top's routing goes through `top-groute`, `top-route`, and five ECO rounds with their antenna rounds (`top-eco` and `top-antenna` to `top-eco5` and `top-antenna5`), with the clock balance (`top-clock-balance`) after the second, the repeater stage (`top-repeaters`, `top-antenna6`) and the choice of the best late result (`top-select`) |
 | `make tfb_link-gds`, `make top-gds` | the GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, and the own checks |
 | `make model`, `make model-faults` | the Murphi models of the page protocol and the buffer pipeline, and their planted faults |
 | `make scan-flush`, `make xprop` | scan shift through every chain, four-state reset simulation |
+| `make assert-fails`, `make bench-axi-cut-fails`, `make bench-drop-fails` | the bench's assertions, AXI reset-cut cases and drop checks failing on copies of the RTL broken for them |
 | `make sta-checks` | Gray-bus report, flat timing, clock report, link-input check, EM check |
 | `make handoff` | views, netlists, SPEF, SDC and reports of both levels for chip integration, in `build/handoff` |
 
