@@ -284,3 +284,6 @@ top_eco_35,tfb_top second ECO round of build 29 (8 weak drivers with a buf_8 bes
 top_clock_balance_6,tfb_top clock balance stage of build 29 (84 delay buffers; own measure skew 1.089 -> 0.599 ns at slow; 99 nets routed again; result -1.673 ns TNS -18.07 ns on the flow's measure: link 2's frame_entry behind an xnor2_1 driving 0.207 pF),clock,-1.673,-18.073,-0.036,,,,,
 top_eco_36,tfb_top third ECO round of build 29 (9 weak drivers with a buf_8 beside them; 4 repeaters on 8 nets with far loads; 140 new moved or resized cells; 306 nets routed again with kept wires; 0 violations after its antenna stage; flow's measure of the result -0.752 ns TNS -2.931 ns; 5 slew and 1 capacitance violations),eco,-0.752,-2.931,0.034,,0,,,
 top_quick_29_r3,tfb_top signoff run --only parasitics electrical slack on build 29's third ECO round and its antenna stage (5_7_antenna; final database and GDS in a scratch folder): setup -0.627 ns at slow on 5 endpoints (link 2's page_head[3] into its write port's frame_pages[1]); hold +0.069 ns; electrical FAIL (5 slew pins at slow up to 3.81 ns at long_route_buffer_715504/A; 1 capacitance pin: group 0 arbiter's write_row[12] at 337.7 fF),signoff,-0.627,-0.768,0.069,,,,,
+top_eco_37,tfb_top fourth ECO round of build 29 (4 weak drivers with a buf_8 beside them; 27 new moved or resized cells; 60 nets routed again with kept wires; 0 violations; flow's measure of the result after its antenna stage -1.227 ns TNS -9.438 ns; 4 slew violations),eco,-1.227,-9.438,0.051,,0,,,
+top_quick_29_r4,tfb_top signoff run --only parasitics electrical slack on build 29's fourth ECO round and its antenna stage (5_9_antenna; scratch final database and GDS): setup -1.108 ns at slow on 10 endpoints (the same path as after the third round); hold +0.073 ns; electrical FAIL (4 slew pins at slow up to 3.94 ns at long_route_buffer_415549/A),signoff,-1.108,-7.710,0.073,,,,,
+top_eco_38,tfb_top fifth ECO round of build 29 (2 weak drivers with a buf_8 beside them; 6 repeaters on 6 nets with far loads; 19 new moved or resized cells; 46 nets routed again with kept wires; 0 violations; its result not yet measured when these records were written),eco,,,,,0,,,
