@@ -19,7 +19,7 @@ out.
 ## Status
 
 **Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
-that the RTL freeze set (840.96 x 752.22 um), built again from its sources on this commit at 12 threads
+that the RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads for build 29
 (`tfb_link_signoff_9`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`).
 
 The top's RTL changed at commit aae0225, and no layout of it has been signed off yet:
@@ -33,11 +33,13 @@ The top's RTL changed at commit aae0225, and no layout of it has been signed off
 - On this RTL the bench passes its twelve runs, with mutants (29 of 30, control 18 of 20, the same three
   survivors) and coverage (`make ci`, `top_function_3`), and the partition's gate-level runs, which take the top's
   RTL with its assertions, pass from three random starts and all ones (`tfb_link_signoff_9`).
-- Build 29, the top built again from synthesis on this RTL at 12 threads, was in its fourth ECO round when these
-  records were written. After its third round, sign-off's timing and electrical checks on a final database made
+- Build 29, the top built again from synthesis on this RTL at 12 threads, was in the antenna stage of its fifth ECO
+  round when these records were written. After its third round, sign-off's timing and electrical checks on a final database made
   from that result read functional setup -0.627 ns at slow on 5 endpoints (link 2's descriptor queue into its
   write port), hold +0.069 ns, and 5 slew pins and 1 capacitance pin over their limits at slow
-  (`top_quick_29_r3`). Its whole sign-off has not been run.
+  (`top_quick_29_r3`). The fourth round made the same path worse (-1.108 ns on 10 endpoints, `top_quick_29_r4`), so
+  the selection stage will keep the third round's result unless a later one beats it. Its whole sign-off has not
+  been run.
 
 The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
 layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
@@ -120,8 +122,10 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 ## Open
 
 - Top sign-off of the current RTL (build 29): not run. After the third ECO round, setup -0.627 ns at slow on 5
-  endpoints and electrical failing on 5 slew pins and 1 capacitance pin (`top_quick_29_r3`); the fourth and fifth
-  rounds, the repeater stage, the selection, the final database and GDS, the whole sign-off and the own checks on
+  endpoints and electrical failing on 5 slew pins and 1 capacitance pin (`top_quick_29_r3`), and worse after the
+  fourth round (`top_quick_29_r4`). The worst paths run through weak cells of link 2's descriptor queue and write
+  port that drive long wires in the strip above the partitions. The fifth round's antenna stage,
+  the repeater stage, the selection, the final database and GDS, the whole sign-off and the own checks on
   it are still to run (`make THREADS=12 top-gds`, then `make signoff-top`).
 - Build 29's first two ECO rounds each ended their detailed routing with 4 shorts of `link_wr_data[522]` against
   `u_link2`'s obstruction: the partition output `wr_data[10]` drives a buf_16 420 um west, and in the strip above
