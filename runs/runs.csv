@@ -287,3 +287,7 @@ top_quick_29_r3,tfb_top signoff run --only parasitics electrical slack on build 
 top_eco_37,tfb_top fourth ECO round of build 29 (4 weak drivers with a buf_8 beside them; 27 new moved or resized cells; 60 nets routed again with kept wires; 0 violations; flow's measure of the result after its antenna stage -1.227 ns TNS -9.438 ns; 4 slew violations),eco,-1.227,-9.438,0.051,,0,,,
 top_quick_29_r4,tfb_top signoff run --only parasitics electrical slack on build 29's fourth ECO round and its antenna stage (5_9_antenna; scratch final database and GDS): setup -1.108 ns at slow on 10 endpoints (the same path as after the third round); hold +0.073 ns; electrical FAIL (4 slew pins at slow up to 3.94 ns at long_route_buffer_415549/A),signoff,-1.108,-7.710,0.073,,,,,
 top_eco_38,tfb_top fifth ECO round of build 29 (2 weak drivers with a buf_8 beside them; 6 repeaters on 6 nets with far loads; 19 new moved or resized cells; 46 nets routed again with kept wires; 0 violations; its result not yet measured when these records were written),eco,,,,,0,,,
+top_eco_39,tfb_top repeater stage of build 29 (5_12_repeaters on the fifth round's result; 1579 nets routed again among kept wires; detailed routing at 47 to 143 violations after 25 passes in 50 min; stopped; the stage was taken out of the build),eco,,,,,143,,,
+top_eco_40,tfb_top trial: the third round's 306 nets routed again from its saved database before detailed routing with no extra global-route iterations (overflow 1185); detailed routing stuck at 1009 violations after 16 passes; stopped,eco,,,,1185,1009,,,
+top_eco_41,tfb_top trial: as top_eco_40 with 5 extra global-route iterations (overflow 351); detailed routing stuck at 485 to 602 violations after 24 passes; stopped,eco,,,,351,535,,,
+top_detour_1,tfb_top trial of flow/tfb_top/detour.tcl on build 29's third round result (5_7_antenna; 3 threads; 4 detoured nets on failing or near-failing paths routed again without extra global-route iterations; 0 violations after 7 passes; antenna stage; flow's measure -0.238 ns TNS -1.822 ns against -0.752 / -2.931 before; 0 slew and 1 capacitance violations; no net detoured again),eco,-0.238,-1.822,0.034,,0,,,

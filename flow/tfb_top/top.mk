@@ -22,7 +22,7 @@ tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # Last, the rounds' repeaters that their legalization put far from their drivers go back beside them (5_12_repeaters,
 # flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna). The final database is the best of
 # the results from the third round on, each timed on its own extraction (5_14_select).
-tfb_top_FINAL_INPUT := build/tfb_top/5_14_select.odb
+tfb_top_FINAL_INPUT := build/tfb_top/5_21_select.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -32,7 +32,7 @@ tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-eco2 top-antenna2 \
-    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-select top-final top-gds \
+    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-select top-detour top-final-select top-final top-gds \
     top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
@@ -56,6 +56,8 @@ top-antenna5: build/tfb_top/5_11_antenna.odb
 top-repeaters: build/tfb_top/5_12_repeaters.odb
 top-antenna6: build/tfb_top/5_13_antenna.odb
 top-select: build/tfb_top/5_14_select.odb
+top-detour: build/tfb_top/5_16_antenna.odb
+top-final-select: build/tfb_top/5_21_select.odb
 
 # Every stage of the top runs on 12 threads, pinned so that a run repeats (8 before build 28).
 $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 5_12_repeaters.odb 5_13_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
@@ -319,7 +321,11 @@ build/tfb_top/5_13_antenna.odb: build/tfb_top/5_13_antenna.stamp
 # clean slew, capacitance and hold first, then the worst setup slack. The fourth round, the fifth and the repeater
 # stage are skipped, their output a copy of their input, when that input already meets setup, hold, slew and
 # capacitance on its extraction.
-TOP_SELECT_CANDIDATES := 5_7_antenna 5_9_antenna 5_11_antenna 5_13_antenna
+# The repeater stage (5_12_repeaters, 5_13_antenna) is no longer a candidate: on build 29 it routed 1,579 nets again
+# among the kept wires and its detailed routing still had 47 to 143 violations after 25 passes and 50 minutes (run
+# top_eco_39), where the detour stages below reroute only the few nets that were detoured. Its targets (top-repeaters,
+# top-antenna6) stay for trials and are not part of the build.
+TOP_SELECT_CANDIDATES := 5_7_antenna 5_9_antenna 5_11_antenna
 
 define top_extraction
 build/tfb_top/$(1)_spef.stamp: build/tfb_top/$(1).odb FORCE
@@ -331,7 +337,7 @@ build/tfb_top/$(1).spef: build/tfb_top/$(1)_spef.stamp
 	    { tail -20 build/tfb_top/$(1)_extract.log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach stage,5_11_antenna 5_13_antenna,$(eval $(call top_extraction,$(stage))))
+$(foreach stage,5_11_antenna 5_13_antenna 5_14_select 5_16_antenna 5_18_antenna 5_20_antenna,$(eval $(call top_extraction,$(stage))))
 
 define top_measure
 build/tfb_top/$(1)_measure.stamp: build/tfb_top/$(1).spef FORCE
@@ -346,7 +352,7 @@ build/tfb_top/$(1).measure.txt: build/tfb_top/$(1)_measure.stamp
 	rm -f build/tfb_top/$(1)_measure_slow.spef build/tfb_top/$(1)_measure_fast.spef
 	mv $$@.new $$@
 endef
-$(foreach stage,$(TOP_SELECT_CANDIDATES),$(eval $(call top_measure,$(stage))))
+$(foreach stage,$(TOP_SELECT_CANDIDATES) 5_16_antenna 5_20_antenna,$(eval $(call top_measure,$(stage))))
 
 TOP_SELECT_MEASURES := $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).measure.txt)
 
@@ -357,6 +363,78 @@ build/tfb_top/5_14_select.stamp: $(TOP_SELECT_MEASURES) FORCE
 build/tfb_top/5_14_select.odb: build/tfb_top/5_14_select.stamp
 	flow/tfb_top/select.py $@ $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).odb \
 	    build/tfb_top/$(stage).measure.txt) | tee build/tfb_top/5_14_select.log
+
+# DETOURED NETS, ONE MORE ROUND, DETOURED NETS AGAIN
+# The selected result's worst paths ran through the few nets that its round had routed again far round the full
+# tracks of the strip above the partitions (build 29: four nets of the third round, 3 to 40 times their earlier
+# capacitance, holding its worst path at -0.752 ns on its extraction). flow/tfb_top/detour.tcl routes such nets again
+# on their short paths, without the global router's extra iterations; on the third round's result it took the
+# worst path to -0.238 ns and cleared every slew miss, and no net was detoured again (run top_detour_1). Routing all
+# of a round's 306 nets that way did not converge (1,009 and 485 violations left after 16 and 24 passes, runs
+# top_eco_40 and top_eco_41), so only the detoured nets on failing or near-failing paths go this way. One more ECO
+# round then repairs what is left on the extraction, and the nets that it detours are routed again the same way.
+define top_detour
+build/tfb_top/$(2).stamp: build/tfb_top/$(1).spef FORCE
+	@$$(STAMP) $$@ build/tfb_top/$(1).odb build/tfb_top/$(1).spef flow/tfb_top/detour.tcl flow/tfb_top/detour_nets.py \
+	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl $$(tfb_top_SCRIPTS)
+
+build/tfb_top/$(2).odb: build/tfb_top/$(2).stamp
+	$$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/$(1).odb DETOUR_SPEF=build/tfb_top/$(1).spef ECO_NAME=$(2) \
+	    STAGE_OUTPUT=$$@.new $$(OPENROAD) flow/tfb_top/detour.tcl > build/tfb_top/$(2).log 2>&1 || \
+	    { tail -20 build/tfb_top/$(2).log; exit 1; }
+	flow/lib/check_log build/tfb_top/$(2).log
+	rm -f build/tfb_top/$(2)_slow.spef build/tfb_top/$(2)_fast.spef
+	mv $$@.new $$@
+
+build/tfb_top/$(3).stamp: build/tfb_top/$(2).odb FORCE
+	@$$(STAMP) $$@ build/tfb_top/$(2).odb flow/tfb_top/antenna.tcl $$(tfb_top_SCRIPTS)
+
+build/tfb_top/$(3).odb: build/tfb_top/$(3).stamp
+	$$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/$(2).odb ANTENNA_NAME=$(3) STAGE_OUTPUT=$$@.new \
+	    $$(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/$(3).log 2>&1 || \
+	    { tail -20 build/tfb_top/$(3).log; exit 1; }
+	flow/lib/check_log build/tfb_top/$(3).log
+	mv $$@.new $$@
+endef
+$(eval $(call top_detour,5_14_select,5_15_detour,5_16_antenna))
+$(eval $(call top_detour,5_18_antenna,5_19_detour,5_20_antenna))
+
+build/tfb_top/5_17_eco.stamp: build/tfb_top/5_16_antenna.measure.txt FORCE
+	@$(STAMP) $@ build/tfb_top/5_16_antenna.odb build/tfb_top/5_16_antenna.spef build/tfb_top/5_16_antenna.measure.txt \
+	    flow/tfb_top/eco.tcl flow/tfb_top/eco_route.tcl flow/tfb_top/eco_shift.tcl flow/tfb_top/place_input_buffers.tcl \
+	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl sdc/tfb_top_shift.sdc $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_17_eco.odb: build/tfb_top/5_17_eco.stamp
+	if flow/tfb_top/select.py --clean build/tfb_top/5_16_antenna.measure.txt; then \
+	    cp build/tfb_top/5_16_antenna.odb $@; \
+	else \
+	    $(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_16_antenna.odb ECO_SPEF=build/tfb_top/5_16_antenna.spef ECO_NAME=5_17_eco \
+	        ECO_SETUP_MARGIN=0.30 ECO_ROUTE_ALL=0 STAGE_OUTPUT=$@.new \
+	        $(OPENROAD) flow/tfb_top/eco.tcl > build/tfb_top/5_17_eco.log 2>&1 || \
+	        { tail -20 build/tfb_top/5_17_eco.log; exit 1; }; \
+	    flow/lib/check_log build/tfb_top/5_17_eco.log; \
+	    mv $@.new $@; \
+	    head -5 build/tfb_top/5_17_eco_before.timing.txt; \
+	fi
+
+build/tfb_top/5_18_antenna.stamp: build/tfb_top/5_17_eco.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_17_eco.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_18_antenna.odb: build/tfb_top/5_18_antenna.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_17_eco.odb ANTENNA_NAME=5_18_antenna STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_18_antenna.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_18_antenna.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_18_antenna.log
+	mv $@.new $@
+
+# The final database is the better of the two detour stages' results, by the rule of 5_14_select.
+build/tfb_top/5_21_select.stamp: build/tfb_top/5_16_antenna.measure.txt build/tfb_top/5_20_antenna.measure.txt FORCE
+	@$(STAMP) $@ build/tfb_top/5_16_antenna.odb build/tfb_top/5_16_antenna.measure.txt build/tfb_top/5_20_antenna.odb \
+	    build/tfb_top/5_20_antenna.measure.txt flow/tfb_top/select.py
+
+build/tfb_top/5_21_select.odb: build/tfb_top/5_21_select.stamp
+	flow/tfb_top/select.py $@ build/tfb_top/5_16_antenna.odb build/tfb_top/5_16_antenna.measure.txt \
+	    build/tfb_top/5_20_antenna.odb build/tfb_top/5_20_antenna.measure.txt | tee build/tfb_top/5_21_select.log
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef
