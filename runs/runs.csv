@@ -291,3 +291,6 @@ top_eco_39,tfb_top repeater stage of build 29 (5_12_repeaters on the fifth round
 top_eco_40,tfb_top trial: the third round's 306 nets routed again from its saved database before detailed routing with no extra global-route iterations (overflow 1185); detailed routing stuck at 1009 violations after 16 passes; stopped,eco,,,,1185,1009,,,
 top_eco_41,tfb_top trial: as top_eco_40 with 5 extra global-route iterations (overflow 351); detailed routing stuck at 485 to 602 violations after 24 passes; stopped,eco,,,,351,535,,,
 top_detour_1,tfb_top trial of flow/tfb_top/detour.tcl on build 29's third round result (5_7_antenna; 3 threads; 4 detoured nets on failing or near-failing paths routed again without extra global-route iterations; 0 violations after 7 passes; antenna stage; flow's measure -0.238 ns TNS -1.822 ns against -0.752 / -2.931 before; 0 slew and 1 capacitance violations; no net detoured again),eco,-0.238,-1.822,0.034,,0,,,
+top_detour_2,tfb_top 5_15_detour of build 29 at 12 threads on the third round's selected result (4 nets routed again; 0 violations; after its antenna stage the flow's measure -0.238 ns TNS -1.822 ns; 0 slew and 1 capacitance violations),eco,-0.238,-1.822,0.034,,0,,,
+top_eco_42,tfb_top 5_17_eco of build 29 (1 weak driver with a buf_8 beside it; buffers at far loads of 2 nets; 22 new moved or resized cells; 48 nets routed again with kept wires; 0 violations),eco,,,,,0,,,
+top_detour_3,tfb_top first run of 5_19_detour of build 29 (1 net routed again among the SRAMs' supply straps; 13 shorts to VDD and VSS on Metal5 left after 48 passes; the antenna stage after it did not route; measure of that result +0.037 ns hold +0.051 ns; its final database not signed off),eco,0.037,0.000,0.051,,13,,,

@@ -378,13 +378,22 @@ build/tfb_top/$(2).stamp: build/tfb_top/$(1).spef FORCE
 	@$$(STAMP) $$@ build/tfb_top/$(1).odb build/tfb_top/$(1).spef flow/tfb_top/detour.tcl flow/tfb_top/detour_nets.py \
 	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl $$(tfb_top_SCRIPTS)
 
+# A detour stage whose detailed routing ends with violations keeps its input: on build 29 the second one routed a
+# clock-gate enable net among the SRAMs' supply straps and left 13 shorts on Metal5 after 48 passes (run
+# top_detour_3), and its antenna stage found no antenna to repair, so they reached the final database.
 build/tfb_top/$(2).odb: build/tfb_top/$(2).stamp
+	rm -f build/tfb_top/$(2).drc.rpt
 	$$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/$(1).odb DETOUR_SPEF=build/tfb_top/$(1).spef ECO_NAME=$(2) \
 	    STAGE_OUTPUT=$$@.new $$(OPENROAD) flow/tfb_top/detour.tcl > build/tfb_top/$(2).log 2>&1 || \
 	    { tail -20 build/tfb_top/$(2).log; exit 1; }
 	flow/lib/check_log build/tfb_top/$(2).log
 	rm -f build/tfb_top/$(2)_slow.spef build/tfb_top/$(2)_fast.spef
-	mv $$@.new $$@
+	if [ -f build/tfb_top/$(2).drc.rpt ] && grep -q "violation type" build/tfb_top/$(2).drc.rpt; then \
+	    echo "detour: $$$$(grep -c 'violation type' build/tfb_top/$(2).drc.rpt) violations left, $(2) keeps its input"; \
+	    rm $$@.new; cp build/tfb_top/$(1).odb $$@; \
+	else \
+	    mv $$@.new $$@; \
+	fi
 
 build/tfb_top/$(3).stamp: build/tfb_top/$(2).odb FORCE
 	@$$(STAMP) $$@ build/tfb_top/$(2).odb flow/tfb_top/antenna.tcl $$(tfb_top_SCRIPTS)

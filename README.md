@@ -33,13 +33,16 @@ The top's RTL changed at commit aae0225, and no layout of it has been signed off
 - On this RTL the bench passes its twelve runs, with mutants (29 of 30, control 18 of 20, the same three
   survivors) and coverage (`make ci`, `top_function_3`), and the partition's gate-level runs, which take the top's
   RTL with its assertions, pass from three random starts and all ones (`tfb_link_signoff_9`).
-- Build 29, the top built again from synthesis on this RTL at 12 threads, was in the antenna stage of its fifth ECO
-  round when these records were written. After its third round, sign-off's timing and electrical checks on a final database made
-  from that result read functional setup -0.627 ns at slow on 5 endpoints (link 2's descriptor queue into its
-  write port), hold +0.069 ns, and 5 slew pins and 1 capacitance pin over their limits at slow
-  (`top_quick_29_r3`). The fourth round made the same path worse (-1.108 ns on 10 endpoints, `top_quick_29_r4`), so
-  the selection stage will keep the third round's result unless a later one beats it. Its whole sign-off has not
-  been run.
+- Build 29, the top built again from synthesis on this RTL at 12 threads, is through its ECO rounds. The third
+  round's result read setup -0.627 ns at sign-off's slack check on 5 endpoints (`top_quick_29_r3`); its worst
+  paths ran through four nets that the round had routed again far round the full tracks of the strip above the
+  partitions. The flow now routes such detoured nets again on their short paths (flow/tfb_top/detour.tcl, commit
+  e941124), runs one more ECO round and a second detour stage, and keeps the better result. On build 29 the first
+  detour stage took the flow's measure from -0.752 to -0.238 ns and cleared the slew misses (`top_detour_2`); after
+  the sixth round and the second detour stage the measure read setup +0.037 ns, hold +0.051 ns, no slew or
+  capacitance miss, but that detour stage had left 13 shorts (`top_detour_3`). The stage now keeps its input when
+  its routing ends with violations, and the final database is being made again under that rule. Its whole
+  sign-off has not been run when these records were written.
 
 The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
 layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
@@ -121,12 +124,9 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 
 ## Open
 
-- Top sign-off of the current RTL (build 29): not run. After the third ECO round, setup -0.627 ns at slow on 5
-  endpoints and electrical failing on 5 slew pins and 1 capacitance pin (`top_quick_29_r3`), and worse after the
-  fourth round (`top_quick_29_r4`). The worst paths run through weak cells of link 2's descriptor queue and write
-  port that drive long wires in the strip above the partitions. The fifth round's antenna stage,
-  the repeater stage, the selection, the final database and GDS, the whole sign-off and the own checks on
-  it are still to run (`make THREADS=12 top-gds`, then `make signoff-top`).
+- Top sign-off of the current RTL (build 29): not run. The detour stages and the sixth ECO round (see Status) are
+  in the flow; the final database is being made again after the second detour stage left 13 shorts
+  (`top_detour_3`); then the whole sign-off, the own checks (`make sta-checks`), the scan flush and the hand-off.
 - Build 29's first two ECO rounds each ended their detailed routing with 4 shorts of `link_wr_data[522]` against
   `u_link2`'s obstruction: the partition output `wr_data[10]` drives a buf_16 420 um west, and in the strip above
   the partitions the router took that route into the partition's outline on Metal5 and did not clear it (`top_eco_34`,
@@ -139,6 +139,9 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
   partitions (x 1,400 to 2,400 um, y 800 to 960 um), where the router detours. The flow now keeps the best result
   of its late stages on their own extractions and skips a late round whose input is already clean (5_14_select),
   which does not remove the cause: the routing of changed nets in that congested strip.
+- The repeater stage (flow/tfb_top/eco_repeaters.tcl, targets top-repeaters and top-antenna6) is out of the build
+  since commit e941124; it ran in builds 25 and 28 (flow of commit 09f57fa) and did not converge on build 29
+  (`top_eco_39`).
 - A trial of the repeater stage's second pass, with buf_8 repeaters beside the weak drivers found on the final
   extraction (`top_repeaters_2`, ECO_SPEF in flow/tfb_top/eco_repeaters.tcl, not wired into the flow), put three
   repeaters within 4 um of their drivers and routed with 0 violations; it was not timed or signed off.
