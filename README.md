@@ -41,8 +41,9 @@ The top's RTL changed at commit aae0225, and no layout of it has been signed off
   detour stage took the flow's measure from -0.752 to -0.238 ns and cleared the slew misses (`top_detour_2`); after
   the sixth round and the second detour stage the measure read setup +0.037 ns, hold +0.051 ns, no slew or
   capacitance miss, but that detour stage had left 13 shorts (`top_detour_3`). The stage now keeps its input when
-  its routing ends with violations, and the final database is being made again under that rule. Its whole
-  sign-off has not been run when these records were written.
+  its routing ends with violations (commit 1a52168); run again, it kept its input, and the final database comes from
+  the sixth round's antenna result, whose measure is the same (+0.037 ns, hold +0.051 ns). Its whole sign-off
+  (`top_signoff_12`) was running when these records were written; no verdict is claimed.
 
 The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
 layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
@@ -124,9 +125,9 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 
 ## Open
 
-- Top sign-off of the current RTL (build 29): not run. The detour stages and the sixth ECO round (see Status) are
-  in the flow; the final database is being made again after the second detour stage left 13 shorts
-  (`top_detour_3`); then the whole sign-off, the own checks (`make sta-checks`), the scan flush and the hand-off.
+- Top sign-off of the current RTL (build 29): its whole run (`top_signoff_12`) had not ended when these records
+  were written; the own checks (`make sta-checks`), the scan flush and the hand-off on it are still to run or
+  record.
 - Build 29's first two ECO rounds each ended their detailed routing with 4 shorts of `link_wr_data[522]` against
   `u_link2`'s obstruction: the partition output `wr_data[10]` drives a buf_16 420 um west, and in the strip above
   the partitions the router took that route into the partition's outline on Metal5 and did not clear it (`top_eco_34`,
