@@ -9,9 +9,9 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the placement of the routed top of build 28 (run `top_final_28`, after its five timing ECO rounds,
-its clock balance stage and its repeater stage), drawn from its GDS by scripts/layout_picture.py
-(`make tfb_top-picture`). The four partitions (framed) stand along the south edge with the control band above them,
+The picture is the placement of the routed top of build 29 (the final database of commit 3803a0b's flow: three
+ECO rounds, the clock balance stage, a detour stage, a sixth round and its antenna stage), drawn from its GDS by
+scripts/layout_picture.py (`make tfb_top-picture`). The four partitions (framed) stand along the south edge with the control band above them,
 then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
 Registers are dark blue, buffers and inverters green and other logic light blue. Wires and the power grid are left
 out.
