@@ -66,7 +66,9 @@ reason = "word-aligned registers, writable fields in bits 15:0 only, and the pro
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_axi_slave.*"]
+# Synthesis names the slave's registers that drive a port or a top-level net after that net (s_axi_arready,
+# s_axi_rvalid, read_request and the like) and not under u_axi_slave.
+to = ["u_axi_slave.*", "read_request", "s_axi_*"]
 modes = ["func"]
 reason = "axi_rst_n clears the AXI slave's channel registers directly, since an access that it cuts gets no response; the synchronizer's reset follows and holds them"
 
