@@ -9,8 +9,8 @@ the control and status registers.
 
 ![Routed top level](doc/images/tfb_top.png)
 
-The picture is the placement of the routed top of build 29 (the final database of commit 3803a0b's flow: three
-ECO rounds, the clock balance stage, a detour stage, a sixth round and its antenna stage), drawn from its GDS by
+The picture is the placement of the routed top of build 29 (its final database: the third ECO round's result after
+the clock balance stage, then a detour stage, a sixth round and its antenna stage), drawn from its GDS by
 scripts/layout_picture.py (`make tfb_top-picture`). The four partitions (framed) stand along the south edge with the control band above them,
 then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
 Registers are dark blue, buffers and inverters green and other logic light blue. Wires and the power grid are left
@@ -18,32 +18,37 @@ out.
 
 ## Status
 
-**Not signed off.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline
-that the RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads for build 29
+**Not signed off as a whole.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the
+outline that the RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads for build 29
 (`tfb_link_signoff_9`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`).
 
-The top's RTL changed at commit aae0225, and no layout of it has been signed off yet:
+The top, build 29, is built from the RTL of commit aae0225 with the flow of commit 1a52168 at 12 threads. Its whole
+sign-off (`top_signoff_12`, started on the final database before the last configuration fix) failed two checks for
+bookkeeping, not for the layout: the crossing entry for `axi_rst_n` into the AXI slave named only `u_axi_slave.*`,
+while synthesis names the slave's registers that drive ports or top-level nets after those nets (`read_request`,
+`s_axi_*`), and the pending row `tfb_top:slack` from build 28 was still listed although nothing failed under it.
+With the entry corrected and the row removed (commit b254017), sign-off's crossings, slack and electrical checks
+pass on the same layout (`top_signoff_13`, `--only`, verdict PARTIAL): setup +0.241 ns at slow, hold +0.073 ns at
+fast, both modes, three corners; every electrical limit met. Every other check of `top_signoff_12` that had ended
+when these records were written passed (see the table). A whole run on commit b254017 has not been made.
 
-- The AXI slave's channel registers also take `axi_rst_n` at its pin as a synchronous reset, so an access cut by a
-  reset pulse of one to four axi_clk cycles gets no response (Interface, Resets of one domain). `+test=reset_axi`
-  now cuts 40 accesses and checks that `s_axi_rvalid` and `s_axi_bvalid` stay low and that the next request is
-  answered; on the previous slave it fails with 65 errors (`make bench-axi-cut-fails`).
-- The assertions of the read issue, the descriptor queues and the output stage are back, each checked once its
-  module has been reset in the simulation. Each fires on a copy of the RTL broken for it (`make assert-fails`).
-- On this RTL the bench passes its twelve runs, with mutants (29 of 30, control 18 of 20, the same three
-  survivors) and coverage (`make ci`, `top_function_3`), and the partition's gate-level runs, which take the top's
-  RTL with its assertions, pass from three random starts and all ones (`tfb_link_signoff_9`).
-- Build 29, the top built again from synthesis on this RTL at 12 threads, is through its ECO rounds. The third
-  round's result read setup -0.627 ns at sign-off's slack check on 5 endpoints (`top_quick_29_r3`); its worst
-  paths ran through four nets that the round had routed again far round the full tracks of the strip above the
-  partitions. The flow now routes such detoured nets again on their short paths (flow/tfb_top/detour.tcl, commit
-  e941124), runs one more ECO round and a second detour stage, and keeps the better result. On build 29 the first
-  detour stage took the flow's measure from -0.752 to -0.238 ns and cleared the slew misses (`top_detour_2`); after
-  the sixth round and the second detour stage the measure read setup +0.037 ns, hold +0.051 ns, no slew or
-  capacitance miss, but that detour stage had left 13 shorts (`top_detour_3`). The stage now keeps its input when
-  its routing ends with violations (commit 1a52168); run again, it kept its input, and the final database comes from
-  the sixth round's antenna result, whose measure is the same (+0.037 ns, hold +0.051 ns). Its whole sign-off
-  (`top_signoff_12`) was running when these records were written; no verdict is claimed.
+What changed for build 29:
+
+- RTL (commit aae0225): the AXI slave's channel registers also take `axi_rst_n` at its pin as a synchronous reset,
+  so an access cut by a reset pulse of one to four axi_clk cycles gets no response (Interface, Resets of one
+  domain). `+test=reset_axi` cuts 40 accesses and checks that `s_axi_rvalid` and `s_axi_bvalid` stay low and that
+  the next request is answered; on the previous slave it fails with 65 errors (`make bench-axi-cut-fails`). The
+  assertions of the read issue, the descriptor queues and the output stage are back, each checked once its module
+  has been reset in the simulation, and each fires on a copy of the RTL broken for it (`make assert-fails`).
+- Flow (commits e941124, 1a52168): after the selection of the best ECO round, the nets that a round had routed
+  again far round the full tracks of the strip above the partitions, and that carry a failing or near-failing path,
+  are routed again on their short paths (flow/tfb_top/detour.tcl); one more ECO round and a second detour stage
+  follow, and the better result is kept. On build 29 the first detour stage took the flow's measure from -0.752 to
+  -0.238 ns (`top_detour_2`), and the sixth round brought it to +0.037 ns with no slew or capacitance miss. The
+  repeater stage is out of the build.
+- Own checks on the sign-off netlists and parasitics of both levels (`top_sta_9`): flat timing, Gray buses, link
+  inputs and EM pass; the clock report misses core_clk insertion by less than 0.001 ns (5.100 ns against 5.1 ns),
+  pending as `clock-report`. The scan flush passes (`top_scan_flush_5`).
 
 The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
 layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
@@ -58,29 +63,29 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_9` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
 | partition port band: buffer / flop from its pin | 25 / 100 um (own limits) | 18.7 / 73.5 um, 299 ports | `make check-placed` on `tfb_link_outline_2` |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.355 ns (slow, worst of the four) | `make clock-report` on build 28 (`top_sta_8`) |
-| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_8`, as `top_sta_7`) |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.350 ns (slow, worst of the four) | `make clock-report` on build 29 (`top_sta_9`) |
+| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_9`, as `top_sta_8`) |
 | FIFO read data to its core_clk capture | 8.68 ns | 1.947 ns (slow), 0.708 ns (fast) | same run |
-| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_8`) |
+| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_9`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload`, full-rate part, four link clocks at -100, -30, +40 and +100 ppm (figure bench_words_lost, `top_function_1`; again in the bench of `top_signoff_9`) |
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan) |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | **-0.742 ns** on one endpoint (`read_data[0]` behind the register read mux; the next +0.010 ns) on build 29; +0.009 ns on build 25 | `top_place_29`; `top_place_25` |
-| top global route overflow; detailed routing violations | 0; 0 | 0; 0 after every ECO round and its antenna rounds | `top_route_25`; `top_eco_15`, `top_eco_16`, `top_eco_19`, `top_eco_20`, `top_eco_25` |
-| **top sign-off** | SIGNOFF PASS | **not signed off**: no layout of the current RTL has been signed off (build 29, see Status). On build 28 (older RTL) slack open and electrical failing, DRC not ended when these records were written (`top_signoff_11`); last whole verdict SIGNOFF OPEN (`top_signoff_10`, build 25) | `signoff run signoff/tfb_top.toml` |
-| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **setup -2.731 ns** at slow, 1 of 22,212 endpoints (`tail_page[7]` of link 2 behind a detoured net); hold +0.067 ns (shift, fast), meets everywhere | `top_signoff_11` (build 25: -0.085 ns, `top_signoff_10`) |
-| top electrical (slew, capacitance, fanout, port buffers) | clean | **fails**: 32 slew and 1 capacitance pins at slow, 26 slew at typical, 6 at fast, both modes (build 25: clean, `top_signoff_10`) | `top_signoff_11` |
-| top parasitics, LVS, DRC, routing, grid, antenna | clean | build 28: parasitics, LVS 11 of 11, routing, grid, antenna pass; DRC not ended when recorded. Build 25: all clean, DRC 0 markers | `top_signoff_11`; `top_signoff_10` |
-| top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_10` |
+| top global route overflow; detailed routing violations | 0; 0 | build 29: 0; 0 on the final database (rounds 1 and 2 left 4 shorts that a later stage cleared; the second detour stage's 13 shorts were not kept) | `top_route_29`; `top_eco_34` to `top_eco_38`, `top_eco_42`, `top_detour_2`, `top_detour_3`; sign-off's routing check in `top_signoff_12` |
+| **top sign-off** | SIGNOFF PASS | **not signed off as a whole**: `top_signoff_12` failed crossings (an entry that missed the slave's registers named after their nets) and slack (a stale pending row only); both pass on the corrected configuration (`top_signoff_13`, `--only`) | `signoff run signoff/tfb_top.toml` |
+| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **+0.241 / +0.073 ns** (setup at slow: link 1's `page_valid` into group 0's `write_row[29]`; hold at fast) | `top_signoff_13` (same figures in `top_signoff_12`) |
+| top electrical (slew, capacitance, fanout, port buffers) | clean | clean, 19 of 19 | `top_signoff_12`, `top_signoff_13` |
+| top parasitics, LVS, DRC, routing, grid, antenna | clean | parasitics, LVS 11 of 11, routing 6 of 6, grid, antenna pass; DRC had not ended when these records were written (build 25: 0 markers, `top_signoff_10`) | `top_signoff_12` |
+| top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_12` |
 | top power on the bench's workload | | 178.9 mW | `top_signoff_10` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_3` on the RTL of commit aae0225 (as `top_function_1` and `_2`); survivors listed in the test plan |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_9` |
 | coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_function_3`; `tfb_link_signoff_9` |
-| top setup / hold, flat across both levels | >= 0 ns | **-2.846 ns** at slow (TNS -3.047 ns), the same net, and -0.088 ns into `u_link2/wr_last`; functional hold +0.040 ns at fast; shift mode passes (hold +0.037 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_8`) |
-| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 0.644 / 4.743 ns at slow; 0.279 / 1.913 ns at fast | `make clock-report` (`top_sta_8`; build 25: 1.036 / 5.192 ns, `top_sta_7`) |
-| top electromigration against the LEF's DC limits | below 1 | 0.857; partition 0.181 | `make em-check` (`top_sta_8`) |
-| scan flush through every chain | every chain | 48 chains, 786 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_4`, build 25; not run on builds 28 and 29) |
+| top setup / hold, flat across both levels | >= 0 ns | +0.010 ns at slow (func); hold +0.051 ns at fast; shift mode passes (hold +0.041 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_9`) |
+| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | **0.658 / 5.100 ns** at slow: insertion over by less than 0.001 ns, pending as `clock-report`; fast passes | `make clock-report` (`top_sta_9`) |
+| top electromigration against the LEF's DC limits | below 1 | 0.771; partition 0.181 | `make em-check` (`top_sta_9`) |
+| scan flush through every chain | every chain | 48 chains, 788 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_5`, build 29) |
 | channels between partitions | 30 um max | 29.76 um | floorplan of this build |
 
 ## Closed
@@ -111,10 +116,13 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 - The top's placement on build 25: the 5% target at slow with ideal clocks (`top_place_25`, C7), and the write-port and SRAM
   routes of C3 and C4: on the final layout no path from a partition's write port misses, and no SRAM input is over
   its slew limit (`top_signoff_10`).
-- The top's electrical limits, parasitics, DRC, LVS, IR and hold in every mode and corner at sign-off on build 25
-  (`top_signoff_10`; build 28 failed electrical, see Open); the open
-  route, long-route slews, unbuffered scan inputs and shift-mode hold miss of the first sign-off run on this RTL
-  (`top_signoff_7`) are fixed at their causes in the ECO stage.
+- Build 29's layout at sign-off's timing and electrical checks: setup +0.241 ns and hold +0.073 ns in both modes at
+  the three corners, every electrical limit met, the crossings listed (`top_signoff_13`); parasitics, LVS, routing,
+  grid, antenna, IR (0.62%), power, gate-level simulation, equivalence, mutants and coverage passed in its whole run
+  (`top_signoff_12`). The own checks on it: flat timing (+0.010 ns at slow), Gray buses, link inputs, EM
+  (`top_sta_9`) and the scan flush (`top_scan_flush_5`). The open route, long-route slews, unbuffered scan inputs
+  and shift-mode hold miss of the first sign-off run on this RTL (`top_signoff_7`) are fixed at their causes in the
+  ECO stage, and the detoured nets of the late rounds in the detour stages.
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest, and the
   integration notes (doc/integration.rst); `handoff_2` on the fourth round's layout (`top_final_25_r4`) and
   `handoff_3` on the fifth's (`top_final_25_r5`), whose manifest checks each copy against its source.
@@ -125,39 +133,33 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 
 ## Open
 
-- Top sign-off of the current RTL (build 29): its whole run (`top_signoff_12`) had not ended when these records
-  were written; the own checks (`make sta-checks`), the scan flush and the hand-off on it are still to run or
-  record.
+- Top sign-off of build 29 as a whole: `top_signoff_12` failed crossings and slack on configuration and pending-list
+  bookkeeping (see Status); the corrected configuration passes those checks on the same layout (`top_signoff_13`,
+  `--only`), but no whole run has been made on commit b254017, so the top is not SIGNOFF PASS. Its DRC check had not ended when these records were written.
+- core_clk insertion across both levels misses the specification's 5.1 ns by less than 0.001 ns at slow (5.100
+  ns, u_link2's flops; skew 0.658 ns), pending as `clock-report` (`top_sta_9`). The clock balance stage's delay
+  buffers raise the late arrival; the tree was not built again.
+- The detour stages route again only nets that are detoured and on a path within 0.2 ns of failing (or over a slew or
+  capacitance limit); on build 29 the second one took a clock-gate enable net at +0.105 ns among the SRAMs' supply
+  straps and left 13 shorts, so it kept its input. The ECO and antenna stages still save their database whatever
+  the router's count, and the selection stages judge timing, slew and capacitance but not router violations; sign-off's
+  routing and DRC checks are what catch a short there.
 - Build 29's first two ECO rounds each ended their detailed routing with 4 shorts of `link_wr_data[522]` against
   `u_link2`'s obstruction: the partition output `wr_data[10]` drives a buf_16 420 um west, and in the strip above
   the partitions the router took that route into the partition's outline on Metal5 and did not clear it (`top_eco_34`,
   `top_eco_35`). The second round's antenna stage cleared it. The stages save their database whatever the router's
   count, and the selection stage (5_14_select) judges timing, slew and capacitance but not the router's violations,
-  so a short left by a late stage reaches the final database; sign-off's routing and DRC checks would fail on it.
-- Top sign-off on build 28 (`top_signoff_11`, older RTL): functional setup -2.731 ns at slow on 1 endpoint, pending
-  as `tfb_top:slack`, and electrical failing (32 slew and 1 capacitance pins at slow), which is not on the pending
-  list. Both come from nets routed again by the late ECO stages among the kept wires of the strip above the
-  partitions (x 1,400 to 2,400 um, y 800 to 960 um), where the router detours. The flow now keeps the best result
-  of its late stages on their own extractions and skips a late round whose input is already clean (5_14_select),
-  which does not remove the cause: the routing of changed nets in that congested strip.
+  and sign-off's routing and DRC checks are what would catch a short left by a late stage.
 - The repeater stage (flow/tfb_top/eco_repeaters.tcl, targets top-repeaters and top-antenna6) is out of the build
   since commit e941124; it ran in builds 25 and 28 (flow of commit 09f57fa) and did not converge on build 29
   (`top_eco_39`).
 - A trial of the repeater stage's second pass, with buf_8 repeaters beside the weak drivers found on the final
   extraction (`top_repeaters_2`, ECO_SPEF in flow/tfb_top/eco_repeaters.tcl, not wired into the flow), put three
   repeaters within 4 um of their drivers and routed with 0 violations; it was not timed or signed off.
-- DRC of `top_signoff_11` had not ended when those records were written, so its verdict is not known; the last DRC
-  result of the top is build 25's (0 markers, `top_signoff_10`).
-- The pending rows `tfb_top:slack` and `flat-timing` give build 28's figures; they are to be replaced by build 29's
-  once its sign-off and own checks have run.
-- The scan flush and the hand-off (`make handoff`) have not been run on build 28 or 29.
 - Build 29's placement misses the 5% target at slow with ideal clocks on one endpoint (`read_data[0]`, -0.742 ns,
   `top_place_29`), which the clock stage's repair brings to +0.141 ns (`top_cts_29`).
 - The bench accepts both outcomes for a frame end that waits for room in the beat buffer (link 2 in
   `+test=stall_long`), although the Interface now says its last beat's words are kept (Test plan, Misses).
-- Flat timing across both levels (`top_sta_8`), pending as `flat-timing`: setup -2.846 ns at slow (the same net) and
-  -0.088 / -0.062 ns into `u_link2/wr_last` and `wr_flags[1]`. The shift-mode hold miss of build 25 is gone. The
-  flow and own scripts read the kit's Liberty revision 0.1.4, which reads slower than sign-off's copy (see below).
 - The ECO rounds: the tool stops with Signal 11 in the global router's callbacks when a round's setup repair makes
   the session's first edit, whether as a pin swap, a rebuffer or a cell sizing (`top_eco_21` to `top_eco_24`); the
   cause inside the tool is not known, and the fifth round runs through only because its far-load repeaters come
@@ -186,11 +188,13 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 The figures come from the runs named in each row (records in `runs/`, table in runs/runs.csv). The partition's figures
 come from `tfb_link_outline_2` and its whole runs `tfb_link_signoff_5`, `_7`, `_8` and `_9`, made with the flow, RTL
 and configuration of this commit. The function figures (`top_function_3`, `top_xprop_29`) and build 29's stage
-figures come from the RTL of commit aae0225 (bench of commit ce0f673), unchanged since. The top's figures marked
-build 28 (`top_signoff_11`, `top_sta_8`, `top_clock_16`, `top_eco_29` to `top_eco_33`, `top_clock_balance_5`,
-`top_repeaters_1`) come from build 28, made with the RTL of commit 821ee2c and the flow of commit 09f57fa at 12
-threads. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or `handoff_3` come from build 25's layout
-(older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
+figures come from the RTL of commit aae0225 (bench of commit ce0f673), unchanged since. Build 29's layout figures
+(`top_place_29` to `top_eco_42`, `top_detour_2`, `top_signoff_12`, `top_sta_9`, `top_scan_flush_5`, `handoff_4`)
+come from that RTL with the flow of commit 1a52168 at 12 threads (the stages before the selection with the flows of
+commits ce0f673 and aa62251, which change no stage that had run), and `top_signoff_13` from the configuration of
+commit b254017 on the same layout. Rows that name build 28 (`top_signoff_11`, `top_sta_8`) come from the RTL of
+commit 821ee2c and the flow of commit 09f57fa. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
+`handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
 commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit ce0f673 passed every step here but the model
 tests, for which this machine lacked pytest (they passed, 19 of 19, once it was installed; CI installs it).
 
