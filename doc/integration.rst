@@ -7,15 +7,13 @@ deserializer macros sit to its south and the uplink transmitter to its north. Wh
 the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification
 <specification.rst>`__.
 
-The block is not signed off. The partition, in its 62% outline of 840.96 x 752.22 um, passes its whole sign-off run
-(``tfb_link_signoff_7``, again from its sources in ``tfb_link_signoff_8``). The top's hand-off comes from build 25
-after five ECO rounds (``top_final_25_r5``, run ``handoff_3``). Sign-off on that layout (``top_signoff_10``) misses
-functional setup at the slow corner by 0.085 ns on 1 endpoint, and every other check passes. Across both levels,
-``core_clk`` skew and insertion miss their limits of 0.8 ns and 5.1 ns at slow with 1.036 ns and 5.192 ns (our own
-clock report, ``top_sta_6`` and ``top_sta_7``). That layout was built from the RTL before the descriptor queue's
-tail page register (Specification, Cells by unit), and a top built on the present RTL (build 28) has not yet been
-through sign-off. The hand-off is made from the final database of each level, and every
-check that is not met is listed at the end of this note.
+The block is not signed off as a whole. The partition, in its 62% outline of 840.96 x 752.22 um, passes its whole
+sign-off run (``tfb_link_signoff_9``). The top's hand-off comes from build 29 (run ``handoff_4``), on the RTL of
+commit aae0225. On that layout sign-off's timing, electrical and crossing checks pass (``top_signoff_13``), and its
+whole run (``top_signoff_12``) failed only on two entries of the project's own configuration that were corrected
+afterwards. Across both levels, ``core_clk`` insertion misses its limit of 5.1 ns at slow by less than 0.001 ns
+(5.100 ns, skew 0.658 ns against 0.8 ns; our own clock report, ``top_sta_9``). The hand-off is made from the final
+database of each level, and every check that is not met is listed at the end of this note.
 
 Hand-off
 --------
@@ -87,10 +85,9 @@ How a timing run reads the hand-off
 - Each mode's SDC stops the other mode's clocks at the partitions' clock pins, since the partition's Liberty carries
   arcs for both modes.
 
-The top's timing figures are sign-off's own, from run ``top_signoff_10`` on the layout and extraction of the
-hand-off. Functional setup misses by 0.085 ns at the slow corner on 1 of 22,191 endpoints. Setup is met in every
-other mode and corner, and hold in every mode and corner (+0.073 ns at least). Timing has not been read back through
-the files of run ``handoff_3``. Sign-off reads the cell Liberty of the flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
+The top's timing figures are sign-off's own, from run ``top_signoff_13`` on the layout and extraction of the
+hand-off: functional setup +0.241 ns at the slow corner, and hold +0.073 ns at the fast corner, the least of every
+mode and corner. Timing has not been read back through the files of run ``handoff_4``. Sign-off reads the cell Liberty of the flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
 revision 0.1.3), whereas the flow and the timing views use the kit's copy in ``$PDK_ROOT`` (revision 0.1.4). The
 timing views are therefore not characterized with the cell Liberty that sign-off reads.
 
@@ -201,8 +198,9 @@ Clocks
 
 Insertion is the arrival at the registers, midway between early and late, from the block's pin, as the clock-tree
 reports of run ``handoff_2`` give it. Those reports are the same, byte for byte, as the ones of run ``top_sta_6``,
-our own checks on the same databases. The fifth round changes no clock net, and the reports of ``handoff_3`` give the
-same verdicts and core_clk skew and insertion as those of ``top_sta_7`` (run record handoff).
+our own checks on the same databases. The reports of ``handoff_4`` on build 29 are the same, byte for byte, as those
+of ``top_sta_9`` (core_clk insertion 5.100 ns and skew 0.658 ns at slow); the table below keeps the figures of
+``handoff_2`` on build 25.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +380,7 @@ Power
    * - ``tfb_top``
      - 2.0%
      - 0.62% (7.49 mV)
-     - ``top_signoff_10``
+     - ``top_signoff_12``
    * - ``tfb_link``
      - 1.0%
      - 0.051% (0.61 mV), with every Metal5 pin fed, so a lower bound
@@ -390,7 +388,7 @@ Power
 
 Both drops come from the power of the bench's workload, 178.9 mW for the top with its partitions (``top_signoff_10``)
 and 17.0 mW for one partition (``tfb_link_signoff_7``). Current density against the technology LEF's DC limits is
-0.771 of the limit at the top and 0.181 in the partition (``make em-check``, runs ``top_sta_6`` and ``top_sta_7``).
+0.771 of the limit at the top and 0.181 in the partition (``make em-check``, run ``top_sta_9``).
 
 What is not signed off
 ----------------------
@@ -405,19 +403,15 @@ happened. These checks miss or were not done, each with the run that shows it:
    * - Check
      - Figure
      - Run
-   * - top setup, ``func``, slow corner
-     - -0.085 ns on 1 of 22,191 endpoints, from ``page_tail`` of link 2's descriptor queue to the free list's
-       ``release_page[20]``. Flat timing of both levels, with the kit's cell Liberty, reads -0.194 ns (TNS
-       -0.372 ns). The RTL now keeps the tail page in a register (commit 821ee2c); no layout with it has been
-       through sign-off
-     - ``top_signoff_10``, ``top_sta_7``
-   * - ``core_clk`` skew and insertion across both levels
-     - 1.036 ns and 5.192 ns at slow against 0.8 ns and 5.1 ns (met at fast with 0.448 ns and 2.062 ns)
-     - ``top_sta_6``, ``top_sta_7``, ``handoff_3``
-   * - ``shift`` hold across both levels, fast corner
-     - -0.014 ns in flat timing, from ``rx_rst_n0`` into the reset synchronizer of ``u_link0`` (``rx_rst_n3``,
-       -0.012 ns). Sign-off times the top with the partition's views, which stop at the partition pin
-     - ``top_sta_7``
+   * - whole sign-off run of the top
+     - ``top_signoff_12`` failed crossings (the entry for ``axi_rst_n`` into the AXI slave missed the slave's
+       registers that synthesis names after their nets) and slack (a pending row of an earlier layout under which
+       nothing failed); both were corrected in the configuration and pass on the same layout in ``top_signoff_13``
+       (``--only``). No whole run has been made on the corrected configuration
+     - ``top_signoff_12``, ``top_signoff_13``
+   * - ``core_clk`` insertion across both levels
+     - 5.100 ns at slow against 5.1 ns, over by less than 0.001 ns (skew 0.658 ns against 0.8 ns; met at fast)
+     - ``top_sta_9``, ``handoff_4``
    * - crossings listed under scheme ``other``
      - ``rx_rst_n0``, the partitions' ``evt_crc`` and the write ports' ``wr_gnt``, listed in ``func`` since one view
        serves both modes. Sign-off takes them on their reason and does not verify them
@@ -441,9 +435,9 @@ happened. These checks miss or were not done, each with the run that shows it:
        ``core_clk`` and ``scan_clk`` registers differ from ours at every corner. Its ``axi_clk`` register is ours
      - ``handoff_2``, ``top_signoff_9``, ``top_signoff_10``
 
-The setup miss, the clock report and flat timing are on the pending list (``signoff/pending``). Every other check
-that ``top_signoff_10`` has reported passes (DRC with 0 markers, LVS 11 of 11, electrical in both modes at the
-three corners), and so does every check of ``tfb_link_signoff_7`` and ``tfb_link_signoff_8``.
+The clock report is on the pending list (``signoff/pending``). Every other check that ``top_signoff_12`` had reported
+when this note was written passes (LVS 11 of 11, electrical in both modes at the three corners, routing, IR), and so
+does every check of ``tfb_link_signoff_9``.
 
 Names that must not change
 --------------------------
