@@ -125,7 +125,8 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
   ECO stage, and the detoured nets of the late rounds in the detour stages.
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest, and the
   integration notes (doc/integration.rst); `handoff_2` on the fourth round's layout (`top_final_25_r4`) and
-  `handoff_3` on the fifth's (`top_final_25_r5`), whose manifest checks each copy against its source.
+  `handoff_3` on the fifth's (`top_final_25_r5`), whose manifest checks each copy against its source; `handoff_4`
+  on build 29, whose manifest lists the clock report's miss at slow.
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
   `signoff run --early` at both levels, the model tests and the placed-design check.
 - Own checks, each shown to fail on a planted fault: scan shift, four-state reset simulation, Gray-bus report, flat
