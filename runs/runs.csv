@@ -299,3 +299,4 @@ top_signoff_13,tfb_top signoff run --only crossings slack electrical on the same
 top_sta_9,make sta-checks on build 29's and the partition's sign-off netlists and parasitics (top_signoff_12; tfb_link signoff): flat timing PASS (func slow setup +0.010 ns; hold +0.051 ns at fast; shift passes); Gray report PASS (0.801 / 0.166 ns slow); link inputs PASS; EM PASS (top 0.771; partition 0.181); clock report FAIL at slow: core_clk insertion 5.100 ns against 5.1 ns; skew 0.658 ns,check,0.010,0.000,0.051,,,,,
 top_scan_flush_5,tfb_top scan flush on build 29's final database (48 chains; 788 shifts; 0 failed),check,,,,,,,,
 handoff_4,make handoff HANDOFF from build 29 (views, netlists, SPEF, SDC and reports of both levels with a manifest; sign-off netlist and parasitics of top_signoff_12; the manifest lists the clock report FAIL at slow: core_clk insertion 5.100 ns),handoff,,,,,,,,
+top_function_4,make ci THREADS=2 in a clean clone of commit eb949e6 (bench; mutants; coverage; partition flow through placement with its checks; signoff --early at both levels; model tests; placed-design check and its failing cases): every step passed,ci,,,,,,,,
