@@ -196,8 +196,7 @@ commits ce0f673 and aa62251, which change no stage that had run), and `top_signo
 commit b254017 on the same layout. Rows that name build 28 (`top_signoff_11`, `top_sta_8`) come from the RTL of
 commit 821ee2c and the flow of commit 09f57fa. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
 `handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
-commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit ce0f673 passed every step here but the model
-tests, for which this machine lacked pytest (they passed, 19 of 19, once it was installed; CI installs it).
+commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit eb949e6 passed every step here, the model tests among them (about 11 minutes at 2 threads, `top_function_4`).
 
 ## Building and testing
 
