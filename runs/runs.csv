@@ -294,7 +294,7 @@ top_detour_1,tfb_top trial of flow/tfb_top/detour.tcl on build 29's third round 
 top_detour_2,tfb_top 5_15_detour of build 29 at 12 threads on the third round's selected result (4 nets routed again; 0 violations; after its antenna stage the flow's measure -0.238 ns TNS -1.822 ns; 0 slew and 1 capacitance violations),eco,-0.238,-1.822,0.034,,0,,,
 top_eco_42,tfb_top 5_17_eco of build 29 (1 weak driver with a buf_8 beside it; buffers at far loads of 2 nets; 22 new moved or resized cells; 48 nets routed again with kept wires; 0 violations),eco,,,,,0,,,
 top_detour_3,tfb_top first run of 5_19_detour of build 29 (1 net routed again among the SRAMs' supply straps; 13 shorts to VDD and VSS on Metal5 left after 48 passes; the antenna stage after it did not route; measure of that result +0.037 ns hold +0.051 ns; its final database not signed off),eco,0.037,0.000,0.051,,13,,,
-top_signoff_12,tfb_top whole signoff run --record on build 29's final database (flow of commit 1a52168; RTL of commit aae0225): crossings FAIL (the axi_rst_n entry did not name the slave's registers that synthesis names after their nets: read_request and the s_axi_* response registers) and slack FAIL only on the stale pending row tfb_top:slack (every timing item passed); see top_closure for the other checks,signoff,0.241,0.000,0.073,,,,,
+top_signoff_12,tfb_top whole signoff run --record on build 29's final database (flow of commit 1a52168; RTL of commit aae0225): 28 checks passed including DRC (3 of 3), LVS (11 of 11), levels and goals; verdict SIGNOFF FAIL on two: crossings FAIL (the axi_rst_n entry did not name the slave's registers that synthesis names after their nets: read_request and the s_axi_* response registers) and slack FAIL only on the stale pending row tfb_top:slack (every timing item passed); see top_closure for the other checks,signoff,0.241,0.000,0.073,,,,,
 top_signoff_13,tfb_top signoff run --only crossings slack electrical on the same layout with the corrected crossing entry and the stale row removed (commit b254017): crossings PASS 7 of 7; electrical PASS 19 of 19; slack PASS 30 of 30: setup +0.241 ns at slow (link 1's page_valid into group 0's write_row[29]) and hold +0.073 ns at fast; verdict PARTIAL,signoff,0.241,0.000,0.073,,,,,
 top_sta_9,make sta-checks on build 29's and the partition's sign-off netlists and parasitics (top_signoff_12; tfb_link signoff): flat timing PASS (func slow setup +0.010 ns; hold +0.051 ns at fast; shift passes); Gray report PASS (0.801 / 0.166 ns slow); link inputs PASS; EM PASS (top 0.771; partition 0.181); clock report FAIL at slow: core_clk insertion 5.100 ns against 5.1 ns; skew 0.658 ns,check,0.010,0.000,0.051,,,,,
 top_scan_flush_5,tfb_top scan flush on build 29's final database (48 chains; 788 shifts; 0 failed),check,,,,,,,,

@@ -29,8 +29,8 @@ while synthesis names the slave's registers that drive ports or top-level nets a
 `s_axi_*`), and the pending row `tfb_top:slack` from build 28 was still listed although nothing failed under it.
 With the entry corrected and the row removed (commit b254017), sign-off's crossings, slack and electrical checks
 pass on the same layout (`top_signoff_13`, `--only`, verdict PARTIAL): setup +0.241 ns at slow, hold +0.073 ns at
-fast, both modes, three corners; every electrical limit met. Every other check of `top_signoff_12` that had ended
-when these records were written passed (see the table). A whole run on commit b254017 has not been made.
+fast, both modes, three corners; every electrical limit met. Every other check of `top_signoff_12` passed, DRC, LVS, levels and
+goals among them: 28 passed, verdict SIGNOFF FAIL on those two. A whole run on commit b254017 has not been made.
 
 What changed for build 29:
 
@@ -76,9 +76,9 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 | **top sign-off** | SIGNOFF PASS | **not signed off as a whole**: `top_signoff_12` failed crossings (an entry that missed the slave's registers named after their nets) and slack (a stale pending row only); both pass on the corrected configuration (`top_signoff_13`, `--only`) | `signoff run signoff/tfb_top.toml` |
 | top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **+0.241 / +0.073 ns** (setup at slow: link 1's `page_valid` into group 0's `write_row[29]`; hold at fast) | `top_signoff_13` (same figures in `top_signoff_12`) |
 | top electrical (slew, capacitance, fanout, port buffers) | clean | clean, 19 of 19 | `top_signoff_12`, `top_signoff_13` |
-| top parasitics, LVS, DRC, routing, grid, antenna | clean | parasitics, LVS 11 of 11, routing 6 of 6, grid, antenna pass; DRC had not ended when these records were written (build 25: 0 markers, `top_signoff_10`) | `top_signoff_12` |
+| top parasitics, LVS, DRC, routing, grid, antenna | clean | parasitics, LVS 11 of 11, routing 6 of 6, grid, antenna pass; DRC passes | `top_signoff_12` |
 | top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_12` |
-| top power on the bench's workload | | 178.9 mW | `top_signoff_10` |
+| top power on the bench's workload | | 179.43 mW | `top_signoff_12` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_3` on the RTL of commit aae0225 (as `top_function_1` and `_2`); survivors listed in the test plan |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_9` |
 | coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_function_3`; `tfb_link_signoff_9` |
@@ -136,7 +136,7 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 
 - Top sign-off of build 29 as a whole: `top_signoff_12` failed crossings and slack on configuration and pending-list
   bookkeeping (see Status); the corrected configuration passes those checks on the same layout (`top_signoff_13`,
-  `--only`), but no whole run has been made on commit b254017, so the top is not SIGNOFF PASS. Its DRC check had not ended when these records were written.
+  `--only`), but no whole run has been made on commit b254017, so the top is not SIGNOFF PASS.
 - core_clk insertion across both levels misses the specification's 5.1 ns by less than 0.001 ns at slow (5.100
   ns, u_link2's flops; skew 0.658 ns), pending as `clock-report` (`top_sta_9`). The clock balance stage's delay
   buffers raise the late arrival; the tree was not built again.
