@@ -20,9 +20,10 @@ tfb_top_ROUTE_TCL := flow/tfb_top/detail_route.tcl
 # (5_5_clock), and a third round (5_6_eco) that keeps the wires of the nets that it does not change, with its
 # antenna rounds (5_7_antenna), and a fourth and a fifth like it (5_8_eco and 5_9_antenna, 5_10_eco and 5_11_antenna).
 # Last, the rounds' repeaters that their legalization put far from their drivers go back beside them (5_12_repeaters,
-# flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna). The final database is the best of
-# the results from the third round on, each timed on its own extraction (5_14_select).
-tfb_top_FINAL_INPUT := build/tfb_top/5_21_select.odb
+# flow/tfb_top/eco_repeaters.tcl), with an antenna stage after it (5_13_antenna). The best of the results from the
+# third round on, each timed on its own extraction, is selected (5_14_select); the detour stages and a sixth round
+# follow (5_15 to 5_21, below), and the clock insertion trim (5_22_trim, 5_23_antenna) gives the final database.
+tfb_top_FINAL_INPUT := build/tfb_top/5_23_antenna.odb
 # The SRAM layouts reference bit-cell kit cells that the kit ships without layout.
 tfb_top_GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(eval $(call block_flow,tfb_top))
@@ -32,7 +33,7 @@ tfb_top_MACRO_FAST += $(TOP_LINK_VIEWS)/tfb_link_fast.lib
 tfb_top_MACRO_GDS += $(TOP_LINK_GDS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-antenna top-eco2 top-antenna2 \
-    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-select top-detour top-final-select top-final top-gds \
+    top-clock-balance top-eco3 top-antenna3 top-eco4 top-antenna4 top-eco5 top-antenna5 top-select top-detour top-final-select top-trim top-final top-gds \
     top-early top-picture
 top-synth: tfb_top-synth
 top-floorplan: tfb_top-floorplan
@@ -58,9 +59,10 @@ top-antenna6: build/tfb_top/5_13_antenna.odb
 top-select: build/tfb_top/5_14_select.odb
 top-detour: build/tfb_top/5_16_antenna.odb
 top-final-select: build/tfb_top/5_21_select.odb
+top-trim: build/tfb_top/5_23_antenna.measure.txt
 
 # Every stage of the top runs on 12 threads, pinned so that a run repeats (8 before build 28).
-$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 5_12_repeaters.odb 5_13_antenna.odb 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
+$(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_groute.odb 5_route.odb 5_route.spef 5_2_eco.odb 5_3_antenna.odb 5_3_antenna.spef 5_4_eco.odb 5_5_antenna.odb 5_5_antenna.spef 5_5_clock.odb 5_5_clock.spef 5_6_eco.odb 5_7_antenna.odb 5_7_antenna.spef 5_8_eco.odb 5_9_antenna.odb 5_9_antenna.spef 5_10_eco.odb 5_11_antenna.odb 5_12_repeaters.odb 5_13_antenna.odb 5_21_select.spef 5_22_trim.odb 5_23_antenna.odb 5_23_antenna.spef 6_final.odb,build/tfb_top/$(stage)): THREADS := 12
 
 # GLOBAL ROUTING
 build/tfb_top/5_1_groute.stamp: build/tfb_top/4_cts.odb FORCE
@@ -337,7 +339,7 @@ build/tfb_top/$(1).spef: build/tfb_top/$(1)_spef.stamp
 	    { tail -20 build/tfb_top/$(1)_extract.log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach stage,5_11_antenna 5_13_antenna 5_14_select 5_16_antenna 5_18_antenna 5_20_antenna,$(eval $(call top_extraction,$(stage))))
+$(foreach stage,5_11_antenna 5_13_antenna 5_14_select 5_16_antenna 5_18_antenna 5_20_antenna 5_21_select 5_23_antenna,$(eval $(call top_extraction,$(stage))))
 
 define top_measure
 build/tfb_top/$(1)_measure.stamp: build/tfb_top/$(1).spef FORCE
@@ -352,7 +354,7 @@ build/tfb_top/$(1).measure.txt: build/tfb_top/$(1)_measure.stamp
 	rm -f build/tfb_top/$(1)_measure_slow.spef build/tfb_top/$(1)_measure_fast.spef
 	mv $$@.new $$@
 endef
-$(foreach stage,$(TOP_SELECT_CANDIDATES) 5_16_antenna 5_20_antenna,$(eval $(call top_measure,$(stage))))
+$(foreach stage,$(TOP_SELECT_CANDIDATES) 5_16_antenna 5_20_antenna 5_23_antenna,$(eval $(call top_measure,$(stage))))
 
 TOP_SELECT_MEASURES := $(foreach stage,$(TOP_SELECT_CANDIDATES),build/tfb_top/$(stage).measure.txt)
 
@@ -444,6 +446,40 @@ build/tfb_top/5_21_select.stamp: build/tfb_top/5_16_antenna.measure.txt build/tf
 build/tfb_top/5_21_select.odb: build/tfb_top/5_21_select.stamp
 	flow/tfb_top/select.py $@ build/tfb_top/5_16_antenna.odb build/tfb_top/5_16_antenna.measure.txt \
 	    build/tfb_top/5_20_antenna.odb build/tfb_top/5_20_antenna.measure.txt | tee build/tfb_top/5_21_select.log
+
+# CLOCK INSERTION TRIM
+# On build 29 the latest core_clk sink, a register of u_link2, arrived at 5.100 ns at slow against the specification's
+# 5.1 ns (run top_sta_9). flow/tfb_top/clock_trim.tcl takes delay buffers out of the partitions' branch while their
+# latest sink is above 4.7 ns midway between early and late (about 4.98 ns late), and makes buf_8 of the weak buffers
+# on the paths into the partitions that this costs. A trim whose detailed routing ends with violations keeps its
+# input, as the detour stages do. Its antenna stage (5_23_antenna) gives the final database.
+build/tfb_top/5_22_trim.stamp: build/tfb_top/5_21_select.spef FORCE
+	@$(STAMP) $@ build/tfb_top/5_21_select.odb build/tfb_top/5_21_select.spef flow/tfb_top/clock_trim.tcl \
+	    flow/tfb_top/corner_spef.tcl flow/tfb_top/net_names.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_22_trim.odb: build/tfb_top/5_22_trim.stamp
+	rm -f build/tfb_top/5_22_trim.drc.rpt
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_21_select.odb TRIM_SPEF=build/tfb_top/5_21_select.spef ECO_NAME=5_22_trim \
+	    STAGE_OUTPUT=$@.new $(OPENROAD) flow/tfb_top/clock_trim.tcl > build/tfb_top/5_22_trim.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_22_trim.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_22_trim.log
+	rm -f build/tfb_top/5_22_trim_slow.spef build/tfb_top/5_22_trim_fast.spef
+	if [ -f build/tfb_top/5_22_trim.drc.rpt ] && grep -q "violation type" build/tfb_top/5_22_trim.drc.rpt; then \
+	    echo "trim: $$(grep -c 'violation type' build/tfb_top/5_22_trim.drc.rpt) violations left, 5_22_trim keeps its input"; \
+	    rm $@.new; cp build/tfb_top/5_21_select.odb $@; \
+	else \
+	    mv $@.new $@; \
+	fi
+
+build/tfb_top/5_23_antenna.stamp: build/tfb_top/5_22_trim.odb FORCE
+	@$(STAMP) $@ build/tfb_top/5_22_trim.odb flow/tfb_top/antenna.tcl $(tfb_top_SCRIPTS)
+
+build/tfb_top/5_23_antenna.odb: build/tfb_top/5_23_antenna.stamp
+	$(tfb_top_ENV) STAGE_INPUT=build/tfb_top/5_22_trim.odb ANTENNA_NAME=5_23_antenna STAGE_OUTPUT=$@.new \
+	    $(OPENROAD) flow/tfb_top/antenna.tcl > build/tfb_top/5_23_antenna.log 2>&1 || \
+	    { tail -20 build/tfb_top/5_23_antenna.log; exit 1; }
+	flow/lib/check_log build/tfb_top/5_23_antenna.log
+	mv $@.new $@
 
 # PARTITION VIEWS
 top-link-views: $(TOP_LINK_VIEWS)/tfb_link.lef
