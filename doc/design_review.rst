@@ -213,8 +213,9 @@ close it.
      - A designed tree in place of the tree builder and its trim: equal trunks to the bands found by query, the same
        number of cells to every top register, SRAMs ahead by structure, the partitions on an H matched to the view's
        insertion (Specification, Clock trees); then delay buffers in front of early columns, branches, SRAMs and
-       the partitions, measured on the extraction of the routed top. The own-script misses stand in
-       signoff/pending.
+       the partitions, measured on the extraction of the routed top, and on the final routed top the partitions'
+       delay buffers taken out again while their latest sink is late. The own-script misses stand in
+       signoff/pending while they are open.
      - the clock report at the clock stage (top_clock_8: 0.430 ns and 4.147 ns at slow, 0.266 ns at fast) and on
        the extraction of the routed top (top_clock_9: 1.273 ns and 5.417 ns at slow, open); build 23 estimates clock
        nets at the extraction's level (top_clock_10: 0.408 ns and 4.645 ns at slow on the estimates), and its
@@ -228,7 +229,11 @@ close it.
        (flow/tfb_top/clock_balance.tcl) 0.628 ns and 4.707 ns on the flow's extraction (top_clock_14); build 28
        (the stage removing a column buffer without a sink, top_clock_balance_5): 0.644 ns and 4.743 ns at slow,
        0.279 ns and 1.913 ns at fast, on sign-off's parasitics of its final layout (top_sta_8, pass; the pending
-       row is gone). The layout that meets it does not pass sign-off (top_signoff_11: setup and electrical)
+       row is gone). The layout that meets it does not pass sign-off (top_signoff_11: setup and electrical).
+       Build 29: 0.658 ns and 5.100 ns at slow, insertion over by less than 0.001 ns (top_sta_9, open); with the
+       clock insertion trim (flow/tfb_top/clock_trim.tcl: one delay buffer out of the partitions' branch) 0.643 ns
+       and 5.074 ns at slow, 0.290 ns and 2.074 ns at fast, on sign-off's parasitics of the trimmed layout, which
+       passes its whole sign-off (top_sta_10, top_signoff_15, pass)
    * - C6
      - The top counted 28,979 logic cells after synthesis against about 7,000 planned (51,583 cells with ties,
        59,976 as placed), and the specification gave no count by unit, so nothing showed that every cell served

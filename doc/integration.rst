@@ -7,13 +7,13 @@ deserializer macros sit to its south and the uplink transmitter to its north. Wh
 the `Interface <interface.rst>`__ note, and the plan behind the pins, clocks and budgets is in the `Specification
 <specification.rst>`__.
 
-The block is not signed off as a whole. The partition, in its 62% outline of 840.96 x 752.22 um, passes its whole
-sign-off run (``tfb_link_signoff_9``). The top's hand-off comes from build 29 (run ``handoff_4``), on the RTL of
-commit aae0225. On that layout sign-off's timing, electrical and crossing checks pass (``top_signoff_13``), and its
-whole run (``top_signoff_12``) failed only on two entries of the project's own configuration that were corrected
-afterwards. Across both levels, ``core_clk`` insertion misses its limit of 5.1 ns at slow by less than 0.001 ns
-(5.100 ns, skew 0.658 ns against 0.8 ns; our own clock report, ``top_sta_9``). The hand-off is made from the final
-database of each level, and every check that is not met is listed at the end of this note.
+The block is signed off at both levels. The partition, in its 62% outline of 840.96 x 752.22 um, passes its whole
+sign-off run (``tfb_link_signoff_9``). The top's hand-off comes from build 29 after its clock insertion trim (run
+``handoff_5``), on the RTL of commit aae0225, and the top's whole sign-off run on that layout gives SIGNOFF PASS
+(``top_signoff_15``). Our own checks pass on the sign-off netlists and parasitics of both levels (``top_sta_10``):
+across both levels ``core_clk`` insertion is 5.074 ns and skew 0.643 ns at slow, against 5.1 and 0.8 ns. The
+hand-off is made from the final database of each level, and what is still not covered is listed at the end of this
+note.
 
 Hand-off
 --------
@@ -85,9 +85,9 @@ How a timing run reads the hand-off
 - Each mode's SDC stops the other mode's clocks at the partitions' clock pins, since the partition's Liberty carries
   arcs for both modes.
 
-The top's timing figures are sign-off's own, from run ``top_signoff_13`` on the layout and extraction of the
+The top's timing figures are sign-off's own, from run ``top_signoff_15`` on the layout and extraction of the
 hand-off: functional setup +0.241 ns at the slow corner, and hold +0.073 ns at the fast corner, the least of every
-mode and corner. Timing has not been read back through the files of run ``handoff_4``. Sign-off reads the cell Liberty of the flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
+mode and corner. Timing has not been read back through the files of run ``handoff_5``. Sign-off reads the cell Liberty of the flow platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``,
 revision 0.1.3), whereas the flow and the timing views use the kit's copy in ``$PDK_ROOT`` (revision 0.1.4). The
 timing views are therefore not characterized with the cell Liberty that sign-off reads.
 
@@ -198,8 +198,8 @@ Clocks
 
 Insertion is the arrival at the registers, midway between early and late, from the block's pin, as the clock-tree
 reports of run ``handoff_2`` give it. Those reports are the same, byte for byte, as the ones of run ``top_sta_6``,
-our own checks on the same databases. The reports of ``handoff_4`` on build 29 are the same, byte for byte, as those
-of ``top_sta_9`` (core_clk insertion 5.100 ns and skew 0.658 ns at slow); the table below keeps the figures of
+our own checks on the same databases. The reports of ``handoff_5`` on build 29 after its trim are the same, byte for byte, as those of
+``top_sta_10`` (core_clk insertion 5.074 ns and skew 0.643 ns at slow); the table below keeps the figures of
 ``handoff_2`` on build 25.
 
 .. list-table::
@@ -380,7 +380,7 @@ Power
    * - ``tfb_top``
      - 2.0%
      - 0.62% (7.49 mV)
-     - ``top_signoff_12``
+     - ``top_signoff_15``
    * - ``tfb_link``
      - 1.0%
      - 0.051% (0.61 mV), with every Metal5 pin fed, so a lower bound
@@ -388,13 +388,14 @@ Power
 
 Both drops come from the power of the bench's workload, 178.9 mW for the top with its partitions (``top_signoff_10``)
 and 17.0 mW for one partition (``tfb_link_signoff_7``). Current density against the technology LEF's DC limits is
-0.771 of the limit at the top and 0.181 in the partition (``make em-check``, run ``top_sta_9``).
+0.771 of the limit at the top and 0.181 in the partition (``make em-check``, run ``top_sta_10``).
 
 What is not signed off
 ----------------------
 
-The design is signed off when one whole run gives SIGNOFF PASS at both levels and our own checks pass. That has not
-happened. These checks miss or were not done, each with the run that shows it:
+The design is signed off when one whole run gives SIGNOFF PASS at both levels and our own checks pass. That holds
+for build 29 after its trim (``tfb_link_signoff_9``, ``top_signoff_15``, ``top_sta_10``). These checks are still
+not covered, or are covered only in part, each with the run that shows it:
 
 .. list-table::
    :header-rows: 1
@@ -403,15 +404,6 @@ happened. These checks miss or were not done, each with the run that shows it:
    * - Check
      - Figure
      - Run
-   * - whole sign-off run of the top
-     - ``top_signoff_12`` failed crossings (the entry for ``axi_rst_n`` into the AXI slave missed the slave's
-       registers that synthesis names after their nets) and slack (a pending row of an earlier layout under which
-       nothing failed); both were corrected in the configuration and pass on the same layout in ``top_signoff_13``
-       (``--only``). No whole run has been made on the corrected configuration
-     - ``top_signoff_12``, ``top_signoff_13``
-   * - ``core_clk`` insertion across both levels
-     - 5.100 ns at slow against 5.1 ns, over by less than 0.001 ns (skew 0.658 ns against 0.8 ns; met at fast)
-     - ``top_sta_9``, ``handoff_4``
    * - crossings listed under scheme ``other``
      - ``rx_rst_n0``, the partitions' ``evt_crc`` and the write ports' ``wr_gnt``, listed in ``func`` since one view
        serves both modes. Sign-off takes them on their reason and does not verify them
@@ -435,8 +427,9 @@ happened. These checks miss or were not done, each with the run that shows it:
        ``core_clk`` and ``scan_clk`` registers differ from ours at every corner. Its ``axi_clk`` register is ours
      - ``handoff_2``, ``top_signoff_9``, ``top_signoff_10``
 
-The clock report is on the pending list (``signoff/pending``). Every other check of ``top_signoff_12`` passes (28 checks, DRC, LVS 11 of 11, electrical in both modes at the three
-corners, routing, IR among them), and so does every check of ``tfb_link_signoff_9``.
+The pending list (``signoff/pending``) is empty. Every check of ``top_signoff_15`` passes (30 checks, DRC, LVS 11
+of 11, electrical in both modes at the three corners, routing, IR among them), and so does every check of
+``tfb_link_signoff_9``.
 
 Names that must not change
 --------------------------

@@ -174,3 +174,15 @@ empty folder, and the second try, at commit 4cad1d9, wrote a manifest whose copi
 manifest traces no sign-off run to the top's database, since ``top_signoff_10`` read the layout with ``-D layout=``.
 The reports' verdicts are those of ``top_sta_7``: the clock-tree report fails at slow (skew 1.036 ns, insertion
 5.192 ns), and the one at fast and both Gray-bus reports pass.
+
+Run handoff_5
+-------------
+
+Run ``handoff_5`` is the hand-off of build 29 after its clock insertion trim, with sign-off's extraction and netlist
+of ``top_signoff_15`` and the partition of ``tfb_link_signoff_9``: ``make handoff TOP_SIGNOFF=build/signoff/top_signoff_15
+HANDOFF_RUN=handoff_5 tfb_top_RUN=top_trim_2 tfb_link_RUN=tfb_link_signoff_9`` at 4 threads, into an empty folder,
+on commit 6b13b97 with this record's documentation changes not yet committed (the manifest says "with local
+changes"). The manifest traces both final databases to their sign-off runs, both SIGNOFF PASS, and every copy
+matches its source. The clock-tree and Gray-bus reports pass at slow and fast, and are the same, byte for byte, as
+those of ``top_sta_10``. As for the earlier hand-offs, timing was not read back through the handed-off files, and
+the top's Liberty was not compared with flat timing of its netlist.

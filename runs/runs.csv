@@ -294,9 +294,19 @@ top_detour_1,tfb_top trial of flow/tfb_top/detour.tcl on build 29's third round 
 top_detour_2,tfb_top 5_15_detour of build 29 at 12 threads on the third round's selected result (4 nets routed again; 0 violations; after its antenna stage the flow's measure -0.238 ns TNS -1.822 ns; 0 slew and 1 capacitance violations),eco,-0.238,-1.822,0.034,,0,,,
 top_eco_42,tfb_top 5_17_eco of build 29 (1 weak driver with a buf_8 beside it; buffers at far loads of 2 nets; 22 new moved or resized cells; 48 nets routed again with kept wires; 0 violations),eco,,,,,0,,,
 top_detour_3,tfb_top first run of 5_19_detour of build 29 (1 net routed again among the SRAMs' supply straps; 13 shorts to VDD and VSS on Metal5 left after 48 passes; the antenna stage after it did not route; measure of that result +0.037 ns hold +0.051 ns; its final database not signed off),eco,0.037,0.000,0.051,,13,,,
-top_signoff_12,tfb_top whole signoff run --record on build 29's final database (flow of commit 1a52168; RTL of commit aae0225): 28 checks passed including DRC (3 of 3), LVS (11 of 11), levels and goals; verdict SIGNOFF FAIL on two: crossings FAIL (the axi_rst_n entry did not name the slave's registers that synthesis names after their nets: read_request and the s_axi_* response registers) and slack FAIL only on the stale pending row tfb_top:slack (every timing item passed); see top_closure for the other checks,signoff,0.241,0.000,0.073,,,,,
+top_signoff_12,"tfb_top whole signoff run --record on build 29's final database (flow of commit 1a52168; RTL of commit aae0225): 28 checks passed including DRC (3 of 3), LVS (11 of 11), levels and goals; verdict SIGNOFF FAIL on two: crossings FAIL (the axi_rst_n entry did not name the slave's registers that synthesis names after their nets: read_request and the s_axi_* response registers) and slack FAIL only on the stale pending row tfb_top:slack (every timing item passed); see top_closure for the other checks",signoff,0.241,0.000,0.073,,,,,
 top_signoff_13,tfb_top signoff run --only crossings slack electrical on the same layout with the corrected crossing entry and the stale row removed (commit b254017): crossings PASS 7 of 7; electrical PASS 19 of 19; slack PASS 30 of 30: setup +0.241 ns at slow (link 1's page_valid into group 0's write_row[29]) and hold +0.073 ns at fast; verdict PARTIAL,signoff,0.241,0.000,0.073,,,,,
 top_sta_9,make sta-checks on build 29's and the partition's sign-off netlists and parasitics (top_signoff_12; tfb_link signoff): flat timing PASS (func slow setup +0.010 ns; hold +0.051 ns at fast; shift passes); Gray report PASS (0.801 / 0.166 ns slow); link inputs PASS; EM PASS (top 0.771; partition 0.181); clock report FAIL at slow: core_clk insertion 5.100 ns against 5.1 ns; skew 0.658 ns,check,0.010,0.000,0.051,,,,,
 top_scan_flush_5,tfb_top scan flush on build 29's final database (48 chains; 788 shifts; 0 failed),check,,,,,,,,
-handoff_4,make handoff HANDOFF from build 29 (views, netlists, SPEF, SDC and reports of both levels with a manifest; sign-off netlist and parasitics of top_signoff_12; the manifest lists the clock report FAIL at slow: core_clk insertion 5.100 ns),handoff,,,,,,,,
+handoff_4,"make handoff HANDOFF from build 29 (views, netlists, SPEF, SDC and reports of both levels with a manifest; sign-off netlist and parasitics of top_signoff_12; the manifest lists the clock report FAIL at slow: core_clk insertion 5.100 ns)",handoff,,,,,,,,
 top_function_4,make ci THREADS=2 in a clean clone of commit eb949e6 (bench; mutants; coverage; partition flow through placement with its checks; signoff --early at both levels; model tests; placed-design check and its failing cases): every step passed,ci,,,,,,,,
+top_signoff_14,tfb_top whole signoff run -j 12 --record on build 29's final database before the trim with the configuration of commit e06141e: SIGNOFF PASS; 30 checks passed including DRC; LVS 11 of 11; crossings; slack (setup +0.241 ns slow; hold +0.073 ns fast); electrical; routing; IR; gatesim; levels and goals,signoff,0.241,0.000,0.073,,,,,
+top_trim_1,tfb_top first run of flow/tfb_top/clock_trim.tcl on build 29's 5_21_select with a target of 5.0 ns: its measure read the partitions' latest sink at 4.801 ns midway (view clock tree paths 1.482 / 1.847 ns) where the clock report reads 5.100 ns late; took out no delay buffer; stopped before routing,eco,,,,,,,,
+top_trim_2,tfb_top 5_22_trim and 5_23_antenna of build 29 at 12 threads (commit 6b13b97; target 4.7 ns midway): clock_balance_8415437 taken out (0.117 ns; partitions' latest 4.801 to 4.683 ns midway); fanout8350 fanout8349 fanout8348 made buf_8; 5 nets routed again; 0 violations; no antenna; flow's measure setup +0.035 ns hold +0.051 ns 0 slew 0 capacitance,eco,0.035,0.000,0.051,,0,,,
+top_final_29t,tfb_top 6_final of build 29 after the trim (final stage's report; SDC read before its extraction): setup +0.459 ns hold +0.022 ns at slow; hold +0.053 ns at fast,final,0.459,0.000,0.022,,,,,
+top_sta_trim_1,make clock-report and flat-timing on the trimmed top's flow netlist and nominal SPEF (6_final.v; 6_final.spef) with the partition's sign-off netlist and parasitics: clock report PASS (core_clk 0.612 / 4.847 ns slow); flat timing PASS (func slow +0.103 ns; hold +0.022 ns),check,0.103,0.000,0.022,,,,,
+top_sta_10,make sta-checks on build 29's trimmed layout (sign-off netlists and parasitics of top_signoff_15 and tfb_link signoff): flat timing PASS (func slow +0.035 ns; hold +0.051 ns fast; shift hold +0.044 ns fast); clock report PASS (core_clk skew 0.643 ns insertion 5.074 ns slow; 0.290 / 2.074 ns fast); Gray report PASS (0.801 / 0.166 ns slow); link inputs PASS; EM PASS (top 0.771; partition 0.181),check,0.035,0.000,0.051,,,,,
+top_scan_flush_6,tfb_top scan flush on build 29's trimmed final database (48 chains; 788 shifts; 0 failed),check,,,,,,,,
+top_signoff_15,tfb_top whole signoff run -j 12 --record on build 29's final database after the clock insertion trim (flow of commit 6b13b97; RTL of commit aae0225; 1 h 28 min): SIGNOFF PASS; 30 checks passed including DRC 3 of 3; LVS 11 of 11; crossings; slack (setup +0.241 ns slow; hold +0.073 ns fast); electrical 19 of 19; routing; IR 0.62%; power 179.42 mW; gatesim; levels and goals,signoff,0.241,0.000,0.073,,0,,,
+top_function_5,make ci THREADS=2 in a clean clone of commit 6b13b97 (bench; mutants; coverage; partition flow through placement with its checks; signoff --early at both levels; model tests; placed-design check and its failing cases): every step passed,ci,,,,,,,,
+handoff_5,make handoff from build 29 after the trim (TOP_SIGNOFF top_signoff_15; HANDOFF_DIR build/handoff_5; commit 6b13b97 with the documentation changes of the next commit): views; netlists; SPEF; SDC and reports of both levels with a manifest; both final databases traced to SIGNOFF PASS runs; clock-tree and Gray-bus reports PASS at slow and fast; the same byte for byte as top_sta_10,handoff,,,,,,,,

@@ -20,16 +20,16 @@ tfb_top,bench_cycles,59217
 tfb_top,bench_full_rate_end_ns,367724
 tfb_top,bench_out_burst_rate_pct,100
 tfb_top,bench_words_lost,0
-tfb_top,cell_area_um2,1.36044e+06
+tfb_top,cell_area_um2,1.36047e+06
 tfb_top,core_area_um2,7.38714e+06
 tfb_top,die_area_um2,7.59877e+06
 tfb_top,excepted_endpoints,10023
 tfb_top,exceptions,11
-tfb_top,hold_slack_ns,0.073244
+tfb_top,hold_slack_ns,0.073243
 tfb_top,max_delays_ns,8.68
 tfb_top,period_ns,8.68
-tfb_top,power_mw,179.427
-tfb_top,setup_slack_ns,0.240587
+tfb_top,power_mw,179.424
+tfb_top,setup_slack_ns,0.240976
 tfb_top,synth_cells,51364
 tfb_top,timed_endpoints,45163
-tfb_top,wire_length_um,7.53482e+06
+tfb_top,wire_length_um,7.53465e+06

@@ -10,7 +10,8 @@ the control and status registers.
 ![Routed top level](doc/images/tfb_top.png)
 
 The picture is the placement of the routed top of build 29 (its final database: the third ECO round's result after
-the clock balance stage, then a detour stage, a sixth round and its antenna stage), drawn from its GDS by
+the clock balance stage, then a detour stage, a sixth round and its antenna stage, and the clock insertion trim),
+drawn from its GDS by
 scripts/layout_picture.py (`make tfb_top-picture`). The four partitions (framed) stand along the south edge with the control band above them,
 then come the three SRAM rows in orange (G0, G1 mirrored, G2) with their gaps, and the output band at the north edge.
 Registers are dark blue, buffers and inverters green and other logic light blue. Wires and the power grid are left
@@ -18,19 +19,21 @@ out.
 
 ## Status
 
-**Not signed off as a whole.** The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the
-outline that the RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads for build 29
-(`tfb_link_signoff_9`, SIGNOFF PASS, 29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`).
+**Signed off at both levels: SIGNOFF PASS**, on the layout of build 29 after its clock insertion trim (commit
+6b13b97). The partition `tfb_link` passes its whole `signoff run` with the die-area goal in the outline that the
+RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads for build 29 (`tfb_link_signoff_9`,
+29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`). The top's whole run on the trimmed layout
+(`top_signoff_15`, `-j 12 --record`, 1 h 28 min) is SIGNOFF PASS: 30 checks, DRC (3 of 3), LVS (11 of 11),
+crossings, slack (setup +0.241 ns at slow, hold +0.073 ns at fast, both modes, three corners), electrical, routing,
+IR (0.62%), power (179.42 mW), gate-level simulation, levels and goals among them. Every own check passes on sign-off's netlists and
+parasitics of both levels (`top_sta_10`): flat timing, Gray buses, link inputs, EM and the clock report (core_clk
+insertion 5.074 ns and skew 0.643 ns at slow against 5.1 and 0.8 ns); the scan flush passes (`top_scan_flush_6`).
+The pending list (signoff/pending) is empty.
 
-The top, build 29, is built from the RTL of commit aae0225 with the flow of commit 1a52168 at 12 threads. Its whole
-sign-off (`top_signoff_12`, started on the final database before the last configuration fix) failed two checks for
-bookkeeping, not for the layout: the crossing entry for `axi_rst_n` into the AXI slave named only `u_axi_slave.*`,
-while synthesis names the slave's registers that drive ports or top-level nets after those nets (`read_request`,
-`s_axi_*`), and the pending row `tfb_top:slack` from build 28 was still listed although nothing failed under it.
-With the entry corrected and the row removed (commit b254017), sign-off's crossings, slack and electrical checks
-pass on the same layout (`top_signoff_13`, `--only`, verdict PARTIAL): setup +0.241 ns at slow, hold +0.073 ns at
-fast, both modes, three corners; every electrical limit met. Every other check of `top_signoff_12` passed, DRC, LVS, levels and
-goals among them: 28 passed, verdict SIGNOFF FAIL on those two. A whole run on commit b254017 has not been made.
+The top, build 29, is built from the RTL of commit aae0225 with the flow of commit 6b13b97 at 12 threads (the
+stages up to 5_21_select with the flow of commit 1a52168, which the later commit leaves unchanged). Before the trim,
+the same layout without it passed the whole run too (`top_signoff_14` on commit e06141e, SIGNOFF PASS, 30 checks),
+but the own clock report read core_clk insertion 5.100 ns against 5.1 ns (`top_sta_9`).
 
 What changed for build 29:
 
@@ -46,15 +49,15 @@ What changed for build 29:
   follow, and the better result is kept. On build 29 the first detour stage took the flow's measure from -0.752 to
   -0.238 ns (`top_detour_2`), and the sixth round brought it to +0.037 ns with no slew or capacitance miss. The
   repeater stage is out of the build.
-- Own checks on the sign-off netlists and parasitics of both levels (`top_sta_9`): flat timing, Gray buses, link
-  inputs and EM pass; the clock report misses core_clk insertion by less than 0.001 ns (5.100 ns against 5.1 ns),
-  pending as `clock-report`. The scan flush passes (`top_scan_flush_5`).
+- Flow (commit 6b13b97): a clock insertion trim on the final routed top (flow/tfb_top/clock_trim.tcl) takes one
+  of the clock balance stage's four delay buffers out of the partitions' core_clk branch and makes buf_8 of three
+  buf_2 and buf_4 reset fanout buffers on the paths into u_link2 that this shortens; 5 nets routed again, 0
+  violations (`top_trim_2`). Insertion across both levels went from 5.100 to 5.074 ns at slow, skew from 0.658 to
+  0.643 ns, and the flat timing's worst path from +0.010 to +0.035 ns (`top_sta_9`, `top_sta_10`).
 
 The top's figures below that name build 28 (`top_signoff_11`, `top_sta_8`) or build 25 (`top_signoff_10`) come from
-layouts of the RTL before commit aae0225. Build 28's sign-off missed functional setup by 2.731 ns at slow on one
-endpoint behind a net that a late ECO stage had detoured in the strip above the partitions, and failed electrical
-(32 slew and 1 capacitance pins at slow); the flow now keeps the best of its late stages' results (5_14_select).
-Figures are those of the runs named, recorded in runs/top_closure.rst and runs/runs.csv.
+layouts of the RTL before commit aae0225. Figures are those of the runs named, recorded in runs/top_closure.rst and
+runs/runs.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,29 +66,29 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 | partition setup / hold, both modes, slow, typical, fast | >= 0 ns | +0.268 / +0.031 ns | `tfb_link_signoff_9` |
 | partition DRC, LVS, antennas, routing, electrical | clean | clean | same |
 | partition port band: buffer / flop from its pin | 25 / 100 um (own limits) | 18.7 / 73.5 um, 299 ports | `make check-placed` on `tfb_link_outline_2` |
-| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.350 ns (slow, worst of the four) | `make clock-report` on build 29 (`top_sta_9`) |
-| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_9`, as `top_sta_8`) |
+| rx_clk skew / insertion from the partition pin | 0.5 / 2.7 ns | 0.176 / 1.350 ns (slow, worst of the four) | `make clock-report` on build 29, trimmed (`top_sta_10`, as `top_sta_9`) |
+| Gray pointer buses, delay / bit spread, every bus of u_link0 to u_link3 | 4.0 / 1.0 ns | 0.801 / 0.166 ns (slow), 0.319 / 0.067 ns (fast) | `make gray-report`, flat, on both levels' sign-off netlists and parasitics (`top_sta_10`, as `top_sta_9`) |
 | FIFO read data to its core_clk capture | 8.68 ns | 1.947 ns (slow), 0.708 ns (fast) | same run |
-| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_9`) |
+| link inputs against rx_clk at the pin (R7) | >= 0 with 4.5 ns in, 1.0 ns hold | pass at slow and fast | `make link-inputs` (`top_sta_10`) |
 | words lost with ready high, 40,000 core cycles | 0 | 0 | bench `+test=workload`, full-rate part, four link clocks at -100, -30, +40 and +100 ppm (figure bench_words_lost, `top_function_1`; again in the bench of `top_signoff_9`) |
 | output burst rate inside a timeframe | 100% | 100% | same (figure bench_out_burst_rate_pct) |
 | drops of whole links with ready stalled | clean | 24 overflowed frames in two 20 us stalls, none of their words sent, every other frame whole, 188 pages free after | bench `+test=workload`, its stall part (Test plan) |
 | top's own logic cells after synthesis | about 7,000 planned (Specification, Cells by unit) | 28,414 (28,979 before the C6 changes) | `top_synth_count`; `make unit-cells` (`top_units_2`) |
 | top placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | **-0.742 ns** on one endpoint (`read_data[0]` behind the register read mux; the next +0.010 ns) on build 29; +0.009 ns on build 25 | `top_place_29`; `top_place_25` |
-| top global route overflow; detailed routing violations | 0; 0 | build 29: 0; 0 on the final database (rounds 1 and 2 left 4 shorts that a later stage cleared; the second detour stage's 13 shorts were not kept) | `top_route_29`; `top_eco_34` to `top_eco_38`, `top_eco_42`, `top_detour_2`, `top_detour_3`; sign-off's routing check in `top_signoff_12` |
-| **top sign-off** | SIGNOFF PASS | **not signed off as a whole**: `top_signoff_12` failed crossings (an entry that missed the slave's registers named after their nets) and slack (a stale pending row only); both pass on the corrected configuration (`top_signoff_13`, `--only`) | `signoff run signoff/tfb_top.toml` |
-| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **+0.241 / +0.073 ns** (setup at slow: link 1's `page_valid` into group 0's `write_row[29]`; hold at fast) | `top_signoff_13` (same figures in `top_signoff_12`) |
-| top electrical (slew, capacitance, fanout, port buffers) | clean | clean, 19 of 19 | `top_signoff_12`, `top_signoff_13` |
-| top parasitics, LVS, DRC, routing, grid, antenna | clean | parasitics, LVS 11 of 11, routing 6 of 6, grid, antenna pass; DRC passes | `top_signoff_12` |
-| top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_12` |
-| top power on the bench's workload | | 179.43 mW | `top_signoff_12` |
+| top global route overflow; detailed routing violations | 0; 0 | build 29: 0; 0 on the final database (rounds 1 and 2 left 4 shorts that a later stage cleared; the second detour stage's 13 shorts were not kept; the trim stage 0) | `top_route_29`; `top_eco_34` to `top_eco_38`, `top_eco_42`, `top_detour_2`, `top_detour_3`, `top_trim_2`; sign-off's routing check in `top_signoff_15` |
+| **top sign-off** | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, the die-area goal among them | `signoff run signoff/tfb_top.toml` on build 29, trimmed (`top_signoff_15`); before the trim `top_signoff_14`, SIGNOFF PASS, 30 checks |
+| top setup / hold, sign-off's extraction, both modes, three corners | >= 0 ns | **+0.241 / +0.073 ns** (setup at slow: link 1's `page_valid` into group 0's `write_row[29]`; hold at fast) | `top_signoff_15` (same figures in `top_signoff_12` to `_14`) |
+| top electrical (slew, capacitance, fanout, port buffers) | clean | clean, 19 of 19 | `top_signoff_15` |
+| top parasitics, LVS, DRC, routing, grid, antenna | clean | parasitics, LVS 11 of 11, routing 6 of 6, grid, antenna pass; DRC 3 of 3 | `top_signoff_15` |
+| top static IR drop | 2.0% | 0.62% (7.49 mV) | `top_signoff_15` |
+| top power on the bench's workload | | 179.42 mW | `top_signoff_15` |
 | mutants caught at the top (all, control) | 85%, 70% (locked) | 29 of 30, 18 of 20 | `top_function_3` on the RTL of commit aae0225 (as `top_function_1` and `_2`); survivors listed in the test plan |
 | mutants caught in the partition (all, control) | 85%, 70% | 27 of 30, 20 of 20 | `tfb_link_signoff_9` |
 | coverage, lines / branches | 90% | top 99.81% / 99.76%; partition 100% / 100% | `top_function_3`; `tfb_link_signoff_9` |
-| top setup / hold, flat across both levels | >= 0 ns | +0.010 ns at slow (func); hold +0.051 ns at fast; shift mode passes (hold +0.041 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_9`) |
-| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | **0.658 / 5.100 ns** at slow: insertion over by less than 0.001 ns, pending as `clock-report`; fast passes | `make clock-report` (`top_sta_9`) |
-| top electromigration against the LEF's DC limits | below 1 | 0.771; partition 0.181 | `make em-check` (`top_sta_9`) |
-| scan flush through every chain | every chain | 48 chains, 788 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_5`, build 29) |
+| top setup / hold, flat across both levels | >= 0 ns | +0.035 ns at slow (func, the free list's `bitmap[186]`); hold +0.051 ns at fast; shift mode passes (hold +0.044 ns at fast) | `make flat-timing` on sign-off's netlists and parasitics of both levels (`top_sta_10`) |
+| core_clk skew / insertion across both levels | 0.8 / 5.1 ns | 0.643 / 5.074 ns at slow (5.100 ns before the trim, `top_sta_9`); 0.290 / 2.074 ns at fast | `make clock-report` (`top_sta_10`) |
+| top electromigration against the LEF's DC limits | below 1 | 0.771; partition 0.181 | `make em-check` (`top_sta_10`) |
+| scan flush through every chain | every chain | 48 chains, 788 shifts, 0 failed | `make scan-flush-tfb_top SCAN_STAGE=6_final` (`top_scan_flush_6`, build 29, trimmed) |
 | channels between partitions | 30 um max | 29.76 um | floorplan of this build |
 
 ## Closed
@@ -116,17 +119,21 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 - The top's placement on build 25: the 5% target at slow with ideal clocks (`top_place_25`, C7), and the write-port and SRAM
   routes of C3 and C4: on the final layout no path from a partition's write port misses, and no SRAM input is over
   its slew limit (`top_signoff_10`).
-- Build 29's layout at sign-off's timing and electrical checks: setup +0.241 ns and hold +0.073 ns in both modes at
-  the three corners, every electrical limit met, the crossings listed (`top_signoff_13`); parasitics, LVS, routing,
-  grid, antenna, IR (0.62%), power, gate-level simulation, equivalence, mutants and coverage passed in its whole run
-  (`top_signoff_12`). The own checks on it: flat timing (+0.010 ns at slow), Gray buses, link inputs, EM
-  (`top_sta_9`) and the scan flush (`top_scan_flush_5`). The open route, long-route slews, unbuffered scan inputs
-  and shift-mode hold miss of the first sign-off run on this RTL (`top_signoff_7`) are fixed at their causes in the
-  ECO stage, and the detoured nets of the late rounds in the detour stages.
+- The top's sign-off: build 29 after its clock insertion trim gives SIGNOFF PASS in one whole run
+  (`top_signoff_15`): setup +0.241 ns and hold +0.073 ns in both modes at the three corners, every electrical limit
+  met, the crossings listed, DRC, LVS, parasitics, routing, grid, antenna, IR (0.62%), power, gate-level
+  simulation, equivalence, mutants, coverage, levels and goals. The own checks on it pass: flat timing (+0.035 ns at
+  slow), the clock report (insertion 5.074 ns, skew 0.643 ns), Gray buses, link inputs, EM (`top_sta_10`) and the
+  scan flush (`top_scan_flush_6`). The same layout before the trim passed its whole run as well (`top_signoff_14`)
+  but missed the clock report's insertion by less than 0.001 ns (`top_sta_9`). The open route, long-route slews,
+  unbuffered scan inputs and shift-mode hold miss of the first sign-off run on this RTL (`top_signoff_7`) are fixed at
+  their causes in the ECO stage, the detoured nets of the late rounds in the detour stages, and the late partition
+  clock in the trim stage.
 - `make handoff`, which builds the views, netlists, SPEF, SDC and reports of both levels with a manifest, and the
   integration notes (doc/integration.rst); `handoff_2` on the fourth round's layout (`top_final_25_r4`) and
   `handoff_3` on the fifth's (`top_final_25_r5`), whose manifest checks each copy against its source; `handoff_4`
-  on build 29, whose manifest lists the clock report's miss at slow.
+  on build 29 before the trim, whose manifest lists the clock report's miss at slow; `handoff_5` on the trimmed
+  layout and `top_signoff_15`.
 - CI (`make ci`): the bench with mutants and coverage, the partition flow through placement with its checks,
   `signoff run --early` at both levels, the model tests and the placed-design check.
 - Own checks, each shown to fail on a planted fault: scan shift, four-state reset simulation, Gray-bus report, flat
@@ -134,12 +141,20 @@ Figures are those of the runs named, recorded in runs/top_closure.rst and runs/r
 
 ## Open
 
-- Top sign-off of build 29 as a whole: `top_signoff_12` failed crossings and slack on configuration and pending-list
-  bookkeeping (see Status); the corrected configuration passes those checks on the same layout (`top_signoff_13`,
-  `--only`), but no whole run has been made on commit b254017, so the top is not SIGNOFF PASS.
-- core_clk insertion across both levels misses the specification's 5.1 ns by less than 0.001 ns at slow (5.100
-  ns, u_link2's flops; skew 0.658 ns), pending as `clock-report` (`top_sta_9`). The clock balance stage's delay
-  buffers raise the late arrival; the tree was not built again.
+- core_clk insertion across both levels is met with 0.026 ns to spare (5.074 ns against 5.1 ns at slow,
+  `top_sta_10`), and it is now the top's own latest register that sets it; the trim stage moves only the
+  partitions' branch. Its target (4.7 ns midway between early and late on the partition view's clock tree paths)
+  is set from build 29's difference between that measure and the clock report's late arrival (0.28 to 0.30 ns), a
+  single layout's figure; the clock report on sign-off's extraction is the judge.
+- The trim stage's rule for buffers on paths into the partitions (drive 1 to 4, over 0.3 ns of slew, on a path
+  with less than 0.6 ns of slack on the partition's view) rests on one path where the view read 0.45 ns better
+  than flat timing (`top_sta_9`); the flow's own measure still times the partitions by their views, and only the
+  flat timing of both levels (`make flat-timing`) sees such paths as they are.
+- flow/tfb_top/clock_trim.tcl repeats the clock balance stage's measure (the partition view's clock tree paths, the
+  midway arrival) and the late stages' pattern of noting pins, locking cells and routing changed nets, and its
+  antenna rule in flow/tfb_top/top.mk repeats the others (`duplicates --change`). Moving them into shared files
+  changes the scripts of the stages from 5_5_clock on, whose content the stamps follow, so it waits for the next
+  build of the top.
 - The detour stages route again only nets that are detoured and on a path within 0.2 ns of failing (or over a slew or
   capacitance limit); on build 29 the second one took a clock-gate enable net at +0.105 ns among the SRAMs' supply
   straps and left 13 shorts, so it kept its input. The ECO and antenna stages still save their database whatever
@@ -192,11 +207,14 @@ and configuration of this commit. The function figures (`top_function_3`, `top_x
 figures come from the RTL of commit aae0225 (bench of commit ce0f673), unchanged since. Build 29's layout figures
 (`top_place_29` to `top_eco_42`, `top_detour_2`, `top_signoff_12`, `top_sta_9`, `top_scan_flush_5`, `handoff_4`)
 come from that RTL with the flow of commit 1a52168 at 12 threads (the stages before the selection with the flows of
-commits ce0f673 and aa62251, which change no stage that had run), and `top_signoff_13` from the configuration of
-commit b254017 on the same layout. Rows that name build 28 (`top_signoff_11`, `top_sta_8`) come from the RTL of
+commits ce0f673 and aa62251, which change no stage that had run), `top_signoff_13` from the configuration of commit
+b254017 on the same layout, and `top_signoff_14` from commit e06141e on it. The trimmed layout's figures
+(`top_trim_2`, `top_signoff_15`, `top_sta_10`, `top_scan_flush_6`, `handoff_5`) come from the flow of commit
+6b13b97, which adds the trim after 5_21_select, and the configuration of this commit, whose only change to the
+flow and configuration since commit 6b13b97 is the empty pending list. Rows that name build 28 (`top_signoff_11`, `top_sta_8`) come from the RTL of
 commit 821ee2c and the flow of commit 09f57fa. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
 `handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
-commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit eb949e6 passed every step here, the model tests among them (about 11 minutes at 2 threads, `top_function_4`).
+commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit eb949e6 passed every step here, the model tests among them (about 11 minutes at 2 threads, `top_function_4`), and again in a clean clone of commit 6b13b97 (about 12 minutes at 2 threads, `top_function_5`).
 
 ## Building and testing
 
