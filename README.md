@@ -25,10 +25,12 @@ RTL freeze set (840.96 x 752.22 um), built again from its sources at 12 threads 
 29 checks, setup +0.268 ns, hold +0.031 ns, as `tfb_link_signoff_8`). The top's whole run on the trimmed layout
 (`top_signoff_15`, `-j 12 --record`, 1 h 28 min) is SIGNOFF PASS: 30 checks, DRC (3 of 3), LVS (11 of 11),
 crossings, slack (setup +0.241 ns at slow, hold +0.073 ns at fast, both modes, three corners), electrical, routing,
-IR (0.62%), power (179.42 mW), gate-level simulation, levels and goals among them. Every own check passes on sign-off's netlists and
-parasitics of both levels (`top_sta_10`): flat timing, Gray buses, link inputs, EM and the clock report (core_clk
-insertion 5.074 ns and skew 0.643 ns at slow against 5.1 and 0.8 ns); the scan flush passes (`top_scan_flush_6`).
-The pending list (signoff/pending) is empty.
+IR (0.62%), power (179.42 mW), gate-level simulation, levels and goals among them. Every own check passes on
+sign-off's netlists and parasitics of both levels (`top_sta_10`): flat timing, Gray buses, link inputs, EM and the
+clock report (core_clk insertion 5.074 ns and skew 0.643 ns at slow against 5.1 and 0.8 ns); the scan flush passes
+(`top_scan_flush_6`). The pending list (signoff/pending) is empty. The layout was built stage by stage, with `make`
+started again between stages; a release run (one `make signoff` from an empty build folder) has not been made, and the design is not
+tagged (see Open).
 
 The top, build 29, is built from the RTL of commit aae0225 with the flow of commit 6b13b97 at 12 threads (the
 stages up to 5_21_select with the flow of commit 1a52168, which the later commit leaves unchanged). Before the trim,
@@ -51,7 +53,8 @@ What changed for build 29:
   repeater stage is out of the build.
 - Flow (commit 6b13b97): a clock insertion trim on the final routed top (flow/tfb_top/clock_trim.tcl) takes one
   of the clock balance stage's four delay buffers out of the partitions' core_clk branch and makes buf_8 of three
-  buf_2 and buf_4 reset fanout buffers on the paths into u_link2 that this shortens; 5 nets routed again, 0
+  buf_2 and buf_4 reset fanout buffers on the paths into u_link2, which the earlier partition clock tightens; 5
+  nets routed again, 0
   violations (`top_trim_2`). Insertion across both levels went from 5.100 to 5.074 ns at slow, skew from 0.658 to
   0.643 ns, and the flat timing's worst path from +0.010 to +0.035 ns (`top_sta_9`, `top_sta_10`).
 
