@@ -310,3 +310,4 @@ top_scan_flush_6,tfb_top scan flush on build 29's trimmed final database (48 cha
 top_signoff_15,tfb_top whole signoff run -j 12 --record on build 29's final database after the clock insertion trim (flow of commit 6b13b97; RTL of commit aae0225; 1 h 28 min): SIGNOFF PASS; 30 checks passed including DRC 3 of 3; LVS 11 of 11; crossings; slack (setup +0.241 ns slow; hold +0.073 ns fast); electrical 19 of 19; routing; IR 0.62%; power 179.42 mW; gatesim; levels and goals,signoff,0.241,0.000,0.073,,0,,,
 top_function_5,make ci THREADS=2 in a clean clone of commit 6b13b97 (bench; mutants; coverage; partition flow through placement with its checks; signoff --early at both levels; model tests; placed-design check and its failing cases): every step passed,ci,,,,,,,,
 handoff_5,make handoff from build 29 after the trim (TOP_SIGNOFF top_signoff_15; HANDOFF_DIR build/handoff_5; commit 6b13b97 with the documentation changes of the next commit): views; netlists; SPEF; SDC and reports of both levels with a manifest; both final databases traced to SIGNOFF PASS runs; clock-tree and Gray-bus reports PASS at slow and fast; the same byte for byte as top_sta_10,handoff,,,,,,,,
+top_function_6,make ci THREADS=2 in a clean clone of commit 1a98346 (empty pending list; same steps as top_function_5): every step passed,ci,,,,,,,,

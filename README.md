@@ -217,7 +217,7 @@ b254017 on the same layout, and `top_signoff_14` from commit e06141e on it. The 
 flow and configuration since commit 6b13b97 is the empty pending list. Rows that name build 28 (`top_signoff_11`, `top_sta_8`) come from the RTL of
 commit 821ee2c and the flow of commit 09f57fa. Rows that name `top_signoff_10`, `top_sta_7`, `top_scan_flush_4` or
 `handoff_3` come from build 25's layout (older RTL, flow of commits 3dd0174 to 453203a). CI (`bash .ci/run` on a clean clone with an empty HOME) passed on
-commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit eb949e6 passed every step here, the model tests among them (about 11 minutes at 2 threads, `top_function_4`), and again in a clean clone of commit 6b13b97 (about 12 minutes at 2 threads, `top_function_5`).
+commit bda026a in 10 min 43 s. `make ci` in a clean clone of commit eb949e6 passed every step here, the model tests among them (about 11 minutes at 2 threads, `top_function_4`), and again in clean clones of commit 6b13b97 (about 12 minutes at 2 threads, `top_function_5`) and of commit 1a98346, with the empty pending list (`top_function_6`).
 
 ## Building and testing
 
